@@ -1,0 +1,283 @@
+.. ===========================================================================
+.. specification.rst      Specification of the attention-gradient block
+.. ===========================================================================
+
+======================================
+Attention-Gradient Block: Specification
+======================================
+
+1 Design
+========
+
+The attention-gradient block (``attn_grad``) computes the backward pass of
+attention for twelve query rows at a time. It contains a control top and
+twelve copies of one hardened tile (``attn_tile``) in a single row, on
+ASAP7 at 1.1 GHz, without SRAM macros. Keys stream in at the west edge,
+cross every tile and leave at the east edge. Each tile holds one query
+row, forms s = q·k and dp = dO·v for every key that passes, recomputes the
+probability p, regenerates the dropout mask, returns dS to the top and adds
+its share into the running dK and dV that travel with the key. The top
+loads the query rows, collects dS, serves the register port and controls
+the tiles' clocks. Ports, protocols and registers are given in the
+interface document (Attention-Gradient Block: Interface).
+
+The sizing parameter is ``LANES``, the number of elements of k and of v
+that a tile takes in each cycle. It is 4, the top of its range of 2 to 4.
+
+2 Numerics
+==========
+
+This section fixes every result bit. The reference model
+(``model/attn_model_pkg.sv``) implements it, and the RTL must equal the
+model bit for bit.
+
+2.1 Formats
+-----------
+
+E4M3 follows the OCP FP8 definition: sign, 4-bit exponent with bias 7,
+3-bit mantissa, subnormals for exponent field 0 (value m/8 · 2^-6), no
+infinity, and S.1111.111 is NaN. The largest magnitude is 448. FP32 and
+BF16 are the IEEE 754 binary32 format and its upper 16 bits. The quiet NaN
+written by the block is 0x7FC00000 in FP32 and 0x7FC0 in BF16.
+
+2.2 Dot products
+----------------
+
+s = Σ q[e]·k[e] and dp = Σ dO[e]·v[e], over e = 0 to 63. Each product of
+two E4M3 values is exact as a sign and a 36-bit magnitude with its least
+significant bit at 2^-18, and the 64 products are summed exactly in a
+43-bit two's-complement integer in units of 2^-18. The sum is converted
+once to FP32 with round to nearest, ties to even. A zero sum gives +0. If
+any operand of a dot product is NaN, the result is the quiet NaN.
+
+2.3 Probability
+---------------
+
+The FP32 operations of this section treat subnormal inputs as zero of the
+same sign. The exponent argument is formed in fixed point with 24
+fractional bits:
+
+- a = floor(SCALE · s · 2^24) and b = floor(L · 2^24), each saturated to
+  the range -2^32 to 2^32 - 1,
+- x = a - b, saturated to the same range.
+
+If SCALE, s or L is NaN or infinite, p is the quiet NaN. Otherwise, with
+n = floor(x / 2^24) and f = x mod 2^24, the table index is i = f[23:18]
+and the interpolation fraction r = f[17:6]. The table holds
+T0[i] = round(2^(i/64) · 2^23) for i = 0 to 63 and T0[64] = 2^24, and the
+slope T1[i] = T0[i+1] - T0[i]. The significand is
+
+    m = T0[i] + floor(T1[i] · r / 2^12),
+
+which lies in [2^23, 2^24). Then p = m · 2^(n-23) as FP32, +∞ when
+n > 127 and +0 when n < -126.
+
+2.4 Mask and dS
+---------------
+
+The mask draw of a key (section 2.6) keeps the element when the draw is at
+least DROP_THRESHOLD, so a threshold of zero keeps every element. With
+keep = 1:
+
+- dp' = fp32_mul(dp, DROP_FACTOR) and p' = bf16_mul(p, DROP_FACTOR).
+
+With keep = 0, dp' = +0 and p' = +0. Then
+
+- t = fp32_add(dp', -D),
+- dS = bf16_mul(p, t).
+
+dS is the gradient through dropout. It equals p·(dp - D) in exact terms
+whenever every element is kept and DROP_FACTOR is 1. A tile whose
+position is not below ROWS has no row: its dS and p' are +0 and its q and
+dO count as zero in section 2.5.
+
+``fp32_mul`` and ``fp32_add`` round to nearest, ties to even. ``bf16_mul``
+forms the exact product of two FP32 values and rounds it once to BF16,
+nearest, ties to even. All three treat subnormal inputs as zero, give a
+zero of the result's sign when the exact result's magnitude is below
+2^-126, give ±∞ when the rounded magnitude is 2^128 or more, and give the
+quiet NaN for a NaN input, ∞·0 and ∞ - ∞. An exact zero sum is +0, except
+that (-0) + (-0) is -0.
+
+2.5 Stochastic-rounding accumulate
+----------------------------------
+
+Each tile updates each running value a (BF16) of dK and dV by one
+product P, dS·q[e] for dK and p'·dO[e] for dV. P is exact. A subnormal a
+counts as zero. With S = a + P exactly:
+
+- If a or P is NaN, or the sum is ∞ - ∞, the result is the quiet NaN.
+  Otherwise an infinite operand gives that infinity.
+- If S = 0, the result is +0.
+- Otherwise, with E = floor(log2 |S|) and u = 2^(E-15), Q = floor(|S| / u)
+  is a 16-bit integer in [2^15, 2^16). With the 8-bit draw d (section 2.6),
+  M = floor((Q + d) / 2^8), which lies in [2^7, 2^8]. The magnitude is
+  M · 2^(E-7).
+- A magnitude below 2^-126 gives +0, and one of 2^128 or more gives ±∞.
+  Otherwise the result carries the sign of S.
+
+The eight bits below the last kept bit of the result are thus summed with
+the draw, and the magnitude is truncated. Bits of S below u affect Q only
+through the borrow of a subtraction, which an implementation keeps with a
+sticky bit. A tile without a row applies the rule with P = +0, so its
+output never depends on ROWS.
+
+2.6 Random draws
+----------------
+
+Both generators use Threefry-2x32 with 20 rounds and the key
+(k0, k1) = (SEED_LO, SEED_HI). The rotation constants are 13, 15, 26, 6,
+17, 29, 16 and 24, and the key schedule adds 0x1BD11BDA ^ k0 ^ k1 as the
+third key word, injected every four rounds. Byte b of an output (x0, x1)
+is byte b of the 64-bit value {x1, x0}. The known-answer vectors are:
+
+==========================  ==========================  ==========================
+Counter (x0, x1)            Key (k0, k1)                Output (x0, x1)
+==========================  ==========================  ==========================
+0x00000000, 0x00000000      0x00000000, 0x00000000      0x6b200159, 0x99ba4efe
+0xffffffff, 0xffffffff      0xffffffff, 0xffffffff      0x1cb996fc, 0xbb002be7
+0x243f6a88, 0x85a308d3      0x13198a2e, 0x03707344      0xc4923a9c, 0x483df7a0
+==========================  ==========================  ==========================
+
+With row = ROW_BASE + position and key = KEY_BASE + j for key j of the
+pass (32 bits, wrapping):
+
+- Mask draw of key j: byte (key mod 8) of the output at counter
+  ({0, HEAD[14:0], row[15:0]}, key div 8).
+- Rounding draws of chunk c of key j: the output at counter
+  ({1, HEAD[14:0], row[15:0]}, {key[27:0], c[3:0]}). Byte e (0 to 3) rounds
+  dK element 4c+e and byte 4+e rounds dV element 4c+e.
+
+Every draw depends only on its indices, whatever bubbles the stream holds.
+
+3 Stream and pipeline
+=====================
+
+3.1 Beats and slots
+-------------------
+
+A key travels in 16 beats of four k and four v elements. Its running dK
+and dV travel in the beats of the key three slots later (48 beats), so a
+pass of N keys takes 16(N+3) beats. Inside the block the stream is free
+running: a beat moves one stage every cycle and an empty slot is a cleared
+valid bit. Backpressure exists only at ``key_in_ready``.
+
+3.2 Latencies
+-------------
+
+Each half of a beat crosses a tile in exactly five cycles: the input port
+register, three stages and the output port register. The top adds one
+register ahead of tile 0, so a beat accepted at edge n leaves the block
+after edge n+60.
+
+Chunk 15 of key j enters a tile 33 beats before chunk 0 of its dK/dV. The
+dot lanes take three cycles to the final sums and two to the FP32
+rounding, and the scalar unit has 27 cycles, one fewer than the 28
+available, from its FP32 inputs to the dS and p' queue. The queue has three
+entries, because with a stall after key j+2 the results of keys j, j+1 and
+j+2 are all waiting. The accumulate lanes read an entry at the key's dK/dV
+chunk 0 and hold it for its 16 chunks.
+
+3.3 Rate
+--------
+
+At four lanes a tile takes a key every 16 cycles, and the block produces
+twelve score elements per 16 cycles (750 per 1000 cycles) while keys
+stream. A pass of N keys takes about 16(N+3) + 280 cycles, which counts
+the load of about 210 beats and the drain, so the rate over whole passes is
+98% of the key rate at N = 1024 and 80% at N = 64. Passes do not overlap,
+which keeps one row store per tile.
+
+At two lanes a tile takes two cycles for each beat, the top accepts at
+most one beat every two cycles, and the five-cycle crossing is kept.
+
+4 Tile
+======
+
+4.1 Units
+---------
+
+The tile contains the units below. The cell figures are the plan's
+estimates at four lanes and are corrected after the first synthesis.
+
+===================  =====================================================================  =====
+Unit                 Function                                                               Cells
+===================  =====================================================================  =====
+Operand store        q and dO (64 E4M3 each), L, D, pass parameters                         2,000
+Dot lanes            Exact E4M3 products into two 43-bit sums, FP32 rounding                3,000
+Scalar unit          x, p = exp2(x), mask, dS and p' in BF16, three-entry queue             4,500
+Mask generator       Threefry-2x32-20, one round a cycle, one evaluation for eight keys     1,000
+Rounding generator   Threefry-2x32-20 unrolled, one round a stage, one evaluation a beat    7,500
+Accumulate lanes     dK and dV update with stochastic rounding and flush to zero            5,500
+Stream registers     Five-cycle k/v and load path, valid bits                               1,000
+Always-on control    Reset, wake and position chains, dS chain and queue, root gate enable    400
+Tile control         Load decode, beat counter, pass state                                    600
+===================  =====================================================================  =====
+
+4.2 Generators
+--------------
+
+The rounding generator is a 20-stage pipeline of one round each, with the
+key injections between stages. It advances only when a dK/dV beat takes
+its draw, so its registers hold the next draws and no FIFO is needed. It is
+primed during the query load. The mask generator evaluates one counter in
+about 21 cycles and keeps the current and the next group of eight keys;
+KEY_BASE is a multiple of eight, so groups never straddle a pass start.
+
+4.3 Clocking
+------------
+
+Each tile has an always-on clock branch ahead of its root clock gate. It
+clocks the reset, wake and position chain registers, the dS chain register
+with its queue, and the root gate's enable. The root gate is open while the
+tile is in reset, while ``wake`` is set, or while any valid beat, load
+beat or queued result is inside. In test mode the gate is open.
+
+4.4 dS chain
+------------
+
+Each tile returns one dS per key on a westward chain of one always-on
+register per tile. A tile writes its dS, tagged with its position, into a
+four-entry queue and moves the head of the queue into the chain register
+in every cycle in which the slot arriving from the east is empty. Eleven
+tiles east of tile 0 send eleven values per 16 cycles, so at least five
+slots in 16 are free and the queue never fills.
+
+5 Top
+=====
+
+The top contains the stream port registers, the pass sequencer, the query
+loader, the dS collector, the register file with its crossing, the reset
+synchronizers, the tile control chain and its own clock gate. The dS
+collector keeps the values of eight keys by position and sends the six
+beats of a key once its twelve values have arrived, keys in order. A
+value's key follows from its order, since each position's values reach the
+collector in key order.
+
+The pass ends when all 16(N+3) beats have been accepted, the last of them
+has left tile 11, and the last dS beat has been sent. Only then does the
+sequencer clear ``wake``, so no tile gates its clock while a beat of the
+pass is still outside or inside the row.
+
+6 Clocks, resets and modes
+==========================
+
+``clk`` runs at 1.1 GHz (0.909 ns) and ``cfg_clk`` at 100 MHz. They are
+asynchronous. The modes are ``func`` and ``shift``. In ``shift`` both
+clocks run at 100 MHz with ``scan_en`` and ``test_mode`` at 1.
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own domain. The core reset travels to the tiles on the
+always-on chain, one tile per cycle, and reset opens each tile's root
+gate. The behaviour of each reset alone is given in the interface
+document, section 9.
+
+The crossings between the domains are the START request and acknowledge,
+the core's busy state, the reset notice and its acknowledge, each a single
+bit through a two-stage synchronizer, and the parameter registers, which
+the core copies only while the request it has synchronized is high, so
+they are held data qualified by that synchronizer.
+
+Scan chains are kept within one clock domain. Eight ``clk`` chains start at
+the west edge, pass the top's registers and then every tile, and end at
+the east edge. One ``cfg_clk`` chain starts and ends at the west edge.
