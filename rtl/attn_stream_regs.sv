@@ -1,0 +1,80 @@
+// =============================================================================
+// attn_stream_regs.sv      Five-cycle key stream path through the tile
+// =============================================================================
+
+module attn_stream_regs (
+  input  logic         clk,
+  input  logic         rst,
+
+  // From the west
+  input  logic [63:0]  kin_kv,
+  input  logic [127:0] kin_acc,
+  input  logic         kin_kv_valid,
+  input  logic         kin_acc_valid,
+  input  logic         kin_load,
+
+  // Input port register
+  output logic [63:0]  in_kv,
+  output logic [127:0] in_acc,
+  output logic         in_kv_valid,
+  output logic         in_acc_valid,
+  output logic         in_load,
+
+  // Accumulate lanes result
+  input  logic [127:0] lane_acc,
+
+  // To the east
+  output logic [63:0]  kout_kv,
+  output logic [127:0] kout_acc,
+  output logic         kout_kv_valid,
+  output logic         kout_acc_valid,
+  output logic         kout_load,
+
+  output logic         occupied
+);
+
+  localparam int STAGES = 5;
+
+  logic [63:0]        kv_stage [STAGES];
+  logic [STAGES-1:0]  kv_valid_stage;
+  logic [STAGES-1:0]  acc_valid_stage;
+  logic [STAGES-1:0]  load_stage;
+
+  // Data, no reset
+  always_ff @(posedge clk) begin
+    kv_stage[0] <= kin_kv;
+    for (int i = 1; i < STAGES; i++)
+      kv_stage[i] <= kv_stage[i-1];
+  end
+
+  always_ff @(posedge clk) begin
+    in_acc   <= kin_acc;
+    kout_acc <= lane_acc;
+  end
+
+  // Valid and load bits
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      kv_valid_stage  <= '0;
+      acc_valid_stage <= '0;
+      load_stage      <= '0;
+    end else begin
+      kv_valid_stage  <= {kv_valid_stage[STAGES-2:0], kin_kv_valid};
+      acc_valid_stage <= {acc_valid_stage[STAGES-2:0], kin_acc_valid};
+      load_stage      <= {load_stage[STAGES-2:0], kin_load};
+    end
+  end
+
+  assign in_kv          = kv_stage[0];
+  assign in_kv_valid    = kv_valid_stage[0];
+  assign in_acc_valid   = acc_valid_stage[0];
+  assign in_load        = load_stage[0];
+
+  assign kout_kv        = kv_stage[STAGES-1];
+  assign kout_kv_valid  = kv_valid_stage[STAGES-1];
+  assign kout_acc_valid = acc_valid_stage[STAGES-1];
+  assign kout_load      = load_stage[STAGES-1];
+
+  assign occupied = |{kv_valid_stage, acc_valid_stage, load_stage};
+
+endmodule
