@@ -1,0 +1,203 @@
+.. ===========================================================================
+.. design_review.rst      Review findings of the plan and their cover
+.. ===========================================================================
+
+=======================================
+Attention-Gradient Block: Design Review
+=======================================
+
+1 Scope
+=======
+
+The plan was reviewed before design work, from the requirements and the
+plan alone, by working concrete cases through it. A second review of the
+plan added three cases (R1 to R3). Each finding below gives the failing
+case, its severity, the fix or the reason for none, and the test or run
+that covers it. A cover marked "open" has no passing test yet, and its
+state is listed in ``signoff/pending`` or ``tb/pending``.
+
+2 Findings
+==========
+
+The findings are listed below in the order in which they were raised.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - S1
+     - At the end of a pass, or in a stall of over about 50 cycles, tile 0
+       has no valid beat while dS values of later tiles still pass through
+       it. A gated dS chain register loses them and the pass never ends.
+     - Serious
+     - ``wake`` is held from START to the end of the pass, and the dS chain
+       register and queue are on the always-on branch.
+     - Block bench ``test=stall``; tile bench ``test=chain_idle``
+   * - S2
+     - With every tile gated after a pass, ``wake`` and a core reset reach
+       registers that get no clock edge, so the next pass never starts.
+     - Serious
+     - Reset, wake and position chains and the root gate enable are on the
+       always-on branch, and reset opens the gate.
+     - Block bench ``test=gated_start``
+   * - S3
+     - A START written during a pass, after a read that still showed idle,
+       copied new parameters into the running pass.
+     - Serious
+     - One pending pass in the configuration domain. START or a parameter
+       write while one is pending has no effect and sets ERROR. The core
+       takes a request only when idle. BUSY reads 1 from the START
+       acknowledge.
+     - Block bench ``test=registers``
+   * - S4
+     - A START during a core reset, or a reset shortly after START, left
+       the handshake undefined.
+     - Serious
+     - The core reset reaches the configuration domain as a reset notice,
+       which drops the pending request and blocks START until it is
+       acknowledged.
+     - Block bench ``test=core_reset``
+   * - S5
+     - Short passes run at about 600 scores per 1000 cycles because of the
+       load and drain, while the key rate still reads 750.
+     - Serious
+     - Passes stay non-overlapped. The specification states the pass time,
+       and the bench reports the key rate and the whole-pass rate.
+     - Block bench ``test=workload``
+   * - S6
+     - The registers driving ``key_out`` sit up to 380 ps after the top's
+       registers, which uses up the 340 ps output budget.
+     - Serious
+     - Every register of the block is balanced to one arrival, with about
+       200 ps of H-tree and 200 ps inside a tile.
+     - Open: top clock tree and the insertion and skew script
+   * - S7
+     - Top registers balanced to the tile clock pins were 380 ps early, so
+       paths into tile 0 failed hold.
+     - Serious
+     - As S6, with the skew script comparing the top's registers with the
+       tiles' mean.
+     - Open: flat timing script
+   * - S8
+     - A tile model folds in-tile latency into its pin checks, while flat
+       timing derates it by 5%, about 19 ps at 380 ps.
+     - Serious
+     - In-tile insertion near 200 ps, views written one corner a session
+       without the clock driver, compared on the first placed tile.
+     - Open: flat against model script
+   * - M1
+     - A product of two E4M3 values needs a sign and a 36-bit magnitude.
+     - Minor
+     - Stated in the specification.
+     - Model test (448 × 448 products)
+   * - M2
+     - The scalar budget is 28 cycles, not 27.
+     - Minor
+     - The plan keeps 27, one cycle of margin.
+     - Block bench back-to-back keys
+   * - M3
+     - A single dS register is overwritten while a key's later chunks still
+       need it.
+     - Minor
+     - A three-entry dS and p' queue read at each key's chunk 0.
+     - Block bench ``test=stall``
+   * - M4
+     - dS = p·(dp' − D) differs from p·(dp − D) when elements are dropped.
+     - Minor
+     - Kept as the gradient through dropout and stated in the
+       specification.
+     - Block bench ``test=dropout``
+   * - M5
+     - Ready and acknowledge registers could take a transfer at the edge
+       where a reset asserts.
+     - Minor
+     - The raw reset forces ``key_in_ready``, ``query_ready`` and
+       ``reg_ack`` low.
+     - Block bench ``test=core_reset`` and ``test=cfg_reset``
+   * - M6
+     - After a short core reset ``key_out`` could carry about 12 beats of
+       the aborted pass.
+     - Minor
+     - ``key_out_valid`` falls within 16 cycles, as stated in the interface.
+     - Block bench ``test=core_reset``
+   * - M7
+     - A status read just after a configuration reset could show a stale
+       idle.
+     - Minor
+     - ``reg_ack`` stays low until the status synchronizers have refilled.
+     - Block bench ``test=cfg_reset``
+   * - M8
+     - A disabled row passing a subnormal running value unchanged made the
+       output depend on ROWS.
+     - Minor
+     - A tile without a row behaves as one with zero products.
+     - Block bench ``test=special``
+   * - M9
+     - An E4M3 NaN decoded as 480 in the fixed-point sum.
+     - Minor
+     - A NaN flag travels with each sum.
+     - Model test; block bench ``test=special``
+   * - M10
+     - At two lanes the second element pair left a tile in cycle 6.
+     - Minor
+     - Five cycles counted per beat at two lanes.
+     - Open: two-lane simulation
+   * - M11
+     - Two Threefry rounds in a stage take about 700 ps.
+     - Minor
+     - One round per stage, SLVT on its adders first.
+     - Trial synthesis and placement at the slow corner
+   * - M12
+     - Twelve tiles plus the top give about 290,000 cells, below 330,000.
+     - Minor
+     - Planned sizes corrected after the first synthesis.
+     - Cell count record in ``runs/``
+   * - M13
+     - The tile's input hold window costs about 700 hold buffers.
+     - Minor
+     - Counted in the tile's size.
+     - Tile and flat hold reports
+   * - M14
+     - Skew with OCV derates across 500 ps of divergent path would exceed
+       120 ps.
+     - Minor
+     - Skew is measured on propagated arrivals without derates.
+     - Open: skew script
+   * - M15
+     - A 48 µm tile is off the M5 and site grids.
+     - Minor
+     - Widths and placements are multiples of 0.432 µm, heights of 0.27 µm.
+     - Floorplan check script
+   * - M16
+     - ``scan_en`` and ``test_mode`` are not registered at the tile edge.
+     - Minor
+     - Stated as buffered feedthroughs, bounded as port-to-port paths.
+     - Tile port budgets in its sign-off
+   * - R1
+     - The core holds ``key_in_valid`` low for 200 cycles after beat
+       16N − 1. The last dS is sent before the last 48 dK/dV beats arrive,
+       and a pass that ended then would gate the tiles and lose them.
+     - Serious
+     - The pass ends only when all 16(N+3) beats have been accepted and
+       have left tile 11 and the last dS beat has been sent.
+     - Block bench ``test=stall``
+   * - R2
+     - A core reset of 2 ns with a pass pending is not seen by
+       ``cfg_clk``, and the START handshake deadlocks.
+     - Serious
+     - A reset notice in the core stays set until the configuration domain
+       acknowledges it. The notice drops the pending request.
+     - Block bench ``test=core_reset``
+   * - R3
+     - A configuration reset alone could start a pending pass with cleared
+       parameters, and BUSY was undefined.
+     - Serious
+     - Parameter registers have no reset. A taken or running pass
+       continues, an untaken one is dropped, and BUSY shows the core's
+       state.
+     - Block bench ``test=cfg_reset``
