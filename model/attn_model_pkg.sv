@@ -26,6 +26,9 @@ package attn_model_pkg;
   localparam int FRAC  = 300;
   localparam int WIDTH = 640;
 
+  // The larger functions carry Verilator's no_inline_task comment, because
+  // inlining them at every call multiplies a testbench's build time.
+
   typedef logic [WIDTH-1:0] wide_t;
 
   localparam logic [31:0] FP32_QNAN = 32'h7FC00000;
@@ -49,6 +52,7 @@ package attn_model_pkg;
   endfunction
 
   function automatic int msb_of(input wide_t value);
+    // verilator no_inline_task
     for (int word = WIDTH / 32 - 1; word >= 0; word--) begin
       if (value[32*word +: 32] != 0) begin
         for (int bit_index = 31; bit_index >= 0; bit_index--) begin
@@ -65,6 +69,7 @@ package attn_model_pkg;
   function automatic void signed_add(input logic sign_a, input wide_t mag_a,
                                      input logic sign_b, input wide_t mag_b,
                                      output logic sign_sum, output wide_t mag_sum);
+    // verilator no_inline_task
     if (sign_a == sign_b) begin
       sign_sum = sign_a;
       mag_sum  = mag_a + mag_b;
@@ -86,6 +91,7 @@ package attn_model_pkg;
   // Magnitudes below 2^-126 give a signed zero, 2^128 and above give infinity.
   function automatic logic [31:0] round_nearest(input logic sign, input wide_t magnitude,
                                                 input int precision);
+    // verilator no_inline_task
     int          top;
     int          exponent;
     int          shift;
@@ -187,6 +193,7 @@ package attn_model_pkg;
   endfunction
 
   function automatic logic [63:0] threefry2x32_20(input logic [31:0] ctr0, ctr1, key0, key1);
+    // verilator no_inline_task
     int rotation [8] = '{13, 15, 26, 6, 17, 29, 16, 24};
     logic [31:0] schedule [3];
     logic [31:0] x0;
@@ -219,6 +226,7 @@ package attn_model_pkg;
   // ===========================================================================
 
   function automatic logic [31:0] fp32_mul(input logic [31:0] a, b);
+    // verilator no_inline_task
     logic        sign_a;
     logic        sign_b;
     class_t      kind_a;
@@ -250,6 +258,7 @@ package attn_model_pkg;
   endfunction
 
   function automatic logic [15:0] bf16_mul(input logic [31:0] a, b);
+    // verilator no_inline_task
     logic        sign_a;
     logic        sign_b;
     class_t      kind_a;
@@ -283,6 +292,7 @@ package attn_model_pkg;
   endfunction
 
   function automatic logic [31:0] fp32_add(input logic [31:0] a, b);
+    // verilator no_inline_task
     logic        sign_a;
     logic        sign_b;
     class_t      kind_a;
@@ -326,6 +336,7 @@ package attn_model_pkg;
   // ===========================================================================
 
   function automatic logic [31:0] dot_fp32(input logic [511:0] a, input logic [511:0] b);
+    // verilator no_inline_task
     longint sum;
     logic   nan_seen;
 
@@ -355,36 +366,26 @@ package attn_model_pkg;
   localparam longint FIXED_MIN = -(longint'(1) << 32);
   localparam longint FIXED_MAX = (longint'(1) << 32) - 1;
 
-  // Table built from real arithmetic on first use
-  longint exp2_base [0:64];
-  bit     exp2_base_ready = 1'b0;
-
-  function automatic void exp2_table_fill();
+  // Table entry from real arithmetic, independent of the RTL package
+  function automatic longint exp2_t0(input int index);
     real value;
     real fraction;
-    for (int index = 0; index < 64; index++) begin
-      value = (2.0 ** (real'(index) / 64.0)) * 8388608.0;
-      exp2_base[index] = longint'($floor(value + 0.5));
-
-      // A value close to a tie could round either way
-      fraction = value - $floor(value);
-      if (fraction > 0.499 && fraction < 0.501) begin
-        $fatal(1, "attn_model_pkg: exp2 entry %0d is close to a tie", index);
-      end
+    if (index == 64) begin
+      return longint'(1) << 24;
     end
-    exp2_base[64] = longint'(1) << 24;
-    exp2_base_ready = 1'b1;
-  endfunction
+    value = (2.0 ** (real'(index) / 64.0)) * 8388608.0;
 
-  function automatic longint exp2_t0(input int index);
-    if (!exp2_base_ready) begin
-      exp2_table_fill();
+    // A value close to a tie could round either way
+    fraction = value - $floor(value);
+    if (fraction > 0.499 && fraction < 0.501) begin
+      $fatal(1, "attn_model_pkg: exp2 entry %0d is close to a tie", index);
     end
-    return exp2_base[index];
+    return longint'($floor(value + 0.5));
   endfunction
 
   // floor(±magnitude) of a value in units of 2^-FRAC, saturated
   function automatic longint floor_saturate(input logic sign, input wide_t magnitude);
+    // verilator no_inline_task
     wide_t whole;
     logic  inexact;
     whole = magnitude >> FRAC;
@@ -403,6 +404,7 @@ package attn_model_pkg;
   endfunction
 
   function automatic logic [31:0] exp2_p(input logic [31:0] scale, s, l);
+    // verilator no_inline_task
     logic        sign_scale;
     logic        sign_s;
     logic        sign_l;
@@ -467,6 +469,7 @@ package attn_model_pkg;
                                                 input logic [15:0] factor_bf16,
                                                 input logic [7:0]  element_e4m3,
                                                 input logic [7:0]  draw);
+    // verilator no_inline_task
     logic        sign_a;
     logic        sign_factor;
     class_t      kind_a;
@@ -551,6 +554,7 @@ package attn_model_pkg;
   // ===========================================================================
 
   function automatic logic [7:0] mask_draw(input pass_params_t p, input int position, input int key);
+    // verilator no_inline_task
     logic [15:0] row;
     logic [31:0] key_index;
     logic [63:0] output_word;
@@ -562,6 +566,7 @@ package attn_model_pkg;
 
   function automatic logic [63:0] round_draws(input pass_params_t p, input int position,
                                               input int key, input int chunk);
+    // verilator no_inline_task
     logic [15:0] row;
     logic [31:0] key_index;
     row = p.row_base + 16'(position);
@@ -576,6 +581,7 @@ package attn_model_pkg;
   function automatic void scalar(input pass_params_t p, input int position,
                                  input logic [31:0] s, dp, l, d, input logic keep,
                                  output logic [15:0] ds, output logic [15:0] pp);
+    // verilator no_inline_task
     logic [31:0] probability;
     logic [31:0] dp_kept;
     logic [31:0] difference;
@@ -595,5 +601,107 @@ package attn_model_pkg;
     difference = fp32_add(dp_kept, {~d[31], d[30:0]});
     ds = bf16_mul(probability, difference);
   endfunction
+
+  // ===========================================================================
+  // Pass model
+  // ===========================================================================
+
+  class attn_pass_model;
+    pass_params_t p;
+    logic [511:0] q [12];
+    logic [511:0] dout [12];
+    logic [31:0]  l [12];
+    logic [31:0]  d [12];
+
+    // dS and p' of every key set so far, position t in bits 16t+15:16t
+    protected logic [191:0] ds_of_key [int];
+    protected logic [191:0] pp_of_key [int];
+
+    function new(pass_params_t params);
+      p = params;
+      for (int position = 0; position < 12; position++) begin
+        q[position] = '0;
+        dout[position] = '0;
+        l[position] = '0;
+        d[position] = '0;
+      end
+    endfunction
+
+    function void set_row(int position, logic [511:0] q_row, logic [511:0] do_row,
+                          logic [31:0] l_value, logic [31:0] d_value);
+      q[position] = q_row;
+      dout[position] = do_row;
+      l[position] = l_value;
+      d[position] = d_value;
+    endfunction
+
+    function void set_key(int key, logic [511:0] k, logic [511:0] v);
+      logic [191:0] ds_row;
+      logic [191:0] pp_row;
+      logic [15:0]  ds_value;
+      logic [15:0]  pp_value;
+      logic         keep;
+
+      for (int position = 0; position < 12; position++) begin
+        keep = mask_draw(p, position, key) >= p.threshold;
+        scalar(p, position, dot_fp32(q[position], k), dot_fp32(dout[position], v),
+               l[position], d[position], keep, ds_value, pp_value);
+        ds_row[16*position +: 16] = ds_value;
+        pp_row[16*position +: 16] = pp_value;
+      end
+      ds_of_key[key] = ds_row;
+      pp_of_key[key] = pp_row;
+    endfunction
+
+    function logic [15:0] ds(int key, int position);
+      if (!ds_of_key.exists(key)) begin
+        $fatal(1, "attn_pass_model: key %0d was not set", key);
+      end
+      return ds_of_key[key][16*position +: 16];
+    endfunction
+
+    function logic [15:0] pp(int key, int position);
+      if (!pp_of_key.exists(key)) begin
+        $fatal(1, "attn_pass_model: key %0d was not set", key);
+      end
+      return pp_of_key[key][16*position +: 16];
+    endfunction
+
+    function logic [127:0] acc_out(int key, int chunk, logic [127:0] acc_in);
+      logic [127:0] acc;
+      logic [63:0]  draws;
+      logic [7:0]   q_element;
+      logic [7:0]   do_element;
+
+      acc = acc_in;
+      for (int position = 0; position < 12; position++) begin
+        draws = round_draws(p, position, key, chunk);
+        for (int e = 0; e < 4; e++) begin
+          // A tile without a row adds +0 and still rounds
+          q_element = 8'h00;
+          do_element = 8'h00;
+          if (position < int'(p.rows)) begin
+            q_element = q[position][8*(4*chunk + e) +: 8];
+            do_element = dout[position][8*(4*chunk + e) +: 8];
+          end
+          acc[16*e +: 16] = sr_accumulate(acc[16*e +: 16], ds(key, position), q_element,
+                                          draws[8*e +: 8]);
+          acc[64 + 16*e +: 16] = sr_accumulate(acc[64 + 16*e +: 16], pp(key, position),
+                                               do_element, draws[32 + 8*e +: 8]);
+        end
+      end
+      return acc;
+    endfunction
+
+    function logic [63:0] row_beat(int position, int word);
+      if (word < 8) begin
+        return q[position][64*word +: 64];
+      end
+      if (word < 16) begin
+        return dout[position][64*(word - 8) +: 64];
+      end
+      return {d[position], l[position]};
+    endfunction
+  endclass
 
 endpackage
