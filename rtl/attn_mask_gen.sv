@@ -1,0 +1,129 @@
+// =============================================================================
+// attn_mask_gen.sv      Iterative Threefry for the dropout mask draws
+// =============================================================================
+
+module attn_mask_gen (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        start,
+  input  logic [31:0] seed_lo,
+  input  logic [31:0] seed_hi,
+  input  logic [31:0] key_base,
+  input  logic [14:0] head,
+  input  logic [15:0] row,
+  input  logic        next,
+  output logic        ready,
+  output logic [7:0]  draw
+);
+
+  localparam int ROUNDS = 20;
+
+  logic [31:0] key2;
+  logic [31:0] counter_x0;
+
+  // Engine
+  logic [31:0] x0;
+  logic [31:0] x1;
+  logic [4:0]  round;
+  logic        running;
+  logic        done;
+  logic [28:0] group;
+  logic [31:0] round_x0;
+  logic [31:0] round_x1;
+  logic [31:0] round_sum;
+
+  // Current group
+  logic [63:0] current;
+  logic        current_valid;
+  logic [2:0]  key_index;
+  logic        last_key;
+  logic        swap;
+
+  assign key2       = 32'h1BD11BDA ^ seed_lo ^ seed_hi;
+  assign counter_x0 = {1'b0, head, row};
+
+  attn_threefry_round u_round (
+    .round  (round),
+    .key0   (seed_lo),
+    .key1   (seed_hi),
+    .key2   (key2),
+    .x0_in  (x0),
+    .x1_in  (x1),
+    .x0_out (round_x0),
+    .x1_out (round_x1),
+    .x1_sum (round_sum)
+  );
+
+  // A finished group moves up when the current one is empty or used up
+  assign last_key = next && current_valid && key_index == 3'd7;
+  assign swap     = done && (!current_valid || last_key);
+
+  // Engine control
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      running <= 1'b0;
+      done    <= 1'b0;
+      round   <= 5'd0;
+    end
+    else if (start || swap) begin
+      running <= 1'b1;
+      done    <= 1'b0;
+      round   <= 5'd0;
+    end
+    else if (running) begin
+      round <= round + 5'd1;
+      if (round == 5'(ROUNDS - 1)) begin
+        running <= 1'b0;
+        done    <= 1'b1;
+      end
+    end
+  end
+
+  // Engine data
+  always_ff @(posedge clk) begin
+    if (start) begin
+      x0    <= counter_x0;
+      x1    <= {3'd0, key_base[31:3]};
+      group <= key_base[31:3] + 29'd1;
+    end
+    else if (swap) begin
+      x0    <= counter_x0;
+      x1    <= {3'd0, group};
+      group <= group + 29'd1;
+    end
+    else if (running) begin
+      x0 <= round_x0;
+      x1 <= round_x1;
+    end
+  end
+
+  // Current group control
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      current_valid <= 1'b0;
+      key_index     <= 3'd0;
+    end
+    else begin
+      if (swap) begin
+        current_valid <= 1'b1;
+      end
+      else if (last_key) begin
+        current_valid <= 1'b0;
+      end
+      if (next && current_valid) begin
+        key_index <= key_index + 3'd1;
+      end
+    end
+  end
+
+  // At round 20 the sum carries the last injection into word 1
+  always_ff @(posedge clk) begin
+    if (swap) begin
+      current <= {round_sum, x0};
+    end
+  end
+
+  assign ready = current_valid;
+  assign draw  = current[8*key_index +: 8];
+
+endmodule

@@ -1,0 +1,104 @@
+// =============================================================================
+// attn_round_gen.sv      Unrolled Threefry pipeline for the rounding draws
+// =============================================================================
+
+module attn_round_gen (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        start,
+  input  logic [31:0] seed_lo,
+  input  logic [31:0] seed_hi,
+  input  logic [31:0] key_base,
+  input  logic [14:0] head,
+  input  logic [15:0] row,
+  input  logic        take,
+  output logic        ready,
+  output logic [63:0] draws
+);
+
+  localparam int ROUNDS = 20;
+
+  logic [31:0] key2;
+  logic [31:0] counter;
+  logic        filling;
+  logic [4:0]  filled;
+  logic        advance;
+
+  logic [31:0] stage_x0 [ROUNDS];
+  logic [31:0] stage_x1 [ROUNDS];
+  logic [31:0] round_x0 [ROUNDS];
+  logic [31:0] round_x1 [ROUNDS];
+
+  assign key2 = 32'h1BD11BDA ^ seed_lo ^ seed_hi;
+
+  // Fill after start
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      filling <= 1'b0;
+      filled  <= 5'd0;
+      ready   <= 1'b0;
+    end
+    else if (start) begin
+      filling <= 1'b1;
+      filled  <= 5'd0;
+      ready   <= 1'b0;
+    end
+    else if (filling) begin
+      filled <= filled + 5'd1;
+      if (filled == 5'(ROUNDS - 1)) begin
+        filling <= 1'b0;
+        ready   <= 1'b1;
+      end
+    end
+  end
+
+  assign advance = take || filling;
+
+  // Counter word {key[27:0], chunk}
+  always_ff @(posedge clk) begin
+    if (start) begin
+      counter <= {key_base[27:0], 4'd0};
+    end
+    else if (advance) begin
+      counter <= counter + 32'd1;
+    end
+  end
+
+  // Rounds
+  for (genvar r = 0; r < ROUNDS; r++) begin : g_round
+    logic [31:0] in_x0;
+    logic [31:0] in_x1;
+
+    if (r == 0) begin : g_head
+      assign in_x0 = {1'b1, head, row};
+      assign in_x1 = counter;
+    end
+    else begin : g_body
+      assign in_x0 = stage_x0[r-1];
+      assign in_x1 = stage_x1[r-1];
+    end
+
+    attn_threefry_round u_round (
+      .round  (5'(r)),
+      .key0   (seed_lo),
+      .key1   (seed_hi),
+      .key2   (key2),
+      .x0_in  (in_x0),
+      .x1_in  (in_x1),
+      .x0_out (round_x0[r]),
+      .x1_out (round_x1[r]),
+      .x1_sum ()
+    );
+
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        stage_x0[r] <= round_x0[r];
+        stage_x1[r] <= round_x1[r];
+      end
+    end
+  end
+
+  // Word 1 still owes k0 + 5 from the last injection
+  assign draws = {stage_x1[ROUNDS-1] + seed_lo + 32'd5, stage_x0[ROUNDS-1]};
+
+endmodule
