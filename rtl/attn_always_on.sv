@@ -4,7 +4,6 @@
 
 module attn_always_on (
   input  logic        clk,
-  input  logic        test_mode,
 
   // Tile chains
   input  logic        kin_wake,
@@ -35,7 +34,6 @@ module attn_always_on (
 );
 
   logic        wake;
-  logic        result_push;
   logic        queue_nonempty;
   logic [15:0] queue_head;
 
@@ -67,17 +65,16 @@ module attn_always_on (
     gate_enable <= kin_reset | kin_wake | kin_active | tile_busy;
   end
 
-  // Results enter only at edges that also clock the tile, because a result
-  // pulse from the gated side stays high while its clock is stopped.
-  assign result_push = result_valid & (gate_enable | test_mode);
-
+  // dS queue
+  // A result pulse comes from the gated side. The tile counts it as busy
+  // until the pulse has been clocked away, so it is taken exactly once.
   attn_result_queue #(
     .DEPTH (4),
     .WIDTH (16)
   ) u_queue (
     .clk       (clk),
     .rst       (rst),
-    .push      (result_push),
+    .push      (result_valid),
     .push_data (result_ds),
     .pop       (~dsin_valid),
     .head      (queue_head),

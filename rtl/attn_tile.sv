@@ -112,7 +112,6 @@ module attn_tile
 
   attn_always_on u_always_on (
     .clk           (clk),
-    .test_mode     (test_mode),
     .kin_wake      (kin_wake),
     .kin_reset     (kin_reset),
     .kin_position  (kin_position),
