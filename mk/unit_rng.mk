@@ -10,7 +10,7 @@ RNG_ROUND_FILES := $(RNG_MODEL) rtl/attn_threefry_round.sv rtl/attn_round_gen.sv
                    tests/unit/attn_round_gen_tb.sv
 RNG_MASK_FILES  := $(RNG_MODEL) rtl/attn_threefry_round.sv rtl/attn_mask_gen.sv \
                    tests/unit/attn_mask_gen_tb.sv
-RNG_ACCUM_FILES := $(RNG_MODEL) rtl/attn_accum_element.sv rtl/attn_accum_lanes.sv \
+RNG_ACCUM_FILES := $(RNG_MODEL) rtl/attn_accum_factor.sv rtl/attn_accum_element.sv rtl/attn_accum_lanes.sv \
                    tests/unit/attn_accum_lanes_tb.sv
 
 # A run passes when its last verdict line is BENCH PASS and none is BENCH FAIL

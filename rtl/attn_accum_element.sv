@@ -9,14 +9,19 @@
 // 13 bits and normalizes them in the last stage.
 
 module attn_accum_element (
-  input  logic        clk,
-  input  logic        update,
-  input  logic        enable,
-  input  logic [15:0] running,
-  input  logic [15:0] factor,
-  input  logic [7:0]  element,
-  input  logic [7:0]  draw,
-  output logic [15:0] result
+  input  logic              clk,
+  input  logic              update,
+  input  logic              enable,
+  input  logic [15:0]       running,
+  input  logic              factor_sign,
+  input  logic              factor_nan,
+  input  logic              factor_inf,
+  input  logic              factor_zero,
+  input  logic [6:0]        factor_frac,
+  input  logic signed [9:0] factor_exp,
+  input  logic [7:0]        element,
+  input  logic [7:0]        draw,
+  output logic [15:0]       result
 );
 
   localparam logic [15:0] QUIET_NAN = 16'h7FC0;
@@ -25,40 +30,17 @@ module attn_accum_element (
   // Stage 1: operand decoding and exponent difference
   // ===========================================================================
 
-  logic              factor_nan;
-  logic              factor_inf;
-  logic              factor_zero;
-  logic [6:0]        factor_frac;
-  logic signed [9:0] factor_exp;
   logic              element_nan;
   logic              element_zero;
   logic [2:0]        element_frac;
   logic signed [9:0] element_exp;
+  logic signed [9:0] factor_base;
+  logic signed [9:0] a_base;
   logic signed [9:0] product_exp;
   logic signed [9:0] offset;
 
-  assign factor_nan   = factor[14:7] == 8'hFF && factor[6:0] != 7'd0;
-  assign factor_inf   = factor[14:7] == 8'hFF && factor[6:0] == 7'd0;
-  assign factor_zero  = factor[14:0] == 15'd0;
   assign element_nan  = element[6:0] == 7'h7F;
   assign element_zero = element[6:0] == 7'd0;
-
-  // Factor normalized to 1.f, subnormals kept exact
-  always_comb begin
-    factor_frac = factor[6:0];
-    factor_exp  = 10'(factor[14:7]);
-    if (factor[14:7] == 8'd0) begin
-      casez (factor[6:0])
-        7'b1??????: begin factor_frac = {factor[5:0], 1'b0}; factor_exp = 10'sd0;  end
-        7'b01?????: begin factor_frac = {factor[4:0], 2'b0}; factor_exp = -10'sd1; end
-        7'b001????: begin factor_frac = {factor[3:0], 3'b0}; factor_exp = -10'sd2; end
-        7'b0001???: begin factor_frac = {factor[2:0], 4'b0}; factor_exp = -10'sd3; end
-        7'b00001??: begin factor_frac = {factor[1:0], 5'b0}; factor_exp = -10'sd4; end
-        7'b000001?: begin factor_frac = {factor[0],   6'b0}; factor_exp = -10'sd5; end
-        default:    begin factor_frac = 7'd0;                factor_exp = -10'sd6; end
-      endcase
-    end
-  end
 
   // Element normalized to 1.m
   always_comb begin
@@ -73,9 +55,12 @@ module attn_accum_element (
     end
   end
 
-  // Biased exponent of the product's bit 10, and how far a's lead sits above it
-  assign product_exp = factor_exp + element_exp - 10'sd7;
-  assign offset      = 10'(running[14:7]) + 10'sd7 - factor_exp - element_exp;
+  // Biased exponent of the product's bit 10, and how far a's lead sits above
+  // it; the factor's part is ready before the element is selected
+  assign factor_base = factor_exp - 10'sd7;
+  assign a_base      = 10'(running[14:7]) - factor_base;
+  assign product_exp = factor_base + element_exp;
+  assign offset      = a_base - element_exp;
 
   logic [15:0]       running_1;
   logic              update_1;
@@ -95,7 +80,7 @@ module attn_accum_element (
     product_nan_1  <= enable && (factor_nan || element_nan || (factor_inf && element_zero));
     product_inf_1  <= enable && factor_inf && !element_zero && !element_nan;
     product_zero_1 <= !enable || ((factor_zero || element_zero) && !factor_nan && !factor_inf && !element_nan);
-    product_sign_1 <= factor[15] ^ element[7];
+    product_sign_1 <= factor_sign ^ element[7];
     factor_frac_1  <= factor_frac;
     element_frac_1 <= element_frac;
     product_exp_1  <= product_exp;
@@ -183,16 +168,13 @@ module attn_accum_element (
   logic [11:0]       major;
   logic signed [9:0] major_exp;
   logic [4:0]        product_shift;
-  logic [4:0]        a_shift_low;
-  logic [4:0]        a_shift_high;
-  logic signed [9:0] a_offset_low;
-  logic signed [9:0] a_offset_high;
   logic [18:0]       product_aligned;
   logic [11:0]       product_below;
-  logic [17:0]       a_aligned_low;
-  logic [17:0]       a_aligned_high;
-  logic [7:0]        a_below_low;
-  logic [7:0]        a_below_high;
+  logic signed [9:0] a_offset;
+  logic [4:0]        a_shift;
+  logic [18:0]       a_aligned;
+  logic [7:0]        a_below;
+  logic              a_sticky;
   logic [17:0]       minor_product;
   logic [17:0]       minor_a;
   logic [17:0]       minor;
@@ -206,20 +188,15 @@ module attn_accum_element (
   assign product_below   = ~(12'hFFF << ((product_shift > 5'd6) ? product_shift - 5'd6 : 5'd0));
   assign minor_product   = {product_aligned[17:1], |(product & product_below)};
 
-  // a below the product: a's lead moves from window bit 17 down by
-  // top - offset, so both shifts are prepared before the product is known
-  assign a_offset_low   = -offset_1;
-  assign a_offset_high  = 10'sd1 - offset_1;
-  assign a_shift_low    = (a_offset_low > 10'sd19) ? 5'd19 : a_offset_low[4:0];
-  assign a_shift_high   = (a_offset_high > 10'sd19) ? 5'd19 : a_offset_high[4:0];
-  assign a_aligned_low  = {a_sig, 10'd0} >> a_shift_low;
-  assign a_aligned_high = {a_sig, 10'd0} >> a_shift_high;
-  assign a_below_low    = ~(8'hFF << ((a_shift_low > 5'd9) ? a_shift_low - 5'd9 : 5'd0));
-  assign a_below_high   = ~(8'hFF << ((a_shift_high > 5'd9) ? a_shift_high - 5'd9 : 5'd0));
-
-  assign minor_a = product_top
-                 ? {a_aligned_high[17:1], |(a_sig & a_below_high)}
-                 : {a_aligned_low[17:1],  |(a_sig & a_below_low)};
+  // a below the product: shifted before the product is known, with one spare
+  // place that the product's top bit fills or not
+  assign a_offset  = -offset_1;
+  assign a_shift   = (a_offset > 10'sd19) ? 5'd19 : a_offset[4:0];
+  assign a_aligned = {a_sig, 11'd0} >> a_shift;
+  assign a_below   = ~(8'hFF << ((a_shift > 5'd11) ? a_shift - 5'd11 : 5'd0));
+  assign a_sticky  = a_aligned[1] || a_aligned[0] || |(a_sig & a_below);
+  assign minor_a   = product_top ? {1'b0, a_aligned[18:3], a_sticky || a_aligned[2]}
+                                 : {a_aligned[18:2], a_sticky};
 
   assign minor = !both ? 18'd0 : (a_larger ? minor_product : minor_a);
 
@@ -280,7 +257,6 @@ module attn_accum_element (
   logic [19:0] sum_moved;
   logic        moved;
   logic [8:0]  far_kept;
-  logic signed [9:0] far_exp;
 
   assign major_window = {2'd0, major_2, 6'd0};
   assign minor_term   = subtract_2 ? ~{2'd0, minor_2} : {2'd0, minor_2};
@@ -292,14 +268,12 @@ module attn_accum_element (
 
   assign moved    = subtract_2 ? !sum_plain[17] : sum_plain[18];
   assign far_kept = !moved ? sum_here[18:10] : (subtract_2 ? sum_moved[17:9] : sum_moved[19:11]);
-  assign far_exp  = exp_2 + (!moved ? 10'sd0 : (subtract_2 ? -10'sd1 : 10'sd1));
 
   // Near path
   logic [3:0]  lead_zeros;
   logic [12:0] normalized;
   logic [5:0]  low_sum;
   logic [8:0]  near_kept;
-  logic signed [9:0] near_exp;
 
   always_comb begin
     lead_zeros = 4'd12;
@@ -313,29 +287,59 @@ module attn_accum_element (
   assign normalized = difference_2 << lead_zeros;
   assign low_sum    = {1'b0, normalized[4:0]} + {1'b0, draw_2[7:3]};
   assign near_kept  = {1'b0, normalized[12:5]} + 9'(low_sum[5]);
-  assign near_exp   = exp_2 + 10'sd2 - 10'(lead_zeros);
 
-  // Packing
-  logic [8:0]        kept;
-  logic signed [9:0] final_exp;
-  logic [6:0]        mantissa;
-  logic              zero;
-  logic [15:0]       value;
+  // Exponents are prepared for every lead and carry, each as
+  // {flush to zero, saturate to infinity, field}, before the sums settle
+  function automatic logic [9:0] exponent_code(input logic signed [9:0] exponent);
+    return {exponent < 10'sd1, exponent > 10'sd254, exponent[7:0]};
+  endfunction
 
-  assign kept      = near_2 ? near_kept : far_kept;
-  assign final_exp = (near_2 ? near_exp : far_exp) + 10'(kept[8]);
-  assign mantissa  = kept[8] ? 7'd0 : kept[6:0];
-  assign zero      = (near_2 && difference_2 == 13'd0) || final_exp < 10'sd1;
+  logic [9:0]  far_down;
+  logic [9:0]  far_same;
+  logic [9:0]  far_up;
+  logic [9:0]  far_up_2;
+  logic [9:0]  near_same;
+  logic [9:0]  near_up;
+  logic [9:0]  far_code;
+  logic [9:0]  near_code;
+  logic [9:0]  code;
+  logic [8:0]  kept;
+  logic [6:0]  mantissa;
+  logic [15:0] value;
+
+  assign far_down  = exponent_code(exp_2 - 10'sd1);
+  assign far_same  = exponent_code(exp_2);
+  assign far_up    = exponent_code(exp_2 + 10'sd1);
+  assign far_up_2  = exponent_code(exp_2 + 10'sd2);
+  assign near_same = exponent_code(exp_2 + 10'sd2 - 10'(lead_zeros));
+  assign near_up   = exponent_code(exp_2 + 10'sd3 - 10'(lead_zeros));
 
   always_comb begin
-    if (zero) begin
+    case ({moved, subtract_2, far_kept[8]})
+      3'b110:  far_code = far_down;
+      3'b111:  far_code = far_same;
+      3'b100:  far_code = far_up;
+      3'b101:  far_code = far_up_2;
+      3'b000,
+      3'b010:  far_code = far_same;
+      default: far_code = far_up;
+    endcase
+  end
+
+  assign near_code = near_kept[8] ? near_up : near_same;
+  assign code      = near_2 ? near_code : far_code;
+  assign kept      = near_2 ? near_kept : far_kept;
+  assign mantissa  = kept[8] ? 7'd0 : kept[6:0];
+
+  always_comb begin
+    if (code[9] || (near_2 && difference_2 == 13'd0)) begin
       value = 16'd0;
     end
-    else if (final_exp > 10'sd254) begin
+    else if (code[8]) begin
       value = {sign_2, 8'hFF, 7'd0};
     end
     else begin
-      value = {sign_2, final_exp[7:0], mantissa};
+      value = {sign_2, code[7:0], mantissa};
     end
   end
 

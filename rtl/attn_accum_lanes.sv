@@ -18,6 +18,35 @@ module attn_accum_lanes #(
   output logic [127:0] out_acc
 );
 
+  logic              ds_nan;
+  logic              ds_inf;
+  logic              ds_zero;
+  logic [6:0]        ds_frac;
+  logic signed [9:0] ds_exp;
+  logic              pp_nan;
+  logic              pp_inf;
+  logic              pp_zero;
+  logic [6:0]        pp_frac;
+  logic signed [9:0] pp_exp;
+
+  attn_accum_factor u_ds (
+    .magnitude (ds[14:0]),
+    .nan       (ds_nan),
+    .inf       (ds_inf),
+    .zero      (ds_zero),
+    .frac      (ds_frac),
+    .exponent  (ds_exp)
+  );
+
+  attn_accum_factor u_pp (
+    .magnitude (pp[14:0]),
+    .nan       (pp_nan),
+    .inf       (pp_inf),
+    .zero      (pp_zero),
+    .frac      (pp_frac),
+    .exponent  (pp_exp)
+  );
+
   // Element e of chunk c sits in bits 32c+8e+7:32c+8e of a row
   for (genvar e = 0; e < LANES; e++) begin : g_lane
     logic [7:0] q_element;
@@ -27,25 +56,35 @@ module attn_accum_lanes #(
     assign do_element = do_row[32*in_chunk + 8*e +: 8];
 
     attn_accum_element u_dk (
-      .clk     (clk),
-      .update  (in_valid),
-      .enable  (row_enable),
-      .running (in_acc[16*e +: 16]),
-      .factor  (ds),
-      .element (q_element),
-      .draw    (draws[8*e +: 8]),
-      .result  (out_acc[16*e +: 16])
+      .clk         (clk),
+      .update      (in_valid),
+      .enable      (row_enable),
+      .running     (in_acc[16*e +: 16]),
+      .factor_sign (ds[15]),
+      .factor_nan  (ds_nan),
+      .factor_inf  (ds_inf),
+      .factor_zero (ds_zero),
+      .factor_frac (ds_frac),
+      .factor_exp  (ds_exp),
+      .element     (q_element),
+      .draw        (draws[8*e +: 8]),
+      .result      (out_acc[16*e +: 16])
     );
 
     attn_accum_element u_dv (
-      .clk     (clk),
-      .update  (in_valid),
-      .enable  (row_enable),
-      .running (in_acc[64 + 16*e +: 16]),
-      .factor  (pp),
-      .element (do_element),
-      .draw    (draws[32 + 8*e +: 8]),
-      .result  (out_acc[64 + 16*e +: 16])
+      .clk         (clk),
+      .update      (in_valid),
+      .enable      (row_enable),
+      .running     (in_acc[64 + 16*e +: 16]),
+      .factor_sign (pp[15]),
+      .factor_nan  (pp_nan),
+      .factor_inf  (pp_inf),
+      .factor_zero (pp_zero),
+      .factor_frac (pp_frac),
+      .factor_exp  (pp_exp),
+      .element     (do_element),
+      .draw        (draws[32 + 8*e +: 8]),
+      .result      (out_acc[64 + 16*e +: 16])
     );
   end
 
