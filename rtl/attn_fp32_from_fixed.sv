@@ -35,8 +35,24 @@ module attn_fp32_from_fixed (
     .count (leading)
   );
 
+  // Negation keeps the trailing zeros, so the sticky bit of the rounding
+  // can come from them and the shift, beside the shifter.
+  logic [16:0] low_reversed;
+  logic [4:0]  trailing;
+
+  assign low_reversed = {<<{value[16:0]}};
+
+  attn_leading_zeros #(
+    .WIDTH (17),
+    .COUNT (5)
+  ) u_trailing (
+    .bits  (low_reversed),
+    .count (trailing)
+  );
+
   logic [41:0] magnitude_1;
   logic [5:0]  leading_1;
+  logic [4:0]  trailing_1;
   logic        power_1;
   logic        negative_1;
   logic        zero_1;
@@ -45,6 +61,7 @@ module attn_fp32_from_fixed (
   always_ff @(posedge clk) begin
     magnitude_1 <= magnitude;
     leading_1   <= leading;
+    trailing_1  <= trailing;
     power_1     <= negative & ((ones & magnitude) == '0);
     negative_1  <= negative;
     zero_1      <= (value == '0);
@@ -57,14 +74,16 @@ module attn_fp32_from_fixed (
 
   // A power of two leaves the shift one place too far, where its single one
   // drops out and the zero fraction is already right.
-  logic [40:0] normal;
-  logic [7:0]  exponent;
-  logic        round_up;
-  logic [30:0] rounded;
+  logic [40:17] normal;
+  logic [7:0]   exponent;
+  logic         sticky;
+  logic         round_up;
+  logic [30:0]  rounded;
 
-  assign normal   = 41'(magnitude_1 << leading_1);
+  assign normal   = 24'((magnitude_1 << leading_1) >> 17);
   assign exponent = 8'd150 - 8'(leading_1) + 8'(power_1);
-  assign round_up = normal[17] & ((|normal[16:0]) | normal[18]);
+  assign sticky   = (7'(trailing_1) + 7'(leading_1)) < 7'd17;
+  assign round_up = normal[17] & (sticky | normal[18]);
   assign rounded  = {exponent, normal[40:18]} + 31'(round_up);
 
   always_ff @(posedge clk) begin
