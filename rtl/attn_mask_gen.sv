@@ -25,6 +25,7 @@ module attn_mask_gen (
   logic [31:0] x0;
   logic [31:0] x1;
   logic [4:0]  round;
+  logic [4:0]  round_next;
   logic        running;
   logic        done;
   logic [28:0] group;
@@ -42,16 +43,53 @@ module attn_mask_gen (
   assign key2       = 32'h1BD11BDA ^ seed_lo ^ seed_hi;
   assign counter_x0 = {1'b0, head, row};
 
+  // Controls of the coming round are registered to keep their decoding off
+  // the path through the sums. Key words are selected one-hot (k0, k1, k2).
+  logic       inject;
+  logic       settle;
+  logic [2:0] x0_select;
+  logic [2:0] x1_select;
+  logic       inject_q;
+  logic       settle_q;
+  logic [2:0] x0_select_q;
+  logic [2:0] x1_select_q;
+  logic [2:0] word;
+
+  always_comb begin
+    case (round_next[4:2])
+      3'd0, 3'd3: word = 3'b010;
+      3'd1, 3'd4: word = 3'b100;
+      default:    word = 3'b001;
+    endcase
+  end
+
+  assign inject    = round_next[1:0] == 2'd3;
+  assign settle    = round_next[1:0] == 2'd0;
+  assign x0_select = (round_next == 5'd0) ? 3'b001 : (inject ? word : 3'b000);
+  assign x1_select = settle ? word : 3'b000;
+
+  always_ff @(posedge clk) begin
+    inject_q    <= inject;
+    settle_q    <= settle;
+    x0_select_q <= x0_select;
+    x1_select_q <= x1_select;
+  end
+
   attn_threefry_round u_round (
-    .round  (round),
-    .key0   (seed_lo),
-    .key1   (seed_hi),
-    .key2   (key2),
-    .x0_in  (x0),
-    .x1_in  (x1),
-    .x0_out (round_x0),
-    .x1_out (round_x1),
-    .x1_sum (round_sum)
+    .rotation  (round[2:0]),
+    .inject    (inject_q),
+    .settle    (settle_q),
+    .count     (settle_q ? round[4:2] : 3'd0),
+    .x0_select (x0_select_q),
+    .x1_select (x1_select_q),
+    .key0      (seed_lo),
+    .key1      (seed_hi),
+    .key2      (key2),
+    .x0_in     (x0),
+    .x1_in     (x1),
+    .x0_out    (round_x0),
+    .x1_out    (round_x1),
+    .x1_sum    (round_sum)
   );
 
   // A finished group moves up when the current one is empty or used up
@@ -59,20 +97,31 @@ module attn_mask_gen (
   assign swap     = done && (!current_valid || last_key);
 
   // Engine control
+  always_comb begin
+    if (start || swap) begin
+      round_next = 5'd0;
+    end
+    else if (running) begin
+      round_next = round + 5'd1;
+    end
+    else begin
+      round_next = round;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       running <= 1'b0;
       done    <= 1'b0;
       round   <= 5'd0;
     end
-    else if (start || swap) begin
-      running <= 1'b1;
-      done    <= 1'b0;
-      round   <= 5'd0;
-    end
-    else if (running) begin
-      round <= round + 5'd1;
-      if (round == 5'(ROUNDS - 1)) begin
+    else begin
+      round <= round_next;
+      if (start || swap) begin
+        running <= 1'b1;
+        done    <= 1'b0;
+      end
+      else if (running && round == 5'(ROUNDS - 1)) begin
         running <= 1'b0;
         done    <= 1'b1;
       end

@@ -78,16 +78,29 @@ module attn_round_gen (
       assign in_x1 = stage_x1[r-1];
     end
 
+    // Controls of round r
+    localparam int         WORD      = (r / 4 + 1) % 3;
+    localparam logic       INJECT    = r % 4 == 3;
+    localparam logic       SETTLE    = r % 4 == 0;
+    localparam logic [2:0] COUNT     = SETTLE ? 3'(r / 4) : 3'd0;
+    localparam logic [2:0] X0_SELECT = (r == 0) ? 3'b001 : (INJECT ? 3'(1 << WORD) : 3'b000);
+    localparam logic [2:0] X1_SELECT = SETTLE ? 3'(1 << WORD) : 3'b000;
+
     attn_threefry_round u_round (
-      .round  (5'(r)),
-      .key0   (seed_lo),
-      .key1   (seed_hi),
-      .key2   (key2),
-      .x0_in  (in_x0),
-      .x1_in  (in_x1),
-      .x0_out (round_x0[r]),
-      .x1_out (round_x1[r]),
-      .x1_sum ()
+      .rotation  (3'(r % 8)),
+      .inject    (INJECT),
+      .settle    (SETTLE),
+      .count     (COUNT),
+      .x0_select (X0_SELECT),
+      .x1_select (X1_SELECT),
+      .key0      (seed_lo),
+      .key1      (seed_hi),
+      .key2      (key2),
+      .x0_in     (in_x0),
+      .x1_in     (in_x1),
+      .x0_out    (round_x0[r]),
+      .x1_out    (round_x1[r]),
+      .x1_sum    ()
     );
 
     always_ff @(posedge clk) begin

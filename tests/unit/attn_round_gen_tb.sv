@@ -49,27 +49,48 @@ module attn_round_gen_tb;
   logic [31:0] chain_key1;
   logic [31:0] chain_x0 [21];
   logic [31:0] chain_x1 [21];
-  logic [31:0] chain_sum [20];
+  logic [31:0] chain_sum [21];
   logic [63:0] chain_out;
 
   assign chain_x0[0] = chain_ctr0;
   assign chain_x1[0] = chain_ctr1;
 
-  for (genvar r = 0; r < 20; r++) begin : g_chain
+  // Round 20 only completes word 1
+  for (genvar r = 0; r <= 20; r++) begin : g_chain
+    localparam int         WORD      = (r / 4 + 1) % 3;
+    localparam logic       INJECT    = r % 4 == 3;
+    localparam logic       SETTLE    = r % 4 == 0;
+    localparam logic [2:0] COUNT     = SETTLE ? 3'(r / 4) : 3'd0;
+    localparam logic [2:0] X0_SELECT = (r == 0) ? 3'b001 : (INJECT ? 3'(1 << WORD) : 3'b000);
+    localparam logic [2:0] X1_SELECT = SETTLE ? 3'(1 << WORD) : 3'b000;
+
+    logic [31:0] x0_out;
+    logic [31:0] x1_out;
+
     attn_threefry_round u_round (
-      .round  (5'(r)),
-      .key0   (chain_key0),
-      .key1   (chain_key1),
-      .key2   (32'h1BD11BDA ^ chain_key0 ^ chain_key1),
-      .x0_in  (chain_x0[r]),
-      .x1_in  (chain_x1[r]),
-      .x0_out (chain_x0[r+1]),
-      .x1_out (chain_x1[r+1]),
-      .x1_sum (chain_sum[r])
+      .rotation  (3'(r % 8)),
+      .inject    (INJECT),
+      .settle    (SETTLE),
+      .count     (COUNT),
+      .x0_select (X0_SELECT),
+      .x1_select (X1_SELECT),
+      .key0      (chain_key0),
+      .key1      (chain_key1),
+      .key2      (32'h1BD11BDA ^ chain_key0 ^ chain_key1),
+      .x0_in     (chain_x0[r]),
+      .x1_in     (chain_x1[r]),
+      .x0_out    (x0_out),
+      .x1_out    (x1_out),
+      .x1_sum    (chain_sum[r])
     );
+
+    if (r < 20) begin : g_next
+      assign chain_x0[r+1] = x0_out;
+      assign chain_x1[r+1] = x1_out;
+    end
   end
 
-  assign chain_out = {chain_x1[20] + chain_key0 + 32'd5, chain_x0[20]};
+  assign chain_out = {chain_sum[20], chain_x0[20]};
 
   task automatic check_vector(input logic [31:0] ctr0, ctr1, key0, key1, input logic [63:0] expected);
     chain_ctr0 = ctr0;
