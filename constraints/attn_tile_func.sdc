@@ -1,0 +1,73 @@
+# =============================================================================
+# attn_tile_func.sdc      Functional-mode constraints of the tile
+# =============================================================================
+
+# Times in ps, capacitances in fF
+
+# -----------------------------------------------------------------------------
+# Clock
+# -----------------------------------------------------------------------------
+
+create_clock -name clk -period 909 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold  8  [get_clocks clk]
+set_clock_transition 50 [get_clocks clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# On-chip variation
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late  -cell_delay -net_delay 1.05
+
+# -----------------------------------------------------------------------------
+# Design rules, drivers and loads
+# -----------------------------------------------------------------------------
+
+set_max_transition 150 [current_design]
+set_max_transition 75  -clock_path [all_clocks]
+set_max_fanout     24  [current_design]
+
+# Timing views are written without port drivers, because the view would
+# otherwise count the clock driver into every arc.
+if {![info exists ::timing_views] || !$::timing_views} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# -----------------------------------------------------------------------------
+# Abutted ports
+# -----------------------------------------------------------------------------
+
+# Each port is a register in one tile to a register in the next. The
+# neighbour takes 477 ps of the cycle outside the port, and its data may change
+# up to 70 ps before this tile's mean clock edge, so hold is mended here.
+set abutted_inputs  [get_ports {kin_* dsin_* scan_in*}]
+set abutted_outputs [get_ports {kout_* dsout_* scan_out*}]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+set_input_delay  {*}$outside -max 477 $abutted_inputs
+set_input_delay  {*}$outside -min -70 $abutted_inputs
+set_output_delay {*}$outside -max 477 $abutted_outputs
+set_output_delay {*}$outside -min 0   $abutted_outputs
+
+# -----------------------------------------------------------------------------
+# Test controls
+# -----------------------------------------------------------------------------
+
+# scan_en and test_mode are static while clk runs, so they have no input delay.
+# The buffered feedthrough to the next tile is bounded at 150 ps.
+set_max_delay -ignore_clock_latency 150 -from [get_ports scan_en] -to [get_ports scan_en_out]
+
+# test_mode feeds through to the next tile like scan_en, bounded at 150 ps.
+set_max_delay -ignore_clock_latency 150 -from [get_ports test_mode] -to [get_ports test_mode_out]
+
+# The static test controls must settle at this tile's registers and clock gate
+# within one clock period.
+set_max_delay -ignore_clock_latency 909 -from [get_ports {scan_en test_mode}]
+
+# The test controls do not change while clk runs, so their hold is not checked.
+set_false_path -hold -from [get_ports {scan_en test_mode}]

@@ -1,0 +1,67 @@
+# =============================================================================
+# attn_tile.toml      Sign-off configuration of the attention tile
+# =============================================================================
+
+include = "signoff/attn_tile.limits.toml"
+design  = "designs/attn_tile.json"
+
+[files]
+synth = "build/attn_tile/1_synth.v"
+def   = "build/attn_tile/6_final.def"
+gds   = "build/attn_tile/6_final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/attn_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/attn_tile_shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Port budgets
+# -----------------------------------------------------------------------------
+
+[timing]
+max_slew_ns = 0.150
+max_fanout  = 24
+
+[[timing.port]]                     # abutted neighbour, register to register
+name      = ["kin_*", "kout_*", "dsin_*", "dsout_*", "scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [-0.070, 0.477]
+output_ns = [0.0, 0.477]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]                     # abutted neighbour while shifting
+name      = ["kin_*", "kout_*", "dsin_*", "dsout_*", "scan_in*", "scan_out*"]
+modes     = ["shift"]
+input_ns  = [-0.070, 6.0]
+output_ns = [0.0, 6.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]                     # clock and test feedthroughs
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# -----------------------------------------------------------------------------
+# Crossings and inserted logic
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_en", "test_mode"]
+reason = "test controls that hold still while clk runs; shift holds them by case analysis"
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted by the layout flow"
