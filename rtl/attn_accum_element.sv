@@ -48,15 +48,24 @@ module attn_accum_element (
     element_exp  = 10'(element[6:3]);
     if (element[6:3] == 4'd0) begin
       casez (element[2:0])
-        3'b1??:  begin element_frac = {element[1:0], 1'b0}; element_exp = 10'sd0;  end
-        3'b01?:  begin element_frac = {element[0], 2'b0};   element_exp = -10'sd1; end
-        default: begin element_frac = 3'd0;                 element_exp = -10'sd2; end
+        3'b1??: begin
+          element_frac = {element[1:0], 1'b0};
+          element_exp  = 10'sd0;
+        end
+        3'b01?: begin
+          element_frac = {element[0], 2'b0};
+          element_exp  = -10'sd1;
+        end
+        default: begin
+          element_frac = 3'd0;
+          element_exp  = -10'sd2;
+        end
       endcase
     end
   end
 
-  // Biased exponent of the product's bit 10, and how far a's lead sits above
-  // it; the factor's part is ready before the element is selected
+  // Biased exponent of the product's bit 10 and the offset of a's lead above
+  // it. The factor's part is formed while the element is being selected.
   assign factor_base = factor_exp - 10'sd7;
   assign a_base      = 10'(running[14:7]) - factor_base;
   assign product_exp = factor_base + element_exp;
