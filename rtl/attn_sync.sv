@@ -1,0 +1,22 @@
+// =============================================================================
+// attn_sync.sv      Two-flop level synchronizer
+// =============================================================================
+
+// No reset: the output follows the foreign level two edges after the clock
+// runs, and a reset would only show a false zero after its release.
+module attn_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] stage;
+
+  always_ff @(posedge clk) begin
+    stage <= d;
+    q     <= stage;
+  end
+
+endmodule
