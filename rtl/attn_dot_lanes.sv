@@ -117,8 +117,10 @@ module attn_dot_lanes #(
       end
     end
 
+    // A NaN picked up in an idle cycle lies in the rows of the same key,
+    // whose sum is then NaN anyway.
     always_ff @(posedge clk) begin
-      nan_1[dot] <= in_valid & (|lane_nan);
+      nan_1[dot] <= |lane_nan;
     end
   end
 

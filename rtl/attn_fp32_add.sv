@@ -19,8 +19,6 @@ module attn_fp32_add (
   logic        b_max;
   logic        a_nan;
   logic        b_nan;
-  logic [30:0] a_magnitude;
-  logic [30:0] b_magnitude;
   logic        swap;
   logic [7:0]  a_ahead;
   logic [7:0]  b_ahead;
@@ -32,9 +30,7 @@ module attn_fp32_add (
   assign b_max       = b[30:23] == 8'hFF;
   assign a_nan       = a_max & (a[22:0] != '0);
   assign b_nan       = b_max & (b[22:0] != '0);
-  assign a_magnitude = a_zero ? '0 : a[30:0];
-  assign b_magnitude = b_zero ? '0 : b[30:0];
-  assign swap        = b_magnitude > a_magnitude;
+  assign swap        = b[30:0] > a[30:0];
   assign a_ahead     = a[30:23] - b[30:23];
   assign b_ahead     = b[30:23] - a[30:23];
   assign distance    = swap ? b_ahead : a_ahead;
@@ -51,12 +47,13 @@ module attn_fp32_add (
   logic        both_zero_1;
   logic        zero_sign_1;
 
-  // The small operand is flushed, so a zero shifts in as zero
+  // A flushed operand never wins the order against a normal one, and two
+  // of them give a signed zero below, so only the small one is cleared.
   always_ff @(posedge clk) begin
     large_exponent_1    <= swap ? b[30:23] : a[30:23];
     large_significand_1 <= swap ? {1'b1, b[22:0]} : {1'b1, a[22:0]};
-    small_significand_1 <= swap ? {1'b1, a_magnitude[22:0]} & {24{~a_zero}}
-                                : {1'b1, b_magnitude[22:0]} & {24{~b_zero}};
+    small_significand_1 <= swap ? {1'b1, a[22:0]} & {24{~a_zero}}
+                                : {1'b1, b[22:0]} & {24{~b_zero}};
     distance_1          <= (distance[7:5] != '0) ? 5'd31 : distance[4:0];
     sign_1              <= swap ? b[31] : a[31];
     subtract_1          <= a[31] ^ b[31];

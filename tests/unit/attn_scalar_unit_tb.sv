@@ -58,6 +58,9 @@ module attn_scalar_unit_tb;
     logic [31:0] dp;
     logic        keep;
     logic        enable;
+    logic [31:0] p;
+    logic [31:0] gradient;
+    logic [31:0] difference;
   } result_t;
 
   result_t expected [$];
@@ -65,6 +68,34 @@ module attn_scalar_unit_tb;
   int      errors = 0;
   int      checked = 0;
   int      key_count = 0;
+
+  // BF16 results hide most bits of p, dp' and t, so these are also probed
+  // inside the unit, at the cycles of the registers that hold them.
+  localparam int GRADIENT_CYCLE    = 5;
+  localparam int PROBABILITY_CYCLE = 9;
+  localparam int DIFFERENCE_CYCLE  = 10;
+
+  always @(posedge clk) begin
+    foreach (expected[index]) begin
+      longint start;
+      start = expected[index].due - longint'(LATENCY);
+      if (cycle == start + longint'(GRADIENT_CYCLE) && dut.dp_kept !== expected[index].gradient) begin
+        $error("key %0d: dp' %h, expected %h", expected[index].key, dut.dp_kept,
+               expected[index].gradient);
+        errors++;
+      end
+      if (cycle == start + longint'(PROBABILITY_CYCLE) && dut.probability_held !== expected[index].p) begin
+        $error("key %0d: p %h, expected %h", expected[index].key, dut.probability_held,
+               expected[index].p);
+        errors++;
+      end
+      if (cycle == start + longint'(DIFFERENCE_CYCLE) && dut.difference !== expected[index].difference) begin
+        $error("key %0d: t %h, expected %h", expected[index].key, dut.difference,
+               expected[index].difference);
+        errors++;
+      end
+    end
+  end
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -84,10 +115,10 @@ module attn_scalar_unit_tb;
           want = expected.pop_front();
           checked++;
           if (want.due != cycle || out_ds !== want.ds || out_pp !== want.pp) begin
-            $error({"key %0d: got dS %h p' %h at cycle %0d, expected %h %h at cycle %0d ",
-                    "(scale %h factor %h L %h D %h s %h dp %h keep %b enable %b)"},
-                   want.key, out_ds, out_pp, cycle, want.ds, want.pp, want.due, scale, factor,
-                   l_value, d_value, want.s, want.dp, want.keep, want.enable);
+            $error("key %0d: got dS %h p' %h at cycle %0d, expected %h %h at cycle %0d",
+                   want.key, out_ds, out_pp, cycle, want.ds, want.pp, want.due);
+            $display("  scale %h factor %h L %h D %h s %h dp %h keep %b enable %b", scale, factor,
+                     l_value, d_value, want.s, want.dp, want.keep, want.enable);
             errors++;
           end
         end
@@ -113,6 +144,7 @@ module attn_scalar_unit_tb;
     SUM_CANCEL,
     SUM_TINY,
     SUM_INFINITE,
+    SUM_TIE,
     DS_TIE,
     PP_TIE,
     DS_INFINITE,
@@ -126,7 +158,7 @@ module attn_scalar_unit_tb;
   int    corner_count [CORNERS];
   string corner_name [CORNERS] = '{
     "p NaN", "p infinite", "p zero", "p one", "a saturated", "a at 2^32", "b saturated",
-    "dp' tie", "dp' tiny", "dp' infinite", "t cancelled", "t tiny", "t infinite", "dS tie",
+    "dp' tie", "dp' tiny", "dp' infinite", "t cancelled", "t tiny", "t infinite", "t tie", "dS tie",
     "p' tie", "dS infinite", "dS tiny", "subnormal input", "key dropped", "row disabled"
   };
 
@@ -140,6 +172,32 @@ module attn_scalar_unit_tb;
     product = 48'({1'b1, a[22:0]}) * 48'({1'b1, b[22:0]});
     low = product[47] ? 48 - kept : 47 - kept;
     return product[low - 1] && ((product & ((48'd1 << (low - 1)) - 1)) == 0);
+  endfunction
+
+  // Rounding of an exact FP32 sum
+  function automatic logic sum_tie(input logic [31:0] a, input logic [31:0] b);
+    logic        sign_a;
+    logic        sign_b;
+    class_t      kind_a;
+    class_t      kind_b;
+    logic [23:0] sig_a;
+    logic [23:0] sig_b;
+    int          exp_a;
+    int          exp_b;
+    logic        sign;
+    wide_t       magnitude;
+    int          shift;
+    fp32_unpack(a, sign_a, kind_a, sig_a, exp_a);
+    fp32_unpack(b, sign_b, kind_b, sig_b, exp_b);
+    if (kind_a != FINITE || kind_b != FINITE || sig_a == 0 || sig_b == 0) begin
+      return 1'b0;
+    end
+    signed_add(sign_a, to_wide(64'(sig_a), exp_a), sign_b, to_wide(64'(sig_b), exp_b), sign, magnitude);
+    shift = msb_of(magnitude) - 23;
+    if (shift < 1) begin
+      return 1'b0;
+    end
+    return magnitude[shift - 1] && ((magnitude & ((wide_t'(1) << (shift - 1)) - 1)) == 0);
   endfunction
 
   function automatic int biased(input logic [31:0] value);
@@ -183,6 +241,7 @@ module attn_scalar_unit_tb;
     if (difference[30:0] == 31'h7F800000 && gradient[30:23] != 8'hFF && d_value[30:23] != 8'hFF) begin
       corner_count[SUM_INFINITE]++;
     end
+    if (sum_tie(gradient, {~d_value[31], d_value[30:0]})) corner_count[SUM_TIE]++;
     if (enable && product_tie(p, difference, 8)) corner_count[DS_TIE]++;
     if (enable && keep && product_tie(p, factor, 8)) corner_count[PP_TIE]++;
     if (enable && p[30:23] != 8'hFF && difference[30:23] != 8'hFF && p[30:23] != 0
@@ -265,6 +324,9 @@ module attn_scalar_unit_tb;
     params.factor = factor;
     params.rows = 4'd1;
     scalar(params, enable ? 0 : 1, s, dp, l_value, d_value, keep, entry.ds, entry.pp);
+    entry.p = exp2_p(scale, s, l_value);
+    entry.gradient = keep ? fp32_mul(dp, factor) : 32'd0;
+    entry.difference = fp32_add(entry.gradient, {~d_value[31], d_value[30:0]});
     cover_key(s, dp, keep, enable);
 
     @(negedge clk);
@@ -376,7 +438,7 @@ module attn_scalar_unit_tb;
     directed(32'h3F800000, 32'h1FFFFFFE, 1'b1, 1'b1, 16'h0000, 16'h2000);
 
     for (int pass = 0; pass < PASSES; pass++) begin
-      mode = $urandom % 6;
+      mode = $urandom % 7;
       spread = 3;
       specials = 3;
       scale_center = random_range(120, 130);
@@ -425,6 +487,12 @@ module attn_scalar_unit_tb;
         factor = 32'h3F800000;
       end
 
+      // Short significands a few places apart, so t rounds at ties
+      if (mode == 4) begin
+        factor = 32'h3F800000;
+        d_value[12:0] = 13'd0;
+      end
+
       // x with few significant bits, so p is often a table entry or 2^n
       if (mode == 3) begin
         scale = 32'h3F800000;
@@ -442,6 +510,9 @@ module attn_scalar_unit_tb;
         end
         if (mode == 3) begin
           s = {1'($urandom), 8'(random_range(120, 133)), 7'($urandom), 16'd0};
+        end
+        if (mode == 4 && d_value[30:23] > 30 && d_value[30:23] < 225) begin
+          dp = {1'($urandom), 8'(int'(d_value[30:23]) + random_range(-28, 28)), 10'($urandom), 13'd0};
         end
         send_key(s, dp, $urandom % 4 != 0, $urandom % 8 != 0);
         if ($urandom % 4 == 0) begin
