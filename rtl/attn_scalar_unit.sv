@@ -21,10 +21,9 @@ module attn_scalar_unit (
 
   localparam int LATENCY = 14;
 
-  // One multiplier serves the five products of a key, issued this many
-  // cycles after in_valid. Keys arrive at least 16 cycles apart, so the
-  // issues of two keys never meet.
-  localparam int ISSUE_SCORE    = 0;
+  // One multiplier serves the five products of a key, SCALE * s with
+  // in_valid and the others this many cycles later. Keys arrive at least 16
+  // cycles apart, so the issues of two keys never meet.
   localparam int ISSUE_GRADIENT = 1;
   localparam int ISSUE_SLOPE    = 5;
   localparam int ISSUE_KEPT     = 9;
