@@ -26,7 +26,7 @@ module attn_scalar_unit (
   // cycles apart, so the issues of two keys never meet.
   localparam int ISSUE_GRADIENT = 1;
   localparam int ISSUE_SLOPE    = 5;
-  localparam int ISSUE_KEPT     = 9;
+  localparam int ISSUE_PP       = 9;
   localparam int ISSUE_DS       = 10;
   localparam int PRODUCT_CYCLES = 3;
 
@@ -74,9 +74,9 @@ module attn_scalar_unit (
 
   assign operand_a = ({32{valid_delay[ISSUE_GRADIENT]}} & dp_held)
                    | ({32{valid_delay[ISSUE_SLOPE]}} & 32'(slope))
-                   | ({32{valid_delay[ISSUE_KEPT] | valid_delay[ISSUE_DS]}} & probability_held)
+                   | ({32{valid_delay[ISSUE_PP] | valid_delay[ISSUE_DS]}} & probability_held)
                    | ({32{in_valid}} & scale);
-  assign operand_b = ({32{valid_delay[ISSUE_GRADIENT] | valid_delay[ISSUE_KEPT]}} & factor)
+  assign operand_b = ({32{valid_delay[ISSUE_GRADIENT] | valid_delay[ISSUE_PP]}} & factor)
                    | ({32{valid_delay[ISSUE_SLOPE]}} & 32'(fraction))
                    | ({32{valid_delay[ISSUE_DS]}} & difference)
                    | ({32{in_valid}} & in_s);
@@ -181,7 +181,7 @@ module attn_scalar_unit (
     .nan      (product_nan),
     .inf      (product_inf),
     .zero     (product_zero),
-    .clear    (~enable_held | (valid_delay[ISSUE_KEPT + PRODUCT_CYCLES] & ~keep_held)),
+    .clear    (~enable_held | (valid_delay[ISSUE_PP + PRODUCT_CYCLES] & ~keep_held)),
     .result   (rounded)
   );
 

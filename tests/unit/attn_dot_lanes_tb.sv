@@ -86,6 +86,84 @@ module attn_dot_lanes_tb;
   end
 
   // ===========================================================================
+  // Coverage of the corners
+  // ===========================================================================
+
+  typedef enum int {
+    SUM_NAN,
+    SUM_ZERO,
+    SUM_NEGATIVE,
+    SUM_EXACT,
+    SUM_ROUNDED,
+    TIE_DOWN,
+    TIE_UP,
+    SUM_LARGE,
+    SUM_SMALLEST,
+    CORNERS
+  } corner_t;
+
+  int    corner_count [CORNERS];
+  string corner_name [CORNERS] = '{
+    "NaN", "zero", "negative", "exact", "rounded", "tie to even below", "tie to even above",
+    "above 2^22", "2^-18"
+  };
+
+  task automatic cover_dot(input logic [511:0] row, input logic [511:0] key);
+    longint sum;
+    longint magnitude;
+    logic   nan_seen;
+    int     top;
+    longint below;
+    longint half;
+
+    sum = 0;
+    nan_seen = 1'b0;
+    for (int e = 0; e < 64; e++) begin
+      nan_seen = nan_seen | e4m3_is_nan(row[8*e +: 8]) | e4m3_is_nan(key[8*e +: 8]);
+      sum = sum + e4m3_units(row[8*e +: 8]) * e4m3_units(key[8*e +: 8]);
+    end
+    if (nan_seen) begin
+      corner_count[SUM_NAN]++;
+      return;
+    end
+    if (sum == 0) begin
+      corner_count[SUM_ZERO]++;
+      return;
+    end
+    if (sum < 0) begin
+      corner_count[SUM_NEGATIVE]++;
+    end
+    magnitude = (sum < 0) ? -sum : sum;
+    top = 0;
+    for (int bit_index = 0; bit_index < 63; bit_index++) begin
+      if (magnitude[bit_index]) begin
+        top = bit_index;
+      end
+    end
+    if (magnitude == 1) begin
+      corner_count[SUM_SMALLEST]++;
+    end
+    if (top >= 40) begin
+      corner_count[SUM_LARGE]++;
+    end
+    if (top < 24) begin
+      corner_count[SUM_EXACT]++;
+      return;
+    end
+    below = magnitude & ((longint'(1) << (top - 23)) - 1);
+    half = longint'(1) << (top - 24);
+    if (below == half) begin
+      corner_count[magnitude[top - 23] ? TIE_UP : TIE_DOWN]++;
+    end
+    else if (below != 0) begin
+      corner_count[SUM_ROUNDED]++;
+    end
+    else begin
+      corner_count[SUM_EXACT]++;
+    end
+  endtask
+
+  // ===========================================================================
   // Stimulus
   // ===========================================================================
 
@@ -238,6 +316,8 @@ module attn_dot_lanes_tb;
           result_t entry;
           entry.s = dot_fp32(q, k);
           entry.dp = dot_fp32(dout, v);
+          cover_dot(q, k);
+          cover_dot(dout, v);
           entry.due = cycle + longint'(LATENCY);
           entry.key = key_count;
           expected.push_back(entry);
@@ -330,6 +410,13 @@ module attn_dot_lanes_tb;
     if (expected.size() != 0) begin
       $error("%0d results missing at the end", expected.size());
       errors++;
+    end
+    for (int corner = 0; corner < CORNERS; corner++) begin
+      $display("%s: %0d", corner_name[corner], corner_count[corner]);
+      if (corner_count[corner] == 0) begin
+        $error("%s never reached", corner_name[corner]);
+        errors++;
+      end
     end
     if (errors != 0 || checked != key_count) begin
       $fatal(1, "BENCH FAIL: %0d errors, %0d of %0d keys checked", errors, checked, key_count);
