@@ -34,28 +34,29 @@ module attn_always_on (
 );
 
   logic        wake;
+
+  // dS queue, four entries
+  logic [15:0] queue_entry [4];
+  logic [2:0]  write_pointer;
+  logic [2:0]  read_pointer;
   logic        queue_nonempty;
-  logic [15:0] queue_head;
+  logic        queue_pop;
 
   // Reset, wake and position chains
   always_ff @(posedge clk) begin
-    rst <= kin_reset;
+    rst  <= kin_reset;
+    wake <= kin_wake;
   end
 
+  // The next position is registered on its own, so the output leaves a
+  // register like every other port.
   always_ff @(posedge clk) begin
-    if (rst)
-      wake <= 1'b0;
-    else
-      wake <= kin_wake;
+    position      <= kin_position;
+    kout_position <= kin_position + 4'd1;
   end
 
-  always_ff @(posedge clk) begin
-    position <= kin_position;
-  end
-
-  assign kout_reset    = rst;
-  assign kout_wake     = wake;
-  assign kout_position = position + 4'd1;
+  assign kout_reset = rst;
+  assign kout_wake  = wake;
 
   // Root gate enable
   // The cell latches the enable while clk is low, so a value registered at
@@ -66,20 +67,27 @@ module attn_always_on (
   end
 
   // dS queue
-  // A result pulse comes from the gated side. The tile counts it as busy
-  // until the pulse has been clocked away, so it is taken exactly once.
-  attn_result_queue #(
-    .DEPTH (4),
-    .WIDTH (16)
-  ) u_queue (
-    .clk       (clk),
-    .rst       (rst),
-    .push      (result_valid),
-    .push_data (result_ds),
-    .pop       (~dsin_valid),
-    .head      (queue_head),
-    .nonempty  (queue_nonempty)
-  );
+  // The pop follows dsin_valid, which arrives late from the east neighbour,
+  // so the queue is a ring whose pop moves only the read pointer. A result
+  // pulse comes from the gated side, and the tile counts it as busy until it
+  // has been clocked away, so it is taken exactly once.
+  always_ff @(posedge clk) begin
+    if (result_valid)
+      queue_entry[write_pointer[1:0]] <= result_ds;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+    end else begin
+      write_pointer <= write_pointer + 3'(result_valid);
+      read_pointer  <= read_pointer + 3'(queue_pop);
+    end
+  end
+
+  assign queue_nonempty = read_pointer != write_pointer;
+  assign queue_pop      = queue_nonempty & ~dsin_valid;
 
   // Chain register, eastern values first
   always_ff @(posedge clk) begin
@@ -94,7 +102,7 @@ module attn_always_on (
       dsout_data <= dsin_data;
       dsout_tag  <= dsin_tag;
     end else begin
-      dsout_data <= queue_head;
+      dsout_data <= queue_entry[read_pointer[1:0]];
       dsout_tag  <= position;
     end
   end

@@ -308,11 +308,11 @@ module attn_tile_smoke_tb;
                        load: kin_load, wake: kin_wake, reset: kin_reset, position: kin_position};
     acc_history[0] = acc_now;
 
-    // Wake, reset and position one cycle later, wake cleared by the tile's reset
+    // Wake, reset and position one cycle later
     expected = history[1];
     if (cycle >= 2) begin
-      if (kout_wake !== (expected.wake & ~history[2].reset)) begin
-        $error("kout_wake %b, expected %b", kout_wake, expected.wake & ~history[2].reset);
+      if (kout_wake !== expected.wake) begin
+        $error("kout_wake %b, expected %b", kout_wake, expected.wake);
         errors++;
       end
       if (kout_reset !== expected.reset || kout_position !== expected.position + 4'd1) begin
