@@ -18,43 +18,45 @@ module attn_result_queue #(
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
   logic [COUNT_BITS-1:0] count;
-  logic [COUNT_BITS-1:0] count_after_pop;
+  logic [COUNT_BITS-1:0] count_pushed;
   logic                  pop_taken;
   logic [WIDTH-1:0]      entry [DEPTH];
 
-  assign nonempty        = count != '0;
-  assign pop_taken       = pop & nonempty;
-  assign count_after_pop = count - COUNT_BITS'(pop_taken);
-  assign head            = entry[0];
+  assign nonempty     = count != '0;
+  assign pop_taken    = pop & nonempty;
+  assign count_pushed = count + COUNT_BITS'(push);
+  assign head         = entry[0];
 
   // Occupancy
   always_ff @(posedge clk) begin
     if (rst)
       count <= '0;
+    else if (pop_taken)
+      count <= count_pushed - 1'b1;
     else
-      count <= count_after_pop + COUNT_BITS'(push);
+      count <= count_pushed;
   end
 
-  // Entries, oldest in entry 0
-  // A push lands behind the entries that remain after this cycle's pop, so
-  // the head is always a register.
+  // Entries, oldest in entry 0, so the head is a register
+  // Each entry prepares its value with and without a pop, and the pop only
+  // selects between them, to keep its wide fan-out off the long path.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic take_push;
+    logic [WIDTH-1:0] hold_value;
+    logic [WIDTH-1:0] shift_value;
 
-    assign take_push = push & (count_after_pop == COUNT_BITS'(i));
+    assign hold_value = (push && count == COUNT_BITS'(i)) ? push_data : entry[i];
 
     if (i < DEPTH - 1) begin : g_shift
-      always_ff @(posedge clk) begin
-        if (take_push)
-          entry[i] <= push_data;
-        else if (pop_taken)
-          entry[i] <= entry[i+1];
-      end
+      assign shift_value = (push && count == COUNT_BITS'(i + 1)) ? push_data : entry[i+1];
     end else begin : g_last
-      always_ff @(posedge clk) begin
-        if (take_push)
-          entry[i] <= push_data;
-      end
+      assign shift_value = push_data;
+    end
+
+    always_ff @(posedge clk) begin
+      if (pop_taken)
+        entry[i] <= shift_value;
+      else
+        entry[i] <= hold_value;
     end
   end
 

@@ -16,9 +16,12 @@ module attn_stream_regs (
   // Input port register
   output logic [63:0]  in_kv,
   output logic [127:0] in_acc,
-  output logic         in_kv_valid,
-  output logic         in_acc_valid,
   output logic         in_load,
+  output logic         in_dot_beat,
+  output logic         in_acc_beat,
+
+  // Second stage, written into the operand store
+  output logic [63:0]  load_word,
 
   // Accumulate lanes result
   input  logic [127:0] lane_acc,
@@ -65,10 +68,21 @@ module attn_stream_regs (
     end
   end
 
+  // Halves that the lanes take, decoded on entry because their enables fan
+  // out to every stage of the rounding generator
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_dot_beat <= 1'b0;
+      in_acc_beat <= 1'b0;
+    end else begin
+      in_dot_beat <= kin_kv_valid & ~kin_load;
+      in_acc_beat <= kin_acc_valid & ~kin_load;
+    end
+  end
+
   assign in_kv          = kv_stage[0];
-  assign in_kv_valid    = kv_valid_stage[0];
-  assign in_acc_valid   = acc_valid_stage[0];
   assign in_load        = load_stage[0];
+  assign load_word      = kv_stage[1];
 
   assign kout_kv        = kv_stage[STAGES-1];
   assign kout_kv_valid  = kv_valid_stage[STAGES-1];

@@ -54,21 +54,19 @@ module attn_tile
   // Input port register
   logic [63:0]  in_kv;
   logic [127:0] in_acc;
-  logic         in_kv_valid;
-  logic         in_acc_valid;
   logic         in_load;
+  logic         in_dot_beat;
+  logic         in_acc_beat;
+  logic [63:0]  load_word;
   logic         stream_occupied;
 
   // Control
   logic [3:0]   param_write;
   logic [16:0]  row_write;
   logic [3:0]   chunk;
-  logic         dot_valid;
-  logic         acc_valid;
   logic         row_enable;
   logic         generator_start;
   logic         mask_next;
-  logic         round_take;
   logic         keep;
   logic         queue_pop;
   logic         queue_nonempty;
@@ -154,9 +152,10 @@ module attn_tile
     .kin_load       (kin_load),
     .in_kv          (in_kv),
     .in_acc         (in_acc),
-    .in_kv_valid    (in_kv_valid),
-    .in_acc_valid   (in_acc_valid),
     .in_load        (in_load),
+    .in_dot_beat    (in_dot_beat),
+    .in_acc_beat    (in_acc_beat),
+    .load_word      (load_word),
     .lane_acc       (lane_acc),
     .kout_kv        (kout_kv),
     .kout_acc       (kout_acc),
@@ -170,22 +169,19 @@ module attn_tile
     .clk             (gated_clk),
     .rst             (rst),
     .position        (position),
-    .in_kv_valid     (in_kv_valid),
-    .in_acc_valid    (in_acc_valid),
     .in_load         (in_load),
     .in_address      (in_acc[11:0]),
+    .in_dot_beat     (in_dot_beat),
+    .in_acc_beat     (in_acc_beat),
     .param_write     (param_write),
     .row_write       (row_write),
     .rows            (rows),
     .threshold       (threshold),
     .chunk           (chunk),
-    .dot_valid       (dot_valid),
-    .acc_valid       (acc_valid),
     .row_enable      (row_enable),
     .generator_start (generator_start),
     .mask_draw       (mask_draw),
     .mask_next       (mask_next),
-    .round_take      (round_take),
     .score_valid     (score_valid),
     .keep            (keep),
     .result_valid    (result_valid),
@@ -197,7 +193,7 @@ module attn_tile
 
   attn_operand_store u_store (
     .clk         (gated_clk),
-    .word        (in_kv),
+    .word        (load_word),
     .position    (position),
     .param_write (param_write),
     .row_write   (row_write),
@@ -225,7 +221,7 @@ module attn_tile
   ) u_dot (
     .clk       (gated_clk),
     .rst       (rst),
-    .in_valid  (dot_valid),
+    .in_valid  (in_dot_beat),
     .in_chunk  (chunk),
     .in_kv     (in_kv),
     .q_row     (q_row),
@@ -292,7 +288,7 @@ module attn_tile
     .key_base (key_base),
     .head     (head),
     .row      (row),
-    .take     (round_take),
+    .take     (in_acc_beat),
     .ready    (),
     .draws    (round_draws)
   );
@@ -301,7 +297,7 @@ module attn_tile
     .LANES (LANES)
   ) u_accum (
     .clk        (gated_clk),
-    .in_valid   (acc_valid),
+    .in_valid   (in_acc_beat),
     .in_chunk   (chunk),
     .in_acc     (in_acc),
     .draws      (round_draws),

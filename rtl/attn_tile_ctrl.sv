@@ -10,12 +10,12 @@ module attn_tile_ctrl
   input  logic [3:0]  position,
 
   // Input port register
-  input  logic        in_kv_valid,
-  input  logic        in_acc_valid,
   input  logic        in_load,
   input  logic [11:0] in_address,
+  input  logic        in_dot_beat,
+  input  logic        in_acc_beat,
 
-  // Operand store
+  // Operand store, one cycle behind the input port register
   output logic [3:0]  param_write,
   output logic [16:0] row_write,
   input  logic [3:0]  rows,
@@ -23,15 +23,12 @@ module attn_tile_ctrl
 
   // Lanes
   output logic [3:0]  chunk,
-  output logic        dot_valid,
-  output logic        acc_valid,
   output logic        row_enable,
 
   // Generators
   output logic        generator_start,
   input  logic [7:0]  mask_draw,
   output logic        mask_next,
-  output logic        round_take,
 
   // Scalar unit and result queue
   input  logic        score_valid,
@@ -48,21 +45,30 @@ module attn_tile_ctrl
   logic [7:0] address;
   logic [3:0] target;
   logic       row_hit;
-  logic       beat;
+  logic       pass_start;
+  logic       last_chunk;
   logic [1:0] scalar_pending;
 
   // Load decode
-  assign address = in_address[7:0];
-  assign target  = in_address[11:8];
-  assign row_hit = in_load & (address[7:5] == LOAD_ROW[7:5]) & (target == position);
+  // The write enables are registered and take the word from the second
+  // stage, because each enable drives a whole 64-bit row word.
+  assign address    = in_address[7:0];
+  assign target     = in_address[11:8];
+  assign row_hit    = in_load & (address[7:5] == LOAD_ROW[7:5]) & (target == position);
+  assign pass_start = in_load & (address == LOAD_PARAM_0);
 
-  assign param_write[0] = in_load & (address == LOAD_PARAM_0);
-  assign param_write[1] = in_load & (address == LOAD_PARAM_1);
-  assign param_write[2] = in_load & (address == LOAD_PARAM_2);
-  assign param_write[3] = in_load & (address == LOAD_PARAM_3);
-
-  for (genvar w = 0; w < ROW_WORDS; w++) begin : g_row_write
-    assign row_write[w] = row_hit & (address[4:0] == 5'(w));
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      param_write <= '0;
+      row_write   <= '0;
+    end else begin
+      param_write[0] <= pass_start;
+      param_write[1] <= in_load & (address == LOAD_PARAM_1);
+      param_write[2] <= in_load & (address == LOAD_PARAM_2);
+      param_write[3] <= in_load & (address == LOAD_PARAM_3);
+      for (int w = 0; w < ROW_WORDS; w++)
+        row_write[w] <= row_hit & (address[4:0] == 5'(w));
+    end
   end
 
   // Generators start once the last parameter word is stored
@@ -74,15 +80,14 @@ module attn_tile_ctrl
   end
 
   // Beat counter, chunk of the beat in the input port register
-  assign dot_valid = in_kv_valid & ~in_load;
-  assign acc_valid = in_acc_valid & ~in_load;
-  assign beat      = dot_valid | acc_valid;
-
   always_ff @(posedge clk) begin
-    if (rst || param_write[0])
-      chunk <= '0;
-    else if (beat)
-      chunk <= chunk + 4'd1;
+    if (rst || pass_start) begin
+      chunk      <= '0;
+      last_chunk <= 1'b0;
+    end else if (in_dot_beat || in_acc_beat) begin
+      chunk      <= chunk + 4'd1;
+      last_chunk <= chunk == 4'd14;
+    end
   end
 
   // Row presence
@@ -94,11 +99,9 @@ module attn_tile_ctrl
   assign keep      = mask_draw >= threshold;
   assign mask_next = score_valid;
 
-  // dK/dV beats
-  // The queue head stays in place for the key's 16 chunks and leaves after
-  // chunk 15, so the lanes need no copy of it.
-  assign round_take = acc_valid;
-  assign queue_pop  = acc_valid & (chunk == 4'd15);
+  // The queue head stays in place for the key's 16 dK/dV chunks and leaves
+  // after chunk 15, so the lanes need no copy of it.
+  assign queue_pop = in_acc_beat & last_chunk;
 
   // Scores inside the scalar unit
   always_ff @(posedge clk) begin
