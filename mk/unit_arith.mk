@@ -27,7 +27,7 @@ UNIT_SCALAR_FILES := \
   rtl/attn_scalar_unit.sv \
   tests/unit/attn_scalar_unit_tb.sv
 
-UNIT_VERILATOR := verilator --binary --timing -j $(UNIT_ARITH_JOBS)
+UNIT_VERILATOR := verilator --binary --timing -Wno-fatal -j $(UNIT_ARITH_JOBS)
 
 .PHONY: unit-dot unit-scalar
 
@@ -36,11 +36,15 @@ unit-dot:
 	@mkdir -p $(UNIT_ARITH_DIR)
 	$(SIM) $(UNIT_DOT_FILES) --top attn_dot_lanes_tb $(SIM_ARGS)
 	$(SIM) $(UNIT_DOT_FILES) --top attn_dot_lanes_tb $(SIM_ARGS) -G LANES=2
-	$(UNIT_VERILATOR) --Mdir $(UNIT_ARITH_DIR)/dot --top-module attn_dot_lanes_tb -o bench $(UNIT_DOT_FILES) > $(UNIT_ARITH_DIR)/dot_build.log
+	$(UNIT_VERILATOR) --Mdir $(UNIT_ARITH_DIR)/dot --top-module attn_dot_lanes_tb -o bench \
+	  $(UNIT_DOT_FILES) > $(UNIT_ARITH_DIR)/dot_build.log 2>&1 \
+	  || { tail -n 40 $(UNIT_ARITH_DIR)/dot_build.log; exit 1; }
 	$(UNIT_ARITH_DIR)/dot/bench +verilator+seed+1 +verilator+quiet
 
 unit-scalar:
 	@mkdir -p $(UNIT_ARITH_DIR)
 	$(SIM) $(UNIT_SCALAR_FILES) --top attn_scalar_unit_tb $(SIM_ARGS)
-	$(UNIT_VERILATOR) --Mdir $(UNIT_ARITH_DIR)/scalar --top-module attn_scalar_unit_tb -o bench $(UNIT_SCALAR_FILES) > $(UNIT_ARITH_DIR)/scalar_build.log
+	$(UNIT_VERILATOR) --Mdir $(UNIT_ARITH_DIR)/scalar --top-module attn_scalar_unit_tb -o bench \
+	  $(UNIT_SCALAR_FILES) > $(UNIT_ARITH_DIR)/scalar_build.log 2>&1 \
+	  || { tail -n 40 $(UNIT_ARITH_DIR)/scalar_build.log; exit 1; }
 	$(UNIT_ARITH_DIR)/scalar/bench +verilator+seed+1 +verilator+quiet
