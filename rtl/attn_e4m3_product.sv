@@ -11,8 +11,6 @@ module attn_e4m3_product (
   output logic       nan
 );
 
-  // The magnitude is significand << shift in units of 2^-18.
-
   logic       a_normal;
   logic       b_normal;
   logic [3:0] a_shift;
@@ -24,6 +22,7 @@ module attn_e4m3_product (
   assign a_shift  = a[6:3] - 4'(a_normal);
   assign b_shift  = b[6:3] - 4'(b_normal);
 
+  // Magnitude significand << shift, in units of 2^-18
   assign significand = {a_normal, a[2:0]} * {b_normal, b[2:0]};
   assign shift       = 5'(a_shift) + 5'(b_shift);
   assign sign        = a[7] ^ b[7];

@@ -12,13 +12,11 @@ module attn_exp2 (
   output logic [31:0] probability
 );
 
-  // The slope and the fraction r go to the shared multiplier in the cycle
-  // of the argument. The correction, bits 29:12 of their product, returns
-  // three cycles later, and the probability is formed in that cycle.
-
   import attn_exp2_table_pkg::EXP2_T0;
   import attn_exp2_table_pkg::EXP2_T1;
 
+  // T1[i] and r go to the shared multiplier, and bits 29:12 of their
+  // product return three cycles later as the correction.
   logic signed [9:0] whole;
   logic [5:0]        index;
 
@@ -28,7 +26,7 @@ module attn_exp2 (
   assign slope    = EXP2_T1[index];
 
   // ===========================================================================
-  // Exponent and classes beside the multiplier
+  // Exponent and classes, three cycles beside the multiplier
   // ===========================================================================
 
   logic [7:0] exponent_1;

@@ -15,11 +15,6 @@ module attn_exp2_argument (
   output logic        invalid
 );
 
-  // The exponents arrive with the multiplier operands SCALE and s, and the
-  // product three cycles later. The argument x, of which bits 33:6 are used,
-  // follows the product by two cycles. L is held for the pass and runs
-  // through its own registers without a valid.
-
   // ===========================================================================
   // a = floor(SCALE * s * 2^24), saturated
   // ===========================================================================
@@ -30,6 +25,7 @@ module attn_exp2_argument (
 
   assign distance = 10'sd261 - 10'(scale_exponent) - 10'(score_exponent);
 
+  // Three cycles to the product
   logic signed [9:0] distance_1;
   logic [5:0]        shift_2;
   logic              above_2;
@@ -84,7 +80,8 @@ module attn_exp2_argument (
   // ===========================================================================
 
   // floor(L * 2^24) takes bits 55:24 of the significand shifted left by
-  // el - 102, and el >= 135 always saturates.
+  // el - 102, and el >= 135 always saturates. L is held for the pass, so
+  // these registers run without a valid.
   logic [7:0] l_exponent;
   logic       l_zero;
   logic       l_special;

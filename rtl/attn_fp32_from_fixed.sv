@@ -9,13 +9,11 @@ module attn_fp32_from_fixed (
   output logic [31:0] result
 );
 
-  // The value is a two's complement integer in units of 2^-18, and its
-  // magnitude stays below 2^42.
-
   // ===========================================================================
   // Stage 1: magnitude and leading zeros
   // ===========================================================================
 
+  // Units of 2^-18, magnitude below 2^42
   logic        negative;
   logic [41:0] ones;
   logic [41:0] magnitude;

@@ -14,10 +14,6 @@ module attn_fp32_product (
   output logic        zero
 );
 
-  // Results follow the operands by three cycles. A word with exponent field
-  // 0 has no hidden bit, so small integers multiply as they are, and its
-  // zero flag is set. The exponent is ea + eb - 127 as a signed value.
-
   // ===========================================================================
   // Stage 1: significands and operand classes
   // ===========================================================================
@@ -44,6 +40,8 @@ module attn_fp32_product (
   logic        inf_1;
   logic        zero_1;
 
+  // A word with exponent field 0 has no hidden bit, so a small integer in
+  // its fraction multiplies as it is. The exponent is ea + eb - 127.
   always_ff @(posedge clk) begin
     a_significand_1 <= {~a_zero, a[22:0]};
     b_significand_1 <= {~b_zero, b[22:0]};

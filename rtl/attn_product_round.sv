@@ -16,10 +16,6 @@ module attn_product_round #(
   output logic [FRACTION+8:0] result
 );
 
-  // Rounds to nearest even with FRACTION stored bits (23 for FP32, 7 for
-  // BF16) and registers the word. The inputs come from attn_fp32_product,
-  // and clear forces +0.
-
   logic                high;
   logic [FRACTION-1:0] kept;
   logic                round_bit;
@@ -37,7 +33,7 @@ module attn_product_round #(
   assign rounded   = {biased[7:0], kept} + (FRACTION+8)'(round_up);
 
   // Below 2^-126 before rounding gives zero, and a carry into exponent 255
-  // gives infinity by itself.
+  // gives infinity by itself. Clear forces +0 over everything.
   always_ff @(posedge clk) begin
     if (clear) begin
       result <= '0;

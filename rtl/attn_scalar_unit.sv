@@ -69,6 +69,8 @@ module attn_scalar_unit (
   logic [31:0] probability_held;
   logic [31:0] difference;
 
+  // SCALE, factor, L and D are held for the pass, so each is read in the
+  // cycle that needs it.
   logic [31:0] operand_a;
   logic [31:0] operand_b;
 
