@@ -281,3 +281,184 @@ they are held data qualified by that synchronizer.
 Scan chains are kept within one clock domain. Eight ``clk`` chains start at
 the west edge, pass the top's registers and then every tile, and end at
 the east edge. One ``cfg_clk`` chain starts and ends at the west edge.
+
+8 Budgets
+=========
+
+Every number in the timing constraints of the two levels follows from the
+clocks of section 6 and the specification's limits, as derived below. Times
+are at the slow corner unless stated.
+
+8.1 Clocks and margins
+----------------------
+
+The clocks and their margins are listed below. The edge before the tree is
+the ideal clock slew used until the clock tree is built.
+
+=========  ==========  ===========  ===========  ===========  ===========
+Clock      func (ps)   shift (ps)   Setup        Hold         Edge before
+                                    margin (ps)  margin (ps)  tree (ps)
+=========  ==========  ===========  ===========  ===========  ===========
+clk        909         10,000       30           8            50
+cfg_clk    10,000      10,000       30           8            50
+=========  ==========  ===========  ===========  ===========  ===========
+
+Every cell and net delay is derated by 5% early and late at every corner.
+The design rules are the same at both levels and in both modes:
+
+- Data slew at most 150 ps, about a sixth of the clk period and well inside
+  the cells' characterized range of 320 ps.
+- Clock slew at most 75 ps at every corner. Sign-off holds clock pins to
+  60 ps at the typical corner, and slews at the slow corner are about 1.4
+  times those at typical, so 75 ps there keeps about 54 ps at typical.
+- Fanout at most 24. The leaf clusters of the clock trees are held to it as
+  well.
+
+8.2 Block ports
+---------------
+
+Port delays count from the mean clock arrival at the top's registers. Every
+input, clocks included, is driven by ``BUFx4_ASAP7_75t_R``. The delays
+outside the block are listed below. The minimum delay is 0 ps for every
+port, and the load is 10 fF except where given.
+
+========================================================  ========  ==========  ==========
+Ports                                                     Clock     func (ps)   shift (ps)
+========================================================  ========  ==========  ==========
+``key_in_valid``, ``key_in_kv``, ``key_in_acc``           clk       320         4,000
+``key_in_ready`` (5 fF in func)                           clk       320         4,000
+``key_out_*`` (5 fF in func)                              clk       340         4,000
+``query_*``, ``ds_*``                                     clk       450         4,000
+``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``     clk       450         4,000
+``scan_cfg_in``, ``scan_cfg_out``                         cfg_clk   450         4,000
+``reg_*``                                                 cfg_clk   4,000       4,000
+========================================================  ========  ==========  ==========
+
+The key stream meets an adjacent neighbour, the query load and dS meet core
+buffers farther off, and the register port takes 40% of its period. In
+``shift`` every port takes 40% of the shift period. ``rst_n`` and
+``cfg_rst_n`` have no input delay and are bounded as given in section 8.6.
+
+8.3 Tile ports
+--------------
+
+A signal between abutted tiles leaves a register in one tile and enters a
+register in the next, over the channel between them. This holds for
+``kout`` to ``kin`` and ``scan_out`` to ``scan_in`` eastward, and for
+``dsout`` to ``dsin`` westward. The period less the setup margin, 879 ps, is
+shared along such a path as below.
+
+====================================================  =====  ==========================================
+Share                                                 ps     Basis
+====================================================  =====  ==========================================
+Sending tile, from its mean clock edge to its pin     402    half of what the gap leaves
+Wire across the channel                               5      at most 10 µm on M4
+Skew between tile clock pins                          30     H-tree, section 8.4
+Variation on the divergent clock path                 40     5% early and late on 400 ps at each end
+Receiving tile, from its pin to setup                 402    half of what the gap leaves
+Total                                                 879
+====================================================  =====  ==========================================
+
+The divergent path at each end is the 200 ps of H-tree that adjacent tiles
+may share none of, plus the 200 ps inside the tile. A tile therefore has an
+output delay of 75 + 402 = 477 ps and an input delay of 402 + 75 = 477 ps,
+which leaves it 402 ps on each side of the cycle.
+
+For hold, the data of a neighbour can change 30 + 40 = 70 ps before this
+tile's mean clock edge, while the sending tile holds its outputs until its
+own mean edge (output minimum 0 ps). The input minimum of -70 ps places every
+hold buffer of an abutted path in the receiving tile.
+
+In ``shift`` the neighbour takes 6,000 ps outside each port, which leaves
+each tile 3,970 ps and still covers the gap of 75 ps. The hold window stays
+at -70 ps, because the clock tree is the same. Every tile input is driven by
+``BUFx4_ASAP7_75t_R`` and every output carries 5 fF, a neighbour's input
+across the channel.
+
+8.4 Clock trees
+---------------
+
+The insertion delay and skew of the trees are budgeted below. Skew is
+measured on propagated arrivals without derates, at each corner.
+
+==============================  ==========  ==========
+Budget                          Target      Limit
+                                (ps)        (ps)
+==============================  ==========  ==========
+Insertion, inside a tile        200         380
+Insertion, block root to pin    200
+Insertion, block root to flop   400         650
+Skew, inside a tile             60          60
+Skew, among tile clock pins     30
+Skew, across the block          90          120
+==============================  ==========  ==========
+
+A tile's timing view folds its own insertion delay into its pin arcs, while
+flat timing derates that delay by 5%. At 200 ps the two differ by 10 ps,
+the specification's limit between the views and flat timing. The top's
+registers are balanced to the mean arrival at the tiles' registers, not to
+the tile clock pins. Registers on port paths must lie within 30 ps of the
+mean arrival of their level.
+
+8.5 Test controls
+-----------------
+
+At the block, ``scan_en`` and ``test_mode`` are held by case analysis, at 0
+in ``func`` and at 1 in ``shift``. A tile's timing view passes no constant
+from them to ``scan_en_out`` and ``test_mode_out``, so the held value is
+stated again at those pins of every tile. Scan chains are still timed in
+``func``, because a scan flop's scan input is checked whatever its enable.
+
+Inside a tile both are static inputs with no clock. Each feedthrough is
+bounded at 150 ps, so a change of ``scan_en`` reaches the last of the twelve
+tiles within 1.8 ns, a fifth of a shift cycle. Their paths to the tile's
+registers and root clock gate are bounded at one clk period, and their hold
+is not checked. In ``shift`` the tile holds both at 1, as the block does.
+
+8.6 Exceptions
+--------------
+
+Every timing exception of both levels is listed below with its bound. None
+has a hold check, because each starts at an asynchronous input or in the
+other clock domain. A bound of one period keeps each transfer within the
+cycle on which the handshakes of the interface document (Attention-Gradient
+Block: Interface, sections 8 and 9) count.
+
+=======================================================  ===========  ===========  ==============================================
+Paths                                                    func (ps)    shift (ps)   Reason
+=======================================================  ===========  ===========  ==============================================
+From ``rst_n``                                           909          10,000       Asynchronous assertion, released through its
+                                                                                   synchronizer, also the path that closes
+                                                                                   ``key_in_ready`` and ``query_ready``
+From ``cfg_rst_n``                                       10,000       10,000       As ``rst_n``, also the path to ``reg_ack``
+``cfg_clk`` to the core's synchronizer                   909          10,000       START request and notice acknowledge,
+                                                                                   single bits
+``clk`` to the status synchronizer                       909          10,000       START acknowledge, busy and reset notice,
+                                                                                   single bits
+Parameter registers to ``clk``                           909          10,000       Held while a request is pending, copied at a
+                                                                                   take two clk edges after the synchronized
+                                                                                   request
+Tile feedthroughs of ``scan_en`` and ``test_mode``       150          held         Buffered feedthrough, section 8.5
+Tile ``scan_en``, ``test_mode`` to registers and gate    909          held         Static test controls, section 8.5
+=======================================================  ===========  ===========  ==============================================
+
+8.7 Constraint files
+--------------------
+
+Each level has one constraint file for each mode, listed below.
+
+==========  ======  ==================================
+Level       Mode    File
+==========  ======  ==================================
+attn_tile   func    ``constraints/attn_tile_func.sdc``
+attn_tile   shift   ``constraints/attn_tile_shift.sdc``
+attn_grad   func    ``constraints/attn_grad_func.sdc``
+attn_grad   shift   ``constraints/attn_grad_shift.sdc``
+==========  ======  ==================================
+
+Synthesis and the layout flow read the functional file. The flow sources it
+again once the clock tree is built, with ``::clock_tree_built`` set to 1,
+and port delays then refer to the register nearest the mean clock arrival.
+The tile's timing views are written with ``::timing_views`` set to 1, which
+leaves out the port drivers that a view would otherwise count into every
+arc.
