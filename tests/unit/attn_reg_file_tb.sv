@@ -94,42 +94,42 @@ module attn_reg_file_tb;
   assign rst = ~core_rst_n;
 
   attn_reg_file u_reg_file (
-    .cfg_clk        (cfg_clk),
-    .rst_sync_n     (cfg_rst_sync_n),
-    .reg_req        (reg_req),
-    .reg_write      (reg_write),
-    .reg_addr       (reg_addr),
-    .reg_wdata      (reg_wdata),
-    .reg_rdata      (reg_rdata),
-    .reg_ack        (reg_ack),
-    .request        (request),
-    .notice_ack     (notice_ack),
-    .core_ack       (core_ack),
-    .core_busy      (model_busy),
-    .core_notice    (core_notice),
+    .cfg_clk             (cfg_clk),
+    .rst_sync_n          (cfg_rst_sync_n),
+    .reg_req             (reg_req),
+    .reg_write           (reg_write),
+    .reg_addr            (reg_addr),
+    .reg_wdata           (reg_wdata),
+    .reg_rdata           (reg_rdata),
+    .reg_ack             (reg_ack),
+    .request             (request),
+    .notice_ack          (notice_ack),
+    .core_ack            (core_ack),
+    .core_busy           (model_busy),
+    .core_notice         (core_notice),
     .core_notice_request (core_notice_request),
-    .keys           (keys),
-    .rows           (rows),
-    .scale          (scale),
-    .drop_factor    (drop_factor),
-    .drop_threshold (drop_threshold),
-    .seed_lo        (seed_lo),
-    .seed_hi        (seed_hi),
-    .head           (head),
-    .row_base       (row_base),
-    .key_base       (key_base)
+    .keys                (keys),
+    .rows                (rows),
+    .scale               (scale),
+    .drop_factor         (drop_factor),
+    .drop_threshold      (drop_threshold),
+    .seed_lo             (seed_lo),
+    .seed_hi             (seed_hi),
+    .head                (head),
+    .row_base            (row_base),
+    .key_base            (key_base)
   );
 
   attn_start_sync u_start_sync (
-    .clk        (clk),
-    .rst        (rst),
-    .request    (request),
-    .notice_ack (notice_ack),
-    .ack        (core_ack),
-    .notice     (core_notice),
+    .clk            (clk),
+    .rst            (rst),
+    .request        (request),
+    .notice_ack     (notice_ack),
+    .ack            (core_ack),
+    .notice         (core_notice),
     .notice_request (core_notice_request),
-    .idle       (idle),
-    .take       (take)
+    .idle           (idle),
+    .take           (take)
   );
 
   // ===========================================================================
