@@ -1,0 +1,21 @@
+# =============================================================================
+# flow.mk      Synthesis and layout commands of the physical flow
+# =============================================================================
+
+# Synthesis
+# One run of the script synthesizes one level; the settings come in the
+# environment (SYNTH_TOP, SYNTH_SOURCES, SYNTH_SDC, SYNTH_LIBS and so on).
+SYNTH_SCRIPT   := tools/synth.tcl
+SYNTH_RUN      := gatesyn $(SYNTH_SCRIPT)
+SYNTH_VERSION  := gatesyn --version
+
+# Place and route
+# The stock flow runs every stage with the router in place of openroad.
+PNR_EXE        := /usr/local/bin/laypnr
+PNR_RUN        := $(PNR_EXE) -exit -no_splash
+PNR_VERSION    := $(PNR_EXE) -version
+ORFS_TOOLS     := OPENROAD_EXE=$(PNR_EXE)
+
+# Simulation and equivalence, for the version table only
+SIM_VERSION    := poppy --version
+EQUIV_VERSION  := eqcheck --version
