@@ -15,48 +15,41 @@ module attn_result_queue #(
   output logic             nonempty
 );
 
-  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+  // Occupied entries, a thermometer from entry 0
+  logic [DEPTH-1:0] filled;
+  logic             pop_taken;
+  logic [WIDTH-1:0] entry [DEPTH];
 
-  logic [COUNT_BITS-1:0] count;
-  logic [COUNT_BITS-1:0] count_pushed;
-  logic                  pop_taken;
-  logic [WIDTH-1:0]      entry [DEPTH];
+  assign nonempty  = filled[0];
+  assign pop_taken = pop & filled[0];
+  assign head      = entry[0];
 
-  assign nonempty     = count != '0;
-  assign pop_taken    = pop & nonempty;
-  assign count_pushed = count + COUNT_BITS'(push);
-  assign head         = entry[0];
-
-  // Occupancy
   always_ff @(posedge clk) begin
     if (rst)
-      count <= '0;
-    else if (pop_taken)
-      count <= count_pushed - 1'b1;
-    else
-      count <= count_pushed;
+      filled <= '0;
+    else if (pop_taken && !push)
+      filled <= filled >> 1;
+    else if (push && !pop_taken)
+      filled <= {filled[DEPTH-2:0], 1'b1};
   end
 
   // Entries, oldest in entry 0, so the head is a register
-  // Each entry prepares its value with and without a pop, and the pop only
-  // selects between them, to keep its wide fan-out off the long path.
+  // A free entry takes push_data in every cycle, which is harmless and
+  // leaves the entries without write enables.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic [WIDTH-1:0] hold_value;
-    logic [WIDTH-1:0] shift_value;
-
-    assign hold_value = (push && count == COUNT_BITS'(i)) ? push_data : entry[i];
+    logic [WIDTH-1:0] next_entry;
 
     if (i < DEPTH - 1) begin : g_shift
-      assign shift_value = (push && count == COUNT_BITS'(i + 1)) ? push_data : entry[i+1];
+      assign next_entry = filled[i+1] ? entry[i+1] : push_data;
     end else begin : g_last
-      assign shift_value = push_data;
+      assign next_entry = push_data;
     end
 
     always_ff @(posedge clk) begin
       if (pop_taken)
-        entry[i] <= shift_value;
-      else
-        entry[i] <= hold_value;
+        entry[i] <= next_entry;
+      else if (!filled[i])
+        entry[i] <= push_data;
     end
   end
 
