@@ -27,7 +27,7 @@ module attn_operand_store (
   output logic [31:0]  d_value
 );
 
-  localparam int ROW_BEATS = 8;
+  localparam int VECTOR_WORDS = 8;
 
   logic [28:0] key_group;
 
@@ -45,6 +45,7 @@ module attn_operand_store (
     end
     if (param_write[2]) begin
       head      <= word[14:0];
+      // The generators take the row index, ROW_BASE plus position
       row       <= word[31:16] + 16'(position);
       key_group <= word[63:35];
     end
@@ -55,17 +56,17 @@ module attn_operand_store (
   end
 
   // Row words
-  for (genvar w = 0; w < ROW_BEATS; w++) begin : g_row
+  for (genvar w = 0; w < VECTOR_WORDS; w++) begin : g_row
     always_ff @(posedge clk) begin
       if (row_write[w])
         q_row[64*w +: 64] <= word;
-      if (row_write[ROW_BEATS + w])
+      if (row_write[VECTOR_WORDS + w])
         do_row[64*w +: 64] <= word;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (row_write[2*ROW_BEATS]) begin
+    if (row_write[2*VECTOR_WORDS]) begin
       l_value <= word[31:0];
       d_value <= word[63:32];
     end

@@ -51,7 +51,7 @@ module attn_tile
   logic         gated_clk;
   logic         tile_busy;
 
-  // Input port register
+  // Stream registers
   logic [63:0]  in_kv;
   logic [127:0] in_acc;
   logic         in_load;

@@ -111,6 +111,7 @@ module attn_tile_ctrl
       scalar_pending <= scalar_pending + 2'(score_valid) - 2'(result_valid);
   end
 
+  // Anything still inside holds the root gate open
   assign busy = stream_occupied | score_valid | (scalar_pending != '0) | queue_nonempty;
 
 endmodule

@@ -96,8 +96,8 @@ module attn_tile_smoke_tb;
   attn_pass_model model;
   int             errors;
   int             checked_beats;
-  int             checked_ds;
-  int             injected_ds;
+  int             passed_ds;
+  int             own_total;
   int             own_ds;
   int             keys_in_pass;
   int             gated_edges = 0;
@@ -286,10 +286,8 @@ module attn_tile_smoke_tb;
     dsin_valid = 1'b0;
     dsin_data  = 16'($urandom);
     dsin_tag   = 4'($urandom_range(POSITION + 1, 11));
-    if (ds_injection && $urandom_range(0, 3) == 0) begin
+    if (ds_injection && $urandom_range(0, 3) == 0)
       dsin_valid = 1'b1;
-      injected_ds++;
-    end
   end
 
   // ===========================================================================
@@ -353,7 +351,7 @@ module attn_tile_smoke_tb;
                dsout_tag, last_dsin_data, last_dsin_tag);
         errors++;
       end
-      checked_ds++;
+      passed_ds++;
     end else if (dsout_valid === 1'b1) begin
       if (own_ds >= keys_in_pass) begin
         $error("dsout value %h beyond the %0d keys of the pass", dsout_data, keys_in_pass);
@@ -364,7 +362,7 @@ module attn_tile_smoke_tb;
         errors++;
       end
       own_ds++;
-      checked_ds++;
+      own_total++;
     end
     last_dsin_valid = dsin_valid;
     last_dsin_data  = dsin_data;
@@ -380,8 +378,8 @@ module attn_tile_smoke_tb;
 
     errors          = 0;
     checked_beats   = 0;
-    checked_ds      = 0;
-    injected_ds     = 0;
+    passed_ds       = 0;
+    own_total       = 0;
     own_ds          = 0;
     keys_in_pass    = 0;
     ds_injection    = 1'b0;
@@ -429,8 +427,8 @@ module attn_tile_smoke_tb;
     own_ds = 0;
     run_pass(params, -1, 1'b1);
 
-    $display("checked %0d beats and %0d dS values (%0d passed from the east)", checked_beats,
-             checked_ds, injected_ds);
+    $display("checked %0d beats, %0d dS values of this tile and %0d passed from the east",
+             checked_beats, own_total, passed_ds);
     if (errors != 0 || checked_beats == 0) begin
       $error("%0d errors", errors);
       $display("BENCH FAIL");
