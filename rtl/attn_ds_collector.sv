@@ -9,7 +9,7 @@ module attn_ds_collector
   input  logic        rst,
 
   // Pass start
-  input  logic        take,
+  input  logic        start,
   input  logic [15:0] keys,
   output logic        done,
 
@@ -39,6 +39,7 @@ module attn_ds_collector
   logic                     sending;
   logic [BEATS-1:0]         beat;
   logic                     key_sent;
+  logic                     key_counted;
   logic [15:0]              keys_left;
   logic [31:0]              beat_data;
 
@@ -68,7 +69,7 @@ module attn_ds_collector
     assign in_hit[p] = in_valid & (in_tag == 4'(p));
 
     always_ff @(posedge clk) begin
-      if (rst | take)
+      if (rst | start)
         write_slot[p] <= '0;
       else if (in_hit[p])
         write_slot[p] <= write_slot[p] + 1'b1;
@@ -95,7 +96,7 @@ module attn_ds_collector
     assign clear = key_sent & (read_slot == 3'(s));
 
     always_ff @(posedge clk) begin
-      if (rst | take)
+      if (rst | start)
         present[s] <= '0;
       else
         present[s] <= (present[s] & ~{TILES{clear}}) | set;
@@ -110,7 +111,7 @@ module attn_ds_collector
   assign key_sent = sending & beat[BEATS-1];
 
   always_ff @(posedge clk) begin
-    if (rst | take) begin
+    if (rst | start) begin
       sending   <= 1'b0;
       beat      <= BEATS'(1);
       read_slot <= '0;
@@ -125,10 +126,20 @@ module attn_ds_collector
     end
   end
 
+  // A key is counted a cycle after its last beat leaves the sender, which
+  // keeps the count off the sender's paths. done then follows the last
+  // beat on ds_data by one cycle.
   always_ff @(posedge clk) begin
-    if (take)
+    if (rst)
+      key_counted <= 1'b0;
+    else
+      key_counted <= key_sent;
+  end
+
+  always_ff @(posedge clk) begin
+    if (start)
       keys_left <= keys;
-    else if (key_sent)
+    else if (key_counted)
       keys_left <= keys_left - 1'b1;
   end
 

@@ -71,6 +71,7 @@ module attn_grad
 
   // Sequencing
   logic         take;
+  logic         start;
   logic         idle;
   logic         busy;
   logic         gate_enable;
@@ -78,11 +79,9 @@ module attn_grad
   logic         pace;
   logic         pace_next;
   logic         load_done;
-  logic         key_ready;
   logic         key_accept;
   logic         key_kv_valid;
   logic         key_acc_valid;
-  logic         query_ready_reg;
   logic         ds_done;
 
   // Tile control chain
@@ -172,8 +171,9 @@ module attn_grad
   attn_sequencer u_sequencer (
     .clk           (clk),
     .gated_clk     (gated_clk),
-    .rst           (rst),
+    .rst_sync_n    (core_rst_n),
     .take          (take),
+    .start         (start),
     .idle          (idle),
     .busy          (busy),
     .gate_enable   (gate_enable),
@@ -182,7 +182,7 @@ module attn_grad
     .pace_next     (pace_next),
     .load_done     (load_done),
     .key_in_valid  (key_in_valid),
-    .key_ready     (key_ready),
+    .key_ready     (key_in_ready),
     .key_accept    (key_accept),
     .key_kv_valid  (key_kv_valid),
     .key_acc_valid (key_acc_valid),
@@ -196,19 +196,15 @@ module attn_grad
     .gated_clk   (gated_clk)
   );
 
-  // The raw reset closes both stream handshakes at once, through the
-  // asynchronous clear of the reset synchronizer.
-  assign key_in_ready = key_ready & core_rst_n;
-  assign query_ready  = query_ready_reg & core_rst_n;
-
   // ===========================================================================
   // Query load and port register into tile 0
   // ===========================================================================
 
   attn_query_loader u_loader (
-    .clk            (gated_clk),
-    .rst            (rst),
-    .take           (take),
+    .clk            (clk),
+    .gated_clk      (gated_clk),
+    .rst_sync_n     (core_rst_n),
+    .start          (start),
     .rows           (rows),
     .scale          (scale),
     .drop_factor    (drop_factor),
@@ -221,7 +217,7 @@ module attn_grad
     .pace           (pace),
     .pace_next      (pace_next),
     .query_valid    (query_valid),
-    .query_ready    (query_ready_reg),
+    .query_ready    (query_ready),
     .query_data     (query_data),
     .load_done      (load_done),
     .key_accept     (key_accept),
@@ -243,7 +239,7 @@ module attn_grad
   attn_ds_collector u_collector (
     .clk        (gated_clk),
     .rst        (rst),
-    .take       (take),
+    .start      (start),
     .keys       (keys),
     .done       (ds_done),
     .dsin_valid (chain_ds_valid[0]),

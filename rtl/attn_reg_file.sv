@@ -110,14 +110,16 @@ module attn_reg_file
 
   assign take = reg_req & ~ack & warm[1];
 
-  always_ff @(posedge cfg_clk) begin
-    if (rst)
+  // The port takes reg_ack straight from this register, which the
+  // asynchronous assertion of the reset clears at once.
+  always_ff @(posedge cfg_clk or negedge rst_sync_n) begin
+    if (!rst_sync_n)
       ack <= 1'b0;
     else
       ack <= take;
   end
 
-  assign reg_ack = ack & rst_sync_n;
+  assign reg_ack = ack;
 
   // ===========================================================================
   // Write outcomes

@@ -44,6 +44,7 @@ module attn_top_units_tb;
   logic         core_notice;
   logic         core_notice_request;
   logic         take;
+  logic         start;
   logic         idle;
   logic         busy;
   logic         gate_enable;
@@ -51,11 +52,9 @@ module attn_top_units_tb;
   logic         pace;
   logic         pace_next;
   logic         load_done;
-  logic         key_ready;
   logic         key_accept;
   logic         key_kv_valid;
   logic         key_acc_valid;
-  logic         query_ready_reg;
   logic         ds_done;
 
   // Stream ports
@@ -106,8 +105,9 @@ module attn_top_units_tb;
   attn_sequencer u_sequencer (
     .clk           (clk),
     .gated_clk     (gated_clk),
-    .rst           (rst),
+    .rst_sync_n    (core_rst_n),
     .take          (take),
+    .start         (start),
     .idle          (idle),
     .busy          (busy),
     .gate_enable   (gate_enable),
@@ -116,7 +116,7 @@ module attn_top_units_tb;
     .pace_next     (pace_next),
     .load_done     (load_done),
     .key_in_valid  (key_in_valid),
-    .key_ready     (key_ready),
+    .key_ready     (key_in_ready),
     .key_accept    (key_accept),
     .key_kv_valid  (key_kv_valid),
     .key_acc_valid (key_acc_valid),
@@ -130,13 +130,11 @@ module attn_top_units_tb;
     .gated_clk   (gated_clk)
   );
 
-  assign key_in_ready = key_ready & core_rst_n;
-  assign query_ready  = query_ready_reg & core_rst_n;
-
   attn_query_loader u_loader (
-    .clk            (gated_clk),
-    .rst            (rst),
-    .take           (take),
+    .clk            (clk),
+    .gated_clk      (gated_clk),
+    .rst_sync_n     (core_rst_n),
+    .start          (start),
     .rows           (rows),
     .scale          (scale),
     .drop_factor    (drop_factor),
@@ -149,7 +147,7 @@ module attn_top_units_tb;
     .pace           (pace),
     .pace_next      (pace_next),
     .query_valid    (query_valid),
-    .query_ready    (query_ready_reg),
+    .query_ready    (query_ready),
     .query_data     (query_data),
     .load_done      (load_done),
     .key_accept     (key_accept),
@@ -167,7 +165,7 @@ module attn_top_units_tb;
   attn_ds_collector u_collector (
     .clk        (gated_clk),
     .rst        (rst),
-    .take       (take),
+    .start      (start),
     .keys       (keys),
     .done       (ds_done),
     .dsin_valid (dsin_valid),
@@ -418,7 +416,7 @@ module attn_top_units_tb;
       b.kv_valid    = 1'b0;
       b.acc_valid   = 1'b0;
       b.load        = 1'b1;
-      b.edge_number = take_edge + 2 + i;
+      b.edge_number = take_edge + 3 + i;
       expected_port.push_back(b);
     end
   endtask
@@ -508,8 +506,10 @@ module attn_top_units_tb;
     check(expected_port.size() == 0 || expected_port[0].edge_number > edge_count,
           $sformatf("%s: beats missing into tile 0", name));
     check(expected_ds.size() == 0, $sformatf("%s: dS beats missing", name));
-    expected_end = (last_accept_edge + BLOCK_LATENCY + 1 > last_ds_edge) ? last_accept_edge + BLOCK_LATENCY + 1
-                                                                           : last_ds_edge;
+    // The drain ends 61 edges after the last acceptance, the collector one
+    // edge after its last beat
+    expected_end = (last_accept_edge + BLOCK_LATENCY + 1 > last_ds_edge + 1) ? last_accept_edge + BLOCK_LATENCY + 1
+                                                                               : last_ds_edge + 1;
     check(busy_fall_edge == expected_end + 1,
           $sformatf("%s: busy fell at edge %0d, expected %0d (last beat %0d, last dS %0d)", name,
                     busy_fall_edge, expected_end + 1, last_accept_edge, last_ds_edge));
