@@ -303,6 +303,10 @@ clk        909         10,000       30           8            50
 cfg_clk    10,000      10,000       30           8            50
 =========  ==========  ===========  ===========  ===========  ===========
 
+The setup margin, about 3% of the clk period, covers the cycle-to-cycle
+jitter of the clock source and what the derates leave of the tree's
+variation. A hold check compares a clock edge with itself, so jitter cancels
+there, and the hold margin of 8 ps only guards against modelling error.
 Every cell and net delay is derated by 5% early and late at every corner.
 The design rules are the same at both levels and in both modes:
 
