@@ -96,9 +96,9 @@ set_output_delay {*}$config -min 0   [get_ports scan_cfg_out]
 # Resets
 # -----------------------------------------------------------------------------
 
-# rst_n is asserted asynchronously and released through its synchroniser. Its
+# rst_n is asserted asynchronously and released through its synchronizer. Its
 # paths, also the one that closes key_in_ready and query_ready, are bounded to
-# one clk period, and removal at the synchroniser is not checked.
+# one clk period, and removal at the synchronizer is not checked.
 set_max_delay -ignore_clock_latency 909 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
@@ -111,18 +111,18 @@ set_false_path -hold -from [get_ports cfg_rst_n]
 # -----------------------------------------------------------------------------
 
 # START request and the reset notice's acknowledge enter the core through a
-# two-stage synchroniser. Each bit is bounded to one clk period, and the first
+# two-stage synchronizer. Each bit is bounded to one clk period, and the first
 # stage has no hold check because the clocks are asynchronous.
 set_max_delay -ignore_clock_latency 909 -from [get_clocks cfg_clk] -to [get_cells u_start_sync.u_sync.stage*]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_cells u_start_sync.u_sync.stage*]
 
 # START acknowledge, busy state and reset notice enter the configuration domain
-# through a two-stage synchroniser, bounded and without hold as above.
+# through a two-stage synchronizer, bounded and without hold as above.
 set_max_delay -ignore_clock_latency 909 -from [get_clocks clk] -to [get_cells u_reg_file.u_status_sync.stage*]
 set_false_path -hold -from [get_clocks clk] -to [get_cells u_reg_file.u_status_sync.stage*]
 
 # The parameter registers hold still while a request is pending, and the core
-# copies them only at a take, two clk edges after the request is synchronised.
+# copies them only at a take, two clk edges after the request is synchronized.
 # Their paths are bounded to one clk period, with no hold check.
 set parameters [get_pins {
     u_reg_file.keys*/CLK u_reg_file.rows*/CLK u_reg_file.scale*/CLK

@@ -44,12 +44,12 @@ lib  = { slow = "$tile/attn_tile_slow.lib", typical = "$tile/attn_tile_typical.l
 # -----------------------------------------------------------------------------
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "synchronizer"
 from   = ["u_reg_file.request", "u_reg_file.notice_ack"]
 reason = "START request and the acknowledge of the reset notice, single bits into the core"
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "synchronizer"
 from   = ["u_start_sync.ack", "u_sequencer.busy", "u_start_sync.notice"]
 reason = "START acknowledge, busy state and reset notice, single bits into the configuration domain"
 
@@ -58,13 +58,13 @@ scheme = "qualified"
 from   = ["u_reg_file.keys", "u_reg_file.rows", "u_reg_file.scale", "u_reg_file.drop_factor",
           "u_reg_file.drop_threshold", "u_reg_file.seed_lo", "u_reg_file.seed_hi",
           "u_reg_file.head", "u_reg_file.row_base", "u_reg_file.key_base"]
-reason = "parameters hold still while a request is pending, and the core copies them only at a take of the synchronised request"
+reason = "parameters hold still while a request is pending, and the core copies them only at a take of the synchronized request"
 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "cfg_rst_n"]
 modes  = ["func"]
-reason = "each reset is asserted asynchronously and released through a two-stage synchroniser in its own domain"
+reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain"
 
 # -----------------------------------------------------------------------------
 # Inserted logic
