@@ -22,6 +22,7 @@
     "rtl/attn_product_round.sv",
     "rtl/attn_scalar_unit.sv",
     "rtl/attn_round_gen.sv",
+    "rtl/attn_accum_factor.sv",
     "rtl/attn_accum_element.sv",
     "rtl/attn_accum_lanes.sv",
     "rtl/attn_tile.sv"
