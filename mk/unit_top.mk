@@ -24,7 +24,10 @@ UNIT_TOP_units_FILES    := $(UNIT_TOP_CORE) tests/unit/attn_top_units_tb.sv
 UNIT_TOP_smoke_TOP      := attn_grad_smoke_tb
 UNIT_TOP_smoke_FILES    := $(UNIT_TOP_BLOCK) model/attn_model_pkg.sv tests/unit/attn_grad_smoke_tb.sv
 
-UNIT_TOP_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(UNIT_TOP_JOBS)
+# Registers start at random values, as in gate-level runs
+UNIT_TOP_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(UNIT_TOP_JOBS) \
+                      --x-initial unique --x-assign unique
+UNIT_TOP_RANDOM    := +verilator+rand+reset+2 +verilator+seed+1
 
 # A run passes when it printed BENCH PASS and no BENCH FAIL
 unit_top_verdict = grep -q '^BENCH PASS' $(1) && ! grep -q 'BENCH FAIL' $(1)
@@ -47,7 +50,7 @@ unit-top-verilator-%:
 	@mkdir -p $(UNIT_TOP_BUILD)
 	$(UNIT_TOP_VERILATOR) --top-module $(UNIT_TOP_$*_TOP) --Mdir $(UNIT_TOP_BUILD)/verilator_$* \
 	  $(UNIT_TOP_$*_FILES) > $(UNIT_TOP_BUILD)/verilator_$*_build.log 2>&1
-	$(UNIT_TOP_BUILD)/verilator_$*/V$(UNIT_TOP_$*_TOP) > $(UNIT_TOP_BUILD)/verilator_$*.log 2>&1; \
+	$(UNIT_TOP_BUILD)/verilator_$*/V$(UNIT_TOP_$*_TOP) $(UNIT_TOP_RANDOM) > $(UNIT_TOP_BUILD)/verilator_$*.log 2>&1; \
 	  status=$$?; grep -m 1 'BENCH' $(UNIT_TOP_BUILD)/verilator_$*.log; \
 	  test $$status -eq 0 && $(call unit_top_verdict,$(UNIT_TOP_BUILD)/verilator_$*.log)
 

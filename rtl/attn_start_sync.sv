@@ -63,12 +63,11 @@ module attn_start_sync (
 
   // The notice is set by every reset and held until a complete four-phase
   // handshake on notice_request has followed it. notice_request keeps running
-  // through the core reset, so it has no reset. It stays high while the reset
-  // lasts and rises only after the previous acknowledge has fallen, which can
-  // take a round trip when a reset follows a handshake closely. The
-  // configuration domain reads the notice itself, so CORE_RESET stays high
-  // over that round trip.
-  assign notice_done = notice_request & notice_ack_seen & ~rst;
+  // through the core reset, so it has no reset, and rises only after the
+  // previous acknowledge has fallen, which can take a round trip when a reset
+  // follows a handshake closely. The configuration domain reads the notice
+  // itself, so CORE_RESET stays high over that round trip.
+  assign notice_done = notice_request & notice_ack_seen;
 
   always_ff @(posedge clk) begin
     if (rst)

@@ -7,7 +7,6 @@ module attn_reg_file_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam real CLK_HALF = 0.4545;
   localparam real CFG_HALF = 5.0;
 
   localparam logic [11:0] A_ID             = 12'h000;
@@ -29,6 +28,7 @@ module attn_reg_file_tb;
   localparam int CRST_BIT  = 2;
   localparam int ERROR_BIT = 3;
 
+  real         clk_half = 0.4545;
   logic        clk = 1'b0;
   logic        cfg_clk = 1'b0;
   logic        rst_n;
@@ -68,11 +68,14 @@ module attn_reg_file_tb;
   int          pass_length = 200;
   int          pass_left = 0;
   logic        model_busy;
+  logic [63:0] busy_history = '0;
+  int          busy_report_delay = 0;
+  logic        reported_busy;
   realtime     busy_fall_time;
   logic [31:0] taken_params [14];
   logic [31:0] shadow [14];
 
-  always #(CLK_HALF) clk = ~clk;
+  always #(clk_half) clk = ~clk;
   always #(CFG_HALF) cfg_clk = ~cfg_clk;
 
   // ===========================================================================
@@ -105,7 +108,7 @@ module attn_reg_file_tb;
     .request             (request),
     .notice_ack          (notice_ack),
     .core_ack            (core_ack),
-    .core_busy           (model_busy),
+    .core_busy           (reported_busy),
     .core_notice         (core_notice),
     .core_notice_request (core_notice_request),
     .keys                (keys),
@@ -137,6 +140,13 @@ module attn_reg_file_tb;
   // ===========================================================================
 
   assign idle = ~model_busy;
+
+  // The busy report can lag the acknowledge, as a synchronizer that resolves
+  // a cycle late would make it
+  always @(posedge clk)
+    busy_history <= {busy_history[62:0], model_busy};
+
+  assign reported_busy = (busy_report_delay == 0) ? model_busy : busy_history[busy_report_delay - 1];
 
   always @(posedge clk) begin
     if (rst) begin
@@ -180,9 +190,12 @@ module attn_reg_file_tb;
 
   logic req_at_last_edge = 1'b0;
   logic ack_at_last_edge = 1'b0;
+  bit   port_checks = 1'b0;
 
+  // Registers start at random values, so the port is judged once the first
+  // configuration reset has acted
   always @(posedge cfg_clk) begin
-    if (reg_ack === 1'b1) begin
+    if (port_checks && reg_ack === 1'b1) begin
       if (!(req_at_last_edge && !ack_at_last_edge)) begin
         $error("reg_ack without a request taken at the previous edge");
         errors++;
@@ -324,6 +337,7 @@ module attn_reg_file_tb;
     // Configuration reset release with a request in the first cycle
     // -------------------------------------------------------------------------
     repeat (4) @(posedge cfg_clk);
+    port_checks = 1'b1;
     rst_n = 1'b1;
     repeat (2) @(posedge cfg_clk);
     #3;
@@ -400,6 +414,22 @@ module attn_reg_file_tb;
     expect_reg(A_STATUS, 32'h0, "CONTROL write without START");
     wait_core(50);
     check(takes == takes_before, "a rejected START was taken");
+
+    // BUSY stays set from the START acknowledge while the busy report lags,
+    // here by 44 cycles, which the acknowledge's round trip still covers
+    busy_report_delay = 44;
+    pass_length = 600;
+    write_param(A_ROWS, 32'hC);
+    write_reg(A_CONTROL, 32'h1);
+    for (int i = 0; i < 12; i++) begin
+      status(data);
+      check(data[BUSY_BIT] === 1'b1, $sformatf("BUSY low in read %0d after START with a late busy report", i));
+    end
+    wait_status_bit(BUSY_BIT, 1'b0, 400, "pass with a late busy report did not end");
+    check(takes == takes_before + 1, "START with a late busy report not taken once");
+    check_taken_params();
+    busy_report_delay = 0;
+    takes_before = takes;
 
     // Valid START, then STATUS in the cycle after the acknowledge
     write_param(A_ROWS, 32'hC);
@@ -589,6 +619,53 @@ module attn_reg_file_tb;
     end while (reg_ack !== 1'b1 && edges < 20);
     check(edges == 5, $sformatf("acknowledge %0d edges after a short configuration reset", edges));
     reg_req = 1'b0;
+
+    // Equal clocks, as in scan shift, and a START between two short resets
+    clk_half = CFG_HALF;
+    for (int gap = 0; gap < 30; gap++) begin
+      takes_before = takes;
+      pass_length  = 3;
+      core_pulse(1.0);
+      #(5.0 + real'(gap) * 3.3);
+      write_reg(A_CONTROL, 32'h1);
+      #(real'(gap % 7) * 2.1);
+      core_pulse(1.0);
+      settle_all();
+      check(takes <= takes_before + 1, $sformatf("slow gap %0d: START taken twice", gap));
+      expect_reg(A_STATUS, 32'h0, $sformatf("slow gap %0d: status after recovery", gap));
+      takes_before = takes;
+      write_reg(A_CONTROL, 32'h1);
+      wait_status_bit(BUSY_BIT, 1'b0, 100, $sformatf("slow gap %0d: pass after recovery did not end", gap));
+      check(takes == takes_before + 1, $sformatf("slow gap %0d: START after recovery not taken once", gap));
+    end
+
+    // A core clock slower than cfg_clk: a second reset while the core still
+    // sees the acknowledge of the first notice, after a START that followed it
+    clk_half = 2.0 * CFG_HALF;
+    for (int gap = 0; gap < 24; gap++) begin
+      logic [31:0] value;
+      takes_before = takes;
+      pass_length  = 3;
+      core_pulse(1.0);
+      do
+        status(value);
+      while (value[CRST_BIT] !== 1'b1);
+      do
+        status(value);
+      while (value[CRST_BIT] !== 1'b0);
+      write_reg(A_CONTROL, 32'h1);
+      #(real'(gap) * 1.9);
+      core_pulse(1.0);
+      settle_all();
+      wait_status_bit(BUSY_BIT, 1'b0, 100, $sformatf("slow core gap %0d: pass did not end", gap));
+      check(takes <= takes_before + 1, $sformatf("slow core gap %0d: START taken twice", gap));
+      expect_reg(A_STATUS, 32'h0, $sformatf("slow core gap %0d: status after recovery", gap));
+      takes_before = takes;
+      write_reg(A_CONTROL, 32'h1);
+      wait_status_bit(BUSY_BIT, 1'b0, 100, $sformatf("slow core gap %0d: pass after recovery did not end", gap));
+      check(takes == takes_before + 1, $sformatf("slow core gap %0d: START after recovery not taken once", gap));
+    end
+    clk_half = 0.4545;
 
     // Both resets together, then a START in the first cycle allowed
     rst_n     = 1'b0;

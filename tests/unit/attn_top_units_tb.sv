@@ -185,6 +185,7 @@ module attn_top_units_tb;
   int          takes_before;
   longint      take_edge;
   longint      release_edge = -1;
+  longint      idle_edge = -1;
   longint      last_accept_edge;
   longint      last_ds_edge;
   longint      busy_fall_edge;
@@ -199,13 +200,14 @@ module attn_top_units_tb;
   int          stall_cycles = 0;
   int          gated_edges = 0;
   int          strays = 0;
+  int          ds_delay = 0;
   bit          stream_on = 1'b0;
 
   int          accepted_keys_seen;
   bit          key_accepted_last;
   bit          rst_last = 1'b1;
   bit          busy_last = 1'b0;
-  bit          in_reset = 1'b0;
+  bit          in_reset = 1'b1;
   int          key_beat_index;
   int          query_beat_index;
   int          stall_left;
@@ -296,8 +298,12 @@ module attn_top_units_tb;
     edge_count++;
 
     // Reset release and end of pass, from the values before this edge
-    if (rst_last && !rst)
+    if (rst_last && !rst) begin
       release_edge = edge_count - 1;
+      idle_edge    = -1;
+    end
+    if (idle && !rst && idle_edge < 0)
+      idle_edge = edge_count;
     if (busy_last && !busy && !rst)
       busy_fall_edge = edge_count;
     rst_last  = rst;
@@ -426,7 +432,7 @@ module attn_top_units_tb;
     for (int p = 0; p < TILES; p++) begin
       int     slot;
       longint ready;
-      ready = edge_count + 6 + 5 * p + ($urandom % 14);
+      ready = edge_count + 6 + 5 * p + ($urandom % 14) + ds_delay;
       if (chain_count[p] != 0 && chain_ready[p][(chain_first[p] + chain_count[p] - 1) % RING] >= ready)
         ready = chain_ready[p][(chain_first[p] + chain_count[p] - 1) % RING] + 1;
       slot = (chain_first[p] + chain_count[p]) % RING;
@@ -581,14 +587,26 @@ module attn_top_units_tb;
     #0.3;
     rst_n = 1'b1;
     wait_release();
+    in_reset = 1'b0;
+
+    // The reset reaches the gated registers, which start at X here
+    check(kin_load === 1'b0 && kin_kv_valid === 1'b0 && kin_acc_valid === 1'b0,
+          "port register valid bits not cleared by the first reset");
+    check(ds_valid === 1'b0 && key_in_ready === 1'b0 && query_ready === 1'b0 && busy === 1'b0,
+          "dS valid, ready or busy not cleared by the first reset");
+    check(u_loader.parameter_phase === 1'b0 && u_sequencer.drain_phase === 1'b0 &&
+          u_sequencer.key_done === 1'b0 && u_sequencer.kv_slot_done === 1'b0 &&
+          u_collector.in_valid === 1'b0 && u_collector.sending === 1'b0 &&
+          u_collector.key_counted === 1'b0,
+          "gated control registers not cleared by the first reset");
 
     // A request waiting at the release is taken once the tiles are out of reset
     request = 1'b1;
     await_take();
     open_pass(1, 1);
     finish_pass("first pass, one key and one row");
-    check(take_edge == release_edge + 16, $sformatf("first take %0d edges after the release, expected 16",
-                                                    take_edge - release_edge));
+    check(idle_edge == release_edge + 16, $sformatf("idle %0d edges after the release, expected 16",
+                                                    idle_edge - release_edge));
     check_gate_idle("after the first pass");
 
     // Short passes with slots that carry neither half
@@ -597,6 +615,12 @@ module attn_top_units_tb;
     query_probability = 50;
     run_pass(3, 5, "three keys with gaps");
     run_pass(5, 7, "five keys with gaps");
+
+    // dS later than the drain holds the pass open
+    ds_delay = 250;
+    run_pass(2, 3, "dS after the drain");
+    check(last_ds_edge > last_accept_edge + BLOCK_LATENCY, "dS beats were not the later end");
+    ds_delay = 0;
 
     // A long stall after beat 16N-1 must not end the pass
     key_probability   = 100;
