@@ -33,14 +33,17 @@ module attn_ds_collector
   logic [2:0]               write_slot [TILES];
   logic [15:0]              value [TILES][SLOTS];
   logic [TILES-1:0]         present [SLOTS];
-  logic [2:0]               read_slot;
+  logic [SLOTS-1:0]         read_select;
+  logic [SLOTS-1:0]         slot_full;
   logic [15:0]              slot_value [TILES];
   logic                     complete;
   logic                     sending;
   logic [BEATS-1:0]         beat;
   logic                     key_sent;
   logic                     key_counted;
-  logic [15:0]              keys_left;
+  logic [7:0]               keys_left_low;
+  logic [7:0]               keys_left_high;
+  logic                     keys_left_borrow;
   logic [31:0]              beat_data;
 
   // ===========================================================================
@@ -64,12 +67,14 @@ module attn_ds_collector
   // ===========================================================================
 
   // Each position's values arrive in key order, so a pointer per position
-  // gives the key slot of the next value.
+  // gives the key slot of the next value. Pointers and flags carry over from
+  // one pass to the next: a pass ends only after its last key has been sent,
+  // which leaves every pointer at the read slot and every flag clear.
   for (genvar p = 0; p < TILES; p++) begin : g_position
     assign in_hit[p] = in_valid & (in_tag == 4'(p));
 
     always_ff @(posedge clk) begin
-      if (rst | start)
+      if (rst)
         write_slot[p] <= '0;
       else if (in_hit[p])
         write_slot[p] <= write_slot[p] + 1'b1;
@@ -82,7 +87,12 @@ module attn_ds_collector
       end
     end
 
-    assign slot_value[p] = value[p][read_slot];
+    always_comb begin
+      slot_value[p] = '0;
+      for (int s = 0; s < SLOTS; s++)
+        if (read_select[s])
+          slot_value[p] = slot_value[p] | value[p][s];
+    end
   end
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_present
@@ -93,10 +103,11 @@ module attn_ds_collector
       assign set[p] = in_hit[p] & (write_slot[p] == 3'(s));
     end
 
-    assign clear = key_sent & (read_slot == 3'(s));
+    assign clear        = key_sent & read_select[s];
+    assign slot_full[s] = &present[s];
 
     always_ff @(posedge clk) begin
-      if (rst | start)
+      if (rst)
         present[s] <= '0;
       else
         present[s] <= (present[s] & ~{TILES{clear}}) | set;
@@ -107,19 +118,20 @@ module attn_ds_collector
   // Key-ordered output
   // ===========================================================================
 
-  assign complete = &present[read_slot];
+  // The read slot is one-hot, so the full flags need no wide select
+  assign complete = |(slot_full & read_select);
   assign key_sent = sending & beat[BEATS-1];
 
   always_ff @(posedge clk) begin
-    if (rst | start) begin
-      sending   <= 1'b0;
-      beat      <= BEATS'(1);
-      read_slot <= '0;
+    if (rst) begin
+      sending     <= 1'b0;
+      beat        <= BEATS'(1);
+      read_select <= SLOTS'(1);
     end else if (sending) begin
       beat <= {beat[BEATS-2:0], beat[BEATS-1]};
       if (key_sent) begin
-        sending   <= 1'b0;
-        read_slot <= read_slot + 1'b1;
+        sending     <= 1'b0;
+        read_select <= {read_select[SLOTS-2:0], read_select[SLOTS-1]};
       end
     end else if (complete) begin
       sending <= 1'b1;
@@ -136,14 +148,28 @@ module attn_ds_collector
       key_counted <= key_sent;
   end
 
+  // The high byte takes the low byte's borrow a cycle later. A borrowing
+  // low byte reads 0xFF meanwhile, so the count never shows zero early.
   always_ff @(posedge clk) begin
-    if (start)
-      keys_left <= keys;
-    else if (key_counted)
-      keys_left <= keys_left - 1'b1;
+    if (start) begin
+      keys_left_low  <= keys[7:0];
+      keys_left_high <= keys[15:8];
+    end else begin
+      if (key_counted)
+        keys_left_low <= keys_left_low - 1'b1;
+      if (keys_left_borrow)
+        keys_left_high <= keys_left_high - 1'b1;
+    end
   end
 
-  assign done = keys_left == '0;
+  always_ff @(posedge clk) begin
+    if (rst)
+      keys_left_borrow <= 1'b0;
+    else
+      keys_left_borrow <= key_counted & (keys_left_low == '0);
+  end
+
+  assign done = {keys_left_high, keys_left_low} == '0;
 
   // Beat m holds rows 2m and 2m+1
   always_comb begin

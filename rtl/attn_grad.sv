@@ -257,9 +257,9 @@ module attn_grad
     tile_reset <= rst;
   end
 
-  // A tile registers its gate enable, so wake must reach tile 0 a cycle
-  // ahead of the first parameter word. busy is set at the take edge, one
-  // edge before that word enters the port register.
+  // A tile registers its gate enable, so wake must reach tile 0 at least a
+  // cycle ahead of the first parameter word. busy is set at the take edge,
+  // two edges before that word enters the port register.
   assign chain_wake[0]      = busy;
   assign chain_reset[0]     = tile_reset;
   assign chain_position[0]  = '0;

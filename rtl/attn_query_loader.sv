@@ -119,20 +119,16 @@ module attn_query_loader
 
   assign row_phase_next = parameter_last | (row_phase & ~load_done);
 
-  if (LANES >= 4) begin : g_full_rate
-    assign row_phase = query_ready;
-  end else begin : g_half_rate
-    always_ff @(posedge gated_clk) begin
-      if (rst)
-        row_phase <= 1'b0;
-      else
-        row_phase <= row_phase_next;
-    end
+  always_ff @(posedge gated_clk) begin
+    if (rst)
+      row_phase <= 1'b0;
+    else
+      row_phase <= row_phase_next;
   end
 
   // The asynchronous assertion of the reset closes the port at once. The
   // register holds the inverse, so the flip-flop's inverting output drives
-  // query_ready without a further gate.
+  // query_ready without a further gate, and row_phase carries the load.
   always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n)
       query_closed <= 1'b1;

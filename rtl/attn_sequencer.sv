@@ -51,7 +51,9 @@ module attn_sequencer
   logic                             slot_end;
   logic                             kv_on;
   logic                             kv_slot_done;
-  logic [15:0]                      key_slots;
+  logic [7:0]                       key_slots_low;
+  logic [7:0]                       key_slots_high;
+  logic                             key_slots_borrow;
   logic [1:0]                       lead_slots;
   logic [1:0]                       tail_slots;
   logic                             drain_phase;
@@ -133,20 +135,16 @@ module attn_sequencer
 
   assign key_phase_next = load_done | (key_phase & ~key_end);
 
-  if (LANES >= 4) begin : g_key_full_rate
-    assign key_phase = key_ready;
-  end else begin : g_key_half_rate
-    always_ff @(posedge gated_clk) begin
-      if (rst)
-        key_phase <= 1'b0;
-      else
-        key_phase <= key_phase_next;
-    end
+  always_ff @(posedge gated_clk) begin
+    if (rst)
+      key_phase <= 1'b0;
+    else
+      key_phase <= key_phase_next;
   end
 
   // The asynchronous assertion of the reset closes the port at once. The
   // register holds the inverse, so the flip-flop's inverting output drives
-  // key_in_ready without a further gate.
+  // key_in_ready without a further gate, and key_phase carries the load.
   always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n)
       key_closed <= 1'b1;
@@ -189,7 +187,7 @@ module attn_sequencer
     if (rst | start)
       kv_on <= 1'b1;
     else if (key_accept & slot_end & kv_on)
-      kv_on <= key_slots != 16'd1;
+      kv_on <= {key_slots_high, key_slots_low} != 16'd1;
   end
 
   always_ff @(posedge gated_clk) begin
@@ -199,11 +197,26 @@ module attn_sequencer
       kv_slot_done <= key_accept & slot_end & kv_on;
   end
 
+  // The high byte takes the low byte's borrow a cycle later, well before the
+  // next slot ends. A borrowing low byte reads 0xFF meanwhile, so the count
+  // never shows 1 early.
   always_ff @(posedge gated_clk) begin
-    if (start)
-      key_slots <= keys;
-    else if (kv_slot_done)
-      key_slots <= key_slots - 1'b1;
+    if (start) begin
+      key_slots_low  <= keys[7:0];
+      key_slots_high <= keys[15:8];
+    end else begin
+      if (kv_slot_done)
+        key_slots_low <= key_slots_low - 1'b1;
+      if (key_slots_borrow)
+        key_slots_high <= key_slots_high - 1'b1;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rst | start)
+      key_slots_borrow <= 1'b0;
+    else
+      key_slots_borrow <= kv_slot_done & (key_slots_low == '0);
   end
 
   // ===========================================================================

@@ -690,8 +690,9 @@ module attn_top_units_tb;
     check(!ds_valid && !busy, "dS or busy after a reset in the drain");
     run_pass(1, 12, "after a reset in the drain");
 
-    // Full-rate long pass
+    // Full-rate long passes, the second past the low byte of the key counts
     run_pass(40, 12, "forty keys");
+    run_pass(260, 12, "260 keys");
 
     if (errors == 0)
       $display("BENCH PASS");
@@ -701,7 +702,7 @@ module attn_top_units_tb;
   end
 
   initial begin
-    #400_000;
+    #900_000;
     $error("watchdog");
     $display("BENCH FAIL watchdog");
     $finish;
