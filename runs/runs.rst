@@ -1,0 +1,39 @@
+.. ===========================================================================
+.. runs.rst      Decisive runs of the physical flow
+.. ===========================================================================
+
+==========================
+Physical Flow: Run Record
+==========================
+
+1 Runs
+======
+
+Each decisive run of the flow is listed below. All runs take the RTL of
+commit 12d5aab (``make flow-snapshot``) at the SS corner (0.63 V, 100 C),
+with a 0.909 ns clock, 5% early and late derates and 30 ps of setup
+uncertainty, under ideal clocks. Slacks are in ps. Overflow is the global
+routing estimate of ``check_routability``: the share of the die that asks
+for more than 100% of its tracks. No run has reached routing, so no DRC
+count exists yet. Area is the standard-cell area with taps, utilization is
+taken over the area open to cells, and cells are placed instances without
+taps and tiles.
+
+=====  ======  ==========  ======  =======  ======  ========  ===  =========  =====  ======  ===============================
+Run    Level   Stage       WNS     TNS      Hold    Overflow  DRC  Area um2   Util   Cells   Record
+=====  ======  ==========  ======  =======  ======  ========  ===  =========  =====  ======  ===============================
+001    tile    synthesis   0       --       --      --        --   4,778      --     34,802  ``001_first_synthesis.rst``
+001    block   synthesis   3       --       --      --        --   1,354      --     9,455   ``001_first_synthesis.rst``
+002    tile    placement   -33.2   -424.5   -91.3   0%        --   5,639      69.6%  40,045  ``002_tile_placement.rst``
+003    tile    placement   +29.2   0        -65.4   0%        --   5,580      68.9%  39,042  ``002_tile_placement.rst``
+004    block   placement   +80.1   0        -21.3   0%        --   1,967      68.5%  10,936  ``003_block_placement.rst``
+005    block   placement   +114.3  0        +11.9   0%        --   1,965      68.6%  10,866  ``003_block_placement.rst``
+=====  ======  ==========  ======  =======  ======  ========  ===  =========  =====  ======  ===============================
+
+The synthesis slacks are the synthesis tool's own estimate of the layout.
+
+2 Layouts
+=========
+
+The placed layouts of runs 003 and 005 are drawn in
+``attn_tile_place.png`` and ``attn_grad_place.png``.
