@@ -10,11 +10,13 @@ SYNTH_RUN      := gatesyn $(SYNTH_SCRIPT)
 SYNTH_VERSION  := gatesyn --version
 
 # Place and route
-# The stock flow runs every stage with the router in place of openroad.
+# The stock flow runs every stage with the router in place of openroad;
+# the placement report takes the router's own routing estimate.
 PNR_EXE        := /usr/local/bin/laypnr
 PNR_RUN        := $(PNR_EXE) -exit -no_splash
 PNR_VERSION    := $(PNR_EXE) -version
-ORFS_TOOLS     := OPENROAD_EXE=$(PNR_EXE)
+PNR_PLACE_HOOK := $(CURDIR)/tools/hooks/place_routability.tcl
+ORFS_TOOLS     := OPENROAD_EXE=$(PNR_EXE) PNR_PLACE_HOOK=$(PNR_PLACE_HOOK)
 
 # Simulation and equivalence, for the version table only
 SIM_VERSION    := poppy --version
