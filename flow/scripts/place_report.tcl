@@ -29,6 +29,9 @@ close $channel
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
     -fields {slew cap input_pins fanout} > $::env(REPORTS_DIR)/place_setup_paths.txt
 report_checks -path_delay min -group_path_count 5 > $::env(REPORTS_DIR)/place_hold_paths.txt
-report_failing_paths -max_count 40 -file $::env(REPORTS_DIR)/place_failing.txt
 report_design_area
-check_routability -allow_congestion -report_file $::env(REPORTS_DIR)/place_congestion.rpt
+
+# Routing estimate, where the tools give a hook for it
+if {[info exists ::env(PNR_PLACE_HOOK)]} {
+    source $::env(PNR_PLACE_HOOK)
+}
