@@ -1,0 +1,259 @@
+// =============================================================================
+// attn_tb_pkg.sv      Pass stimulus and value mixes for the testbenches
+// =============================================================================
+
+package attn_tb_pkg;
+
+  import attn_model_pkg::*;
+
+  // Value mixes, in percent of the drawn values
+  typedef struct {
+    int special;
+    int subnormal;
+    int nan;
+  } mix_t;
+
+  localparam mix_t MIX_PLAIN = '{special: 0, subnormal: 0, nan: 0};
+
+  function automatic bit chance(input int percent);
+    return $urandom_range(99) < percent;
+  endfunction
+
+  // ===========================================================================
+  // Element values
+  // ===========================================================================
+
+  function automatic logic [7:0] e4m3_value(input mix_t mix);
+    logic [7:0] value;
+    value[7] = 1'($urandom);
+    if (chance(mix.nan)) begin
+      return {value[7], 7'h7F};
+    end
+    if (chance(mix.subnormal)) begin
+      return {value[7], 4'd0, 3'($urandom_range(7, 1))};
+    end
+    if (chance(mix.special)) begin
+      case ($urandom_range(2))
+        0:       return {value[7], 7'h00};
+        1:       return {value[7], 7'h7E};
+        default: return {value[7], 4'd1, 3'd0};
+      endcase
+    end
+    value[6:3] = 4'($urandom_range(10, 4));
+    value[2:0] = 3'($urandom);
+    return value;
+  endfunction
+
+  function automatic logic [511:0] e4m3_vector(input mix_t mix);
+    logic [511:0] vector;
+    for (int element = 0; element < 64; element++) begin
+      vector[8*element +: 8] = e4m3_value(mix);
+    end
+    return vector;
+  endfunction
+
+  // FP32 with a magnitude between 2^low and 2^(high+1)
+  function automatic logic [31:0] fp32_value(input int low, input int high, input int negative,
+                                             input mix_t mix);
+    logic sign;
+    sign = chance(negative);
+    if (chance(mix.nan)) begin
+      return {sign, 8'hFF, 1'b1, 22'($urandom)};
+    end
+    if (chance(mix.subnormal)) begin
+      return {sign, 8'h00, 23'($urandom_range(32'h7FFFFF, 1))};
+    end
+    if (chance(mix.special)) begin
+      case ($urandom_range(2))
+        0:       return {sign, 31'd0};
+        1:       return {sign, 8'hFF, 23'd0};
+        default: return {sign, 8'hFE, 23'($urandom)};
+      endcase
+    end
+    return {sign, 8'($urandom_range(127 + high, 127 + low)), 23'($urandom)};
+  endfunction
+
+  // Running dK or dV value in BF16
+  function automatic logic [15:0] bf16_value(input mix_t mix);
+    logic sign;
+    sign = 1'($urandom);
+    if (chance(mix.nan)) begin
+      return {sign, 8'hFF, 1'b1, 6'($urandom)};
+    end
+    if (chance(mix.subnormal)) begin
+      return {sign, 8'h00, 7'($urandom_range(127, 1))};
+    end
+    if (chance(mix.special)) begin
+      case ($urandom_range(3))
+        0:       return {sign, 15'd0};
+        1:       return {sign, 8'hFF, 7'd0};
+        2:       return {sign, 8'h01, 7'($urandom)};
+        default: return {sign, 8'hFE, 7'($urandom)};
+      endcase
+    end
+    return {sign, 8'($urandom_range(134, 118)), 7'($urandom)};
+  endfunction
+
+  function automatic logic [127:0] bf16_chunk(input mix_t mix);
+    logic [127:0] chunk;
+    for (int lane = 0; lane < 8; lane++) begin
+      chunk[16*lane +: 16] = bf16_value(mix);
+    end
+    return chunk;
+  endfunction
+
+  function automatic logic [127:0] random_128();
+    return {$urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  function automatic logic [63:0] random_64();
+    return {$urandom, $urandom};
+  endfunction
+
+  // ===========================================================================
+  // Pass parameters
+  // ===========================================================================
+
+  function automatic pass_params_t random_params(input int keys, input int rows);
+    pass_params_t params;
+    params.scale     = {1'b0, 8'($urandom_range(126, 122)), 23'($urandom)};
+    params.factor    = 32'h3F800000;
+    params.threshold = 8'd0;
+    params.seed_lo   = $urandom;
+    params.seed_hi   = $urandom;
+    params.head      = 15'($urandom);
+    params.row_base  = 16'($urandom);
+    params.key_base  = $urandom & ~32'h7;
+    params.rows      = 4'(rows);
+    params.keys      = 16'(keys);
+    return params;
+  endfunction
+
+  // ===========================================================================
+  // One pass: stimulus, model and progress
+  // ===========================================================================
+
+  class attn_tb_pass;
+    pass_params_t   params;
+    attn_pass_model model;
+    int             keys;
+    int             rows;
+    int             number;
+
+    logic [511:0]   k_key [];
+    logic [511:0]   v_key [];
+    logic [127:0]   acc_in [];
+    logic [127:0]   acc_filler [48];
+    logic [63:0]    kv_filler [48];
+
+    // Progress as seen at the ports
+    int             query_taken;
+    int             key_taken;
+    int             out_seen;
+    int             ds_seen;
+    longint         first_key_cycle;
+    longint         last_key_cycle;
+    longint         first_query_cycle;
+    longint         end_cycle;
+    real            end_ns;
+
+    function new(input pass_params_t pass_params, input int pass_number);
+      params = pass_params;
+      keys = int'(pass_params.keys);
+      rows = int'(pass_params.rows);
+      number = pass_number;
+      model = new(pass_params);
+      k_key = new[keys];
+      v_key = new[keys];
+      acc_in = new[16 * keys];
+      query_taken = 0;
+      key_taken = 0;
+      out_seen = 0;
+      ds_seen = 0;
+      first_key_cycle = -1;
+      last_key_cycle = -1;
+      first_query_cycle = -1;
+      end_cycle = -1;
+      end_ns = 0.0;
+    endfunction
+
+    // Rows first, since set_key works out every position's results
+    function void fill(input mix_t row_mix, input mix_t key_mix, input mix_t acc_mix,
+                       input mix_t scalar_mix);
+      for (int position = 0; position < 12; position++) begin
+        model.set_row(position, e4m3_vector(row_mix), e4m3_vector(row_mix),
+                      fp32_value(-3, 3, 20, scalar_mix), fp32_value(-4, 2, 50, scalar_mix));
+      end
+      for (int key = 0; key < keys; key++) begin
+        set_key(key, e4m3_vector(key_mix), e4m3_vector(key_mix));
+      end
+      for (int beat = 0; beat < 16 * keys; beat++) begin
+        acc_in[beat] = bf16_chunk(acc_mix);
+      end
+      for (int beat = 0; beat < 48; beat++) begin
+        acc_filler[beat] = random_128();
+        kv_filler[beat] = random_64();
+      end
+    endfunction
+
+    function void set_key(input int key, input logic [511:0] k, input logic [511:0] v);
+      k_key[key] = k;
+      v_key[key] = v;
+      model.set_key(key, k, v);
+    endfunction
+
+    // A changed row needs every key worked out again
+    function void set_row(input int position, input logic [511:0] q, input logic [511:0] dout,
+                          input logic [31:0] l, input logic [31:0] d);
+      model.set_row(position, q, dout, l, d);
+      for (int key = 0; key < keys; key++) begin
+        model.set_key(key, k_key[key], v_key[key]);
+      end
+    endfunction
+
+    function int beats();
+      return 16 * (keys + 3);
+    endfunction
+
+    function int query_beats();
+      return 17 * rows;
+    endfunction
+
+    // Stream beat b: chunk b mod 16 of slot b div 16
+    function logic [63:0] kv_beat(input int beat);
+      int key;
+      int chunk;
+      key = beat / 16;
+      chunk = beat % 16;
+      if (key < keys) begin
+        return {v_key[key][32*chunk +: 32], k_key[key][32*chunk +: 32]};
+      end
+      return kv_filler[beat - 16 * keys];
+    endfunction
+
+    function logic [127:0] acc_beat(input int beat);
+      if (beat < 48) begin
+        return acc_filler[beat];
+      end
+      return acc_in[beat - 48];
+    endfunction
+
+    function logic [127:0] acc_expected(input int beat);
+      if (beat < 48) begin
+        return acc_filler[beat];
+      end
+      return model.acc_out(beat / 16 - 3, beat % 16, acc_in[beat - 48]);
+    endfunction
+
+    // Query beat n: word n mod 17 of row n div 17
+    function logic [63:0] query_beat(input int beat);
+      return model.row_beat(beat / 17, beat % 17);
+    endfunction
+
+    // dS beat m of a key: rows 2m and 2m+1
+    function logic [31:0] ds_beat(input int key, input int beat);
+      return {model.ds(key, 2 * beat + 1), model.ds(key, 2 * beat)};
+    endfunction
+  endclass
+
+endpackage
