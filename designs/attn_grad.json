@@ -40,8 +40,9 @@
              {"port": "cfg_clk", "period_ns": 10, "target_ns": 10}],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
-  "bench": {"top": "attn_grad_tb", "files": ["model/attn_model_pkg.sv", "tb/attn_grad_tb.sv"], "inc": [],
-            "data": [], "seconds": null, "plusargs": []},
+  "bench": {"top": "attn_grad_tb", "files": ["model/attn_model_pkg.sv", "tb/attn_tb_pkg.sv", "tb/attn_grad_tb.sv"], "inc": [],
+            "data": [], "seconds": null,
+            "plusargs": ["+test=workload", "+test=stall", "+test=dropout", "+test=special", "+test=rows", "+test=core_reset", "+test=start_reset", "+test=cfg_reset", "+test=registers", "+test=idle"]},
   "spec": "doc/specification.rst",
   "model": "model/attn_model_pkg.sv",
   "macros": ["attn_tile"],

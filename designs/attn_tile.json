@@ -30,8 +30,9 @@
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 0.909, "target_ns": 0.909}],
   "reset": {"port": "kin_reset", "active": "high", "sync": true},
-  "bench": {"top": "attn_tile_tb", "files": ["model/attn_model_pkg.sv", "tb/attn_tile_tb.sv"], "inc": [],
-            "data": [], "seconds": null, "plusargs": []},
+  "bench": {"top": "attn_tile_tb", "files": ["model/attn_model_pkg.sv", "tb/attn_tb_pkg.sv", "tb/attn_tile_tb.sv"], "inc": [],
+            "data": [], "seconds": null,
+            "plusargs": ["+test=stream", "+test=short", "+test=dropout", "+test=no_row", "+test=special", "+test=reset", "+test=idle", "+test=stall"]},
   "spec": "doc/specification.rst",
   "model": "model/attn_model_pkg.sv",
   "macros": [],
