@@ -62,7 +62,7 @@ unit-top-lint:
 	@mkdir -p $(UNIT_TOP_BUILD)
 	-verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module attn_grad $(UNIT_TOP_BLOCK) \
 	  > $(UNIT_TOP_BUILD)/lint.log 2>&1
-	@grep -E '^%(Warning|Error)[^:]*: rtl/($(subst $(space),|,$(UNIT_TOP_OWN)))\.sv' \
+	@grep -E '^%(Warning|Error)[^:]*: rtl/($(subst $(UNIT_TOP_SPACE),|,$(UNIT_TOP_OWN)))\.sv' \
 	  $(UNIT_TOP_BUILD)/lint.log > $(UNIT_TOP_BUILD)/lint_own.log; \
 	  cat $(UNIT_TOP_BUILD)/lint_own.log; ! grep -q -v -E $(UNIT_TOP_LINT_KNOWN) $(UNIT_TOP_BUILD)/lint_own.log
 
@@ -70,4 +70,4 @@ unit-top-lint:
 # inserted, and the two ignored address bits
 UNIT_TOP_LINT_KNOWN := -e "Signal is not used: 'scan_cfg_in'" -e "'reg_addr'\[1:0\]"
 
-space := $(subst ,, )
+UNIT_TOP_SPACE := $(subst ,, )
