@@ -77,3 +77,9 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_TCL)/place_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_TCL)/place_report.tcl
 export SCAN_CHAINS          = 8
 export SKIP_REPORT_METRICS  = 1
+
+# -----------------------------------------------------------------------------
+# Final report
+# -----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL = $(FLOW_TCL)/layer_rc.tcl
