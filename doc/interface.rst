@@ -54,8 +54,9 @@ scan_cfg_in         in     1     cfg_clk   West, configuration scan chain input
 scan_cfg_out        out    1     cfg_clk   West, configuration scan chain output
 ==================  =====  ====  ========  ===================================================
 
-In the RTL the scan outputs are driven low and the scan inputs are unread.
-Scan flip-flops and chains are inserted by the flow.
+Scan flip-flops and chains are inserted by the flow. In the RTL
+``scan_in`` passes to tile 0, whose scan outputs are low, so ``scan_out``
+reads 0, and ``scan_cfg_in`` is unread with ``scan_cfg_out`` at 0.
 
 3 Key stream
 ============
@@ -90,12 +91,16 @@ for any number of cycles between beats. ``key_in_ready`` is high only
 during the key phase of a pass (section 6) and only for the pass's 16(N+3)
 beats. At ``LANES`` = 2 it is high at most every second cycle.
 
-``key_out`` has no ready. A beat accepted at rising edge n is driven on
-``key_out`` with ``key_out_valid`` high in the cycle that follows rising
-edge n+60. ``key_out_kv`` equals the accepted ``key_in_kv``. ``key_out_acc``
-holds the updated dK and dV for beats with slot j >= 3 and the accepted
+``key_out`` has no ready. A beat accepted at rising edge n that carries
+data in either half (slot j < N or j >= 3) is driven on ``key_out`` with
+``key_out_valid`` high in the cycle that follows rising edge n+60.
+``key_out_kv`` equals the accepted ``key_in_kv``. ``key_out_acc`` holds the
+updated dK and dV for beats with slot j >= 3 and the accepted
 ``key_in_acc`` otherwise. ``key_out_valid`` is low in every other cycle,
-and the data ports then hold no defined value.
+and the data ports then hold no defined value. Only a pass of fewer than
+three keys has beats that carry neither half (slots N to 2). They are
+accepted but leave no beat on ``key_out``, because they hold neither a key
+for the next block nor a partial sum for the accumulation buffer.
 
 4 Query load
 ============
@@ -244,7 +249,8 @@ low at once, so no beat is taken at the edge where the reset arrives. The
 reset travels to the tiles one tile per cycle. A running pass is
 abandoned: ``key_out_valid`` falls within 16 cycles of the assertion and
 no further dS beats are sent. ``key_in_ready`` and ``query_ready`` stay low
-until 16 cycles after the release, when the last tile is out of reset.
+until 16 cycles after the synchronized release (at least 18 cycles after
+``rst_n`` rises), when the last tile is out of reset.
 
 A core reset of any width sets a reset notice in the core that stays set
 until the configuration domain has returned a synchronized acknowledge.
@@ -259,10 +265,10 @@ low. Register accesses are served as usual during a core reset.
 ``cfg_rst_n`` is asserted asynchronously and released through a two-stage
 synchronizer. Its assertion forces ``reg_ack`` low at once. It clears the
 request, ERROR and the acknowledge of the reset notice, and leaves the
-parameter registers unchanged. ``reg_ack`` stays low until four
-``cfg_clk`` cycles after the release, so that the status synchronizers
-have refilled. A request present in the first cycle after the release is
-held and acknowledged then.
+parameter registers unchanged. No request is taken at the first four
+rising edges of ``cfg_clk`` after ``cfg_rst_n`` rises, so that the status
+synchronizers have refilled. A request present in the first cycle after
+the release is held by the requester and taken at the fifth edge.
 
 A pass that the core is running, or has already taken, continues. A
 pending pass that the core has not taken is dropped. Because the core may

@@ -273,8 +273,9 @@ gate. The behaviour of each reset alone is given in the interface
 document, section 9.
 
 The crossings between the domains are the START request and acknowledge,
-the core's busy state, the reset notice and its acknowledge, each a single
-bit through a two-stage synchronizer, and the parameter registers, which
+the core's busy state, the reset notice, its acknowledge and the notice's
+held flag, each a single bit through a two-stage synchronizer, and the
+parameter registers, which
 the core copies only while the request it has synchronized is high, so
 they are held data qualified by that synchronizer.
 
