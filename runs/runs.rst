@@ -28,9 +28,12 @@ Run    Level   Stage       WNS     TNS      Hold    Overflow  DRC  Area um2   Ut
 003    tile    placement   +29.2   0        -65.4   0%        --   5,580      68.9%  39,042  ``002_tile_placement.rst``
 004    block   placement   +80.1   0        -21.3   0%        --   1,967      68.5%  10,936  ``003_block_placement.rst``
 005    block   placement   +114.3  0        +11.9   0%        --   1,965      68.6%  10,866  ``003_block_placement.rst``
+006    block   placement   +144.3  0        +6.5    0%        --   1,963      68.5%  10,788  this table
 =====  ======  ==========  ======  =======  ======  ========  ===  =========  =====  ======  ===============================
 
 The synthesis slacks are the synthesis tool's own estimate of the layout.
+Run 006 repeats the flow of run 005 on the RTL of commit afaa909, whose
+top has 9,519 cells; the tile is unchanged there and places as in run 003.
 
 2 Layouts
 =========
