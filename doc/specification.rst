@@ -197,22 +197,36 @@ most one beat every two cycles, and the five-cycle crossing is kept.
 4.1 Units
 ---------
 
-The tile contains the units below. The cell figures are the plan's
-estimates at four lanes and are corrected after the first synthesis.
+The tile contains the units below. The plan's estimates are given beside
+the cells of the first synthesis (run 001, a build that keeps the units
+apart, at four lanes).
 
-===================  =====================================================================  =====
-Unit                 Function                                                               Cells
-===================  =====================================================================  =====
-Operand store        q and dO (64 E4M3 each), L, D, pass parameters                         2,000
-Dot lanes            Exact E4M3 products into two 43-bit sums, FP32 rounding                3,000
-Scalar unit          x, p = exp2(x), mask, dS and p' in BF16, three-entry queue             4,500
-Mask generator       Threefry-2x32-20, one round a cycle, one evaluation for eight keys     1,000
-Rounding generator   Threefry-2x32-20 unrolled, one round a stage, one evaluation a beat    7,500
-Accumulate lanes     dK and dV update with stochastic rounding and flush to zero            5,500
-Stream registers     Five-cycle k/v and load path, valid bits                               1,000
-Always-on control    Reset, wake and position chains, dS chain and queue, root gate enable    400
-Tile control         Load decode, beat counter, pass state                                    600
-===================  =====================================================================  =====
+===================  ==================================================================  ======  ======
+Unit                 Function                                                            Plan    Run 001
+===================  ==================================================================  ======  ======
+Operand store        q and dO (64 E4M3 each), L, D, pass parameters                      2,000   3,984
+Dot lanes            Exact E4M3 products into two 43-bit sums, FP32 rounding             3,000   4,874
+Scalar unit          x, p = exp2(x), mask, dS and p' in BF16                             4,500   5,281
+Mask generator       Threefry-2x32-20, one round a cycle, one evaluation for eight keys  1,000   1,663
+Rounding generator   Threefry-2x32-20 unrolled, one round a stage                        7,500   9,262
+Accumulate lanes     dK and dV update with stochastic rounding and flush to zero         5,500   10,901
+Stream registers     Five-cycle k/v and load path, valid bits                            1,000   1,199
+Always-on control    Reset, wake and position chains, dS chain and queue, gate enable      400     359
+Result queue         Three-entry dS and p' queue                                            --     370
+Tile control         Load decode, beat counter, pass state                                 600     154
+===================  ==================================================================  ======  ======
+
+The flat synthesis of the tile gives 34,802 cells and 6,274 registers,
+and the top 9,455 cells. The planned sizes are therefore about 35,000
+cells a tile and 9,500 for the top, or about 430,000 for the block after
+synthesis and about 480,000 placed. The accumulate lanes are twice their
+estimate, because each of the eight elements aligns, adds and normalizes a
+16-bit exact sum with its own draw, and the operand store holds every word
+behind a write-enable multiplexer.
+
+The sizing rule would bring the block nearest 330,000 cells at two lanes.
+``LANES`` stays at 4, because the specification's goal of 750 scores per
+1000 cycles is met only at four lanes, and the two-lane rate is half of it.
 
 4.2 Generators
 --------------
