@@ -20,6 +20,12 @@ export SDC_FILE            ?= $(FLOW_ROOT)/constraints/attn_tile_func.sdc
 export ASAP7_USE_VT         = LVT RVT SLVT
 export CORNER               = WC
 
+# Setup is repaired at the slow corner and hold at the fast one, each with
+# all three thresholds.
+export CORNERS              = slow fast
+export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES)
+
 # DFFHQx4 has no scan twin and the platform's list would drop it again,
 # so the list is held against the platform's own assignment.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
@@ -35,10 +41,19 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFF
 #   clock tree, a BUFx12f for 24 flops         +    68
 #   hold buffers, 0.3 BUFx2 a flop             +   137
 #   total                                  5,480, at 68% a core of 8,059
-# Rows are 0.27 um and x is on the 0.432 um grid of site and M5 pitch:
-# 388 rows give 104.76 um, and 8,059 / 104.76 = 76.9, so 179 x 0.432.
-export TILE_WIDTH          ?= 77.328
-export TILE_HEIGHT         ?= 104.76
+# The placed tile of run 003 took 5,580 um2 at 68.9% of a core of 8,101.
+#
+# The block is twelve tiles in a row beside the top's west region (2,440
+# um2 of core), with eleven channels and an east strip of 5.184 um each,
+# and must be about 6:1. For a tile core A = 8,101 of height h:
+#   (12 A / h + 2,440 / h + 62.2) / h = 6   gives   h = 134.2
+# Rows are 0.27 um, and an even count ends the tile on the ground rail at
+# both edges: 496 rows give 133.92 um. x is on the 0.432 um grid of site
+# and M5 pitch: 8,101 / 133.92 = 60.49, so 140 x 0.432 = 60.48 um, a core
+# of 8,099.5 um2, which keeps the 68% of run 003. The block is then
+# 18.144 + 12 x 60.48 + 11 x 5.184 + 5.184 = 806.1 um wide, or 6.02:1.
+export TILE_WIDTH          ?= 60.48
+export TILE_HEIGHT         ?= 133.92
 export DIE_AREA             = 0 0 $(TILE_WIDTH) $(TILE_HEIGHT)
 export CORE_AREA            = 0 0 $(TILE_WIDTH) $(TILE_HEIGHT)
 
@@ -70,3 +85,35 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_TCL)/place_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_TCL)/place_report.tcl
 export SCAN_CHAINS          = 8
 export SKIP_REPORT_METRICS  = 1
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# The platform prices clock wires at 51 ohm/um; the tree runs on M4 and M5,
+# so the estimate takes M5's values.
+export LAYER_PARASITICS_FILE = $(FLOW_TCL)/tile_rc.tcl
+
+# Strong LVT buffers keep the tree short, and the leaf clusters are held to
+# the fanout limit.
+export CTS_BUF_LIST         = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE     = 24
+export CTS_CLUSTER_DIAMETER = 20
+
+# Port delays refer to the mean clock arrival only once the tree stands, so
+# the stock repair after the tree is skipped and the hook reads the
+# constraints again before it repairs. SDC_FILE is unset by then.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL         = $(FLOW_TCL)/tile_cts.tcl
+export TILE_SDC_FILE       ?= $(SDC_FILE)
+
+# Margins (ps) over the constraints' own uncertainty, for the routed wires
+export SETUP_SLACK_MARGIN   = 10
+export HOLD_SLACK_MARGIN    = 10
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+# Fill without decaps, whose M1 can break spacing to routed wires
+export FILL_CELLS           = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
