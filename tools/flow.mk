@@ -11,12 +11,14 @@ SYNTH_VERSION  := gatesyn --version
 
 # Place and route
 # The stock flow runs every stage with the router in place of openroad;
-# the placement report takes the router's own routing estimate.
+# the placement report takes the router's own routing estimate, and the
+# block's clock trunk its own layer setting.
 PNR_EXE        := /usr/local/bin/laypnr
 PNR_RUN        := $(PNR_EXE) -exit -no_splash
 PNR_VERSION    := $(PNR_EXE) -version
 PNR_PLACE_HOOK := $(CURDIR)/tools/hooks/place_routability.tcl
-ORFS_TOOLS     := OPENROAD_EXE=$(PNR_EXE) PNR_PLACE_HOOK=$(PNR_PLACE_HOOK)
+PNR_HTREE_HOOK := $(CURDIR)/tools/hooks/htree_layers.tcl
+ORFS_TOOLS     := OPENROAD_EXE=$(PNR_EXE) PNR_PLACE_HOOK=$(PNR_PLACE_HOOK) PNR_HTREE_HOOK=$(PNR_HTREE_HOOK)
 
 # Simulation and equivalence, for the version table only
 SIM_VERSION    := poppy --version
