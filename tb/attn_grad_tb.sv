@@ -63,11 +63,16 @@ module attn_grad_tb;
   logic [7:0]   scan_out;
   logic         scan_cfg_out;
 
+  // The high phase is rounded down to the picosecond, so two phases add up to the period
   initial begin
+    real high_ns;
     void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
     forever begin
-      #(period_ns * 0.5ns);
-      clk = ~clk;
+      #((period_ns - high_ns) * 1ns);
+      clk = 1'b1;
+      #(high_ns * 1ns);
+      clk = 1'b0;
     end
   end
 
@@ -180,7 +185,6 @@ module attn_grad_tb;
   // Figures
   longint      key_window_cycles = 0;
   longint      key_window_scores = 0;
-  longint      run_scores = 0;
   real         load_start_ns = -1.0;
   real         load_end_ns = -1.0;
   attn_tb_pass last_done = null;
@@ -290,7 +294,6 @@ module attn_grad_tb;
                  $sformatf("pass %0d key %0d dS beat %0d (rows %0d, %0d)", pass.number, key,
                            beat, 2 * beat, 2 * beat + 1));
     pass.ds_seen++;
-    run_scores += 2;
   endfunction
 
   function automatic void retire_passes();
@@ -660,7 +663,7 @@ module attn_grad_tb;
       read_status(status);
       reads++;
       if (status[STATUS_BUSY] === 1'b0 && passes.size() > 0) begin
-        fail($sformatf("%s: BUSY low while pass %0d is expected", when, passes[0].number));
+        fail($sformatf("%s: BUSY low while %0d passes are expected", when, passes.size()));
       end
       if (status[STATUS_BUSY] === 1'b1 && passes.size() == 0 && timed
           && take_ns > last_done.end_ns + 5.0 * CFG_PERIOD_NS) begin

@@ -45,11 +45,16 @@ module attn_tile_tb;
   logic         test_mode_out;
   logic [7:0]   scan_out;
 
+  // The high phase is rounded down to the picosecond, so two phases add up to the period
   initial begin
+    real high_ns;
     void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
     forever begin
-      #(period_ns * 0.5ns);
-      clk = ~clk;
+      #((period_ns - high_ns) * 1ns);
+      clk = 1'b1;
+      #(high_ns * 1ns);
+      clk = 1'b0;
     end
   end
 
@@ -528,8 +533,8 @@ module attn_tile_tb;
 
   task automatic run_stream();
     chain_load = 1;
-    run_pass(plain_pass(20, 12), 20, 3);
-    run_pass(plain_pass(12, 12), 10, 2);
+    run_pass(plain_pass(48, 12), 20, 3);
+    run_pass(plain_pass(24, 12), 10, 2);
   endtask
 
   // Passes of one to three keys and no gap between load and keys
@@ -547,7 +552,7 @@ module attn_tile_tb;
     pass_params_t params;
     chain_load = 1;
     foreach (thresholds[index]) begin
-      params = random_params(10, 12);
+      params = random_params(16, 12);
       params.threshold = 8'(thresholds[index]);
       params.factor = factors[index];
       run_pass(make_pass(params, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN), 5, 2);
@@ -655,7 +660,7 @@ module attn_tile_tb;
     attn_tb_pass pass;
     feed_t       rest [$];
     chain_load = 2;
-    pass = plain_pass(10, 12);
+    pass = plain_pass(16, 12);
     start_feed(pass, 10, 2);
 
     // Split the feed at key 6 and after the last k/v beat
