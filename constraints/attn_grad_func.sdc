@@ -26,15 +26,23 @@ set_timing_derate -late  -cell_delay -net_delay 1.05
 # Test mode
 # -----------------------------------------------------------------------------
 
-# Functional operation holds scan_en and test_mode low: flops take their
-# functional inputs and the clock gates follow their enables.
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+# The layout flow exports FLOW_TEST_FREE=1 and leaves scan_en and test_mode
+# free, so that the scan inputs of the flops keep their hold checks through
+# repair. Their own paths are then cut, because every sign-off mode holds both
+# controls by case analysis and times none of them.
+if {[info exists ::env(FLOW_TEST_FREE)] && $::env(FLOW_TEST_FREE)} {
+    set_false_path -from [get_ports {scan_en test_mode}]
+} else {
+    # Functional operation holds scan_en and test_mode low: flops take their
+    # functional inputs and the clock gates follow their enables.
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
 
-# A tile's timing view passes no constant from scan_en and test_mode to their
-# feedthrough outputs, so the held value is restated where they leave each tile.
-set_case_analysis 0 [get_pins */scan_en_out]
-set_case_analysis 0 [get_pins */test_mode_out]
+    # A tile's timing view passes no constant from scan_en and test_mode to their
+    # feedthrough outputs, so the held value is restated where they leave each tile.
+    set_case_analysis 0 [get_pins */scan_en_out]
+    set_case_analysis 0 [get_pins */test_mode_out]
+}
 
 # -----------------------------------------------------------------------------
 # Design rules, drivers and loads
