@@ -15,6 +15,9 @@ KIT_MODELS         := $(addprefix $(KIT_MODELS_DIR)/,asap7sc7p5t_AO_RVT_TT_20102
                         asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
                         asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
 
+.PHONY: checks-sim
+checks-sim: scan-tile scan-grad xcheck-tile xcheck-grad
+
 # A run passes when it exits 0, its last verdict line is PASS and none is FAIL
 checks_sim_verdict = grep -E '(SCAN|XCHECK) (PASS|FAIL)$$' $(1) | tail -n 1 | grep -q 'PASS$$' && \
                      ! grep -qE '(SCAN|XCHECK) FAIL' $(1)
@@ -84,3 +87,34 @@ scan-grad: $(SCAN_GRAD_NETLIST) $(SCAN_TILE_NETLIST) $(KIT_MODELS)
 	$(call scan_models,$(SCAN_GRAD_NETLIST),$(CHECKS_SIM_BUILD)/scan_grad/attn_grad.v)
 	$(call scan_models,$(SCAN_TILE_NETLIST),$(CHECKS_SIM_BUILD)/scan_grad/attn_tile.v)
 	$(call scan_run,scan_grad,scan_grad_tb,attn_grad.v attn_tile.v)
+
+# =============================================================================
+# Four-state reset check
+# =============================================================================
+
+# XCHECK_RTL may name a private copy of rtl/, such as one with a reset taken out
+XCHECK_RTL         ?= rtl
+XCHECK_PACKAGES     = $(XCHECK_RTL)/attn_pkg.sv $(XCHECK_RTL)/attn_exp2_table_pkg.sv
+XCHECK_SOURCES      = $(XCHECK_PACKAGES) \
+                      $(filter-out $(XCHECK_PACKAGES),$(sort $(wildcard $(XCHECK_RTL)/*.sv))) \
+                      tests/models/ICGx1_ASAP7_75t_R.sv
+
+.PHONY: xcheck-tile xcheck-grad
+
+# $(call xcheck_run,LEVEL,TOP) runs the bench from an all-X start and checks the verdict
+define xcheck_run
+	@mkdir -p $(CHECKS_SIM_BUILD)/$(1)
+	test -f $(XCHECK_RTL)/attn_grad.sv
+	cd $(CHECKS_SIM_BUILD)/$(1) && $(CHECKS_SIM_PIN) timeout $(CHECKS_SIM_TIMEOUT) \
+	  $(SIM) $(SIM_ARGS) $(SIM_XCHECK_ARGS) $(call sim_threads,$(CHECKS_SIM_THREADS)) \
+	  $(abspath $(XCHECK_SOURCES) tests/xcheck/$(2).sv) --top $(2) > xcheck.log 2>&1 \
+	  || { tail -n 30 $(CURDIR)/$(CHECKS_SIM_BUILD)/$(1)/xcheck.log; exit 1; }
+	cat $(CHECKS_SIM_BUILD)/$(1)/xcheck.log
+	@$(call checks_sim_verdict,$(CHECKS_SIM_BUILD)/$(1)/xcheck.log)
+endef
+
+xcheck-tile:
+	$(call xcheck_run,xcheck_tile,xcheck_tile_tb)
+
+xcheck-grad:
+	$(call xcheck_run,xcheck_grad,xcheck_grad_tb)
