@@ -54,9 +54,11 @@ $(SCAN_GRAD_WRITTEN): checks-sim-rewrite
 
 # $(call scan_models,NETLIST,COPY) maps the LVT and SLVT cells onto the RVT
 # models, which are the only ones that the PDK ships. Function and pins are
-# the same at every threshold.
+# the same at every threshold. Tap, fill and decap cells, which a final
+# netlist may hold, have no model and no pins, so they are dropped.
 define scan_models
-	sed -E 's/^( *[A-Za-z0-9_]+_ASAP7_75t_)(SL|L) /\1R /' $(1) > $(2)
+	sed -E -e '/^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]* +[^ ]+ +\( *\);$$/d' \
+	  -e 's/^( *[A-Za-z0-9_]+_ASAP7_75t_)(SL|L) /\1R /' $(1) > $(2)
 	! grep -qE '^ *[A-Za-z0-9_]+_ASAP7_75t_S?L ' $(2)
 endef
 
