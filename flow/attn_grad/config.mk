@@ -19,10 +19,22 @@ export ASAP7_USE_VT         = LVT RVT SLVT
 export CORNER               = WC
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
-# The placed tile's views
+# The tile's views; the fast one stands in for itself only once the tile
+# has written it, and the slow one until then.
 export TILE_BUILD          ?= $(FLOW_ROOT)/build/attn_tile
 export ADDITIONAL_LEFS      = $(TILE_BUILD)/attn_tile.lef
 export ADDITIONAL_LIBS      = $(TILE_BUILD)/attn_tile_slow.lib
+export TILE_VIEW_LIB        = $(TILE_BUILD)/attn_tile_slow.lib
+TILE_FAST_LIB               = $(firstword $(wildcard $(TILE_BUILD)/attn_tile_fast.lib) $(TILE_VIEW_LIB))
+
+# Setup is repaired at the slow corner and hold at the fast one
+export CORNERS              = slow fast
+export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES) $(TILE_VIEW_LIB)
+export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(TILE_FAST_LIB)
+
+# The flow leaves scan_en and test_mode free, so that the scan inputs get
+# hold repair; sign-off holds them by case analysis.
+export FLOW_TEST_FREE       = 1
 
 # -----------------------------------------------------------------------------
 # Floorplan
@@ -36,12 +48,12 @@ export ADDITIONAL_LIBS      = $(TILE_BUILD)/attn_tile_slow.lib
 #   taps in the west region, about 1,200       +    35
 #   clock tree and hold buffers, 0.033 a flop  +    84
 #   total                                  1,659, at 68% 2,440
-# which over the tile's height of 104.76 gives a west region of 23.3 um,
-# or 54 x 0.432. Channels and strip are 12 x 0.432 = 5.184 um each. With
-# tiles of 77.328 um the outline is 1,013.472 x 104.76 um.
+# which over the tile's height of 133.92 gives a west region of 18.2 um,
+# or 42 x 0.432 = 18.144. Channels and strip are 12 x 0.432 = 5.184 um
+# each. With tiles of 60.48 um the outline is 806.112 x 133.92 um, 6.02:1.
 TILE_SIZE                  := $(shell awk '/^ *SIZE/ { print $$2, $$4; exit }' $(ADDITIONAL_LEFS) 2>/dev/null)
 export TILE_CHANNEL         = 5.184
-export TOP_WEST_WIDTH       = 23.328
+export TOP_WEST_WIDTH       = 18.144
 export TOP_EAST_WIDTH       = 5.184
 export TOP_WIDTH            = $(shell awk 'BEGIN { printf "%.3f", $(TOP_WEST_WIDTH) + 12 * $(word 1,$(TILE_SIZE)) + 11 * $(TILE_CHANNEL) + $(TOP_EAST_WIDTH) }')
 export TOP_HEIGHT           = $(word 2,$(TILE_SIZE))
@@ -79,7 +91,52 @@ export SCAN_CHAINS          = 8
 export SKIP_REPORT_METRICS  = 1
 
 # -----------------------------------------------------------------------------
-# Final report
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# The trunk is built by script before the tree builder, which then grows
+# trees only on the nets at the top's registers. The balance after it
+# delays the top's registers by the tile's own insertion, which its view
+# gives; a placed view has none, and the tile's target stands in (ps).
+export LAYER_PARASITICS_FILE = $(FLOW_TCL)/grad_rc.tcl
+export PRE_CTS_TCL          = $(FLOW_TCL)/htree.tcl
+export CTS_BUF_LIST         = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE     = 24
+export CTS_CLUSTER_DIAMETER = 20
+export CTS_MAX_SKEW         = 30
+export TILE_INSERTION       = 200
+
+# Port delays refer to the mean clock arrival only once the tree stands, so
+# the stock repair after the tree is skipped and the hook reads the
+# constraints again before it repairs. SDC_FILE is unset by then.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL         = $(FLOW_TCL)/grad_cts.tcl
+export GRAD_SDC_FILE       ?= $(SDC_FILE)
+
+# Margins (ps) over the constraints' own uncertainty, for the routed wires
+export SETUP_SLACK_MARGIN   = 10
+export HOLD_SLACK_MARGIN    = 10
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+# The trunk's layers are set again before global routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_TCL)/grad_route.tcl
+
+# Fill without decaps, whose M1 can break spacing to routed wires. ASAP7
+# has no antenna rules.
+export FILL_CELLS           = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+export SKIP_ANTENNA_REPAIR  = 1
+
+# -----------------------------------------------------------------------------
+# Final report and GDS
 # -----------------------------------------------------------------------------
 
 export PRE_FINAL_REPORT_TCL = $(FLOW_TCL)/layer_rc.tcl
+
+# The routed tile's GDS goes into the block's; until it exists the tile's
+# cell stays empty.
+TILE_GDS                    = $(wildcard $(TILE_BUILD)/6_final.gds)
+export ADDITIONAL_GDS       = $(TILE_GDS)
+export GDS_ALLOW_EMPTY      = $(if $(TILE_GDS),,attn_tile)

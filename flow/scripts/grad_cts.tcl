@@ -1,0 +1,217 @@
+# =============================================================================
+# grad_cts.tcl      Block clock balance and repair after the tree
+# =============================================================================
+
+# Port delays count from the register nearest the mean clock arrival, which
+# the constraints find only once the tree is built. SDC_FILE is unset here.
+set ::clock_tree_built 1
+read_sdc $::env(GRAD_SDC_FILE)
+estimate_parasitics -placement
+
+# Clock arrival at a pin, midway between early and late, which takes the
+# derates out; at the slow corner, where the tree is balanced.
+proc grad_arrival {pin} {
+    set scene [lindex [sta::scenes] 0]
+    foreach candidate [sta::scenes] {
+        if {[$candidate name] eq "slow"} {
+            set scene $candidate
+        }
+    }
+    with_output_to_variable text [list report_arrival -scene [$scene name] -digits 3 $pin]
+    if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        return [expr {($early + $late) / 2.0}]
+    }
+    return ""
+}
+
+proc grad_mean {values} {
+    expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}
+}
+
+# Register clock pins behind a net, through buffers, inverters and gates
+proc grad_sinks {net} {
+    set found {}
+    set front [list $net]
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[regexp {^(BUF|INV|ICG|HB)} $master]} {
+                    foreach out [$inst getITerms] {
+                        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                            lappend next [$out getNet]
+                        }
+                    }
+                } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                    lappend found [get_pins "[string map {\\ {}} [$inst getName]]/CLK"]
+                }
+            }
+        }
+        set front $next
+    }
+    return $found
+}
+
+proc grad_pin_arrivals {pins} {
+    set values {}
+    foreach pin $pins {
+        set value [grad_arrival $pin]
+        if {$value ne ""} {
+            lappend values $value
+        }
+    }
+    return $values
+}
+
+set block [ord::get_db_block]
+set tiles {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        lappend tiles [list [lindex [$inst getLocation] 0] $inst]
+    }
+}
+set tiles [lmap entry [lsort -integer -index 0 $tiles] { lindex $entry 1 }]
+set tile_pins [lmap tile $tiles { get_pins "[string map {\\ {}} [$tile getName]]/clk" }]
+
+# -----------------------------------------------------------------------------
+# Tile pins
+# -----------------------------------------------------------------------------
+
+# The trunk is trimmed a cell size a round: the group buffer of an early
+# group of tiles gets smaller, and the leaf of a late tile in a group gets
+# larger. The tile pins' own load binds the leaves' slew, so they are
+# never made smaller.
+set sizes {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
+
+proc grad_driver {pin} {
+    get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+}
+
+proc grad_resize {cell step} {
+    upvar sizes sizes
+    regexp {^(BUF[^_]+)_(.*)$} [get_property $cell ref_name] -> size suffix
+    set index [expr {[lsearch -exact $sizes $size] + $step}]
+    if {$index < 0 || $index >= [llength $sizes]} {
+        return 0
+    }
+    unset_dont_touch $cell
+    replace_cell $cell [lindex $sizes $index]_$suffix
+    set_dont_touch $cell
+    return 1
+}
+
+for {set round 0} {$round < 8} {incr round} {
+    set groups [dict create]
+    foreach pin $tile_pins arrival [grad_pin_arrivals $tile_pins] {
+        set leaf [grad_driver $pin]
+        set group [get_full_name [grad_driver [get_pins -of_objects $leaf -filter "direction == input"]]]
+        dict lappend groups $group [list $leaf $arrival]
+    }
+    set means [dict map {group members} $groups { grad_mean [lmap member $members { lindex $member 1 }] }]
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set changed 0
+    dict for {group members} $groups {
+        if {$latest - [dict get $means $group] > 4.0} {
+            incr changed [grad_resize [get_cells $group] -1]
+        }
+        set earliest [tcl::mathfunc::min {*}[lmap member $members { lindex $member 1 }]]
+        foreach member $members {
+            if {[lindex $member 1] - $earliest > 4.0} {
+                incr changed [grad_resize [lindex $member 0] 1]
+            }
+        }
+    }
+    estimate_parasitics -placement
+    if {!$changed} {
+        break
+    }
+}
+set arrivals [grad_pin_arrivals $tile_pins]
+set pin_mean [grad_mean $arrivals]
+utl::info FLW 960 "Tile clock pins: [format %.1f [tcl::mathfunc::min {*}$arrivals]] to [format %.1f [tcl::mathfunc::max {*}$arrivals]] ps, skew [format %.1f [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]] ps."
+
+# -----------------------------------------------------------------------------
+# Top registers
+# -----------------------------------------------------------------------------
+
+# The tile's own insertion comes from its view's clock tree arcs. A placed
+# view has none, and then the tile's target insertion stands in.
+set insertion 0.0
+set channel [open [lindex $::env(TILE_VIEW_LIB) 0]]
+set text [read $channel]
+close $channel
+set bounds {}
+foreach kind {min max} {
+    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $kind]
+    if {[regexp $pattern $text -> value]} {
+        lappend bounds $value
+    }
+}
+if {[llength $bounds] == 2} {
+    set insertion [grad_mean $bounds]
+}
+if {$insertion <= 0.0} {
+    set insertion $::env(TILE_INSERTION)
+    utl::warn FLW 961 "The tile's view has no clock insertion; its target of $insertion ps stands in."
+}
+set target [expr {$pin_mean + $insertion}]
+
+# Each head of the top's branch takes delay buffers until the mean arrival
+# of its registers comes within half a buffer of the tiles' registers.
+set delay_cell BUFx4f_ASAP7_75t_L
+set added 0
+foreach head [$block getInsts] {
+    if {![string match htree_top_free* [$head getName]] && ![string match htree_top_gate* [$head getName]]} {
+        continue
+    }
+    set net [[$head findITerm Y] getNet]
+    set sinks [grad_sinks $net]
+    set step 20.0
+    for {set count 0} {$count < 40} {incr count} {
+        set mean [grad_mean [grad_pin_arrivals $sinks]]
+        if {$target - $mean < $step / 2} {
+            break
+        }
+        set before $mean
+        insert_buffer -buffer_cell $delay_cell -net [get_nets [string map {\\ {}} [[[$head findITerm Y] getNet] getName]]] \
+            -buffer_name htree_delay -net_name htree_delay
+        estimate_parasitics -placement
+        set step [expr {max(5.0, [grad_mean [grad_pin_arrivals $sinks]] - $before)}]
+        incr added
+    }
+    set arrivals [grad_pin_arrivals $sinks]
+    utl::info FLW 962 "[$head getName]: [llength $sinks] registers, mean [format %.1f [grad_mean $arrivals]] ps, [format %.1f [tcl::mathfunc::min {*}$arrivals]] to [format %.1f [tcl::mathfunc::max {*}$arrivals]] ps."
+}
+
+set top_pins {}
+foreach head [$block getInsts] {
+    if {[string match htree_top_free* [$head getName]] || [string match htree_top_gate* [$head getName]]} {
+        lappend top_pins {*}[grad_sinks [[$head findITerm Y] getNet]]
+    }
+}
+set top [grad_pin_arrivals $top_pins]
+set tile_max [expr {[tcl::mathfunc::max {*}[grad_pin_arrivals $tile_pins]] + [lindex [concat $bounds $insertion] end]}]
+utl::info FLW 963 "Balance: tile insertion [format %.1f $insertion] ps, target [format %.1f $target] ps, top mean [format %.1f [grad_mean $top]] ps over [llength $top] registers, [format %.1f [tcl::mathfunc::min {*}$top]] to [format %.1f [tcl::mathfunc::max {*}$top]] ps, $added delay buffers; root to the latest flop [format %.1f [expr {max($tile_max, [tcl::mathfunc::max {*}$top])}]] ps."
+
+detailed_placement
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+# Port budgets again, now from the balanced tree; setup at the slow corner
+# and hold at the fast one.
+read_sdc $::env(GRAD_SDC_FILE)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+report_clock_latency
+report_worst_slack -max
+report_worst_slack -min

@@ -1,0 +1,44 @@
+# =============================================================================
+# flow_grad_backend.mk      Block clock tree, routing, GDS and pictures
+# =============================================================================
+
+CTS_SCRIPTS       := $(addprefix $(FLOW_SCRIPTS)/,htree.tcl grad_cts.tcl grad_rc.tcl)
+ROUTE_SCRIPTS     := $(FLOW_SCRIPTS)/grad_route.tcl
+
+.PHONY: grad-cts grad-grt grad-route grad-final grad-gds grad-route-image
+grad-cts: $(GRAD_BUILD)/4_cts.def
+grad-grt: $(GRAD_BUILD)/5_1_grt.odb
+grad-route: $(GRAD_BUILD)/5_route.def
+grad-final: $(GRAD_BUILD)/6_final.def
+grad-gds: $(GRAD_BUILD)/6_final.gds
+grad-route-image: $(GRAD_BUILD)/6_final.png
+
+# -----------------------------------------------------------------------------
+# Stages
+# -----------------------------------------------------------------------------
+
+$(GRAD_BUILD)/4_cts.odb: $(GRAD_BUILD)/3_place.odb $(CTS_SCRIPTS)
+	$(GRAD_ORFS) do-cts
+
+$(GRAD_BUILD)/5_1_grt.odb: $(GRAD_BUILD)/4_cts.odb $(ROUTE_SCRIPTS)
+	$(GRAD_ORFS) do-5_1_grt
+
+$(GRAD_BUILD)/5_route.odb: $(GRAD_BUILD)/5_1_grt.odb
+	$(GRAD_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The final report runs the drop analysis, so M8 and M9 get their
+# resistance first (PRE_FINAL_REPORT_TCL).
+$(GRAD_BUILD)/6_final.odb $(GRAD_BUILD)/6_final.def: $(GRAD_BUILD)/5_route.odb $(FLOW_SCRIPTS)/layer_rc.tcl
+	$(GRAD_ORFS) do-finish
+
+$(GRAD_BUILD)/6_final.gds: $(GRAD_BUILD)/6_final.def
+	$(GRAD_ORFS) do-gds
+
+# -----------------------------------------------------------------------------
+# Pictures
+# -----------------------------------------------------------------------------
+
+# The final DEF is drawn as written, so its own rule stands beside the
+# stage pattern of the other DEFs.
+$(GRAD_BUILD)/6_final.png: $(GRAD_BUILD)/6_final.def
+	$(call image,$(GRAD_BUILD),6_final,$(TILE_BUILD)/attn_tile.lef,4000)
