@@ -1,5 +1,5 @@
 # =============================================================================
-# flow.mk      Physical flow of tile and block, up to placement
+# flow.mk      Physical flow of tile and block
 # =============================================================================
 
 include tools/flow.mk
@@ -127,13 +127,8 @@ $(TILE_BUILD)/%.def: $(TILE_BUILD)/%.odb
 $(TILE_BUILD)/%.png: $(TILE_BUILD)/%.def
 	$(call image,$(TILE_BUILD),$*,,1000)
 
-# Views of the placed tile for the block
+# Views of the routed tile for the block, made in flow_tile_backend.mk
 TILE_VIEWS     := $(TILE_BUILD)/attn_tile.lef $(TILE_BUILD)/attn_tile_slow.lib
-
-$(TILE_VIEWS) &: $(TILE_BUILD)/3_place.odb
-	$(FLOW_PIN) env FLOW_LIBS="$(SLOW_LIBS)" FLOW_ODB=$< FLOW_SDC=$(TILE_SDC) FLOW_VIEW=attn_tile \
-	  FLOW_VIEW_LIB=$(TILE_BUILD)/attn_tile_slow.lib FLOW_VIEW_LEF=$(TILE_BUILD)/attn_tile.lef \
-	  $(PNR_RUN) $(FLOW_SCRIPTS)/abstract.tcl > $(TILE_BUILD)/logs/abstract.log 2>&1
 
 # The check takes the placed DEF as it stands and builds nothing
 TILE_CHECK_DEF    ?= $(TILE_BUILD)/3_place.def

@@ -115,5 +115,7 @@ export HOLD_SLACK_MARGIN    = 10
 # Routing
 # -----------------------------------------------------------------------------
 
-# Fill without decaps, whose M1 can break spacing to routed wires
-export FILL_CELLS           = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+# Fill without decaps, whose M1 can break spacing to routed wires. Each
+# threshold needs its own fillers beside its cells, and the platform would
+# add its decaps to the list, so the list is held.
+override export FILL_CELLS  = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
