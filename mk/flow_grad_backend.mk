@@ -42,3 +42,22 @@ $(GRAD_BUILD)/6_final.gds: $(GRAD_BUILD)/6_final.def
 # stage pattern of the other DEFs.
 $(GRAD_BUILD)/6_final.png: $(GRAD_BUILD)/6_final.def
 	$(call image,$(GRAD_BUILD),6_final,$(TILE_BUILD)/attn_tile.lef,4000)
+
+# -----------------------------------------------------------------------------
+# Clock report
+# -----------------------------------------------------------------------------
+
+# Insertion and skew at each corner, on the parasitics that a sign-off run
+# extracted (GRAD_SIGNOFF_OUT), one session a corner
+GRAD_SIGNOFF_OUT ?= build/signoff/grad_timing
+GRAD_CLOCK_CORNERS := slow:SS typical:TT fast:FF
+
+.PHONY: grad-clock-report
+grad-clock-report:
+	$(foreach pair,$(GRAD_CLOCK_CORNERS),\
+	  $(FLOW_PIN) env FLOW_TCL=$(CURDIR)/$(FLOW_SCRIPTS) FLOW_CORNER=$(word 1,$(subst :, ,$(pair))) \
+	    FLOW_LIBS="$(call corner_libs,$(word 2,$(subst :, ,$(pair)))) $(TILE_BUILD)/attn_tile_$(word 1,$(subst :, ,$(pair))).lib" \
+	    FLOW_ODB=$(GRAD_BUILD)/6_final.odb FLOW_SDC=$(GRAD_SDC) \
+	    FLOW_SPEF=$(GRAD_SIGNOFF_OUT)/parasitics/$(word 1,$(subst :, ,$(pair))).spef \
+	    FLOW_REPORT=$(GRAD_BUILD)/reports/clock_$(word 1,$(subst :, ,$(pair))).txt \
+	    $(PNR_RUN) $(FLOW_SCRIPTS)/grad_clock_report.tcl > $(GRAD_BUILD)/logs/clock_$(word 1,$(subst :, ,$(pair))).log 2>&1 &&) true

@@ -97,7 +97,8 @@ export SKIP_REPORT_METRICS  = 1
 # The trunk is built by script before the tree builder, which then grows
 # trees only on the nets at the top's registers. The balance after it
 # delays the top's registers by the tile's own insertion, which its view
-# gives; a placed view has none, and the tile's target stands in (ps).
+# gives (0 in a placed view); the tile's target (ps) stands in only for a
+# view without clock tree arcs.
 export LAYER_PARASITICS_FILE = $(FLOW_TCL)/grad_rc.tcl
 export PRE_CTS_TCL          = $(FLOW_TCL)/htree.tcl
 export CTS_BUF_LIST         = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L

@@ -7,66 +7,7 @@
 set ::clock_tree_built 1
 read_sdc $::env(GRAD_SDC_FILE)
 estimate_parasitics -placement
-
-# Clock arrival at a pin, midway between early and late, which takes the
-# derates out; at the slow corner, where the tree is balanced.
-proc grad_arrival {pin} {
-    set scene [lindex [sta::scenes] 0]
-    foreach candidate [sta::scenes] {
-        if {[$candidate name] eq "slow"} {
-            set scene $candidate
-        }
-    }
-    with_output_to_variable text [list report_arrival -scene [$scene name] -digits 3 $pin]
-    if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        return [expr {($early + $late) / 2.0}]
-    }
-    return ""
-}
-
-proc grad_mean {values} {
-    expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}
-}
-
-# Register clock pins behind a net, through buffers, inverters and gates
-proc grad_sinks {net} {
-    set found {}
-    set front [list $net]
-    while {[llength $front]} {
-        set next {}
-        foreach net $front {
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    continue
-                }
-                set inst [$iterm getInst]
-                set master [[$inst getMaster] getName]
-                if {[regexp {^(BUF|INV|ICG|HB)} $master]} {
-                    foreach out [$inst getITerms] {
-                        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                            lappend next [$out getNet]
-                        }
-                    }
-                } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-                    lappend found [get_pins "[string map {\\ {}} [$inst getName]]/CLK"]
-                }
-            }
-        }
-        set front $next
-    }
-    return $found
-}
-
-proc grad_pin_arrivals {pins} {
-    set values {}
-    foreach pin $pins {
-        set value [grad_arrival $pin]
-        if {$value ne ""} {
-            lappend values $value
-        }
-    }
-    return $values
-}
+source $::env(FLOW_TCL)/grad_clock.tcl
 
 set block [ord::get_db_block]
 set tiles {}
@@ -88,9 +29,6 @@ set tile_pins [lmap tile $tiles { get_pins "[string map {\\ {}} [$tile getName]]
 # never made smaller.
 set sizes {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
 
-proc grad_driver {pin} {
-    get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-}
 
 proc grad_resize {cell step} {
     upvar sizes sizes
@@ -139,26 +77,32 @@ utl::info FLW 960 "Tile clock pins: [format %.1f [tcl::mathfunc::min {*}$arrival
 # Top registers
 # -----------------------------------------------------------------------------
 
-# The tile's own insertion comes from its view's clock tree arcs. A placed
-# view has none, and then the tile's target insertion stands in.
-set insertion 0.0
+# The tile's own insertion comes from its view's clock tree arcs, midway
+# between the earliest and the latest register, at the slew of the tile
+# pins. A placed view has them at 0, and the top is then balanced to the
+# tile pins as that view times them; only a view without the arcs takes
+# the tile's target.
 set channel [open [lindex $::env(TILE_VIEW_LIB) 0]]
 set text [read $channel]
 close $channel
+set slew [grad_mean [lmap pin $tile_pins { get_property $pin slew_max_rise }]]
 set bounds {}
 foreach kind {min max} {
-    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $kind]
-    if {[regexp $pattern $text -> value]} {
+    set value [grad_view_latency $text $kind $slew]
+    if {$value ne ""} {
         lappend bounds $value
     }
 }
 if {[llength $bounds] == 2} {
     set insertion [grad_mean $bounds]
-}
-if {$insertion <= 0.0} {
+    if {$insertion <= 0.0} {
+        utl::warn FLW 961 "The tile's view has no clock insertion, as a placed view."
+    }
+} else {
     set insertion $::env(TILE_INSERTION)
-    utl::warn FLW 961 "The tile's view has no clock insertion; its target of $insertion ps stands in."
+    utl::warn FLW 961 "The tile's view has no clock tree arcs; its target of $insertion ps stands in."
 }
+utl::info FLW 964 "Tile insertion from its view at [format %.1f $slew] ps of slew: [join [lmap value $bounds { format %.1f $value }] { to }] ps."
 set target [expr {$pin_mean + $insertion}]
 
 # Each head of the top's branch takes delay buffers until the mean arrival
@@ -178,7 +122,8 @@ foreach head [$block getInsts] {
             break
         }
         set before $mean
-        insert_buffer -buffer_cell $delay_cell -net [get_nets [string map {\\ {}} [[[$head findITerm Y] getNet] getName]]] \
+        set net [get_nets [string map {\\ {}} [[[$head findITerm Y] getNet] getName]]]
+        insert_buffer -buffer_cell $delay_cell -load_pins [get_pins -of_objects $net -filter "direction == input"] \
             -buffer_name htree_delay -net_name htree_delay
         estimate_parasitics -placement
         set step [expr {max(5.0, [grad_mean [grad_pin_arrivals $sinks]] - $before)}]
@@ -195,7 +140,7 @@ foreach head [$block getInsts] {
     }
 }
 set top [grad_pin_arrivals $top_pins]
-set tile_max [expr {[tcl::mathfunc::max {*}[grad_pin_arrivals $tile_pins]] + [lindex [concat $bounds $insertion] end]}]
+set tile_max [expr {[tcl::mathfunc::max {*}[grad_pin_arrivals $tile_pins]] + [lindex [concat $insertion $bounds] end]}]
 utl::info FLW 963 "Balance: tile insertion [format %.1f $insertion] ps, target [format %.1f $target] ps, top mean [format %.1f [grad_mean $top]] ps over [llength $top] registers, [format %.1f [tcl::mathfunc::min {*}$top]] to [format %.1f [tcl::mathfunc::max {*}$top]] ps, $added delay buffers; root to the latest flop [format %.1f [expr {max($tile_max, [tcl::mathfunc::max {*}$top])}]] ps."
 
 detailed_placement
