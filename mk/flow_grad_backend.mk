@@ -51,12 +51,16 @@ $(GRAD_BUILD)/6_final.png: $(GRAD_BUILD)/6_final.def
 # extracted (GRAD_SIGNOFF_OUT), one session a corner
 GRAD_SIGNOFF_OUT ?= build/signoff/grad_timing
 GRAD_CLOCK_CORNERS := slow:SS typical:TT fast:FF
+grad_corner_libs = $(foreach vt,R L SL,$(foreach kind,SIMPLE AO OA,\
+                     $(ASAP7_LIB)/asap7sc7p5t_$(kind)_$(vt)VT_$(1)_nldm_211120.lib.gz) \
+                     $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+                     $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
 
 .PHONY: grad-clock-report
 grad-clock-report:
 	$(foreach pair,$(GRAD_CLOCK_CORNERS),\
 	  $(FLOW_PIN) env FLOW_TCL=$(CURDIR)/$(FLOW_SCRIPTS) FLOW_CORNER=$(word 1,$(subst :, ,$(pair))) \
-	    FLOW_LIBS="$(call corner_libs,$(word 2,$(subst :, ,$(pair)))) $(TILE_BUILD)/attn_tile_$(word 1,$(subst :, ,$(pair))).lib" \
+	    FLOW_LIBS="$(call grad_corner_libs,$(word 2,$(subst :, ,$(pair)))) $(TILE_BUILD)/attn_tile_$(word 1,$(subst :, ,$(pair))).lib" \
 	    FLOW_ODB=$(GRAD_BUILD)/6_final.odb FLOW_SDC=$(GRAD_SDC) \
 	    FLOW_SPEF=$(GRAD_SIGNOFF_OUT)/parasitics/$(word 1,$(subst :, ,$(pair))).spef \
 	    FLOW_REPORT=$(GRAD_BUILD)/reports/clock_$(word 1,$(subst :, ,$(pair))).txt \
