@@ -39,6 +39,32 @@ def split_nets(connection):
     return [net.strip() for net in connection.split(",")]
 
 
+def drivers_of(text):
+    """Input net of each buffer's and inverter's output net"""
+    cell = re.compile(r"^\s*((?:BUF|HB|INV)\w*)\s+(?:\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
+    pin = re.compile(r"\.(A|Y)\(([^()]*)\)")
+    drivers = {}
+    for match in cell.finditer(text):
+        pins = dict(pin.findall(match.group(2)))
+        if "A" in pins and "Y" in pins:
+            drivers[pins["Y"].strip()] = (pins["A"].strip(), match.group(1).startswith("INV"))
+    return drivers
+
+
+def from_chain(net, chained, drivers):
+    """Whether a net carries a block's scan output, through buffers and
+    pairs of inverters"""
+    inverted = False
+    seen = set()
+    while net not in chained:
+        if net in seen or net not in drivers:
+            return False
+        seen.add(net)
+        net, inverting = drivers[net]
+        inverted ^= inverting
+    return not inverted
+
+
 def rejoin_box_scan(text, box, scan_in, scan_out, port):
     instance = re.compile(r"(\b" + re.escape(box) + r"\s+(?:\\\S+|\w+)\s*\()(.*?\)\s*\);)", re.S)
     pin_in = re.compile(r"\." + re.escape(scan_in) + r"\((\{.*?\}|[^(){}]*)\)", re.S)
@@ -51,6 +77,7 @@ def rejoin_box_scan(text, box, scan_in, scan_out, port):
     for _, body in instances:
         for match in pin_out.finditer(body):
             chained.update(split_nets(match.group(1)))
+    drivers = drivers_of(text)
 
     rejoined = 0
 
@@ -60,7 +87,7 @@ def rejoin_box_scan(text, box, scan_in, scan_out, port):
         width = len(nets)
         new = []
         for position, net in enumerate(nets):
-            if net in chained:
+            if from_chain(net, chained, drivers):
                 new.append(net)
             else:
                 new.append(f"{port}[{width - 1 - position}]")
