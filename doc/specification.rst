@@ -297,6 +297,59 @@ Scan chains are kept within one clock domain. Eight ``clk`` chains start at
 the west edge, pass the top's registers and then every tile, and end at
 the east edge. One ``cfg_clk`` chain starts and ends at the west edge.
 
+7 Floorplan
+===========
+
+7.1 Tile
+--------
+
+The tile is 60.48 µm wide and 133.92 µm high (140 sites of 0.432 µm by
+496 rows of 0.27 µm). Its outline follows from the first synthesis, as
+derived below, and from the block's aspect ratio of about 6:1.
+
+=====================================================  ==========
+Item                                                   Area (µm²)
+=====================================================  ==========
+Synthesized cells (34,802)                             4,778
+Scan flip-flops in place of plain ones (6,274)         457
+Taps                                                   40
+Clock tree buffers                                     68
+Hold buffers for the input window                      137
+Total, at 68% utilization a core of                    8,059
+=====================================================  ==========
+
+The placed tile of run 003 took 8,101 µm² of core at 68.9%. With the top's
+west region of about 2,440 µm², eleven channels and an east strip of
+5.184 µm each, a block of aspect ratio 6 needs a core height h with
+(12 · 8,101 + 2,440) / h + 62.2 = 6 h, so h = 134.2 µm. An even number of
+rows ends the tile on the ground rail at both edges, and 496 rows give
+133.92 µm.
+
+Signal pins are on M4 along the west and east edges, 0.432 µm apart, and
+every east output lies at the height of the west input of the same name.
+The clock pin is on the west edge at mid-height. The tile routes signals
+on M2 to M5, has M1 and M2 rails and M5 straps every 5.184 µm, and the M5
+straps are its power pins. Its eight scan chains run from west to east,
+each in its own band of rows.
+
+7.2 Block
+---------
+
+The block is 806.112 µm wide and 133.92 µm high, an aspect ratio of 6.02.
+From the west it holds the top's logic in 18.144 µm, then the twelve
+tiles in R0, with 5.184 µm channels between them and a 5.184 µm strip at
+the east end for the east port buffers. The tiles are not mirrored,
+because every tile's east edge feeds the next tile's west edge. Channels
+and strip are soft keep-outs that hold only clock buffers, taps and the
+east port logic.
+
+``clk`` enters on M7 on the north edge, above the channel between tiles 5
+and 6. A balanced H-tree on M6 and M7, with its buffers in the channels,
+drives the twelve tile clock pins and the top's registers, and the tree
+builder completes the leaf nets. Top signals route up to M7. Power straps
+on M8 and M9 cover the block and reach the tiles' M5 straps through vias on
+M6 and M7, and M9 carries the block's power pins.
+
 8 Budgets
 =========
 
