@@ -36,13 +36,14 @@ if {![llength $tiles]} {
 # The M8 straps cross the tiles' M5 pins and reach them through stacked
 # vias over M6 and M7. Via arrays above M6 take the cut pitches of the DRC
 # deck (0.078 um through V6, 0.114 um between M8 and M9), wider than
-# pdngen's default.
+# pdngen's default. Wide straps need the spacing of their width class in
+# the technology LEF: 0.5 um at 0.5 um and 1.0 um at 1.0 um and more.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width 0.8 -spacing 0.4 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 0.8 -spacing 0.6 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.2 -pitch 21.6 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
