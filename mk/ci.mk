@@ -28,7 +28,9 @@ CI_STAGE_ODB_final := 6_final.odb
 
 CI_LEVELS         := TILE_BUILD=$(CI_TILE_BUILD) GRAD_BUILD=$(CI_GRAD_BUILD) \
                      FLOW_CPUS=$(CI_FLOW_CPUS) FLOW_THREADS=$(CI_FLOW_THREADS)
-CI_MAKE           := $(MAKE) --no-print-directory $(CI_LEVELS)
+# The stock flow's stage targets are independent of each other, so the
+# sub-make runs them one at a time; the tools spread their own threads
+CI_MAKE           := $(MAKE) -j1 --no-print-directory $(CI_LEVELS)
 CI_CHECK_PIN      := taskset -c $(CI_CHECK_CPUS)
 CI_PENDING        := signoff/pending $(wildcard tb/pending)
 
