@@ -890,6 +890,24 @@ module attn_grad_tb;
     params.factor = 32'h80000000;
     params.threshold = 8'd40;
     run_pass(new_pass(params, MIX_PLAIN, mixed, acc_mixed, mixed));
+
+    // p near 2^120 overflows dS and p'; a factor of 2^120 overflows dp' - D
+    params = random_params(4, 12);
+    params.factor = 32'h44800000;
+    pass = new_pass(params, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN);
+    for (int position = 0; position < 12; position += 3) begin
+      pass.set_row(position, pass.model.q[position], pass.model.dout[position], 32'hC2F00000,
+                   32'hC9800000);
+    end
+    run_pass(pass);
+    params = random_params(4, 12);
+    params.factor = 32'h7B800000;
+    pass = new_pass(params, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN);
+    for (int position = 1; position < 12; position += 3) begin
+      pass.set_row(position, pass.model.q[position], pass.model.dout[position], 32'h3F800000,
+                   32'hFF400000);
+    end
+    run_pass(pass);
     wait_idle("after the special passes");
   endtask
 

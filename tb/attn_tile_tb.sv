@@ -613,6 +613,20 @@ module attn_tile_tb;
     params.factor = 32'h80000000;
     params.threshold = 8'd40;
     run_pass(make_pass(params, MIX_PLAIN, mixed, acc_mixed, mixed), 0, 2);
+
+    // p near 2^120 overflows dS and p'; a factor of 2^120 overflows dp' - D
+    params = random_params(6, 12);
+    params.factor = 32'h44800000;
+    pass = make_pass(params, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN);
+    pass.set_row(position, pass.model.q[position], pass.model.dout[position], 32'hC2F00000,
+                 32'hC9800000);
+    run_pass(pass, 0, 2);
+    params = random_params(6, 12);
+    params.factor = 32'h7B800000;
+    pass = make_pass(params, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN);
+    pass.set_row(position, pass.model.q[position], pass.model.dout[position], 32'h3F800000,
+                 32'hFF400000);
+    run_pass(pass, 0, 2);
   endtask
 
   // kin_reset while keys stream, while rows load and while dS waits to leave
