@@ -141,7 +141,6 @@ module attn_tile_tb;
     logic         ds_valid;
     logic [15:0]  ds_data;
     logic [3:0]   ds_tag;
-    attn_tb_pass  pass;
   } sample_t;
 
   typedef struct {
@@ -167,20 +166,24 @@ module attn_tile_tb;
   int          chain_slot = 0;
   bit          chain_busy [16];
 
+  // A cycle without a beat; the data halves carry noise
+  function automatic feed_t empty_entry();
+    return '{kv: random_64(), acc: random_128(), kv_valid: 1'b0, acc_valid: 1'b0, load: 1'b0,
+             beat: -1};
+  endfunction
+
   // Beats of a pass in stream order, block style, with bubbles
   task automatic feed_pass(input attn_tb_pass pass, input int bubble_pct, input int gap);
     feed_t entry;
     repeat (gap) begin
-      entry = '{kv: random_64(), acc: random_128(), kv_valid: 1'b0, acc_valid: 1'b0,
-                load: 1'b0, beat: -1};
+      entry = empty_entry();
       feed.push_back(entry);
     end
 
     // Parameter words, then the row words of every loaded row
     for (int word = 0; word < 4 + 17 * pass.rows; word++) begin
       while (chance(bubble_pct)) begin
-        entry = '{kv: random_64(), acc: random_128(), kv_valid: 1'b0, acc_valid: 1'b0,
-                  load: 1'b0, beat: -1};
+        entry = empty_entry();
         feed.push_back(entry);
       end
       entry.kv_valid = 1'b0;
@@ -216,8 +219,7 @@ module attn_tile_tb;
     // Stream beats: k/v for slots below N, dK/dV from slot 3
     for (int beat = 0; beat < pass.beats(); beat++) begin
       while (chance(bubble_pct)) begin
-        entry = '{kv: random_64(), acc: random_128(), kv_valid: 1'b0, acc_valid: 1'b0,
-                  load: 1'b0, beat: -1};
+        entry = empty_entry();
         feed.push_back(entry);
       end
       entry.kv = pass.kv_beat(beat);
@@ -238,8 +240,7 @@ module attn_tile_tb;
   task automatic feed_stall(input int cycles);
     feed_t entry;
     repeat (cycles) begin
-      entry = '{kv: random_64(), acc: random_128(), kv_valid: 1'b0, acc_valid: 1'b0,
-                load: 1'b0, beat: -1};
+      entry = empty_entry();
       feed.push_back(entry);
     end
   endtask
@@ -291,7 +292,6 @@ module attn_tile_tb;
     sample.ds_valid = dsin_valid;
     sample.ds_data = dsin_data;
     sample.ds_tag = dsin_tag;
-    sample.pass = current;
     sample.acc_out = kin_acc;
     if (kin_reset === 1'b1) begin
       reset_edge = cycle;
@@ -406,8 +406,7 @@ module attn_tile_tb;
       entry = feed.pop_front();
     end
     else begin
-      entry = '{kv: random_64(), acc: random_128(), kv_valid: 1'b0, acc_valid: 1'b0,
-                load: 1'b0, beat: -1};
+      entry = empty_entry();
     end
     kin_kv = entry.kv;
     kin_acc = entry.acc;
