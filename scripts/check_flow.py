@@ -91,27 +91,38 @@ def main():
         if int(match.group(1)):
             failures.append(f"unconstrained: {floorplan.name}: {match.group(0)}")
 
-    # Slack, from the summary of the last stage that writes one; hold is
-    # repaired with the clock tree, so it is judged from there on
-    summaries = [(order.index(stage), path) for stage in order
-                 for path in [build / "reports" / f"{stage}_summary.txt"] if path.exists()]
-    if not summaries:
-        failures.append(f"slack: no stage summary in {build / 'reports'}")
-    else:
-        index, summary = max(summaries)
-        figures = dict(line.split()[:2] for line in summary.read_text().splitlines() if len(line.split()) >= 2)
-        keys = ["setup_wns_ps"] + (["hold_wns_ps"] if index >= order.index("cts") else [])
-        for key in keys:
-            if key not in figures:
-                failures.append(f"slack: {summary.name} has no {key}")
-                continue
-            slack = float(figures[key])
-            if slack >= 0:
-                notes.append(f"{key} {slack} in {summary.name}")
-            elif listed(pending, ["slack"]):
-                notes.append(f"{key} {slack} in {summary.name}, listed as pending")
-            else:
-                failures.append(f"slack: {key} {slack} in {summary.name}")
+    # Slack, from the latest stage that reports it: the routed timing of
+    # each corner and mode, else the clock tree and global routing logs,
+    # else the placement summary. Hold is repaired with the clock tree, so it
+    # is judged from there on.
+    slacks = []
+    for report in sorted((build / "reports").glob("6_timing_*.txt")):
+        figures = dict(re.findall(r"^(setup_wns_ps|hold_wns_ps)\s+(\S+)", report.read_text(), re.M))
+        if len(figures) < 2:
+            failures.append(f"slack: {report.name} has no setup and hold slack")
+        slacks += [(key, value, report.name) for key, value in figures.items()]
+    if not slacks:
+        for stage, pattern, key in [("5_1_grt", r"Clock \S+ slack (\S+)", "setup_wns_ps"),
+                                    ("4_1_cts", r"^worst slack max (\S+)", "setup_wns_ps"),
+                                    ("4_1_cts", r"^worst slack min (\S+)", "hold_wns_ps")]:
+            log = build / "logs" / f"{stage}.log"
+            found = re.findall(pattern, log.read_text(errors="replace"), re.M) if log.exists() else []
+            if found and key not in [slack[0] for slack in slacks]:
+                slacks.append((key, found[-1], log.name))
+    summary = build / "reports" / "place_summary.txt"
+    if not slacks and summary.exists():
+        found = re.findall(r"^setup_wns_ps\s+(\S+)", summary.read_text(), re.M)
+        slacks += [("setup_wns_ps", value, summary.name) for value in found]
+    if not slacks:
+        failures.append(f"slack: no slack reported in {build}")
+    for key, value, source in slacks:
+        slack = float(value)
+        if slack >= 0:
+            notes.append(f"{key} {slack} in {source}")
+        elif listed(pending, ["slack"]):
+            notes.append(f"{key} {slack} in {source}, listed as pending")
+        else:
+            failures.append(f"slack: {key} {slack} in {source}")
 
     # Routing, once the router has run
     if order.index(reached) >= order.index("route"):
