@@ -76,13 +76,15 @@ endef
 
 equiv: equiv-tile equiv-grad
 
-# The tile's proof takes the stages of a second synthesis with the flow's
-# settings as hints. The netlist of that run is the flow's own, byte for byte.
+# The tile's proof takes as hints the stages of a second synthesis with the
+# flow's settings, which writes the flow's netlist again byte for byte.
 equiv-tile: SYNTH_RUN = $(EQUIV_STAGES)
 equiv-tile:
 	$(call equiv_inputs,tile)
 	mkdir -p $(EQUIV_BUILD)/tile/synth/logs
 	$(call synth,attn_tile,$(EQUIV_BUILD)/tile/synth/attn_tile.v,$(EQUIV_BUILD)/tile/synth,$(TILE_SOURCES),$(TILE_SDC),,,EQUIV_STAGES=$(EQUIV_BUILD)/tile/in/stages)
+	cmp -s $(EQUIV_BUILD)/tile/synth/attn_tile.v $(TILE_BUILD)/1_synth.v \
+	  && echo "stages: the flow's synthesized netlist" || echo "note: the stages are of another netlist than the flow's"
 	$(call equiv_job,tile,--hints in/stages)
 	$(call equiv_prove,tile)
 
