@@ -62,6 +62,6 @@ grad-clock-report:
 	  $(FLOW_PIN) env FLOW_TCL=$(CURDIR)/$(FLOW_SCRIPTS) FLOW_CORNER=$(word 1,$(subst :, ,$(pair))) \
 	    FLOW_LIBS="$(call grad_corner_libs,$(word 2,$(subst :, ,$(pair)))) $(TILE_BUILD)/attn_tile_$(word 1,$(subst :, ,$(pair))).lib" \
 	    FLOW_ODB=$(GRAD_BUILD)/6_final.odb FLOW_SDC=$(GRAD_SDC) \
-	    FLOW_SPEF=$(GRAD_SIGNOFF_OUT)/parasitics/$(word 1,$(subst :, ,$(pair))).spef \
+	    FLOW_SPEF=$(GRAD_SIGNOFF_OUT)/parasitics/$(word 2,$(subst :, ,$(pair))).spef \
 	    FLOW_REPORT=$(GRAD_BUILD)/reports/clock_$(word 1,$(subst :, ,$(pair))).txt \
 	    $(PNR_RUN) $(FLOW_SCRIPTS)/grad_clock_report.tcl > $(GRAD_BUILD)/logs/clock_$(word 1,$(subst :, ,$(pair))).log 2>&1 &&) true
