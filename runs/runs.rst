@@ -14,8 +14,12 @@ commit 12d5aab (``make flow-snapshot``) at the SS corner (0.63 V, 100 C),
 with a 0.909 ns clock, 5% early and late derates and 30 ps of setup
 uncertainty, under ideal clocks. Slacks are in ps. Overflow is the global
 routing estimate of ``check_routability``: the share of the die that asks
-for more than 100% of its tracks. No run has reached routing, so no DRC
-count exists yet. Area is the standard-cell area with taps, utilization is
+for more than 100% of its tracks. Run 007 takes the RTL of commit a7748a4,
+whose tile equals that of 12d5aab, on the outline of 60.48 x 133.92 um.
+Its clock tree and routed rows are on propagated clocks, with hold at the
+fast corner, its routed slacks are sign-off's, and its DRC is the detailed
+router's count. Run 008 repeats it to global routing with a hold margin of
+20 ps. Area is the standard-cell area with taps, utilization is
 taken over the area open to cells, and cells are placed instances without
 taps and tiles.
 
@@ -29,6 +33,10 @@ Run    Level   Stage       WNS     TNS      Hold    Overflow  DRC  Area um2   Ut
 004    block   placement   +80.1   0        -21.3   0%        --   1,967      68.5%  10,936  ``003_block_placement.rst``
 005    block   placement   +114.3  0        +11.9   0%        --   1,965      68.6%  10,866  ``003_block_placement.rst``
 006    block   placement   +144.3  0        +6.5    0%        --   1,963      68.5%  10,788  this table
+007    tile    placement   -79.2   -589.0   -76.2   0%        --   5,587      69.0%  39,111  ``007_tile_route.rst``
+007    tile    clock tree  +12.7   0        +10.0   --        --   5,824      71.9%  --      ``007_tile_route.rst``
+007    tile    routed      +29.6   0        +3.5    0%        0    5,853      72.3%  41,877  ``007_tile_route.rst``
+008    tile    gl. route   +15.9   0        --      0%        --   5,937      73.3%  --      ``007_tile_route.rst``
 =====  ======  ==========  ======  =======  ======  ========  ===  =========  =====  ======  ===============================
 
 The synthesis slacks are the synthesis tool's own estimate of the layout.
@@ -39,4 +47,5 @@ top has 9,519 cells; the tile is unchanged there and places as in run 003.
 =========
 
 The placed layouts of runs 003 and 005 are drawn in
-``attn_tile_place.png`` and ``attn_grad_place.png``.
+``attn_tile_place.png`` and ``attn_grad_place.png``, and the routed tile of
+run 007 in ``attn_tile_route.png``.
