@@ -90,9 +90,14 @@ ci-function-grad:
 	$(call ci_step,function-grad,,$(CI_CHECK_PIN) $(SIGNOFF) run signoff/attn_grad.toml \
 	  --only $(call ci_function_checks,attn_grad) -j $(CI_GRAD_CHECK_JOBS) --out $(CI_SIGNOFF)/ci_attn_grad)
 
-# Flow at full size, to the last stage that the make fragments hold
+# Flow at full size, to the last stage that the make fragments hold. The
+# tile also gives the block its timing views of every corner and times
+# itself routed, once it has a final stage.
+CI_TILE_EXTRAS_final := $(foreach corner,slow typical fast,$(CI_TILE_BUILD)/attn_tile_$(corner).lib) tile-timing
+
 ci-flow-tile:
-	$(call ci_step,flow-tile,,$(CI_MAKE) tile-$(CI_TILE_STAGE) $(CI_TILE_BUILD)/3_place.def)
+	$(call ci_step,flow-tile,,$(CI_MAKE) tile-$(CI_TILE_STAGE) $(CI_TILE_BUILD)/3_place.def \
+	  $(CI_TILE_EXTRAS_$(CI_TILE_STAGE)))
 
 ci-flow-grad: ci-flow-tile
 	$(call ci_step,flow-grad,flow-tile,$(CI_MAKE) grad-$(CI_GRAD_STAGE) $(CI_GRAD_BUILD)/3_place.def)
