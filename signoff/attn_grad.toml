@@ -40,6 +40,78 @@ gds  = "$tile/6_final.gds"
 lib  = { slow = "$tile/attn_tile_slow.lib", typical = "$tile/attn_tile_typical.lib", fast = "$tile/attn_tile_fast.lib" }
 
 # -----------------------------------------------------------------------------
+# Power feed
+# -----------------------------------------------------------------------------
+
+# The chip feeds the block at its bumps, whose pattern is not given here. A
+# staggered array of 16 um bumps stands in: 43.2 um apart along a row, four
+# rows 33.48 um apart that alternate VDD and VSS, each bump on an M9 strap
+# of its rail, fed at three points over its width.
+[power]
+sources.VDD = [
+    ["M9", 4.4, 10.74], ["M9", 4.4, 16.74], ["M9", 4.4, 22.74], ["M9", 47.6, 10.74],
+    ["M9", 47.6, 16.74], ["M9", 47.6, 22.74], ["M9", 90.8, 10.74], ["M9", 90.8, 16.74],
+    ["M9", 90.8, 22.74], ["M9", 134.0, 10.74], ["M9", 134.0, 16.74], ["M9", 134.0, 22.74],
+    ["M9", 177.2, 10.74], ["M9", 177.2, 16.74], ["M9", 177.2, 22.74], ["M9", 220.4, 10.74],
+    ["M9", 220.4, 16.74], ["M9", 220.4, 22.74], ["M9", 263.6, 10.74], ["M9", 263.6, 16.74],
+    ["M9", 263.6, 22.74], ["M9", 306.8, 10.74], ["M9", 306.8, 16.74], ["M9", 306.8, 22.74],
+    ["M9", 350.0, 10.74], ["M9", 350.0, 16.74], ["M9", 350.0, 22.74], ["M9", 393.2, 10.74],
+    ["M9", 393.2, 16.74], ["M9", 393.2, 22.74], ["M9", 436.4, 10.74], ["M9", 436.4, 16.74],
+    ["M9", 436.4, 22.74], ["M9", 479.6, 10.74], ["M9", 479.6, 16.74], ["M9", 479.6, 22.74],
+    ["M9", 522.8, 10.74], ["M9", 522.8, 16.74], ["M9", 522.8, 22.74], ["M9", 566.0, 10.74],
+    ["M9", 566.0, 16.74], ["M9", 566.0, 22.74], ["M9", 609.2, 10.74], ["M9", 609.2, 16.74],
+    ["M9", 609.2, 22.74], ["M9", 652.4, 10.74], ["M9", 652.4, 16.74], ["M9", 652.4, 22.74],
+    ["M9", 695.6, 10.74], ["M9", 695.6, 16.74], ["M9", 695.6, 22.74], ["M9", 738.8, 10.74],
+    ["M9", 738.8, 16.74], ["M9", 738.8, 22.74], ["M9", 782.0, 10.74], ["M9", 782.0, 16.74],
+    ["M9", 782.0, 22.74], ["M9", 4.4, 77.70], ["M9", 4.4, 83.70], ["M9", 4.4, 89.70],
+    ["M9", 47.6, 77.70], ["M9", 47.6, 83.70], ["M9", 47.6, 89.70], ["M9", 90.8, 77.70],
+    ["M9", 90.8, 83.70], ["M9", 90.8, 89.70], ["M9", 134.0, 77.70], ["M9", 134.0, 83.70],
+    ["M9", 134.0, 89.70], ["M9", 177.2, 77.70], ["M9", 177.2, 83.70], ["M9", 177.2, 89.70],
+    ["M9", 220.4, 77.70], ["M9", 220.4, 83.70], ["M9", 220.4, 89.70], ["M9", 263.6, 77.70],
+    ["M9", 263.6, 83.70], ["M9", 263.6, 89.70], ["M9", 306.8, 77.70], ["M9", 306.8, 83.70],
+    ["M9", 306.8, 89.70], ["M9", 350.0, 77.70], ["M9", 350.0, 83.70], ["M9", 350.0, 89.70],
+    ["M9", 393.2, 77.70], ["M9", 393.2, 83.70], ["M9", 393.2, 89.70], ["M9", 436.4, 77.70],
+    ["M9", 436.4, 83.70], ["M9", 436.4, 89.70], ["M9", 479.6, 77.70], ["M9", 479.6, 83.70],
+    ["M9", 479.6, 89.70], ["M9", 522.8, 77.70], ["M9", 522.8, 83.70], ["M9", 522.8, 89.70],
+    ["M9", 566.0, 77.70], ["M9", 566.0, 83.70], ["M9", 566.0, 89.70], ["M9", 609.2, 77.70],
+    ["M9", 609.2, 83.70], ["M9", 609.2, 89.70], ["M9", 652.4, 77.70], ["M9", 652.4, 83.70],
+    ["M9", 652.4, 89.70], ["M9", 695.6, 77.70], ["M9", 695.6, 83.70], ["M9", 695.6, 89.70],
+    ["M9", 738.8, 77.70], ["M9", 738.8, 83.70], ["M9", 738.8, 89.70], ["M9", 782.0, 77.70],
+    ["M9", 782.0, 83.70], ["M9", 782.0, 89.70],
+]
+sources.VSS = [
+    ["M9", 23.6, 44.22], ["M9", 23.6, 50.22], ["M9", 23.6, 56.22], ["M9", 66.8, 44.22],
+    ["M9", 66.8, 50.22], ["M9", 66.8, 56.22], ["M9", 110.0, 44.22], ["M9", 110.0, 50.22],
+    ["M9", 110.0, 56.22], ["M9", 153.2, 44.22], ["M9", 153.2, 50.22], ["M9", 153.2, 56.22],
+    ["M9", 196.4, 44.22], ["M9", 196.4, 50.22], ["M9", 196.4, 56.22], ["M9", 239.6, 44.22],
+    ["M9", 239.6, 50.22], ["M9", 239.6, 56.22], ["M9", 282.8, 44.22], ["M9", 282.8, 50.22],
+    ["M9", 282.8, 56.22], ["M9", 326.0, 44.22], ["M9", 326.0, 50.22], ["M9", 326.0, 56.22],
+    ["M9", 369.2, 44.22], ["M9", 369.2, 50.22], ["M9", 369.2, 56.22], ["M9", 412.4, 44.22],
+    ["M9", 412.4, 50.22], ["M9", 412.4, 56.22], ["M9", 455.6, 44.22], ["M9", 455.6, 50.22],
+    ["M9", 455.6, 56.22], ["M9", 498.8, 44.22], ["M9", 498.8, 50.22], ["M9", 498.8, 56.22],
+    ["M9", 542.0, 44.22], ["M9", 542.0, 50.22], ["M9", 542.0, 56.22], ["M9", 585.2, 44.22],
+    ["M9", 585.2, 50.22], ["M9", 585.2, 56.22], ["M9", 628.4, 44.22], ["M9", 628.4, 50.22],
+    ["M9", 628.4, 56.22], ["M9", 671.6, 44.22], ["M9", 671.6, 50.22], ["M9", 671.6, 56.22],
+    ["M9", 714.8, 44.22], ["M9", 714.8, 50.22], ["M9", 714.8, 56.22], ["M9", 758.0, 44.22],
+    ["M9", 758.0, 50.22], ["M9", 758.0, 56.22], ["M9", 801.2, 44.22], ["M9", 801.2, 50.22],
+    ["M9", 801.2, 56.22], ["M9", 23.6, 111.18], ["M9", 23.6, 117.18], ["M9", 23.6, 123.18],
+    ["M9", 66.8, 111.18], ["M9", 66.8, 117.18], ["M9", 66.8, 123.18], ["M9", 110.0, 111.18],
+    ["M9", 110.0, 117.18], ["M9", 110.0, 123.18], ["M9", 153.2, 111.18], ["M9", 153.2, 117.18],
+    ["M9", 153.2, 123.18], ["M9", 196.4, 111.18], ["M9", 196.4, 117.18], ["M9", 196.4, 123.18],
+    ["M9", 239.6, 111.18], ["M9", 239.6, 117.18], ["M9", 239.6, 123.18], ["M9", 282.8, 111.18],
+    ["M9", 282.8, 117.18], ["M9", 282.8, 123.18], ["M9", 326.0, 111.18], ["M9", 326.0, 117.18],
+    ["M9", 326.0, 123.18], ["M9", 369.2, 111.18], ["M9", 369.2, 117.18], ["M9", 369.2, 123.18],
+    ["M9", 412.4, 111.18], ["M9", 412.4, 117.18], ["M9", 412.4, 123.18], ["M9", 455.6, 111.18],
+    ["M9", 455.6, 117.18], ["M9", 455.6, 123.18], ["M9", 498.8, 111.18], ["M9", 498.8, 117.18],
+    ["M9", 498.8, 123.18], ["M9", 542.0, 111.18], ["M9", 542.0, 117.18], ["M9", 542.0, 123.18],
+    ["M9", 585.2, 111.18], ["M9", 585.2, 117.18], ["M9", 585.2, 123.18], ["M9", 628.4, 111.18],
+    ["M9", 628.4, 117.18], ["M9", 628.4, 123.18], ["M9", 671.6, 111.18], ["M9", 671.6, 117.18],
+    ["M9", 671.6, 123.18], ["M9", 714.8, 111.18], ["M9", 714.8, 117.18], ["M9", 714.8, 123.18],
+    ["M9", 758.0, 111.18], ["M9", 758.0, 117.18], ["M9", 758.0, 123.18], ["M9", 801.2, 111.18],
+    ["M9", 801.2, 117.18], ["M9", 801.2, 123.18],
+]
+
+# -----------------------------------------------------------------------------
 # Crossings
 # -----------------------------------------------------------------------------
 
