@@ -19,9 +19,11 @@ whose tile equals that of 12d5aab, on the outline of 60.48 x 133.92 um.
 Its clock tree and routed rows are on propagated clocks, with hold at the
 fast corner, its routed slacks are sign-off's, and its DRC is the detailed
 router's count. Run 008 repeats it to global routing with a hold margin of
-20 ps. Area is the standard-cell area with taps, utilization is
-taken over the area open to cells, and cells are placed instances without
-taps and tiles.
+20 ps. Runs 009 and 010 take the block to GDS on the routed tile of run
+007, with the RTL of commits a2ed229 and 5205038; their slacks after the
+tree are the flow's and their routed slacks sign-off's. Area is the
+standard-cell area with taps, utilization is taken over the area open to
+cells, and cells are placed instances without taps and tiles.
 
 =====  ======  ==========  ======  =======  ======  ========  ===  =========  =====  ======  ===============================
 Run    Level   Stage       WNS     TNS      Hold    Overflow  DRC  Area um2   Util   Cells   Record
@@ -37,6 +39,11 @@ Run    Level   Stage       WNS     TNS      Hold    Overflow  DRC  Area um2   Ut
 007    tile    clock tree  +12.7   0        +10.0   --        --   5,824      71.9%  --      ``007_tile_route.rst``
 007    tile    routed      +29.6   0        +3.5    0%        0    5,853      72.3%  41,877  ``007_tile_route.rst``
 008    tile    gl. route   +15.9   0        --      0%        --   5,937      73.3%  --      ``007_tile_route.rst``
+009    block   clock tree  +88.7   0        +10.1   --        --   --         --     --      ``009_block_route.rst``
+009    block   routed      --      --       --      0%        51   --         --     --      ``009_block_route.rst``
+010    block   placement   +140.0  0        -4.3    0%        --   2,041      69.0%  10,764  ``009_block_route.rst``
+010    block   clock tree  +58.0   0        +10.0   --        --   --         --     --      ``009_block_route.rst``
+010    block   routed      +86.9   0        +12.3   0%        0    2,193      73.4%  12,457  ``009_block_route.rst``
 =====  ======  ==========  ======  =======  ======  ========  ===  =========  =====  ======  ===============================
 
 The synthesis slacks are the synthesis tool's own estimate of the layout.
@@ -48,4 +55,5 @@ top has 9,519 cells; the tile is unchanged there and places as in run 003.
 
 The placed layouts of runs 003 and 005 are drawn in
 ``attn_tile_place.png`` and ``attn_grad_place.png``, and the routed tile of
-run 007 in ``attn_tile_route.png``.
+run 007 in ``attn_tile_route.png``, and the routed block of run 010 in
+``attn_grad_route.png``.
