@@ -1,0 +1,116 @@
+# =============================================================================
+# block.tcl      Block timed flat or on tile views, one corner
+# =============================================================================
+
+# CHECK_VIEW flat reads the tile's netlist and parasitics for every copy;
+# CHECK_VIEW model reads the tile's Liberty view in their place.
+set view    $::env(CHECK_VIEW)
+set corner  $::env(CHECK_CORNER)
+set out     $::env(CHECK_OUT)
+set started [clock seconds]
+
+foreach lib $::env(CHECK_LIBS) {
+    read_liberty $lib
+}
+if {$view eq "flat"} {
+    read_verilog $::env(CHECK_TILE_NETLIST)
+} else {
+    read_liberty $::env(CHECK_TILE_LIB)
+}
+read_verilog $::env(CHECK_GRAD_NETLIST)
+link_design attn_grad
+
+set tiles [get_cells -filter "ref_name == attn_tile"]
+if {[llength $tiles] != 12} {
+    error "expected 12 tiles, found [llength $tiles]"
+}
+
+# -----------------------------------------------------------------------------
+# Parasitics and constraints
+# -----------------------------------------------------------------------------
+
+read_spef $::env(CHECK_GRAD_SPEF)
+if {$view eq "flat"} {
+    foreach tile $tiles {
+        read_spef -path [get_full_name $tile] $::env(CHECK_TILE_SPEF)
+    }
+}
+
+set ::clock_tree_built $::env(CHECK_TREE)
+read_sdc $::env(CHECK_SDC)
+
+# -----------------------------------------------------------------------------
+# Slack
+# -----------------------------------------------------------------------------
+
+set summary [open $out.summary w]
+puts $summary "view $view"
+puts $summary "corner $corner"
+puts $summary "propagated $::clock_tree_built"
+puts $summary "setup_wns_ps [sta::format_time [sta::worst_slack_cmd max] 3]"
+puts $summary "setup_tns_ps [sta::format_time [sta::total_negative_slack_cmd max] 3]"
+puts $summary "hold_wns_ps [sta::format_time [sta::worst_slack_cmd min] 3]"
+puts $summary "hold_tns_ps [sta::format_time [sta::total_negative_slack_cmd min] 3]"
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $out.setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $out.hold.rpt
+
+# -----------------------------------------------------------------------------
+# Slack through every tile pin
+# -----------------------------------------------------------------------------
+
+# A tile pin is a leaf pin of the view, but a hierarchical pin in flat
+# timing, where it has no slack of its own. There the paths through an
+# input are those to its loads inside the tile, and through an output
+# those to its loads outside, so the worst of those loads stands for it.
+proc through_slack {pin side} {
+    set slack 1e30
+    if {![$pin is_hierarchical]} {
+        set value [get_property $pin slack_$side]
+        return [expr {[string is double -strict $value] && $value < 1e30 ? $value : 1e30}]
+    }
+    set inside "[get_full_name [$pin instance]]/"
+    set input [expr {[get_property $pin direction] eq "input"}]
+    set pins [$pin connected_pin_iterator]
+    while {[$pins has_next]} {
+        set other [$pins next]
+        if {[$other is_hierarchical] || ![$other is_load]} continue
+        set within [string equal -length [string length $inside] $inside [get_full_name $other]]
+        if {$within != $input} continue
+        set value [get_property $other slack_$side]
+        if {$value ne "" && $value < $slack} {
+            set slack $value
+        }
+    }
+    $pins finish
+    return $slack
+}
+
+# The clock pin carries no data path, and supply pins, which a view may
+# list as inputs, are left unconnected in the netlist
+set table [open $out.ports w]
+set skipped 0
+foreach tile $tiles {
+    foreach pin [get_pins -of_objects $tile] {
+        if {[$pin port_name] eq "clk" || [$pin is_pwr_gnd] || [$pin net] eq "NULL" || [$pin net] eq ""} {
+            incr skipped
+            continue
+        }
+        puts $table [format "%s %s %.3f %.3f" [get_full_name $pin] [get_property $pin direction] \
+                         [through_slack $pin max] [through_slack $pin min]]
+    }
+}
+close $table
+puts $summary "skipped_pins $skipped"
+
+# -----------------------------------------------------------------------------
+# Clock arrivals
+# -----------------------------------------------------------------------------
+
+if {$view eq "flat"} {
+    source [file join [file dirname [info script]] arrivals.tcl]
+    write_arrivals $out.arrivals
+}
+
+puts $summary "seconds [expr {[clock seconds] - $started}]"
+puts $summary "complete 1"
+close $summary
