@@ -4,35 +4,35 @@
 
 include tools/equiv.mk
 
-CI_BUILD          ?= $(BUILD)/ci
-CI_STATUS         := $(CI_BUILD)/status
-CI_LOGS           := $(CI_BUILD)/logs
-CI_SIGNOFF        ?= $(BUILD)/signoff
-CI_TILE_BUILD     ?= $(CI_BUILD)/attn_tile
-CI_GRAD_BUILD     ?= $(CI_BUILD)/attn_grad
+CI_BUILD             ?= $(BUILD)/ci
+CI_STATUS            := $(CI_BUILD)/status
+CI_LOGS              := $(CI_BUILD)/logs
+CI_SIGNOFF           ?= $(BUILD)/signoff
+CI_TILE_BUILD        ?= $(CI_BUILD)/attn_tile
+CI_GRAD_BUILD        ?= $(CI_BUILD)/attn_grad
 
 # Two lanes of cores: the flow and the proofs on one, the sign-off's
 # function and early checks on the other
-CI_FLOW_CPUS      ?= 0-7
-CI_FLOW_THREADS   ?= 8
-CI_CHECK_CPUS     ?= 8-14
-CI_TILE_CHECK_JOBS ?= 4
-CI_GRAD_CHECK_JOBS ?= 3
-CI_JOBS           ?= 4
+CI_FLOW_CPUS         ?= 0-7
+CI_FLOW_THREADS      ?= 8
+CI_CHECK_CPUS        ?= 8-14
+CI_TILE_CHECK_JOBS   ?= 4
+CI_GRAD_CHECK_JOBS   ?= 3
+CI_JOBS              ?= 4
 
 # Last stage of each level, its make target and its database
-CI_TILE_STAGE     ?= final
-CI_GRAD_STAGE     ?= final
-CI_STAGE_ODB_place := 3_place.odb
-CI_STAGE_ODB_final := 6_final.odb
+CI_TILE_STAGE        ?= final
+CI_GRAD_STAGE        ?= final
+CI_STAGE_ODB_place   := 3_place.odb
+CI_STAGE_ODB_final   := 6_final.odb
 
-CI_LEVELS         := TILE_BUILD=$(CI_TILE_BUILD) GRAD_BUILD=$(CI_GRAD_BUILD) \
-                     FLOW_CPUS=$(CI_FLOW_CPUS) FLOW_THREADS=$(CI_FLOW_THREADS)
+CI_LEVELS            := TILE_BUILD=$(CI_TILE_BUILD) GRAD_BUILD=$(CI_GRAD_BUILD) \
+                        FLOW_CPUS=$(CI_FLOW_CPUS) FLOW_THREADS=$(CI_FLOW_THREADS)
 # The stock flow's stage targets are independent of each other, so the
 # sub-make runs them one at a time; the tools spread their own threads
-CI_MAKE           := $(MAKE) -j1 --no-print-directory $(CI_LEVELS)
-CI_CHECK_PIN      := taskset -c $(CI_CHECK_CPUS)
-CI_PENDING        := signoff/pending $(wildcard tb/pending)
+CI_MAKE              := $(MAKE) -j1 --no-print-directory $(CI_LEVELS)
+CI_CHECK_PIN         := taskset -c $(CI_CHECK_CPUS)
+CI_PENDING           := signoff/pending $(wildcard tb/pending)
 
 CI_STEPS := lock function-tile function-grad flow-tile flow-grad check-tile check-grad \
             early-tile early-grad floorplan-tile floorplan-grad equiv-tile equiv-grad
