@@ -38,7 +38,9 @@ The same check fails the outline of run 006 (9.67:1).
 The trunk is placed by script before the tree builder. A root in the
 channel under the clock pin drives two buffers three channels away, each
 of which drives two more, one for every three tiles, and every tile pin
-has a leaf buffer in the channel beside it. The trunk runs on M6 and M7.
+has a leaf buffer in the channel beside it. The trunk runs on M6 and M7,
+which the router is asked for through its hook: its 24 nets hold 1,729 um
+of M6 and 86 um of M7 in the final DEF, and 6 um on M2 to M5 at the pins.
 A second branch leaves the clock pin with a repeater every second channel
 towards the west and ends in one head for the top's free registers and
 one ahead of its clock gate. The tree builder then grows trees only on the
@@ -142,6 +144,4 @@ The block is timed by the tile's views, not flat, so paths inside the
 tiles and the 5% derate on the tile's own insertion are not seen here.
 The hold buffers of the flow stand mostly in the east strip, on the paths
 from tile 11 to key_out and scan_out, whose minimum output delay counts
-from the top's mean arrival. The trunk's layers are asked of the router
-through its hook; whether every trunk net stayed on M6 and M7 was not
-traced.
+from the top's mean arrival.

@@ -3,7 +3,6 @@
 # =============================================================================
 
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 set port  [$block findBTerm clk]
 set ::htree_nets  [list [$port getNet]]
 set ::htree_cells {}
