@@ -834,12 +834,18 @@ module attn_grad_tb;
     wait_idle("after the pass without bubbles");
   endtask
 
+  // The last pass complements the generator inputs of the one before, so every bit is seen at 1
   task automatic run_dropout();
-    int           thresholds [3] = '{0, 128, 255};
-    logic [31:0]  factors [3] = '{32'h3FA00000, 32'h40000000, 32'h43800000};
+    int           thresholds [4] = '{0, 128, 255, 77};
+    logic [31:0]  factors [4] = '{32'h3FA00000, 32'h40000000, 32'h43800000, 32'h3FAAAAAB};
     pass_params_t params;
     foreach (thresholds[index]) begin
-      params = random_params(8, 12);
+      if (index < 3) begin
+        params = random_params(8, 12);
+      end
+      else begin
+        params = complement_generators(params);
+      end
       params.threshold = 8'(thresholds[index]);
       params.factor = factors[index];
       run_pass(new_pass(params, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN));
@@ -907,6 +913,23 @@ module attn_grad_tb;
       pass.set_row(position, pass.model.q[position], pass.model.dout[position], 32'h3F800000,
                    32'hFF400000);
     end
+    run_pass(pass);
+
+    // L of +0, -0 and subnormal
+    pass = plain_pass(3, 12);
+    pass.set_row(2, pass.model.q[2], pass.model.dout[2], 32'h00000000, 32'h3F000000);
+    pass.set_row(5, pass.model.q[5], pass.model.dout[5], 32'h80000000, 32'h3F000000);
+    pass.set_row(9, pass.model.q[9], pass.model.dout[9], 32'h00012345, 32'h3F000000);
+    run_pass(pass);
+
+    // Dot products that round at exact ties, and running values that cancel tile 0's products
+    params = random_params(32, 12);
+    params.scale = 32'h3A800000;
+    pass = new_pass(params, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN);
+    pass.fill_rounding();
+    run_pass(pass);
+    pass = plain_pass(32, 12);
+    pass.cancel_running(0);
     run_pass(pass);
     wait_idle("after the special passes");
   endtask

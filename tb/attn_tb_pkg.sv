@@ -102,6 +102,81 @@ package attn_tb_pkg;
     return chunk;
   endfunction
 
+  // E4M3 with u = 2^n units of 2^-9, for n from 0 to 17
+  function automatic logic [7:0] e4m3_power(input int n);
+    if (n < 3) begin
+      return 8'(1 << n);
+    end
+    return {1'b0, 4'(n - 2), 3'd0};
+  endfunction
+
+  // Small E4M3, at most 2^-4 in magnitude
+  function automatic logic [7:0] e4m3_small();
+    return {1'($urandom), 4'($urandom_range(3)), 3'($urandom)};
+  endfunction
+
+  // ===========================================================================
+  // Real values, finite ones only
+  // ===========================================================================
+
+  function automatic real power_of_two(input int exponent);
+    real value;
+    value = 1.0;
+    repeat (exponent < 0 ? -exponent : exponent) begin
+      value = exponent < 0 ? value / 2.0 : value * 2.0;
+    end
+    return value;
+  endfunction
+
+  function automatic real bf16_real(input logic [15:0] value);
+    real magnitude;
+    if (value[14:7] == 8'hFF) begin
+      return 0.0;
+    end
+    if (value[14:7] == 8'h00) begin
+      magnitude = real'(value[6:0]) / 128.0 * power_of_two(-126);
+    end
+    else begin
+      magnitude = (1.0 + real'(value[6:0]) / 128.0) * power_of_two(int'(value[14:7]) - 127);
+    end
+    return value[15] ? -magnitude : magnitude;
+  endfunction
+
+  function automatic real e4m3_real(input logic [7:0] value);
+    if (e4m3_is_nan(value)) begin
+      return 0.0;
+    end
+    return real'(e4m3_units(value)) / 512.0;
+  endfunction
+
+  // Truncated to BF16; magnitudes outside the normal range give zero or infinity
+  function automatic logic [15:0] real_bf16(input real value);
+    logic sign;
+    real  magnitude;
+    int   exponent;
+    sign = value < 0.0;
+    magnitude = sign ? -value : value;
+    if (magnitude == 0.0) begin
+      return {sign, 15'd0};
+    end
+    exponent = 0;
+    while (magnitude >= 2.0) begin
+      magnitude = magnitude / 2.0;
+      exponent++;
+    end
+    while (magnitude < 1.0) begin
+      magnitude = magnitude * 2.0;
+      exponent--;
+    end
+    if (exponent > 127) begin
+      return {sign, 8'hFF, 7'd0};
+    end
+    if (exponent < -126) begin
+      return {sign, 15'd0};
+    end
+    return {sign, 8'(exponent + 127), 7'($rtoi((magnitude - 1.0) * 128.0))};
+  endfunction
+
   function automatic logic [127:0] random_128();
     return {$urandom, $urandom, $urandom, $urandom};
   endfunction
@@ -126,6 +201,15 @@ package attn_tb_pkg;
     params.key_base  = $urandom & ~32'h7;
     params.rows      = 4'(rows);
     params.keys      = 16'(keys);
+    return params;
+  endfunction
+
+  function automatic pass_params_t complement_generators(input pass_params_t params);
+    params.seed_lo  = ~params.seed_lo;
+    params.seed_hi  = ~params.seed_hi;
+    params.head     = ~params.head;
+    params.row_base = ~params.row_base;
+    params.key_base = ~params.key_base & ~32'h7;
     return params;
   endfunction
 
@@ -243,6 +327,71 @@ package attn_tb_pkg;
         return acc_filler[beat];
       end
       return model.acc_out(beat / 16 - 3, beat % 16, acc_in[beat - 48]);
+    endfunction
+
+    // One large product per dot product and exact ties around its rounding
+    // bit; odd positions add small products for many significant bits
+    function void fill_rounding();
+      logic [511:0] q;
+      logic [511:0] k;
+      int           variant;
+      int           round_bit;
+      int           pattern;
+      for (int position = 0; position < 12; position++) begin
+        q = '0;
+        q[7:0] = 8'h7E;
+        q[31:8] = {3{8'h08}};
+        if (position % 2 == 1) begin
+          for (int element = 4; element < 64; element++) begin
+            q[8*element +: 8] = e4m3_small();
+          end
+        end
+        variant = position % 4;
+        model.set_row(position, q, q, 32'h42F00000, {1'b0, 8'(144 - variant), 23'h440000});
+      end
+      for (int key = 0; key < keys; key++) begin
+        variant = key % 4;
+        round_bit = 11 - variant;
+        k = '0;
+        for (int element = 4; element < 64; element++) begin
+          k[8*element +: 8] = e4m3_small();
+        end
+        pattern = (key / 4) % 4;
+
+        // A tie alone, a tie over an odd last bit, a tie with a sticky bit, a borrow
+        k[7:0] = {1'(key / 16), 7'(8'h7E - 8 * variant)};
+        k[15:8] = e4m3_power(round_bit - 3);
+        if (pattern == 1) begin
+          k[23:16] = e4m3_power(round_bit - 2);
+        end
+        if (pattern >= 2) begin
+          k[31:24] = 8'h01;
+        end
+        if (pattern == 3) begin
+          k[15] = 1'b1;
+        end
+        set_key(key, k, k);
+      end
+    endfunction
+
+    // Running values close to minus one position's products, so the sums cancel
+    function void cancel_running(input int position);
+      real product;
+      for (int beat = 0; beat < 16 * keys; beat++) begin
+        for (int e = 0; e < 4; e++) begin
+          product = bf16_real(model.ds(beat / 16, position))
+                    * e4m3_real(model.q[position][8*(4*(beat % 16) + e) +: 8]);
+          acc_in[beat][16*e +: 16] = real_bf16(-product * nudge());
+          product = bf16_real(model.pp(beat / 16, position))
+                    * e4m3_real(model.dout[position][8*(4*(beat % 16) + e) +: 8]);
+          acc_in[beat][64 + 16*e +: 16] = real_bf16(-product * nudge());
+        end
+      end
+    endfunction
+
+    // Between 1 - 2^-6 and 1 + 2^-6
+    function real nudge();
+      return 1.0 + real'(int'($urandom_range(64)) - 32) / 2048.0;
     endfunction
 
     // Query beat n: word n mod 17 of row n div 17

@@ -545,13 +545,19 @@ module attn_tile_tb;
     end
   endtask
 
+  // The last pass complements the generator inputs of the one before, so every bit is seen at 1
   task automatic run_dropout();
-    int           thresholds [3] = '{0, 128, 255};
-    logic [31:0]  factors [3] = '{32'h3FA00000, 32'h40000000, 32'h43800000};
+    int           thresholds [4] = '{0, 128, 255, 77};
+    logic [31:0]  factors [4] = '{32'h3FA00000, 32'h40000000, 32'h43800000, 32'h3FAAAAAB};
     pass_params_t params;
     chain_load = 1;
     foreach (thresholds[index]) begin
-      params = random_params(16, 12);
+      if (index < 3) begin
+        params = random_params(16, 12);
+      end
+      else begin
+        params = complement_generators(params);
+      end
       params.threshold = 8'(thresholds[index]);
       params.factor = factors[index];
       run_pass(make_pass(params, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN), 5, 2);
@@ -577,7 +583,9 @@ module attn_tile_tb;
     attn_tb_pass  pass;
     logic [511:0] plus_max;
     logic [511:0] minus_max;
+    logic [31:0]  zeros [3];
 
+    zeros = '{32'h00000000, 32'h80000000, 32'h00012345};
     chain_load = 1;
     mixed = '{special: 10, subnormal: 10, nan: 2};
     acc_mixed = '{special: 10, subnormal: 15, nan: 3};
@@ -625,6 +633,24 @@ module attn_tile_tb;
     pass = make_pass(params, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN);
     pass.set_row(position, pass.model.q[position], pass.model.dout[position], 32'h3F800000,
                  32'hFF400000);
+    run_pass(pass, 0, 2);
+
+    // L of +0, -0 and subnormal
+    foreach (zeros[index]) begin
+      pass = plain_pass(3, 12);
+      pass.set_row(position, pass.model.q[position], pass.model.dout[position], zeros[index],
+                   32'h3F000000);
+      run_pass(pass, 0, 2);
+    end
+
+    // Dot products that round at exact ties, and running values that cancel the products
+    params = random_params(64, 12);
+    params.scale = 32'h3A800000;
+    pass = make_pass(params, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN);
+    pass.fill_rounding();
+    run_pass(pass, 0, 2);
+    pass = plain_pass(64, 12);
+    pass.cancel_running(position);
     run_pass(pass, 0, 2);
   endtask
 
