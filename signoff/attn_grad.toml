@@ -139,6 +139,15 @@ modes  = ["func"]
 reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain"
 
 # -----------------------------------------------------------------------------
+# Allowed structure
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are 32 bits wide at byte addresses that are multiples of 4, so the two low bits of reg_addr select nothing"
+
+# -----------------------------------------------------------------------------
 # Inserted logic
 # -----------------------------------------------------------------------------
 
