@@ -122,8 +122,8 @@ reason = "START request and the acknowledge of the reset notice, single bits int
 
 [[crossing]]
 scheme = "synchronizer"
-from   = ["u_start_sync.ack", "u_sequencer.busy", "u_start_sync.notice"]
-reason = "START acknowledge, busy state and reset notice, single bits into the configuration domain"
+from   = ["u_start_sync.ack", "u_sequencer.busy", "u_start_sync.notice", "u_start_sync.notice_request"]
+reason = "START acknowledge, busy state, reset notice and the notice's held flag, single bits into the configuration domain"
 
 [[crossing]]
 scheme = "qualified"
