@@ -60,6 +60,14 @@ scheme = "static"
 from   = ["scan_en", "test_mode"]
 reason = "test controls that hold still while clk runs; shift holds them by case analysis"
 
+# The merge after the dot lanes' carry-save rows is symmetric in the sum,
+# carry and ones registers, so synthesis may trade bits among them and
+# with the sign registers ahead. The routed netlist is proved equal to the
+# RTL with scan_en at 0 (make equiv-tile).
+[[retimed]]
+registers = ["u_dot.row_sum_2*", "u_dot.row_carry_2*", "u_dot.row_ones_2*", "u_dot.sign_1*"]
+reason    = "synthesis moves the dot lanes' carry-save row registers; the routed netlist is proved equal to the RTL by the equivalence checker"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
