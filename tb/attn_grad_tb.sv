@@ -836,8 +836,8 @@ module attn_grad_tb;
 
   // The last pass complements the generator inputs of the one before, so every bit is seen at 1
   task automatic run_dropout();
-    int           thresholds [4] = '{0, 128, 255, 77};
-    logic [31:0]  factors [4] = '{32'h3FA00000, 32'h40000000, 32'h43800000, 32'h3FAAAAAB};
+    int           thresholds [4] = '{0, 255, 128, 77};
+    logic [31:0]  factors [4] = '{32'h3FA00000, 32'h43800000, 32'h40000000, 32'h3FAAAAAB};
     pass_params_t params;
     foreach (thresholds[index]) begin
       if (index < 3) begin
@@ -922,14 +922,21 @@ module attn_grad_tb;
     pass.set_row(9, pass.model.q[9], pass.model.dout[9], 32'h00012345, 32'h3F000000);
     run_pass(pass);
 
-    // Dot products that round at exact ties, and running values that cancel tile 0's products
+    // Dot products that round at exact ties, and running values that carry in tile 0
     params = random_params(32, 12);
-    params.scale = 32'h3A800000;
+    params.scale = 32'h38000000;
     pass = new_pass(params, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN);
     pass.fill_rounding();
     run_pass(pass);
     pass = plain_pass(32, 12);
-    pass.cancel_running(0);
+    pass.carry_running(0);
+    run_pass(pass);
+
+    // Sums of many significant bits, whose last bit of s can move p
+    params = random_params(48, 12);
+    params.scale = 32'h38000000;
+    pass = new_pass(params, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN);
+    pass.fill_wide();
     run_pass(pass);
     wait_idle("after the special passes");
   endtask

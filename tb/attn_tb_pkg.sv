@@ -115,6 +115,11 @@ package attn_tb_pkg;
     return {1'($urandom), 4'($urandom_range(3)), 3'($urandom)};
   endfunction
 
+  // E4M3 up to 2^5 in magnitude, subnormals included
+  function automatic logic [7:0] e4m3_wide();
+    return {1'($urandom), 4'($urandom_range(12)), 3'($urandom)};
+  endfunction
+
   // ===========================================================================
   // Real values, finite ones only
   // ===========================================================================
@@ -175,6 +180,58 @@ package attn_tb_pkg;
       return {sign, 15'd0};
     end
     return {sign, 8'(exponent + 127), 7'($rtoi((magnitude - 1.0) * 128.0))};
+  endfunction
+
+  function automatic int floor_log2(input real magnitude);
+    int exponent;
+    exponent = 0;
+    while (magnitude >= 2.0) begin
+      magnitude = magnitude / 2.0;
+      exponent++;
+    end
+    while (magnitude < 1.0) begin
+      magnitude = magnitude * 2.0;
+      exponent--;
+    end
+    return exponent;
+  endfunction
+
+  function automatic logic [31:0] fp32_of_integer(input int value);
+    int exponent;
+    exponent = floor_log2(real'(value));
+    return {1'b0, 8'(exponent + 127), 23'((longint'(value) << (23 - exponent)) & 32'h7FFFFF)};
+  endfunction
+
+  // A running value whose sum with the exact product lies just below a power
+  // of two; an unusable product keeps the value it had
+  function automatic logic [15:0] carry_partner(input real product, input bit far,
+                                                 input logic [15:0] otherwise);
+    real        magnitude;
+    int         exponent;
+    logic [15:0] partner;
+    magnitude = product < 0.0 ? -product : product;
+    if (magnitude == 0.0) begin
+      return otherwise;
+    end
+    exponent = floor_log2(magnitude);
+
+    // Far: the largest value below 2^(exponent+9), so the product fills its last place
+    if (far) begin
+      if (exponent + 8 > 127) begin
+        return otherwise;
+      end
+      return {product < 0.0, 8'(exponent + 8 + 127), 7'h7F};
+    end
+
+    // Near: the opposite sign, rounded up from |product| - 2^(exponent-1)
+    if (exponent - 1 < -126) begin
+      return otherwise;
+    end
+    partner = real_bf16(magnitude - power_of_two(exponent - 1));
+    if (bf16_real(partner) < magnitude - power_of_two(exponent - 1)) begin
+      partner = partner + 16'd1;
+    end
+    return {product >= 0.0, partner[14:0]};
   endfunction
 
   function automatic logic [127:0] random_128();
@@ -329,69 +386,89 @@ package attn_tb_pkg;
       return model.acc_out(beat / 16 - 3, beat % 16, acc_in[beat - 48]);
     endfunction
 
-    // One large product per dot product and exact ties around its rounding
-    // bit; odd positions add small products for many significant bits
+    // Dot products of 1, 3, 7 or 24 terms of 448 x 448 with an exact tie, a
+    // tie over an odd last bit, a tie with a sticky bit or a borrow at the
+    // rounding bit. D of each row cancels one size in dp - D, which brings
+    // dp's last bits out in dS. Odd keys add small products for many bits.
     function void fill_rounding();
+      int           sizes [4] = '{1, 3, 7, 24};
+      int           round_bits [4] = '{11, 13, 14, 16};
       logic [511:0] q;
       logic [511:0] k;
       int           variant;
-      int           round_bit;
       int           pattern;
+      logic [31:0]  d;
       for (int position = 0; position < 12; position++) begin
         q = '0;
-        q[7:0] = 8'h7E;
-        q[31:8] = {3{8'h08}};
-        if (position % 2 == 1) begin
-          for (int element = 4; element < 64; element++) begin
-            q[8*element +: 8] = e4m3_small();
-          end
+        for (int element = 0; element < 64; element++) begin
+          q[8*element +: 8] = element < 32 ? 8'h7E : element < 36 ? 8'h08 : e4m3_small();
         end
-        variant = position % 4;
-        model.set_row(position, q, q, 32'h42F00000, {1'b0, 8'(144 - variant), 23'h440000});
+        d = fp32_of_integer(200704 * sizes[position % 4]);
+        model.set_row(position, q, q, 32'h42700000, d);
       end
       for (int key = 0; key < keys; key++) begin
-        variant = key % 4;
-        round_bit = 11 - variant;
+        variant = (key / 2) % 4;
+        pattern = (key / 8) % 4;
         k = '0;
-        for (int element = 4; element < 64; element++) begin
-          k[8*element +: 8] = e4m3_small();
+        for (int element = 0; element < sizes[variant]; element++) begin
+          k[8*element +: 8] = {1'(key / 32), 7'h7E};
         end
-        pattern = (key / 4) % 4;
-
-        // A tie alone, a tie over an odd last bit, a tie with a sticky bit, a borrow
-        k[7:0] = {1'(key / 16), 7'(8'h7E - 8 * variant)};
-        k[15:8] = e4m3_power(round_bit - 3);
+        k[8*32 +: 8] = (pattern == 3 ? 8'h80 : 8'h00) | e4m3_power(round_bits[variant] - 3);
         if (pattern == 1) begin
-          k[23:16] = e4m3_power(round_bit - 2);
+          k[8*33 +: 8] = e4m3_power(round_bits[variant] - 2);
         end
         if (pattern >= 2) begin
-          k[31:24] = 8'h01;
+          k[8*34 +: 8] = 8'h01;
         end
-        if (pattern == 3) begin
-          k[15] = 1'b1;
+        if (key % 2 == 1) begin
+          for (int element = 36; element < 64; element++) begin
+            k[8*element +: 8] = e4m3_small();
+          end
         end
         set_key(key, k, k);
       end
     endfunction
 
-    // Running values close to minus one position's products, so the sums cancel
-    function void cancel_running(input int position);
-      real product;
-      for (int beat = 0; beat < 16 * keys; beat++) begin
-        for (int e = 0; e < 4; e++) begin
-          product = bf16_real(model.ds(beat / 16, position))
-                    * e4m3_real(model.q[position][8*(4*(beat % 16) + e) +: 8]);
-          acc_in[beat][16*e +: 16] = real_bf16(-product * nudge());
-          product = bf16_real(model.pp(beat / 16, position))
-                    * e4m3_real(model.dout[position][8*(4*(beat % 16) + e) +: 8]);
-          acc_in[beat][64 + 16*e +: 16] = real_bf16(-product * nudge());
+    // Thirty-two terms of 448 x 448 and 32 terms of wide range, so every sum
+    // rounds; with SCALE = 2^-15 and L = 196, x lies near zero and carries
+    // the last bits of s, and D takes the large part out of dp - D
+    function void fill_wide();
+      logic [511:0] q;
+      logic [511:0] k;
+      for (int position = 0; position < 12; position++) begin
+        q = '0;
+        for (int element = 0; element < 64; element++) begin
+          q[8*element +: 8] = element < 32 ? 8'h7E : e4m3_wide();
         end
+        model.set_row(position, q, q, 32'h43440000, 32'h4AC40000);
+      end
+      for (int key = 0; key < keys; key++) begin
+        for (int element = 0; element < 64; element++) begin
+          k[8*element +: 8] = element < 32 ? 8'h7E : e4m3_wide();
+        end
+        set_key(key, k, k);
       end
     endfunction
 
-    // Between 1 - 2^-6 and 1 + 2^-6
-    function real nudge();
-      return 1.0 + real'(int'($urandom_range(64)) - 32) / 2048.0;
+    // Running values that make one position's sums land just below a power
+    // of two: against a product of about twice their size (cancelling) on
+    // even elements, and far above it on odd ones. The rounding then carries
+    // into the next binade for about a quarter of the draws.
+    function void carry_running(input int position);
+      int key;
+      int element;
+      for (int beat = 0; beat < 16 * keys; beat++) begin
+        key = beat / 16;
+        for (int e = 0; e < 4; e++) begin
+          element = 4 * (beat % 16) + e;
+          acc_in[beat][16*e +: 16] = carry_partner(
+              bf16_real(model.ds(key, position)) * e4m3_real(model.q[position][8*element +: 8]),
+              e % 2 == 1, acc_in[beat][16*e +: 16]);
+          acc_in[beat][64 + 16*e +: 16] = carry_partner(
+              bf16_real(model.pp(key, position)) * e4m3_real(model.dout[position][8*element +: 8]),
+              e % 2 == 0, acc_in[beat][64 + 16*e +: 16]);
+        end
+      end
     endfunction
 
     // Query beat n: word n mod 17 of row n div 17

@@ -547,8 +547,8 @@ module attn_tile_tb;
 
   // The last pass complements the generator inputs of the one before, so every bit is seen at 1
   task automatic run_dropout();
-    int           thresholds [4] = '{0, 128, 255, 77};
-    logic [31:0]  factors [4] = '{32'h3FA00000, 32'h40000000, 32'h43800000, 32'h3FAAAAAB};
+    int           thresholds [4] = '{0, 255, 128, 77};
+    logic [31:0]  factors [4] = '{32'h3FA00000, 32'h43800000, 32'h40000000, 32'h3FAAAAAB};
     pass_params_t params;
     chain_load = 1;
     foreach (thresholds[index]) begin
@@ -643,14 +643,21 @@ module attn_tile_tb;
       run_pass(pass, 0, 2);
     end
 
-    // Dot products that round at exact ties, and running values that cancel the products
+    // Dot products that round at exact ties, and running values that carry into the next binade
     params = random_params(64, 12);
-    params.scale = 32'h3A800000;
+    params.scale = 32'h38000000;
     pass = make_pass(params, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN);
     pass.fill_rounding();
     run_pass(pass, 0, 2);
     pass = plain_pass(64, 12);
-    pass.cancel_running(position);
+    pass.carry_running(position);
+    run_pass(pass, 0, 2);
+
+    // Sums of many significant bits, whose last bit of s can move p
+    params = random_params(1024, 12);
+    params.scale = 32'h38000000;
+    pass = make_pass(params, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN);
+    pass.fill_wide();
     run_pass(pass, 0, 2);
   endtask
 
