@@ -21,7 +21,8 @@ module attn_accum_element (
   input  logic signed [9:0] factor_exp,
   input  logic [7:0]        element,
   input  logic [7:0]        draw,
-  output logic [15:0]       result
+  output logic [15:0]       result,
+  output logic [15:0]       result_next
 );
 
   localparam logic [15:0] QUIET_NAN = 16'h7FC0;
@@ -352,8 +353,10 @@ module attn_accum_element (
     end
   end
 
+  assign result_next = special_2 ? special_value_2 : value;
+
   always_ff @(posedge clk) begin
-    result <= special_2 ? special_value_2 : value;
+    result <= result_next;
   end
 
 endmodule

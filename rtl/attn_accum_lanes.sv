@@ -7,6 +7,7 @@ module attn_accum_lanes #(
 ) (
   input  logic         clk,
   input  logic         in_valid,
+  input  logic         in_second,
   input  logic [3:0]   in_chunk,
   input  logic [127:0] in_acc,
   input  logic [63:0]  draws,
@@ -49,17 +50,46 @@ module attn_accum_lanes #(
 
   // Element e of chunk c sits in bits 32c+8e+7:32c+8e of a row
   for (genvar e = 0; e < LANES; e++) begin : g_lane
-    logic [7:0] q_element;
-    logic [7:0] do_element;
+    logic [7:0]  q_element;
+    logic [7:0]  do_element;
+    logic [15:0] dk_running;
+    logic [15:0] dv_running;
+    logic [7:0]  dk_draw;
+    logic [7:0]  dv_draw;
+    logic [15:0] dk_next;
+    logic [15:0] dv_next;
 
-    assign q_element  = q_row[32*in_chunk + 8*e +: 8];
-    assign do_element = do_row[32*in_chunk + 8*e +: 8];
+    if (LANES == 2) begin : g_pair
+      // Lane e takes element e in the first presentation of a beat and
+      // element e+2 in the second. Element e+2 leaves straight from the last
+      // stage, so the whole beat reaches the port register in one cycle.
+      logic [1:0] element;
+
+      assign element    = {in_second, 1'b0} + 2'(e);
+      assign q_element  = q_row[32*in_chunk + 8*element +: 8];
+      assign do_element = do_row[32*in_chunk + 8*element +: 8];
+      assign dk_running = in_acc[16*element +: 16];
+      assign dv_running = in_acc[64 + 16*element +: 16];
+      assign dk_draw    = draws[8*element +: 8];
+      assign dv_draw    = draws[32 + 8*element +: 8];
+
+      assign out_acc[16*(e+2) +: 16]      = dk_next;
+      assign out_acc[64 + 16*(e+2) +: 16] = dv_next;
+    end
+    else begin : g_single
+      assign q_element  = q_row[32*in_chunk + 8*e +: 8];
+      assign do_element = do_row[32*in_chunk + 8*e +: 8];
+      assign dk_running = in_acc[16*e +: 16];
+      assign dv_running = in_acc[64 + 16*e +: 16];
+      assign dk_draw    = draws[8*e +: 8];
+      assign dv_draw    = draws[32 + 8*e +: 8];
+    end
 
     attn_accum_element u_dk (
       .clk         (clk),
       .update      (in_valid),
       .enable      (row_enable),
-      .running     (in_acc[16*e +: 16]),
+      .running     (dk_running),
       .factor_sign (ds[15]),
       .factor_nan  (ds_nan),
       .factor_inf  (ds_inf),
@@ -67,15 +97,16 @@ module attn_accum_lanes #(
       .factor_frac (ds_frac),
       .factor_exp  (ds_exp),
       .element     (q_element),
-      .draw        (draws[8*e +: 8]),
-      .result      (out_acc[16*e +: 16])
+      .draw        (dk_draw),
+      .result      (out_acc[16*e +: 16]),
+      .result_next (dk_next)
     );
 
     attn_accum_element u_dv (
       .clk         (clk),
       .update      (in_valid),
       .enable      (row_enable),
-      .running     (in_acc[64 + 16*e +: 16]),
+      .running     (dv_running),
       .factor_sign (pp[15]),
       .factor_nan  (pp_nan),
       .factor_inf  (pp_inf),
@@ -83,8 +114,9 @@ module attn_accum_lanes #(
       .factor_frac (pp_frac),
       .factor_exp  (pp_exp),
       .element     (do_element),
-      .draw        (draws[32 + 8*e +: 8]),
-      .result      (out_acc[64 + 16*e +: 16])
+      .draw        (dv_draw),
+      .result      (out_acc[64 + 16*e +: 16]),
+      .result_next (dv_next)
     );
   end
 
