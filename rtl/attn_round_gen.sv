@@ -2,7 +2,9 @@
 // attn_round_gen.sv      Unrolled Threefry pipeline for the rounding draws
 // =============================================================================
 
-module attn_round_gen (
+module attn_round_gen #(
+  parameter int LANES = attn_pkg::LANES
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic        start,
@@ -31,6 +33,27 @@ module attn_round_gen (
 
   assign key2 = 32'h1BD11BDA ^ seed_lo ^ seed_hi;
 
+  // Controls of round r, for the stages that serve two rounds
+  typedef struct packed {
+    logic [2:0] rotation;
+    logic       inject;
+    logic       settle;
+    logic [2:0] count;
+    logic [2:0] x0_select;
+    logic [2:0] x1_select;
+  } round_control_t;
+
+  function automatic round_control_t controls(int r);
+    int word;
+    word               = (r / 4 + 1) % 3;
+    controls.rotation  = 3'(r % 8);
+    controls.inject    = r % 4 == 3;
+    controls.settle    = r % 4 == 0;
+    controls.count     = controls.settle ? 3'(r / 4) : 3'd0;
+    controls.x0_select = (r == 0) ? 3'b001 : (controls.inject ? 3'(1 << word) : 3'b000);
+    controls.x1_select = controls.settle ? 3'(1 << word) : 3'b000;
+  endfunction
+
   // Fill after start
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -54,64 +77,156 @@ module attn_round_gen (
 
   assign advance = take || filling;
 
-  // Counter word {key[27:0], chunk}
-  always_ff @(posedge clk) begin
-    if (start) begin
-      counter <= {key_base[27:0], 4'd0};
-    end
-    else if (advance) begin
-      counter <= counter + 32'd1;
-    end
-  end
+  if (LANES == 2) begin : g_half
+    // Ten stages of two rounds each, one evaluation every two advances.
+    // A stage applies its even round to the state of the stage before it,
+    // then its odd round to its own state, so the last stage holds a
+    // finished evaluation after every odd advance.
+    localparam int STAGES = ROUNDS / 2;
 
-  // Rounds
-  for (genvar r = 0; r < ROUNDS; r++) begin : g_round
-    logic [31:0] in_x0;
-    logic [31:0] in_x1;
-
-    if (r == 0) begin : g_head
-      assign in_x0 = {1'b1, head, row};
-      assign in_x1 = counter;
-    end
-    else begin : g_body
-      assign in_x0 = stage_x0[r-1];
-      assign in_x1 = stage_x1[r-1];
-    end
-
-    // Controls of round r
-    localparam int         WORD      = (r / 4 + 1) % 3;
-    localparam logic       INJECT    = r % 4 == 3;
-    localparam logic       SETTLE    = r % 4 == 0;
-    localparam logic [2:0] COUNT     = SETTLE ? 3'(r / 4) : 3'd0;
-    localparam logic [2:0] X0_SELECT = (r == 0) ? 3'b001 : (INJECT ? 3'(1 << WORD) : 3'b000);
-    localparam logic [2:0] X1_SELECT = SETTLE ? 3'(1 << WORD) : 3'b000;
-
-    attn_threefry_round u_round (
-      .rotation  (3'(r % 8)),
-      .inject    (INJECT),
-      .settle    (SETTLE),
-      .count     (COUNT),
-      .x0_select (X0_SELECT),
-      .x1_select (X1_SELECT),
-      .key0      (seed_lo),
-      .key1      (seed_hi),
-      .key2      (key2),
-      .x0_in     (in_x0),
-      .x1_in     (in_x1),
-      .x0_out    (round_x0[r]),
-      .x1_out    (round_x1[r]),
-      .x1_sum    ()
-    );
+    logic        odd;
+    logic [31:0] half_x0 [STAGES];
+    logic [31:0] half_x1 [STAGES];
+    logic [31:0] next_x0 [STAGES];
+    logic [31:0] next_x1 [STAGES];
+    logic [31:0] word_x1;
+    logic [15:0] late_x0;
+    logic [15:0] late_x1;
 
     always_ff @(posedge clk) begin
-      if (advance) begin
-        stage_x0[r] <= round_x0[r];
-        stage_x1[r] <= round_x1[r];
+      if (rst || start) begin
+        odd <= 1'b0;
+      end
+      else if (advance) begin
+        odd <= ~odd;
       end
     end
-  end
 
-  // Word 1 still owes k0 + 5 from the last injection
-  assign draws = {stage_x1[ROUNDS-1] + seed_lo + 32'd5, stage_x0[ROUNDS-1]};
+    // Counter word {key[27:0], chunk}
+    always_ff @(posedge clk) begin
+      if (start) begin
+        counter <= {key_base[27:0], 4'd0};
+      end
+      else if (advance && !odd) begin
+        counter <= counter + 32'd1;
+      end
+    end
+
+    for (genvar k = 0; k < STAGES; k++) begin : g_stage
+      localparam round_control_t EVEN = controls(2 * k);
+      localparam round_control_t ODD  = controls(2 * k + 1);
+
+      logic [31:0] in_x0;
+      logic [31:0] in_x1;
+
+      if (k == 0) begin : g_head
+        assign in_x0 = odd ? half_x0[k] : {1'b1, head, row};
+        assign in_x1 = odd ? half_x1[k] : counter;
+      end
+      else begin : g_body
+        assign in_x0 = odd ? half_x0[k] : half_x0[k-1];
+        assign in_x1 = odd ? half_x1[k] : half_x1[k-1];
+      end
+
+      attn_threefry_round u_round (
+        .rotation  (odd ? ODD.rotation  : EVEN.rotation),
+        .inject    (odd ? ODD.inject    : EVEN.inject),
+        .settle    (odd ? ODD.settle    : EVEN.settle),
+        .count     (odd ? ODD.count     : EVEN.count),
+        .x0_select (odd ? ODD.x0_select : EVEN.x0_select),
+        .x1_select (odd ? ODD.x1_select : EVEN.x1_select),
+        .key0      (seed_lo),
+        .key1      (seed_hi),
+        .key2      (key2),
+        .x0_in     (in_x0),
+        .x1_in     (in_x1),
+        .x0_out    (next_x0[k]),
+        .x1_out    (next_x1[k]),
+        .x1_sum    ()
+      );
+
+      always_ff @(posedge clk) begin
+        if (advance) begin
+          half_x0[k] <= next_x0[k];
+          half_x1[k] <= next_x1[k];
+        end
+      end
+    end
+
+    // Word 1 still owes k0 + 5 from the last injection. The even advance
+    // that the first presentation of a beat makes overwrites the last stage,
+    // so the draws of elements 2 and 3 are kept for the second presentation.
+    assign word_x1 = half_x1[STAGES-1] + seed_lo + 32'd5;
+
+    always_ff @(posedge clk) begin
+      if (advance && !odd) begin
+        late_x0 <= half_x0[STAGES-1][31:16];
+        late_x1 <= word_x1[31:16];
+      end
+    end
+
+    assign draws = {late_x1, word_x1[15:0], late_x0, half_x0[STAGES-1][15:0]};
+  end
+  else begin : g_full
+    // Counter word {key[27:0], chunk}
+    always_ff @(posedge clk) begin
+      if (start) begin
+        counter <= {key_base[27:0], 4'd0};
+      end
+      else if (advance) begin
+        counter <= counter + 32'd1;
+      end
+    end
+
+    // Rounds
+    for (genvar r = 0; r < ROUNDS; r++) begin : g_round
+      logic [31:0] in_x0;
+      logic [31:0] in_x1;
+
+      if (r == 0) begin : g_head
+        assign in_x0 = {1'b1, head, row};
+        assign in_x1 = counter;
+      end
+      else begin : g_body
+        assign in_x0 = stage_x0[r-1];
+        assign in_x1 = stage_x1[r-1];
+      end
+
+      // Controls of round r
+      localparam int         WORD      = (r / 4 + 1) % 3;
+      localparam logic       INJECT    = r % 4 == 3;
+      localparam logic       SETTLE    = r % 4 == 0;
+      localparam logic [2:0] COUNT     = SETTLE ? 3'(r / 4) : 3'd0;
+      localparam logic [2:0] X0_SELECT = (r == 0) ? 3'b001 : (INJECT ? 3'(1 << WORD) : 3'b000);
+      localparam logic [2:0] X1_SELECT = SETTLE ? 3'(1 << WORD) : 3'b000;
+
+      attn_threefry_round u_round (
+        .rotation  (3'(r % 8)),
+        .inject    (INJECT),
+        .settle    (SETTLE),
+        .count     (COUNT),
+        .x0_select (X0_SELECT),
+        .x1_select (X1_SELECT),
+        .key0      (seed_lo),
+        .key1      (seed_hi),
+        .key2      (key2),
+        .x0_in     (in_x0),
+        .x1_in     (in_x1),
+        .x0_out    (round_x0[r]),
+        .x1_out    (round_x1[r]),
+        .x1_sum    ()
+      );
+
+      always_ff @(posedge clk) begin
+        if (advance) begin
+          stage_x0[r] <= round_x0[r];
+          stage_x1[r] <= round_x1[r];
+        end
+      end
+    end
+
+    // Word 1 still owes k0 + 5 from the last injection
+    assign draws = {stage_x1[ROUNDS-1] + seed_lo + 32'd5, stage_x0[ROUNDS-1]};
+  end
 
 endmodule
