@@ -2,7 +2,9 @@
 // attn_stream_regs.sv      Five-cycle key stream path through the tile
 // =============================================================================
 
-module attn_stream_regs (
+module attn_stream_regs
+  import attn_pkg::*;
+(
   input  logic         clk,
   input  logic         rst,
 
@@ -19,6 +21,7 @@ module attn_stream_regs (
   output logic         in_load,
   output logic         in_dot_beat,
   output logic         in_acc_beat,
+  output logic         in_second,
 
   // Second stage, written into the operand store
   output logic [63:0]  load_word,
@@ -51,7 +54,6 @@ module attn_stream_regs (
   end
 
   always_ff @(posedge clk) begin
-    in_acc   <= kin_acc;
     kout_acc <= lane_acc;
   end
 
@@ -70,17 +72,57 @@ module attn_stream_regs (
 
   // Halves that the lanes take, decoded on entry because their enables fan
   // out to every stage of the rounding generator
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      in_dot_beat <= 1'b0;
-      in_acc_beat <= 1'b0;
-    end else begin
-      in_dot_beat <= kin_kv_valid & ~kin_load;
-      in_acc_beat <= kin_acc_valid & ~kin_load;
+  if (LANES == 2) begin : g_two_lanes
+    logic in_first;
+
+    // A key beat is presented twice, elements 0 and 1 first. The cycle after
+    // a key beat brings no beat, so its port contents can be dropped.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        in_first    <= 1'b0;
+        in_second   <= 1'b0;
+        in_dot_beat <= 1'b0;
+        in_acc_beat <= 1'b0;
+      end else begin
+        in_first    <= (kin_kv_valid | kin_acc_valid) & ~kin_load;
+        in_second   <= in_first;
+        in_dot_beat <= (kin_kv_valid & ~kin_load) | (in_dot_beat & in_first);
+        in_acc_beat <= (kin_acc_valid & ~kin_load) | (in_acc_beat & in_first);
+      end
     end
+
+    // dK/dV elements 2 and 3 wait for the second presentation
+    always_ff @(posedge clk) begin
+      in_acc[31:0]  <= kin_acc[31:0];
+      in_acc[95:64] <= kin_acc[95:64];
+      if (!in_first) begin
+        in_acc[63:32]  <= kin_acc[63:32];
+        in_acc[127:96] <= kin_acc[127:96];
+      end
+    end
+
+    // k/v elements 2 and 3 are read one stage on, where they still are
+    assign in_kv = {kv_stage[1][63:48], kv_stage[0][47:32], kv_stage[1][31:16], kv_stage[0][15:0]};
+  end
+  else begin : g_four_lanes
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        in_dot_beat <= 1'b0;
+        in_acc_beat <= 1'b0;
+      end else begin
+        in_dot_beat <= kin_kv_valid & ~kin_load;
+        in_acc_beat <= kin_acc_valid & ~kin_load;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      in_acc <= kin_acc;
+    end
+
+    assign in_second = 1'b0;
+    assign in_kv     = kv_stage[0];
   end
 
-  assign in_kv          = kv_stage[0];
   assign in_load        = load_stage[0];
   assign load_word      = kv_stage[1];
 

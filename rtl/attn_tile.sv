@@ -57,6 +57,7 @@ module attn_tile
   logic         in_load;
   logic         in_dot_beat;
   logic         in_acc_beat;
+  logic         in_second;
   logic [63:0]  load_word;
   logic         stream_occupied;
 
@@ -155,6 +156,7 @@ module attn_tile
     .in_load        (in_load),
     .in_dot_beat    (in_dot_beat),
     .in_acc_beat    (in_acc_beat),
+    .in_second      (in_second),
     .load_word      (load_word),
     .lane_acc       (lane_acc),
     .kout_kv        (kout_kv),
@@ -173,6 +175,7 @@ module attn_tile
     .in_address      (in_acc[11:0]),
     .in_dot_beat     (in_dot_beat),
     .in_acc_beat     (in_acc_beat),
+    .in_second       (in_second),
     .param_write     (param_write),
     .row_write       (row_write),
     .rows            (rows),
@@ -279,7 +282,9 @@ module attn_tile
   // dK and dV
   // ===========================================================================
 
-  attn_round_gen u_round (
+  attn_round_gen #(
+    .LANES (LANES)
+  ) u_round (
     .clk      (gated_clk),
     .rst      (rst),
     .start    (generator_start),
@@ -298,6 +303,7 @@ module attn_tile
   ) u_accum (
     .clk        (gated_clk),
     .in_valid   (in_acc_beat),
+    .in_second  (in_second),
     .in_chunk   (chunk),
     .in_acc     (in_acc),
     .draws      (round_draws),

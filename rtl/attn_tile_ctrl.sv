@@ -14,6 +14,7 @@ module attn_tile_ctrl
   input  logic [11:0] in_address,
   input  logic        in_dot_beat,
   input  logic        in_acc_beat,
+  input  logic        in_second,
 
   // Operand store, one cycle behind the input port register
   output logic [3:0]  param_write,
@@ -47,6 +48,7 @@ module attn_tile_ctrl
   logic       row_hit;
   logic       pass_start;
   logic       last_chunk;
+  logic       beat_end;
   logic [1:0] scalar_pending;
 
   // Load decode
@@ -80,11 +82,23 @@ module attn_tile_ctrl
   end
 
   // Beat counter, chunk of the beat in the input port register
+  // At two lanes a beat ends with its second presentation. The queue head
+  // stays in place for the key's 16 dK/dV chunks and leaves after chunk 15,
+  // so the lanes need no copy of it.
+  if (LANES == 2) begin : g_two_lanes
+    assign beat_end  = (in_dot_beat | in_acc_beat) & in_second;
+    assign queue_pop = in_acc_beat & in_second & last_chunk;
+  end
+  else begin : g_four_lanes
+    assign beat_end  = in_dot_beat | in_acc_beat;
+    assign queue_pop = in_acc_beat & last_chunk;
+  end
+
   always_ff @(posedge clk) begin
     if (rst || pass_start) begin
       chunk      <= '0;
       last_chunk <= 1'b0;
-    end else if (in_dot_beat || in_acc_beat) begin
+    end else if (beat_end) begin
       chunk      <= chunk + 4'd1;
       last_chunk <= chunk == 4'd14;
     end
@@ -98,10 +112,6 @@ module attn_tile_ctrl
   // Mask draw of the key whose score completes
   assign keep      = mask_draw >= threshold;
   assign mask_next = score_valid;
-
-  // The queue head stays in place for the key's 16 dK/dV chunks and leaves
-  // after chunk 15, so the lanes need no copy of it.
-  assign queue_pop = in_acc_beat & last_chunk;
 
   // Scores inside the scalar unit
   always_ff @(posedge clk) begin
