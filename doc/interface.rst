@@ -89,7 +89,10 @@ A beat is accepted at a rising edge of ``clk`` where ``key_in_valid`` and
 ``key_in_ready`` are both high. The sender may hold ``key_in_valid`` low
 for any number of cycles between beats. ``key_in_ready`` is high only
 during the key phase of a pass (section 6) and only for the pass's 16(N+3)
-beats. At ``LANES`` = 2 it is high at most every second cycle.
+beats. At ``LANES`` = 2 it is high at most every second cycle, so a beat is
+never accepted in the cycle after another. A beat keeps the form of section
+3.1 and the latency below, and ``key_out_valid`` is likewise never high in
+two consecutive cycles.
 
 ``key_out`` has no ready. A beat accepted at rising edge n that carries
 data in either half (slot j < N or j >= 3) is driven on ``key_out`` with
@@ -314,6 +317,15 @@ scan_out          out    8     E     Scan chain segment outputs
 ``kin_load`` reach ``kout_*`` exactly five cycles later. ``kin_wake`` and
 ``kin_reset`` reach ``kout_*`` one cycle later. ``kout_position`` is the
 registered ``kin_position`` plus one. The dS chain moves one tile a cycle.
+
+A key beat is a cycle with ``kin_kv_valid`` or ``kin_acc_valid`` high and
+``kin_load`` low. At ``LANES`` = 2 the cycle after a key beat must have
+``kin_kv_valid`` and ``kin_acc_valid`` low, and the data ports are not read
+in that cycle. The beat itself has the same form as at four lanes: all four
+elements of each field are on the ports in its one cycle, and ``kout_acc``
+carries all four updated dK and dV elements five cycles later, in the
+cycle in which ``kout_kv`` carries the beat's k and v. Load beats may follow
+each other in consecutive cycles.
 
 A load beat (``kin_load`` high) carries a word in ``kin_kv`` and its
 address in ``kin_acc[7:0]``, with the target position in

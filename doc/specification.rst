@@ -178,6 +178,19 @@ entries, because with a stall after key j+2 the results of keys j, j+1 and
 j+2 are all waiting. The accumulate lanes read an entry at the key's dK/dV
 chunk 0 and hold it for its 16 chunks.
 
+At two lanes a key beat is still a single cycle on ``kin`` and ``kout``,
+and the cycle after it carries no key beat. The tile presents the beat to
+its lanes in two cycles, elements 0 and 1 first and elements 2 and 3
+second. For the second presentation the input port register holds dK/dV
+elements 2 and 3, and k/v elements 2 and 3 are read from the next stage.
+The accumulate lanes write the second pair from their last stage straight
+into the output port register and keep the first pair one cycle in their
+result register, so the whole beat, with all four dK and dV elements
+updated, leaves five cycles after it entered. The dot lanes finish one
+cycle later than at four lanes. This costs nothing, because the 33 beats
+between chunk 15 of a key and chunk 0 of its dK/dV take at least 66
+cycles.
+
 3.3 Rate
 --------
 
