@@ -418,7 +418,7 @@ module attn_grad_tb;
     end
   endfunction
 
-  // Checks on the rising edge; inputs change on the falling edge, so no port races the clock
+  // Checks run on the rising edge and inputs change on the falling edge, so no port races the clock
   always @(posedge clk) begin : clk_domain
     cycle++;
     track_core_reset();
@@ -504,7 +504,7 @@ module attn_grad_tb;
     end
   end
 
-  // One access; rdata is what the acknowledge cycle carried
+  // One access, returning what reg_rdata held in the acknowledge cycle
   task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                             output logic [31:0] rdata);
     int waited;
@@ -749,7 +749,7 @@ module attn_grad_tb;
   // Runs
   // ===========================================================================
 
-  // Back-to-back passes; each START waits until the previous request was taken
+  // Back-to-back passes, each START written once the previous request was taken
   task automatic run_workload();
     attn_tb_pass  list [$];
     pass_params_t params;
@@ -897,7 +897,7 @@ module attn_grad_tb;
     params.threshold = 8'd40;
     run_pass(new_pass(params, MIX_PLAIN, mixed, acc_mixed, mixed));
 
-    // p near 2^120 overflows dS and p'; a factor of 2^120 overflows dp' - D
+    // p near 2^120 overflows dS and p', and a factor of 2^120 overflows dp' - D
     params = random_params(4, 12);
     params.factor = 32'h44800000;
     pass = new_pass(params, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN);
@@ -985,7 +985,7 @@ module attn_grad_tb;
     end
   endtask
 
-  // START against a core reset: during it, at phases after START, and with a 2 ns pulse
+  // START during a core reset, core resets at phases after START, and a 2 ns core reset
   task automatic run_start_reset();
     attn_tb_pass pass;
     attn_tb_pass second;
@@ -1134,7 +1134,7 @@ module attn_grad_tb;
     clk_cycles(300);
     wait_idle("after the dropped pending pass");
 
-    // START on an idle core: the pass runs or is dropped, and BUSY tells which
+    // START on an idle core runs or is dropped, and BUSY tells which
     foreach (phases[index]) begin
       pass = plain_pass(24, 12);
       program_pass(pass);

@@ -154,7 +154,7 @@ package attn_tb_pkg;
     return real'(e4m3_units(value)) / 512.0;
   endfunction
 
-  // Truncated to BF16; magnitudes outside the normal range give zero or infinity
+  // Truncated to BF16, with zero or infinity outside the normal range
   function automatic logic [15:0] real_bf16(input real value);
     logic sign;
     real  magnitude;
@@ -203,7 +203,7 @@ package attn_tb_pkg;
   endfunction
 
   // A running value whose sum with the exact product lies just below a power
-  // of two; an unusable product keeps the value it had
+  // of two. An unusable product keeps the value it had.
   function automatic logic [15:0] carry_partner(input real product, input bit far,
                                                  input logic [15:0] otherwise);
     real        magnitude;
@@ -215,7 +215,7 @@ package attn_tb_pkg;
     end
     exponent = floor_log2(magnitude);
 
-    // Far: the largest value below 2^(exponent+9), so the product fills its last place
+    // Far, the largest value below 2^(exponent+9), so the product fills its last place
     if (far) begin
       if (exponent + 8 > 127) begin
         return otherwise;
@@ -223,7 +223,7 @@ package attn_tb_pkg;
       return {product < 0.0, 8'(exponent + 8 + 127), 7'h7F};
     end
 
-    // Near: the opposite sign, rounded up from |product| - 2^(exponent-1)
+    // Near, of opposite sign and rounded up from |product| - 2^(exponent-1)
     if (exponent - 1 < -126) begin
       return otherwise;
     end
@@ -271,7 +271,7 @@ package attn_tb_pkg;
   endfunction
 
   // ===========================================================================
-  // One pass: stimulus, model and progress
+  // One pass with its stimulus, model and progress
   // ===========================================================================
 
   class attn_tb_pass;
@@ -360,7 +360,7 @@ package attn_tb_pkg;
       return 17 * rows;
     endfunction
 
-    // Stream beat b: chunk b mod 16 of slot b div 16
+    // Stream beat b holds chunk b mod 16 of slot b div 16
     function logic [63:0] kv_beat(input int beat);
       int key;
       int chunk;
@@ -430,7 +430,7 @@ package attn_tb_pkg;
     endfunction
 
     // Thirty-two terms of 448 x 448 and 32 terms of wide range, so every sum
-    // rounds; with SCALE = 2^-15 and L = 196, x lies near zero and carries
+    // rounds. With SCALE = 2^-15 and L = 196, x lies near zero and carries
     // the last bits of s, and D takes the large part out of dp - D
     function void fill_wide();
       logic [511:0] q;
@@ -451,8 +451,8 @@ package attn_tb_pkg;
     endfunction
 
     // Running values that make one position's sums land just below a power
-    // of two: against a product of about twice their size (cancelling) on
-    // even elements, and far above it on odd ones. The rounding then carries
+    // of two, against a product of about twice their size (cancelling) on
+    // even elements and far above it on odd ones. The rounding then carries
     // into the next binade for about a quarter of the draws.
     function void carry_running(input int position);
       int key;
@@ -471,12 +471,12 @@ package attn_tb_pkg;
       end
     endfunction
 
-    // Query beat n: word n mod 17 of row n div 17
+    // Query beat n holds word n mod 17 of row n div 17
     function logic [63:0] query_beat(input int beat);
       return model.row_beat(beat / 17, beat % 17);
     endfunction
 
-    // dS beat m of a key: rows 2m and 2m+1
+    // dS beat m of a key holds rows 2m and 2m+1
     function logic [31:0] ds_beat(input int key, input int beat);
       return {model.ds(key, 2 * beat + 1), model.ds(key, 2 * beat)};
     endfunction

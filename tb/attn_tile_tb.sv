@@ -166,7 +166,7 @@ module attn_tile_tb;
   int          chain_slot = 0;
   bit          chain_busy [16];
 
-  // A cycle without a beat; the data halves carry noise
+  // A cycle without a beat, with noise in the data halves
   function automatic feed_t empty_entry();
     return '{kv: random_64(), acc: random_128(), kv_valid: 1'b0, acc_valid: 1'b0, load: 1'b0,
              beat: -1};
@@ -229,7 +229,7 @@ module attn_tile_tb;
       entry.load = 1'b0;
       entry.beat = beat;
 
-      // Below three keys some beats carry neither half; they still take their cycle
+      // Below three keys some beats carry neither half, yet they still take their cycle
       if (!entry.kv_valid && !entry.acc_valid) begin
         entry.beat = -1;
       end
@@ -437,7 +437,7 @@ module attn_tile_tb;
     chain_slot = (chain_slot + 1) % 16;
   endfunction
 
-  // Checks on the rising edge; inputs change on the falling edge, so no port races the clock
+  // Checks run on the rising edge and inputs change on the falling edge, so no port races the clock
   always @(posedge clk) begin : tile_domain
     cycle++;
     check_stream();
@@ -564,7 +564,7 @@ module attn_tile_tb;
     end
   endtask
 
-  // Positions at and above ROWS have no row; subnormal running values still flush
+  // Positions at and above ROWS have no row, and subnormal running values still flush
   task automatic run_no_row();
     int   rows [4] = '{3, 7, 8, 1};
     mix_t acc_mixed;
@@ -621,7 +621,7 @@ module attn_tile_tb;
     params.threshold = 8'd40;
     run_pass(make_pass(params, MIX_PLAIN, mixed, acc_mixed, mixed), 0, 2);
 
-    // p near 2^120 overflows dS and p'; a factor of 2^120 overflows dp' - D
+    // p near 2^120 overflows dS and p', and a factor of 2^120 overflows dp' - D
     params = random_params(6, 12);
     params.factor = 32'h44800000;
     pass = make_pass(params, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN);
@@ -690,7 +690,7 @@ module attn_tile_tb;
     chain_load = 1;
     clk_cycles(200);
 
-    // wake falls right after the last beat; what is inside still finishes
+    // wake falls right after the last beat, and what is inside still finishes
     start_feed(plain_pass(8, 12), 0, 2);
     wait (feed.size() == 0);
     half_cycle();
@@ -776,7 +776,7 @@ module attn_tile_tb;
     kin_position = 4'(position);
 
     // The test pins pulse before the reset has acted, since scan_en shifts
-    // the chains of a netlist; outputs are judged once the reset has acted
+    // the chains of a netlist. Outputs are judged once the reset has acted.
     kin_reset = 1'b1;
     foreach (pins[step]) begin
       half_cycle();
