@@ -34,11 +34,11 @@ checks_libs = $(foreach vt,R L SL,\
 checks_view_name = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
 
 ifeq ($(CHECKS_INPUTS),place)
-CHECKS_TILE_NETLIST ?= $(CHECKS_OUT)/attn_tile.v
-CHECKS_GRAD_NETLIST ?= $(CHECKS_OUT)/attn_grad.v
-CHECKS_TILE_SPEF    ?= $(CHECKS_OUT)/attn_tile.spef
-CHECKS_GRAD_SPEF    ?= $(CHECKS_OUT)/attn_grad.spef
-CHECKS_TILE_VIEW    ?= $(CHECKS_OUT)/attn_tile_%.lib
+CHECKS_TILE_NETLIST ?= $(CHECKS_BUILD)/place/attn_tile.v
+CHECKS_GRAD_NETLIST ?= $(CHECKS_BUILD)/place/attn_grad.v
+CHECKS_TILE_SPEF    ?= $(CHECKS_BUILD)/place/attn_tile.spef
+CHECKS_GRAD_SPEF    ?= $(CHECKS_BUILD)/place/attn_grad.spef
+CHECKS_TILE_VIEW    ?= $(CHECKS_BUILD)/place/attn_tile_%.lib
 CHECKS_TREE         ?= 0
 else
 CHECKS_TILE_NETLIST ?= $(BUILD)/signoff/attn_tile/layout/final.v
@@ -203,9 +203,9 @@ $(CHECKS_POWER)/netlists/%.v: $(wildcard $(CHECKS_TILE_NETLIST) $(CHECKS_GRAD_NE
 	  $(if $(filter attn_tile,$*),$(CHECKS_TILE_NETLIST),$(CHECKS_GRAD_NETLIST)) > $@
 	! grep -qE '^ *[A-Za-z0-9_]+_ASAP7_75t_S?L ' $@
 
-$(CHECKS_POWER)/power_top: $(CHECKS_POWER)/netlists/attn_tile.v $(CHECKS_POWER)/netlists/attn_grad.v $(CHECKS_BENCH)
+$(CHECKS_POWER)/power_top: scripts/power/power.vlt $(CHECKS_POWER)/netlists/attn_tile.v $(CHECKS_POWER)/netlists/attn_grad.v $(CHECKS_BENCH)
 	$(CHECKS_PIN) $(CHECKS_VERILATOR) --top-module power_top -Mdir $(CHECKS_POWER)/obj -o ../power_top \
-	  $(CHECKS_MODELS) $(filter %.v,$^) $(CHECKS_BENCH) > $(CHECKS_POWER)/build.log 2>&1 \
+	  scripts/power/power.vlt $(CHECKS_MODELS) $(filter %.v,$^) $(CHECKS_BENCH) > $(CHECKS_POWER)/build.log 2>&1 \
 	  || { grep -m 20 '%Error' $(CHECKS_POWER)/build.log; echo "FAIL idle-power: the netlist bench did not build"; exit 1; }
 
 # The whole workload first, for the bench's verdict and its windows

@@ -61,14 +61,12 @@ foreach {tile flat} $argv {
     set flat_summary [read_summary $flat.summary]
     if {![dict size $tile_summary] || ![dict size $flat_summary]} continue
     set corner [dict get $tile_summary corner]
-    if {![dict get $tile_summary propagated] || ![dict get $flat_summary propagated]} {
-        fail "$corner: clocks are ideal, so there is no tree to measure"
-        continue
-    }
 
     # Tile alone
     set tile_pins [read_arrivals $tile.arrivals]
-    if {[dict size $tile_pins]} {
+    if {![dict get $tile_summary propagated]} {
+        fail "$corner: the tile's clock is ideal, so there is no tree to measure"
+    } elseif {[dict size $tile_pins]} {
         lassign [spread [dict values $tile_pins]] insertion skew
         row $corner "tile" [dict size $tile_pins] $insertion $skew
         if {$insertion > $tile_insertion} { fail "$corner: tile insertion [format %.1f $insertion] ps over $tile_insertion ps" }
@@ -76,6 +74,10 @@ foreach {tile flat} $argv {
     }
 
     # Flat block; a tile register's pin sits one level deeper than the top's
+    if {![dict get $flat_summary propagated]} {
+        fail "$corner: the block's clock is ideal, so there is no tree to measure"
+        continue
+    }
     set block_pins [read_arrivals $flat.arrivals]
     if {![dict size $block_pins]} continue
     set top {}
