@@ -146,7 +146,8 @@ The findings are listed below in the order in which they were raised.
      - At two lanes the second element pair left a tile in cycle 6.
      - Minor
      - Five cycles counted per beat at two lanes.
-     - Open: two-lane simulation
+     - ``make lanes2`` (two-lane copy of the RTL: accumulate pairs, dot
+       lanes and block bench runs)
    * - M11
      - Two Threefry rounds in a stage take about 700 ps.
      - Minor

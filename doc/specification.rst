@@ -247,9 +247,17 @@ The sizing rule would bring the block nearest 330,000 cells at two lanes.
 The rounding generator is a 20-stage pipeline of one round each, with the
 key injections between stages. It advances only when a dK/dV beat takes
 its draw, so its registers hold the next draws and no FIFO is needed. It is
-primed during the query load. The mask generator evaluates one counter in
-about 21 cycles and keeps the current and the next group of eight keys;
-KEY_BASE is a multiple of eight, so groups never straddle a pass start.
+primed during the query load. At two lanes it is half unrolled: ten
+stages of two rounds each, one round a cycle, give one evaluation every
+two advances, and the upper draw bytes are kept for the beat's second
+presentation. The mask generator evaluates one counter in about 21 cycles
+and keeps the current and the next group of eight keys. KEY_BASE is a
+multiple of eight, so groups never straddle a pass start.
+
+The two-lane tile of a trial synthesis has 32,804 cells against 38,784 at
+four lanes (15% fewer, 18% less area), less than the plan's 30%, because
+the operand store, the scalar unit and the mask generator do not scale
+with the lane count.
 
 4.3 Clocking
 ------------
