@@ -38,12 +38,15 @@ if {![llength $tiles]} {
 # deck (0.078 um through V6, 0.114 um between M8 and M9), wider than
 # pdngen's default. Wide straps need the spacing of their width class in
 # the technology LEF: 0.5 um at 0.5 um and 1.0 um at 1.0 um and more.
+# The twelve tiles draw their current through these two layers, so both
+# carry straps of 1.8 um, under the 2 um limit of the DRC deck and the
+# two-cut rule of the LEF, every 10.8 um.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width 0.8 -spacing 0.6 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.2 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.2 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.2 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
