@@ -49,35 +49,35 @@ lib  = { slow = "$tile/attn_tile_slow.lib", typical = "$tile/attn_tile_typical.l
 # of its rail, fed at three points over its width.
 [power]
 sources.VDD = [
-    ["M9", 4.8, 10.74], ["M9", 4.8, 16.74], ["M9", 4.8, 22.74], ["M9", 48.0, 10.74],
-    ["M9", 48.0, 16.74], ["M9", 48.0, 22.74], ["M9", 91.2, 10.74], ["M9", 91.2, 16.74],
-    ["M9", 91.2, 22.74], ["M9", 134.4, 10.74], ["M9", 134.4, 16.74], ["M9", 134.4, 22.74],
-    ["M9", 177.6, 10.74], ["M9", 177.6, 16.74], ["M9", 177.6, 22.74], ["M9", 220.8, 10.74],
-    ["M9", 220.8, 16.74], ["M9", 220.8, 22.74], ["M9", 264.0, 10.74], ["M9", 264.0, 16.74],
-    ["M9", 264.0, 22.74], ["M9", 307.2, 10.74], ["M9", 307.2, 16.74], ["M9", 307.2, 22.74],
-    ["M9", 350.4, 10.74], ["M9", 350.4, 16.74], ["M9", 350.4, 22.74], ["M9", 393.6, 10.74],
-    ["M9", 393.6, 16.74], ["M9", 393.6, 22.74], ["M9", 436.8, 10.74], ["M9", 436.8, 16.74],
-    ["M9", 436.8, 22.74], ["M9", 480.0, 10.74], ["M9", 480.0, 16.74], ["M9", 480.0, 22.74],
-    ["M9", 523.2, 10.74], ["M9", 523.2, 16.74], ["M9", 523.2, 22.74], ["M9", 566.4, 10.74],
-    ["M9", 566.4, 16.74], ["M9", 566.4, 22.74], ["M9", 609.6, 10.74], ["M9", 609.6, 16.74],
-    ["M9", 609.6, 22.74], ["M9", 652.8, 10.74], ["M9", 652.8, 16.74], ["M9", 652.8, 22.74],
-    ["M9", 696.0, 10.74], ["M9", 696.0, 16.74], ["M9", 696.0, 22.74], ["M9", 739.2, 10.74],
-    ["M9", 739.2, 16.74], ["M9", 739.2, 22.74], ["M9", 782.4, 10.74], ["M9", 782.4, 16.74],
-    ["M9", 782.4, 22.74], ["M9", 4.8, 77.70], ["M9", 4.8, 83.70], ["M9", 4.8, 89.70],
-    ["M9", 48.0, 77.70], ["M9", 48.0, 83.70], ["M9", 48.0, 89.70], ["M9", 91.2, 77.70],
-    ["M9", 91.2, 83.70], ["M9", 91.2, 89.70], ["M9", 134.4, 77.70], ["M9", 134.4, 83.70],
-    ["M9", 134.4, 89.70], ["M9", 177.6, 77.70], ["M9", 177.6, 83.70], ["M9", 177.6, 89.70],
-    ["M9", 220.8, 77.70], ["M9", 220.8, 83.70], ["M9", 220.8, 89.70], ["M9", 264.0, 77.70],
-    ["M9", 264.0, 83.70], ["M9", 264.0, 89.70], ["M9", 307.2, 77.70], ["M9", 307.2, 83.70],
-    ["M9", 307.2, 89.70], ["M9", 350.4, 77.70], ["M9", 350.4, 83.70], ["M9", 350.4, 89.70],
-    ["M9", 393.6, 77.70], ["M9", 393.6, 83.70], ["M9", 393.6, 89.70], ["M9", 436.8, 77.70],
-    ["M9", 436.8, 83.70], ["M9", 436.8, 89.70], ["M9", 480.0, 77.70], ["M9", 480.0, 83.70],
-    ["M9", 480.0, 89.70], ["M9", 523.2, 77.70], ["M9", 523.2, 83.70], ["M9", 523.2, 89.70],
-    ["M9", 566.4, 77.70], ["M9", 566.4, 83.70], ["M9", 566.4, 89.70], ["M9", 609.6, 77.70],
-    ["M9", 609.6, 83.70], ["M9", 609.6, 89.70], ["M9", 652.8, 77.70], ["M9", 652.8, 83.70],
-    ["M9", 652.8, 89.70], ["M9", 696.0, 77.70], ["M9", 696.0, 83.70], ["M9", 696.0, 89.70],
-    ["M9", 739.2, 77.70], ["M9", 739.2, 83.70], ["M9", 739.2, 89.70], ["M9", 782.4, 77.70],
-    ["M9", 782.4, 83.70], ["M9", 782.4, 89.70],
+    ["M9", 5.0, 10.74], ["M9", 5.0, 16.74], ["M9", 5.0, 22.74], ["M9", 48.2, 10.74],
+    ["M9", 48.2, 16.74], ["M9", 48.2, 22.74], ["M9", 91.4, 10.74], ["M9", 91.4, 16.74],
+    ["M9", 91.4, 22.74], ["M9", 134.6, 10.74], ["M9", 134.6, 16.74], ["M9", 134.6, 22.74],
+    ["M9", 177.8, 10.74], ["M9", 177.8, 16.74], ["M9", 177.8, 22.74], ["M9", 221.0, 10.74],
+    ["M9", 221.0, 16.74], ["M9", 221.0, 22.74], ["M9", 264.2, 10.74], ["M9", 264.2, 16.74],
+    ["M9", 264.2, 22.74], ["M9", 307.4, 10.74], ["M9", 307.4, 16.74], ["M9", 307.4, 22.74],
+    ["M9", 350.6, 10.74], ["M9", 350.6, 16.74], ["M9", 350.6, 22.74], ["M9", 393.8, 10.74],
+    ["M9", 393.8, 16.74], ["M9", 393.8, 22.74], ["M9", 437.0, 10.74], ["M9", 437.0, 16.74],
+    ["M9", 437.0, 22.74], ["M9", 480.2, 10.74], ["M9", 480.2, 16.74], ["M9", 480.2, 22.74],
+    ["M9", 523.4, 10.74], ["M9", 523.4, 16.74], ["M9", 523.4, 22.74], ["M9", 566.6, 10.74],
+    ["M9", 566.6, 16.74], ["M9", 566.6, 22.74], ["M9", 609.8, 10.74], ["M9", 609.8, 16.74],
+    ["M9", 609.8, 22.74], ["M9", 653.0, 10.74], ["M9", 653.0, 16.74], ["M9", 653.0, 22.74],
+    ["M9", 696.2, 10.74], ["M9", 696.2, 16.74], ["M9", 696.2, 22.74], ["M9", 739.4, 10.74],
+    ["M9", 739.4, 16.74], ["M9", 739.4, 22.74], ["M9", 782.6, 10.74], ["M9", 782.6, 16.74],
+    ["M9", 782.6, 22.74], ["M9", 5.0, 77.70], ["M9", 5.0, 83.70], ["M9", 5.0, 89.70],
+    ["M9", 48.2, 77.70], ["M9", 48.2, 83.70], ["M9", 48.2, 89.70], ["M9", 91.4, 77.70],
+    ["M9", 91.4, 83.70], ["M9", 91.4, 89.70], ["M9", 134.6, 77.70], ["M9", 134.6, 83.70],
+    ["M9", 134.6, 89.70], ["M9", 177.8, 77.70], ["M9", 177.8, 83.70], ["M9", 177.8, 89.70],
+    ["M9", 221.0, 77.70], ["M9", 221.0, 83.70], ["M9", 221.0, 89.70], ["M9", 264.2, 77.70],
+    ["M9", 264.2, 83.70], ["M9", 264.2, 89.70], ["M9", 307.4, 77.70], ["M9", 307.4, 83.70],
+    ["M9", 307.4, 89.70], ["M9", 350.6, 77.70], ["M9", 350.6, 83.70], ["M9", 350.6, 89.70],
+    ["M9", 393.8, 77.70], ["M9", 393.8, 83.70], ["M9", 393.8, 89.70], ["M9", 437.0, 77.70],
+    ["M9", 437.0, 83.70], ["M9", 437.0, 89.70], ["M9", 480.2, 77.70], ["M9", 480.2, 83.70],
+    ["M9", 480.2, 89.70], ["M9", 523.4, 77.70], ["M9", 523.4, 83.70], ["M9", 523.4, 89.70],
+    ["M9", 566.6, 77.70], ["M9", 566.6, 83.70], ["M9", 566.6, 89.70], ["M9", 609.8, 77.70],
+    ["M9", 609.8, 83.70], ["M9", 609.8, 89.70], ["M9", 653.0, 77.70], ["M9", 653.0, 83.70],
+    ["M9", 653.0, 89.70], ["M9", 696.2, 77.70], ["M9", 696.2, 83.70], ["M9", 696.2, 89.70],
+    ["M9", 739.4, 77.70], ["M9", 739.4, 83.70], ["M9", 739.4, 89.70], ["M9", 782.6, 77.70],
+    ["M9", 782.6, 83.70], ["M9", 782.6, 89.70],
 ]
 sources.VSS = [
     ["M9", 23.6, 44.22], ["M9", 23.6, 50.22], ["M9", 23.6, 56.22], ["M9", 66.8, 44.22],
