@@ -40,7 +40,9 @@ if {![llength $tiles]} {
 # the technology LEF: 0.5 um at 0.5 um and 1.0 um at 1.0 um and more.
 # The twelve tiles draw their current through these two layers, so both
 # carry straps of 1.8 um, under the 2 um limit of the DRC deck and the
-# two-cut rule of the LEF, every 10.8 um.
+# two-cut rule of the LEF, every 10.8 um. The stacks from M5 to M8 are
+# held to six rows of cuts, so that their M6 pads stay under the deck's
+# 0.64 um limit on the height of an M6 shape.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -49,9 +51,9 @@ add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.2 -pitch 10.8 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.2 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells [lsort -unique $tiles] \
     -halo [list $::env(MACRO_ROWS_HALO_X) 0 $::env(MACRO_ROWS_HALO_X) 0]
-add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
