@@ -362,10 +362,16 @@ module attn_grad_tb;
       fail($sformatf("key_in_ready is %b outside the key phase", key_in_ready));
     end
     if (key_in_valid === 1'b1 && key_in_ready === 1'b1 && pass != null) begin
-      entry.due = cycle + LATENCY + 1;
-      entry.pass = pass;
-      entry.beat = pass.key_taken;
-      outstanding.push_back(entry);
+      // A beat of slots N to 2 carries neither half and leaves no beat
+      if (pass.key_taken / 16 < pass.keys || pass.key_taken / 16 >= 3) begin
+        entry.due = cycle + LATENCY + 1;
+        entry.pass = pass;
+        entry.beat = pass.key_taken;
+        outstanding.push_back(entry);
+      end
+      else begin
+        pass.out_seen++;
+      end
       if (pass.key_taken == 0) begin
         pass.first_key_cycle = cycle;
       end
