@@ -40,7 +40,7 @@ $(TILE_BUILD)/5_route.odb: $(TILE_BUILD)/5_1_grt.odb
 $(TILE_BUILD)/6_final.odb: $(TILE_BUILD)/5_route.odb
 	$(TILE_ORFS) do-finish
 
-$(TILE_BUILD)/6_final.def $(TILE_BUILD)/6_final.v: $(TILE_BUILD)/6_final.odb
+$(TILE_BUILD)/6_final.def $(TILE_BUILD)/6_final.v: $(TILE_BUILD)/6_final.odb ;
 
 # Streamed from the DEF's own folder, with the platform's layer map and the
 # cells as instances
@@ -81,8 +81,8 @@ tile_timing = $(FLOW_PIN) env FLOW_ODB=$(TILE_BUILD)/6_final.odb FLOW_LIBS="$(TI
 
 .PHONY: tile-timing
 tile-timing: $(TILE_BUILD)/6_final.odb $(TILE_SPEFS) $(FLOW_SCRIPTS)/tile_timing.tcl
-	$(foreach corner,$(TILE_CORNERS),$(foreach mode,func shift,$(call tile_timing,$(corner),$(mode))))
-	grep -H "_ps" $(TILE_BUILD)/reports/6_timing_*.txt
+	@$(foreach corner,$(TILE_CORNERS),$(foreach mode,func shift,$(call tile_timing,$(corner),$(mode))))
+	@grep -H "_ps" $(TILE_BUILD)/reports/6_timing_*.txt
 
 # -----------------------------------------------------------------------------
 # Hand-off
