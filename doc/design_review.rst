@@ -37,14 +37,15 @@ The findings are listed below in the order in which they were raised.
      - Serious
      - ``wake`` is held from START to the end of the pass, and the dS chain
        register and queue are on the always-on branch.
-     - Block bench ``test=stall``; tile bench ``test=chain_idle``
+     - Block bench ``test=stall``; tile bench ``test=idle`` (chain values
+       through a gated tile)
    * - S2
      - With every tile gated after a pass, ``wake`` and a core reset reach
        registers that get no clock edge, so the next pass never starts.
      - Serious
      - Reset, wake and position chains and the root gate enable are on the
        always-on branch, and reset opens the gate.
-     - Block bench ``test=gated_start``
+     - Block bench ``test=idle``
    * - S3
      - A START written during a pass, after a read that still showed idle,
        copied new parameters into the running pass.
@@ -61,7 +62,7 @@ The findings are listed below in the order in which they were raised.
      - The core reset reaches the configuration domain as a reset notice,
        which drops the pending request and blocks START until it is
        acknowledged.
-     - Block bench ``test=core_reset``
+     - Block bench ``test=start_reset``
    * - S5
      - Short passes run at about 600 scores per 1000 cycles because of the
        load and drain, while the key rate still reads 750.
@@ -99,7 +100,7 @@ The findings are listed below in the order in which they were raised.
      - The scalar budget is 28 cycles, not 27.
      - Minor
      - The plan keeps 27, one cycle of margin.
-     - Block bench back-to-back keys
+     - Block bench ``test=workload`` (back-to-back keys)
    * - M3
      - A single dS register is overwritten while a key's later chunks still
        need it.
@@ -136,7 +137,7 @@ The findings are listed below in the order in which they were raised.
        output depend on ROWS.
      - Minor
      - A tile without a row behaves as one with zero products.
-     - Block bench ``test=special``
+     - Block bench ``test=rows``; tile bench ``test=no_row``
    * - M9
      - An E4M3 NaN decoded as 480 in the fixed-point sum.
      - Minor
@@ -193,7 +194,8 @@ The findings are listed below in the order in which they were raised.
      - Serious
      - A reset notice in the core stays set until the configuration domain
        acknowledges it. The notice drops the pending request.
-     - Block bench ``test=core_reset``
+     - Block bench ``test=start_reset`` (a 2 ns core reset with a pass
+       pending, then a pass that must run)
    * - R3
      - A configuration reset alone could start a pending pass with cleared
        parameters, and BUSY was undefined.
