@@ -555,3 +555,79 @@ and port delays then refer to the register nearest the mean clock arrival.
 The tile's timing views are written with ``::timing_views`` set to 1, which
 leaves out the port drivers that a view would otherwise count into every
 arc.
+
+9 Verification
+==============
+
+The reference model (``model/attn_model_pkg.sv``) implements section 2
+with exact wide integers and computes its own exp2 table from real
+arithmetic, while the RTL reads the generated table package. Its self-test
+(``make model-test``) holds the three Threefry known-answer vectors, 64
+products of 448 × 448, and hand-worked cases of every operation.
+
+Each arithmetic unit has a unit testbench that compares it bit for bit
+with the model over thousands of random and special operands
+(``make unit-dot unit-scalar unit-round unit-mask unit-accum``), and the
+tile and top have smoke tests (``make unit-tile unit-top``).
+
+The tile testbench (``tb/attn_tile_tb.sv``) and the block testbench
+(``tb/attn_grad_tb.sv``) are written from this specification and the
+interface document and check every output against the model. Their runs
+are listed below. Every run starts from both resets and ends in
+``BENCH PASS``.
+
+=================  ================================================================================
+Block run          Content
+=================  ================================================================================
+``workload``       Back-to-back passes of 96, 256 and 256 keys, rate figures, load and idle windows
+``stall``          Bubbles, a 300-cycle stall mid-pass and a 200-cycle stall after beat 16N − 1
+``dropout``        Thresholds 0, 77, 128 and 255 with several factors
+``special``        NaN, zeros, subnormals and extremes in every operand, overflowing dS and p'
+``rows``           ROWS below 12 with subnormal running values, and N of 1, 2 and 3
+``core_reset``     Core reset alone in mid-traffic, first access and pass after it
+``start_reset``    START during a core reset, resets 0 to 20 ns after START, a 2 ns reset
+``cfg_reset``      Configuration reset alone in mid-traffic and with a pass pending
+``registers``      Every outcome of the register table, START and writes during a pass
+``idle``           Passes after every tile has gated its clock, core reset after idling
+=================  ================================================================================
+
+The tile testbench drives the tile ports as the top does, with runs
+``stream``, ``short``, ``dropout``, ``no_row``, ``special``, ``reset``,
+``idle`` and ``stall``. The ``workload`` run prints the rate while keys
+stream (``scores_per_kcycle``, 750.0 in the bench runs of this commit) and
+over whole passes (``pass_scores_per_kcycle``, 683.3), and the times of a
+full-load and an idle window for the power checks.
+
+Both levels are signed off by the sign-off command. The project's own
+checks cover what the command does not measure:
+
+====================================  ==========================================  ==========================
+Check                                 Limit                                       Target
+====================================  ==========================================  ==========================
+Scan shift through every chain        Every chain intact, lengths as counted      ``scan-tile``, ``scan-grad``
+Four-state reset                      No control output unknown after reset       ``xcheck-tile``, ``xcheck-grad``
+Flat timing against the tile models   Within 10 ps at every tile port             ``flat-timing``, ``model-compare``
+Insertion and skew                    380 and 60 ps in a tile, 650 and 120 ps     ``clock-check``
+SLVT share                            At most 25% of cells at each level          ``slvt-share``
+Idle power                            At most 15% of full load                    ``idle-power``
+Utilization, channels, pins, layers   68%, channels at most 10 µm                 ``tile-check``, ``grad-check``
+Two-lane build                        Unit and block runs at LANES = 2            ``lanes2``
+====================================  ==========================================  ==========================
+
+10 Risks
+========
+
+The main risks and how they are handled are listed below.
+
+===========================================  ===============================================================
+Risk                                         Handling
+===========================================  ===============================================================
+32-bit add chains in the rounding generator  One round a stage, SLVT cells first on its adders
+Enables reaching twelve gated tiles          Wake and reset pipelined one tile a cycle on always-on branches
+Hold between abutted tiles                   Register-to-register ports, balanced tile clock pins, a 70 ps
+                                             input hold window in the tile's constraints
+Tile models against flat timing              In-tile insertion near 200 ps, views one corner a session
+Bit-exact stochastic rounding                Exact sum with a sticky bit, unit tests against the model
+Pass overhead at short N                     Per-pass rate stated and measured by the bench
+Block larger than planned                    Sizes corrected from the first synthesis, LANES kept at 4
+===========================================  ===============================================================
