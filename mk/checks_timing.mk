@@ -227,6 +227,8 @@ $(CHECKS_POWER)/%.saif: $(CHECKS_POWER)/workload.log scripts/power/saif_window.p
 	python3 scripts/power/saif_window.py $(CHECKS_POWER)/$*_raw.saif $@ --from-ns $$1 --to-ns $$2 && \
 	echo "$$1,$$2" > $(CHECKS_POWER)/$*.window
 
+.SECONDARY: $(CHECKS_POWER)/load.saif $(CHECKS_POWER)/idle.saif
+
 $(CHECKS_POWER)/%.summary: $(CHECKS_POWER)/%.saif scripts/power/power.tcl
 	@echo "power session $*"
 	@rm -f $@; env CHECK_OUT=$(CHECKS_POWER)/$* CHECK_LIBS="$(call checks_libs,TT)" CHECK_TREE=$(CHECKS_TREE) \
