@@ -19,9 +19,9 @@ whose tile equals that of 12d5aab, on the outline of 60.48 x 133.92 um.
 Its clock tree and routed rows are on propagated clocks, with hold at the
 fast corner, its routed slacks are sign-off's, and its DRC is the detailed
 router's count. Run 008 repeats it to global routing with a hold margin of
-20 ps. Runs 009 and 010 take the block to GDS on the routed tile of run
-007, with the RTL of commits a2ed229 and 5205038; their slacks after the
-tree are the flow's and their routed slacks sign-off's. Area is the
+20 ps. Runs 009 to 012 take the block to GDS on the routed tile of run
+007, with the RTL of commits a2ed229, 5205038, 222d348 and 7f4f9ba; their
+slacks after the tree are the flow's and their routed slacks sign-off's. Area is the
 standard-cell area with taps, utilization is taken over the area open to
 cells, and cells are placed instances without taps and tiles.
 
@@ -44,6 +44,10 @@ Run    Level   Stage       WNS     TNS      Hold    Overflow  DRC  Area um2   Ut
 010    block   placement   +140.0  0        -4.3    0%        --   2,041      69.0%  10,764  ``009_block_route.rst``
 010    block   clock tree  +58.0   0        +10.0   --        --   --         --     --      ``009_block_route.rst``
 010    block   routed      +86.9   0        +12.3   0%        0    2,193      73.4%  12,457  ``009_block_route.rst``
+011    block   clock tree  +79.1   0        +10.0   --        --   --         --     --      ``009_block_route.rst``
+011    block   routed      --      --       --      0%        0    --         --     --      ``009_block_route.rst``
+012    block   clock tree  +89.0   0        +10.0   --        --   --         --     --      ``009_block_route.rst``
+012    block   routed      +99.6   0        +11.1   0%        0    2,167      72.9%  12,076  ``009_block_route.rst``
 =====  ======  ==========  ======  =======  ======  ========  ===  =========  =====  ======  ===============================
 
 The synthesis slacks are the synthesis tool's own estimate of the layout.
@@ -55,5 +59,5 @@ top has 9,519 cells; the tile is unchanged there and places as in run 003.
 
 The placed layouts of runs 003 and 005 are drawn in
 ``attn_tile_place.png`` and ``attn_grad_place.png``, and the routed tile of
-run 007 in ``attn_tile_route.png``, and the routed block of run 010 in
+run 007 in ``attn_tile_route.png``, and the routed block of run 012 in
 ``attn_grad_route.png``.
