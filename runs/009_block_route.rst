@@ -145,11 +145,39 @@ shift, hold   +39.5    +21.5    +11.1
     PASS  electrical   19 of 19 items passed, 338 s
     PASS  slack        48 of 48 items passed, 339 s
             note: timed by the project's Liberty views as given, not flat: attn_tile
+    PASS  power        4 of 4 items passed, 499 s
+            note: each attn_tile counts with the 21.26 mW of its own run
+    FAIL  ir           0 of 2 items passed, 750 s
+            fail drop/VDD: 4.5254 % (at most 1.5), 31.7 mV at g_tile[2].u_tile (178.476, 66.96)
+            fail drop/VSS: 4.3651 % (at most 1.5), 30.6 mV at g_tile[3].u_tile (243.948, 66.96)
+    PASS  clocks       16 of 16 items passed, 788 s
+    figures: power_mw=260.43 period_ns=0.909 setup_slack_ns=0.09956 hold_slack_ns=0.011075
 
-The grid is fed at a stand-in bump array, since the chip's bump pattern is
-not given: 16 um bumps 43.2 um apart along a row, four rows 33.48 um
-apart that alternate VDD and VSS, each bump on an M9 strap of its rail at
-three points along its width.
+The top's own registers show 27.6 ps of clock skew, 373.3 ps of latency,
+24.5 ps of clock slew at most and 25.0 ps of port skew. The grid is fed at a stand-in bump array, since the chip's bump
+pattern is not given: 16 um bumps 43.2 um apart along a row, four rows
+33.48 um apart that alternate VDD and VSS, each bump on an M9 strap of its
+rail at three points along its width.
+
+The drop misses the top's share of 1.5% on both rails, and stands on the
+pending list. The block draws 260.4 mW, of which the tiles take 255.1 mW.
+The analysis draws each tile's current near its centre, between two bump
+rows of the same rail, and the worst node is there. The trials gave the
+figures below.
+
+==========================================  =======  =======
+Grid                                        VDD      VSS
+==========================================  =======  =======
+Run 010, without the tiles' power           0.7%     1.3%
+Run 010, with it                            4.7%     5.4%
+2.0 um straps every 10.8 um, full stacks    3.7%     2.4%
+Run 012, six-row stacks                     4.5%     4.4%
+==========================================  =======  =======
+
+The six-row stacks cost most of what the wider straps gained, since all
+of a tile's current passes the few stacks near its centre. More stacks
+in the same place, by split cut arrays or by M8 straps at a finer pitch,
+are the next step; neither was tried.
 
 5 Layout
 ========
@@ -165,5 +193,9 @@ tiles and the 5% derate on the tile's own insertion are not seen here.
 The hold buffers of the flow stand mostly in the east strip, on the paths
 from tile 11 to key_out and scan_out, whose minimum output delay counts
 from the top's mean arrival. No whole sign-off run of the block was made,
-so the kit's DRC deck has not seen run 012 as sign-off runs it; the deck
-ran on 38 windows of run 010 for the markers above.
+because the tile's whole runs held the machine's one slot, so the kit's
+DRC deck has not seen run 012 as sign-off runs it; the deck ran on 38
+windows of run 010 for the markers above, and the other layout, logic
+and constraint checks (placement, macros, grid, routing, lvs, corners,
+parasitics, sdc, constrained, exceptions, structure, crossings, size)
+passed on run 010 only.
