@@ -28,7 +28,7 @@ report_power -digits 6 > $out.power
 set summary [open $out.summary w]
 set channel [open $out.power]
 foreach line [split [read $channel] \n] {
-    if {[regexp {^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*$} $line \
+    if {[regexp {^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)(\s+\S+%)?\s*$} $line \
              -> group internal switching leakage total]} {
         puts $summary "[string tolower $group]_mw [expr {1000.0 * $total}]"
         if {$group eq "Total"} {
