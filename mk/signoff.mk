@@ -1,0 +1,64 @@
+# =============================================================================
+# signoff.mk      Whole sign-off of both levels and hand-off views
+# =============================================================================
+
+HANDOFF        ?= $(BUILD)/handoff
+SIGNOFF_LOGS   ?= $(BUILD)/signoff_logs
+SIGNOFF_JOBS   ?= 4
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+$(GRAD_BUILD)/attn_grad_pins.csv: $(GRAD_BUILD)/6_final.def $(FLOW_SCRIPTS)/tile_pins.tcl
+	env FLOW_DEF=$< FLOW_LEFS="$(SLOW_LEFS) $(TILE_BUILD)/attn_tile.lef" FLOW_PINS=$@ \
+	  openroad -exit -no_splash $(FLOW_SCRIPTS)/tile_pins.tcl > $(GRAD_BUILD)/logs/6_pins.log 2>&1
+
+.PHONY: handoff
+handoff: tile-handoff grad-gds $(GRAD_BUILD)/attn_grad_pins.csv
+	mkdir -p $(HANDOFF)
+	cp $(TILE_BUILD)/attn_tile.lef $(TILE_BUILD)/attn_tile_*.lib $(TILE_BUILD)/attn_tile_*.spef \
+	   $(TILE_BUILD)/attn_tile_pins.csv $(HANDOFF)/
+	cp $(TILE_BUILD)/6_final.gds $(HANDOFF)/attn_tile.gds
+	cp $(TILE_BUILD)/6_final.v $(HANDOFF)/attn_tile.v
+	cp $(GRAD_BUILD)/6_final.gds $(HANDOFF)/attn_grad.gds
+	cp $(GRAD_BUILD)/6_final.v $(HANDOFF)/attn_grad.v
+	cp $(GRAD_BUILD)/6_final.spef $(HANDOFF)/attn_grad.spef
+	cp $(GRAD_BUILD)/attn_grad_pins.csv $(HANDOFF)/
+	cp constraints/*.sdc $(HANDOFF)/
+	ls -l $(HANDOFF)
+
+# -----------------------------------------------------------------------------
+# Whole sign-off
+# -----------------------------------------------------------------------------
+
+# Every level is rebuilt to GDS, then the sign-off command runs on each level,
+# tile first, and the project's own checks follow. Every step runs even when
+# an earlier one fails, and the last line counts them.
+SIGNOFF_STEPS := tile-layout tile-signoff grad-layout grad-signoff handoff \
+                 tile-check grad-check checks-sim checks lanes2
+
+.PHONY: signoff signoff-tile-layout signoff-grad-layout
+signoff-tile-layout: tile-final tile-handoff
+signoff-grad-layout: grad-final grad-gds
+
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  case $$step in \
+	    tile-layout)  command="$(MAKE) --no-print-directory signoff-tile-layout" ;; \
+	    grad-layout)  command="$(MAKE) --no-print-directory signoff-grad-layout" ;; \
+	    tile-signoff) command="$(SIGNOFF) run signoff/attn_tile.toml -j $(SIGNOFF_JOBS)" ;; \
+	    grad-signoff) command="$(SIGNOFF) run signoff/attn_grad.toml -j $(SIGNOFF_JOBS)" ;; \
+	    *)            command="$(MAKE) --no-print-directory $$step" ;; \
+	  esac; \
+	  if $$command > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); printf '%-14s PASS\n' $$step; \
+	  else \
+	    failed=$$((failed + 1)); printf '%-14s FAIL  see %s\n' $$step $(SIGNOFF_LOGS)/$$step.log; \
+	  fi; \
+	  case $$step in *signoff) tail -n 1 $(SIGNOFF_LOGS)/$$step.log ;; esac; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
