@@ -93,7 +93,8 @@ routed with no marker.
 Run 010 then failed two later checks. With each tile drawing the 21.3 mW
 of its own sign-off run, the static drop reached 5.4% on VSS (37.6 mV at
 tile 3), all but 1% of it on the M9 straps between the bumps and the
-tiles. The flow's DRC deck also marked the grid's M5 to M8 stacks, whose M6
+tiles. The flow's DRC deck (sign-off's drc, on windows of the GDS) also marked
+the grid's M5 to M8 stacks, whose M6
 pads stood as tall as the M8 strap (0.756 um) against a limit of 0.64 um:
 
 ::
@@ -194,8 +195,12 @@ The hold buffers of the flow stand mostly in the east strip, on the paths
 from tile 11 to key_out and scan_out, whose minimum output delay counts
 from the top's mean arrival. No whole sign-off run of the block was made,
 because the tile's whole runs held the machine's one slot, so the kit's
-DRC deck has not seen run 012 as sign-off runs it; the deck ran on 38
-windows of run 010 for the markers above, and the other layout, logic
+DRC deck has not seen run 012 as sign-off runs it; the deck ran on 98
+windows of run 010 before it was stopped. Besides the M6 pads and the
+rules that stock blocks break, those windows held GCUT.AUX.1 (117, all
+inside tiles), M4.W.5 (62, 26 of them in the top's region), V1.M2.EN.2
+(56, 15 in the top's region) and six single markers on M2, M3 and M5,
+none of which was traced to its cause, and the other layout, logic
 and constraint checks (placement, macros, grid, routing, lvs, corners,
 parasitics, sdc, constrained, exceptions, structure, crossings, size)
 passed on run 010 only.
