@@ -135,6 +135,15 @@ The bench then caught 26 of 30 mutants (86.7%) and all 20 in control.
 Power on the workload is 21.3 mW. DRC ran the flow's deck on 36 of the
 die's 98 windows.
 
+The third whole run, with the row removed, signed the tile off:
+
+::
+
+    PASS  mutants      2 of 2 items passed, 1819 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS attn_tile: 27 passed; not applicable: frozen, macros,
+      antenna, rebuilt, levels, goals, faults
+
 The sign-off runs read the RTL of the working tree, which moved to commit
 eb51035 during them. Its tile synthesizes to a netlist identical to that of
 a7748a4 byte for byte, so the layout stands for it.
