@@ -19,8 +19,8 @@ whose tile equals that of 12d5aab, on the outline of 60.48 x 133.92 um.
 Its clock tree and routed rows are on propagated clocks, with hold at the
 fast corner, its routed slacks are sign-off's, and its DRC is the detailed
 router's count. Run 008 repeats it to global routing with a hold margin of
-20 ps. The routed tile of run 007 passes the whole sign-off. Runs 009 to 012 take the block to GDS on the routed tile of run
-007, with the RTL of commits a2ed229, 5205038, 222d348 and 7f4f9ba; their
+20 ps. The routed tile of run 007 passes the whole sign-off. Runs 009 to
+012 take the block to GDS on the routed tile of run 007, with the RTL of commits a2ed229, 5205038, 222d348 and 7f4f9ba; their
 slacks after the tree are the flow's and their routed slacks sign-off's. Area is the
 standard-cell area with taps, utilization is taken over the area open to
 cells, and cells are placed instances without taps and tiles.
