@@ -346,7 +346,7 @@ west region of about 2,440 µm², eleven channels and an east strip of
 rows ends the tile on the ground rail at both edges, and 496 rows give
 133.92 µm.
 
-Signal pins are on M4 along the west and east edges, 0.432 µm apart, and
+Signal pins are on M4 along the west and east edges, 0.528 µm apart, and
 every east output lies at the height of the west input of the same name.
 The clock pin is on the west edge at mid-height. The tile routes signals
 on M2 to M5, has M1 and M2 rails and M5 straps every 5.184 µm, and the M5
