@@ -63,10 +63,10 @@ define ci_step
 	if [ $$status -ne 0 ]; then tail -n 25 $(CI_LOGS)/$(1).log | sed 's/^/    /'; fi
 endef
 
-# Function checks of a level: mutants join once no bench row of the level
-# is pending, that is once its bench passes
+# Function checks of a level: coverage and mutants join once no bench row
+# of the level is pending, that is once its bench passes
 ci_function_checks = $$(grep -qsE '^$(1):bench([:[:space:]]|$$)' $(CI_PENDING) \
-                       && echo lock,design,bench || echo lock,design,bench,mutants)
+                       && echo lock,design,bench || echo lock,design,bench,coverage,mutants)
 
 # -----------------------------------------------------------------------------
 # Steps
