@@ -14,6 +14,37 @@ ASAP7_LEF      := $(ASAP7)/lef
 
 TILE_BUILD     ?= $(BUILD)/attn_tile
 GRAD_BUILD     ?= $(BUILD)/attn_grad
+TILE_STAMPS    := $(TILE_BUILD)/stamps
+GRAD_STAMPS    := $(GRAD_BUILD)/stamps
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+
+# A stage depends on the stamp of its sources and settings, which keeps its
+# date until their content changes, so a fresh checkout or a re-saved file
+# reruns nothing. Stamps are refreshed as the makefiles are read.
+STAMP_TOOL     := scripts/stamp.sh
+STAMP_FLAGS    := $(firstword -$(MAKEFLAGS))
+STAMP_DRY      := $(if $(findstring n,$(STAMP_FLAGS))$(findstring q,$(STAMP_FLAGS)),--dry)
+
+# $(call stamp,STAMPS,NAME,FILES,SETTINGS) names the stamp of FILES and
+# SETTINGS. A dry run only compares, so a changed stamp gets a rule that
+# shows its refresh, and a missing one gives way to its edited files.
+stamp = $(call stamp_state,$(1)/$(2).sha256,$(strip $(3)),$(strip $(4)),$(shell \
+          $(STAMP_TOOL) $(STAMP_DRY) $(1)/$(2).sha256 '$(strip $(4))' $(3)))
+
+stamp_state = $(strip \
+                $(if $(filter same new changed missing,$(firstword $(4))),,$(error $(1): no stamp from $(STAMP_TOOL))) \
+                $(if $(STAMP_DRY),$(if $(filter changed,$(4)),$(eval $(call stamp_refresh,$(1),$(2),$(3))))) \
+                $(if $(filter missing,$(firstword $(4))),$(wordlist 2,$(words $(4)),$(4)),$(1)))
+
+define stamp_refresh
+$(1): stamp-refresh
+	$(STAMP_TOOL) $(1) '$(3)' $(2)
+endef
+
+.PHONY: stamp-refresh
 
 # -----------------------------------------------------------------------------
 # Sources and constraints
@@ -44,6 +75,10 @@ SYNTH_BARRED   := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*
 # Leakier thresholds cost this share more in synthesis, which holds SLVT
 # to the paths that need it
 FLOW_LEAK_PRICE ?= 0.04
+
+# Synthesis settings that its stamps hold. The core list and thread count
+# are left out, because they do not change the netlist.
+SYNTH_STAMPED  := $(SYNTH_RUN) $(SLOW_LIBS) $(SLOW_LEFS) $(SYNTH_BARRED) $(FLOW_LEAK_PRICE)
 
 .PHONY: flow-snapshot
 flow-snapshot:
@@ -94,7 +129,14 @@ synth = $(FLOW_PIN) env SYNTH_TOP=$(1) SYNTH_NETLIST=$(2) SYNTH_REPORTS=$(3)/rep
           SYNTH_SOURCES="$(4)" SYNTH_SDC=$(5) SYNTH_THREADS=$(FLOW_THREADS) \
           SYNTH_EFFORT=high SYNTH_LEAK_PRICE=$(FLOW_LEAK_PRICE) $(8) $(SYNTH_RUN) > $(3)/logs/synth.log 2>&1
 
-$(TILE_BUILD)/1_synth.v: $(TILE_SOURCES) $(TILE_SDC) $(SYNTH_SCRIPT)
+# Stamps of the tile's stages
+TILE_SYNTH_STAMP     := $(call stamp,$(TILE_STAMPS),synth,$(TILE_SOURCES) $(TILE_SDC) $(SYNTH_SCRIPT),attn_tile $(SYNTH_STAMPED))
+TILE_UNITS_STAMP     := $(call stamp,$(TILE_STAMPS),units,$(TILE_SOURCES) $(TILE_SDC) $(SYNTH_SCRIPT),attn_tile $(SYNTH_STAMPED) by unit)
+TILE_NETLIST_STAMP   := $(call stamp,$(TILE_STAMPS),synth_odb,flow/attn_tile/config.mk,$(PNR_EXE))
+TILE_FLOORPLAN_STAMP := $(call stamp,$(TILE_STAMPS),floorplan,flow/attn_tile/config.mk $(FLOORPLAN_SCRIPTS),$(PNR_EXE))
+TILE_PLACE_STAMP     := $(call stamp,$(TILE_STAMPS),place,$(PLACE_SCRIPTS) $(PNR_PLACE_HOOK),$(PNR_EXE))
+
+$(TILE_BUILD)/1_synth.v: $(TILE_SYNTH_STAMP)
 	mkdir -p $(TILE_BUILD)/logs $(TILE_BUILD)/reports
 	$(call synth,attn_tile,$@,$(TILE_BUILD),$(TILE_SOURCES),$(TILE_SDC))
 
@@ -107,18 +149,18 @@ count_units = awk '/^ *[A-Za-z0-9_]+_ASAP7_75t_[A-Z]+ / { name = $$2; sub(/^\\/,
 
 .PHONY: tile-units
 tile-units: $(TILE_BUILD)/units/cells_by_unit.txt
-$(TILE_BUILD)/units/cells_by_unit.txt: $(TILE_SOURCES) $(TILE_SDC) $(SYNTH_SCRIPT)
+$(TILE_BUILD)/units/cells_by_unit.txt: $(TILE_UNITS_STAMP)
 	mkdir -p $(TILE_BUILD)/units/logs $(TILE_BUILD)/units/reports
 	$(call synth,attn_tile,$(TILE_BUILD)/units/attn_tile.v,$(TILE_BUILD)/units,$(TILE_SOURCES),$(TILE_SDC),,,SYNTH_BY_UNIT=1)
 	$(call count_units,$(TILE_BUILD)/units/attn_tile.v,$@)
 
-$(TILE_BUILD)/1_synth.odb: $(TILE_BUILD)/1_synth.v flow/attn_tile/config.mk
+$(TILE_BUILD)/1_synth.odb: $(TILE_BUILD)/1_synth.v $(TILE_NETLIST_STAMP)
 	$(TILE_ORFS) do-yosys do-1_synth
 
-$(TILE_BUILD)/2_floorplan.odb: $(TILE_BUILD)/1_synth.odb flow/attn_tile/config.mk $(FLOORPLAN_SCRIPTS)
+$(TILE_BUILD)/2_floorplan.odb: $(TILE_BUILD)/1_synth.odb $(TILE_FLOORPLAN_STAMP)
 	$(TILE_ORFS) do-floorplan
 
-$(TILE_BUILD)/3_place.odb: $(TILE_BUILD)/2_floorplan.odb $(PLACE_SCRIPTS)
+$(TILE_BUILD)/3_place.odb: $(TILE_BUILD)/2_floorplan.odb $(TILE_PLACE_STAMP)
 	$(TILE_ORFS) do-place
 
 $(TILE_BUILD)/%.def: $(TILE_BUILD)/%.odb
@@ -126,9 +168,6 @@ $(TILE_BUILD)/%.def: $(TILE_BUILD)/%.odb
 
 $(TILE_BUILD)/%.png: $(TILE_BUILD)/%.def
 	$(call image,$(TILE_BUILD),$*,,1000)
-
-# Views of the routed tile for the block, made in flow_tile_backend.mk
-TILE_VIEWS     := $(TILE_BUILD)/attn_tile.lef $(TILE_BUILD)/attn_tile_slow.lib
 
 # The check takes the placed DEF as it stands and builds nothing
 TILE_CHECK_DEF    ?= $(TILE_BUILD)/3_place.def
@@ -151,25 +190,49 @@ grad-floorplan: $(GRAD_BUILD)/2_floorplan.def
 grad-place: $(GRAD_BUILD)/3_place.def
 grad-image: $(GRAD_BUILD)/3_place.png
 
+# Stamps of the block's stages
+GRAD_SYNTH_STAMP     := $(call stamp,$(GRAD_STAMPS),synth,$(GRAD_SOURCES) $(GRAD_SDC) $(SYNTH_SCRIPT),attn_grad $(SYNTH_STAMPED))
+GRAD_UNITS_STAMP     := $(call stamp,$(GRAD_STAMPS),units,$(GRAD_SOURCES) $(GRAD_SDC) $(SYNTH_SCRIPT),attn_grad $(SYNTH_STAMPED) by unit)
+GRAD_NETLIST_STAMP   := $(call stamp,$(GRAD_STAMPS),synth_odb,flow/attn_grad/config.mk,$(PNR_EXE))
+GRAD_FLOORPLAN_STAMP := $(call stamp,$(GRAD_STAMPS),floorplan,flow/attn_grad/config.mk $(FLOORPLAN_SCRIPTS),$(PNR_EXE))
+GRAD_PLACE_STAMP     := $(call stamp,$(GRAD_STAMPS),place,$(PLACE_SCRIPTS) $(PNR_PLACE_HOOK),$(PNR_EXE))
+
+# The tile's views enter the block by content as well, because a copy or
+# a touch of the tile's build leaves them newer than the block. Each view
+# is hashed once it is newer than its check mark, and its stamp is
+# rewritten only when the digest differs.
+GRAD_TILE_LIB_STAMP  := $(GRAD_STAMPS)/tile_lib.sha256
+GRAD_TILE_LEF_STAMP  := $(GRAD_STAMPS)/tile_lef.sha256
+
+$(GRAD_STAMPS)/tile_lib.check: $(TILE_BUILD)/attn_tile_slow.lib
+$(GRAD_STAMPS)/tile_lef.check: $(TILE_BUILD)/attn_tile.lef
+$(GRAD_STAMPS)/tile_%.check:
+	+@$(STAMP_TOOL) $(GRAD_STAMPS)/tile_$*.sha256 '' $^ > /dev/null && touch $@
+
+# The empty recipe, run even by make -n, has make read the stamp's date
+# again after the check
+$(GRAD_STAMPS)/tile_%.sha256: $(GRAD_STAMPS)/tile_%.check
+	+@
+
 # The tile is a black box with the timing of its placed view
-$(GRAD_BUILD)/1_synth.v: $(GRAD_SOURCES) $(GRAD_SDC) $(SYNTH_SCRIPT) $(TILE_BUILD)/attn_tile_slow.lib
+$(GRAD_BUILD)/1_synth.v: $(GRAD_SYNTH_STAMP) $(GRAD_TILE_LIB_STAMP)
 	mkdir -p $(GRAD_BUILD)/logs $(GRAD_BUILD)/reports
 	$(call synth,attn_grad,$@,$(GRAD_BUILD),$(GRAD_SOURCES),$(GRAD_SDC),attn_tile,$(TILE_BUILD)/attn_tile_slow.lib)
 
 .PHONY: grad-units
 grad-units: $(GRAD_BUILD)/units/cells_by_unit.txt
-$(GRAD_BUILD)/units/cells_by_unit.txt: $(GRAD_SOURCES) $(GRAD_SDC) $(SYNTH_SCRIPT) $(TILE_BUILD)/attn_tile_slow.lib
+$(GRAD_BUILD)/units/cells_by_unit.txt: $(GRAD_UNITS_STAMP) $(GRAD_TILE_LIB_STAMP)
 	mkdir -p $(GRAD_BUILD)/units/logs $(GRAD_BUILD)/units/reports
 	$(call synth,attn_grad,$(GRAD_BUILD)/units/attn_grad.v,$(GRAD_BUILD)/units,$(GRAD_SOURCES),$(GRAD_SDC),attn_tile,$(TILE_BUILD)/attn_tile_slow.lib,SYNTH_BY_UNIT=1)
 	$(call count_units,$(GRAD_BUILD)/units/attn_grad.v,$@)
 
-$(GRAD_BUILD)/1_synth.odb: $(GRAD_BUILD)/1_synth.v flow/attn_grad/config.mk $(TILE_VIEWS)
+$(GRAD_BUILD)/1_synth.odb: $(GRAD_BUILD)/1_synth.v $(GRAD_NETLIST_STAMP) $(GRAD_TILE_LIB_STAMP) $(GRAD_TILE_LEF_STAMP)
 	$(GRAD_ORFS) do-yosys do-1_synth
 
-$(GRAD_BUILD)/2_floorplan.odb: $(GRAD_BUILD)/1_synth.odb flow/attn_grad/config.mk $(FLOORPLAN_SCRIPTS)
+$(GRAD_BUILD)/2_floorplan.odb: $(GRAD_BUILD)/1_synth.odb $(GRAD_FLOORPLAN_STAMP)
 	$(GRAD_ORFS) do-floorplan
 
-$(GRAD_BUILD)/3_place.odb: $(GRAD_BUILD)/2_floorplan.odb $(PLACE_SCRIPTS)
+$(GRAD_BUILD)/3_place.odb: $(GRAD_BUILD)/2_floorplan.odb $(GRAD_PLACE_STAMP)
 	$(GRAD_ORFS) do-place
 
 $(GRAD_BUILD)/%.def: $(GRAD_BUILD)/%.odb

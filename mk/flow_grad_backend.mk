@@ -5,6 +5,11 @@
 CTS_SCRIPTS       := $(addprefix $(FLOW_SCRIPTS)/,htree.tcl grad_cts.tcl grad_rc.tcl)
 ROUTE_SCRIPTS     := $(FLOW_SCRIPTS)/grad_route.tcl
 
+# Stamps of the stages after placement
+GRAD_CTS_STAMP    := $(call stamp,$(GRAD_STAMPS),cts,$(CTS_SCRIPTS) $(PNR_HTREE_HOOK),$(PNR_EXE))
+GRAD_ROUTE_STAMP  := $(call stamp,$(GRAD_STAMPS),grt,$(ROUTE_SCRIPTS),$(PNR_EXE))
+GRAD_FINAL_STAMP  := $(call stamp,$(GRAD_STAMPS),final,$(FLOW_SCRIPTS)/layer_rc.tcl,$(PNR_EXE))
+
 .PHONY: grad-cts grad-grt grad-route grad-final grad-gds grad-route-image
 grad-cts: $(GRAD_BUILD)/4_cts.def
 grad-grt: $(GRAD_BUILD)/5_1_grt.odb
@@ -17,10 +22,10 @@ grad-route-image: $(GRAD_BUILD)/6_final.png
 # Stages
 # -----------------------------------------------------------------------------
 
-$(GRAD_BUILD)/4_cts.odb: $(GRAD_BUILD)/3_place.odb $(CTS_SCRIPTS)
+$(GRAD_BUILD)/4_cts.odb: $(GRAD_BUILD)/3_place.odb $(GRAD_CTS_STAMP)
 	$(GRAD_ORFS) do-cts
 
-$(GRAD_BUILD)/5_1_grt.odb: $(GRAD_BUILD)/4_cts.odb $(ROUTE_SCRIPTS)
+$(GRAD_BUILD)/5_1_grt.odb: $(GRAD_BUILD)/4_cts.odb $(GRAD_ROUTE_STAMP)
 	$(GRAD_ORFS) do-5_1_grt
 
 $(GRAD_BUILD)/5_route.odb: $(GRAD_BUILD)/5_1_grt.odb
@@ -28,7 +33,7 @@ $(GRAD_BUILD)/5_route.odb: $(GRAD_BUILD)/5_1_grt.odb
 
 # The final report runs the drop analysis, so M8 and M9 get their
 # resistance first (PRE_FINAL_REPORT_TCL).
-$(GRAD_BUILD)/6_final.odb $(GRAD_BUILD)/6_final.def: $(GRAD_BUILD)/5_route.odb $(FLOW_SCRIPTS)/layer_rc.tcl
+$(GRAD_BUILD)/6_final.odb $(GRAD_BUILD)/6_final.def: $(GRAD_BUILD)/5_route.odb $(GRAD_FINAL_STAMP)
 	$(GRAD_ORFS) do-finish
 
 $(GRAD_BUILD)/6_final.gds: $(GRAD_BUILD)/6_final.def

@@ -16,6 +16,13 @@ TILE_LIBS_slow     := $(call corner_libs,SS)
 TILE_LIBS_typical  := $(call corner_libs,TT)
 TILE_LIBS_fast     := $(call corner_libs,FF)
 
+# Stamps of the stages after placement
+TILE_CTS_STAMP     := $(call stamp,$(TILE_STAMPS),cts,$(TILE_CTS_SCRIPTS) $(TILE_SDC),$(PNR_EXE))
+TILE_SPEF_STAMP    := $(call stamp,$(TILE_STAMPS),spef,$(FLOW_SCRIPTS)/tile_spef.tcl,$(PNR_RUN) $(TILE_CORNERS) $(TILE_LIBS_slow) $(ASAP7)/rcx_patterns.rules)
+TILE_VIEWS_STAMP   := $(call stamp,$(TILE_STAMPS),views,$(TILE_SDC) $(FLOW_SCRIPTS)/tile_views.tcl,$(PNR_RUN) $(foreach corner,$(TILE_CORNERS),$(TILE_LIBS_$(corner))))
+TILE_LEF_STAMP     := $(call stamp,$(TILE_STAMPS),lef,$(FLOW_SCRIPTS)/tile_lef.tcl,$(PNR_RUN))
+TILE_PINS_STAMP    := $(call stamp,$(TILE_STAMPS),pins,$(FLOW_SCRIPTS)/tile_pins.tcl,$(SLOW_LEFS))
+
 # -----------------------------------------------------------------------------
 # Clock tree, routing and final database
 # -----------------------------------------------------------------------------
@@ -27,7 +34,7 @@ tile-route: $(TILE_BUILD)/5_route.odb
 tile-final: $(TILE_BUILD)/6_final.odb
 tile-gds: $(TILE_BUILD)/6_final.gds
 
-$(TILE_BUILD)/4_cts.odb: $(TILE_BUILD)/3_place.odb $(TILE_CTS_SCRIPTS) $(TILE_SDC)
+$(TILE_BUILD)/4_cts.odb: $(TILE_BUILD)/3_place.odb $(TILE_CTS_STAMP)
 	$(TILE_ORFS) do-cts
 
 $(TILE_BUILD)/5_1_grt.odb: $(TILE_BUILD)/4_cts.odb
@@ -54,23 +61,23 @@ $(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/6_final.def
 TILE_SPEFS         := $(foreach corner,$(TILE_CORNERS),$(TILE_BUILD)/attn_tile_$(corner).spef)
 TILE_LIBS_OUT      := $(foreach corner,$(TILE_CORNERS),$(TILE_BUILD)/attn_tile_$(corner).lib)
 
-$(TILE_SPEFS) &: $(TILE_BUILD)/6_final.odb $(FLOW_SCRIPTS)/tile_spef.tcl
+$(TILE_SPEFS) &: $(TILE_BUILD)/6_final.odb $(TILE_SPEF_STAMP)
 	$(FLOW_PIN) env FLOW_ODB=$< FLOW_LIBS="$(TILE_LIBS_slow)" FLOW_CORNERS="$(TILE_CORNERS)" \
 	  FLOW_SPEF_STEM=$(TILE_BUILD)/attn_tile FLOW_RCX=$(ASAP7)/rcx_patterns.rules \
 	  $(PNR_RUN) $(FLOW_SCRIPTS)/tile_spef.tcl > $(TILE_BUILD)/logs/6_spef.log 2>&1
 
 # One session a corner, so that no view takes another corner's delays
-$(TILE_BUILD)/attn_tile_%.lib: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/attn_tile_%.spef $(TILE_SDC) $(FLOW_SCRIPTS)/tile_views.tcl
+$(TILE_BUILD)/attn_tile_%.lib: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/attn_tile_%.spef $(TILE_VIEWS_STAMP)
 	$(FLOW_PIN) env FLOW_ODB=$< FLOW_LIBS="$(TILE_LIBS_$*)" FLOW_SDC=$(TILE_SDC) \
 	  FLOW_SPEF=$(TILE_BUILD)/attn_tile_$*.spef FLOW_VIEW=attn_tile_$* FLOW_VIEW_LIB=$@ \
 	  $(PNR_RUN) $(FLOW_SCRIPTS)/tile_views.tcl > $(TILE_BUILD)/logs/6_view_$*.log 2>&1
 
-$(TILE_BUILD)/attn_tile.lef: $(TILE_BUILD)/6_final.odb $(FLOW_SCRIPTS)/tile_lef.tcl
+$(TILE_BUILD)/attn_tile.lef: $(TILE_BUILD)/6_final.odb $(TILE_LEF_STAMP)
 	$(FLOW_PIN) env FLOW_ODB=$< FLOW_VIEW_LEF=$(TILE_BUILD)/attn_tile.lef \
 	  $(PNR_RUN) $(FLOW_SCRIPTS)/tile_lef.tcl > $(TILE_BUILD)/logs/6_lef.log 2>&1
 
 # Pin order, from the final DEF
-$(TILE_BUILD)/attn_tile_pins.csv: $(TILE_BUILD)/6_final.def $(FLOW_SCRIPTS)/tile_pins.tcl
+$(TILE_BUILD)/attn_tile_pins.csv: $(TILE_BUILD)/6_final.def $(TILE_PINS_STAMP)
 	env FLOW_DEF=$< FLOW_LEFS="$(SLOW_LEFS)" FLOW_PINS=$@ \
 	  openroad -exit -no_splash $(FLOW_SCRIPTS)/tile_pins.tcl > $(TILE_BUILD)/logs/6_pins.log 2>&1
 
