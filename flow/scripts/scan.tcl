@@ -258,6 +258,13 @@ if {![llength $scan_cells]} {
         incr swapped
     }
     set other [expr {[llength [all_registers -edge_triggered -cells]] - $swapped - $kept}]
+
+    # Swapped flops are new instances, so exceptions that named the old ones'
+    # pins are read again to bind to them.
+    if {$swapped > 0} {
+        read_sdc $::env(RESULTS_DIR)/1_synth.sdc
+        utl::info FLW 904 "Constraints read again for $swapped swapped flops."
+    }
     utl::info FLW 901 "Scan swap: $swapped flops to scan flops, $kept synchronizer stages and $other other registers left plain."
     return
 }
