@@ -76,12 +76,19 @@ module attn_grad_tb;
     end
   end
 
-  // The offset keeps the two clocks' edges apart at the start
+  // The offset keeps the two clocks' edges apart at the start. A pause
+  // stretches one low phase, which the asynchronous crossing must allow.
+  real cfg_pause_ns = 0.0;
+
   initial begin
     #(3.3ns);
     forever begin
       #(CFG_PERIOD_NS * 0.5ns);
       cfg_clk = ~cfg_clk;
+      if (cfg_clk == 1'b0 && cfg_pause_ns > 0.0) begin
+        #(cfg_pause_ns * 1ns);
+        cfg_pause_ns = 0.0;
+      end
     end
   end
 
@@ -859,6 +866,168 @@ module attn_grad_tb;
     end
   endtask
 
+  // Every position takes the same rows, so a fault in any one tile shows
+  function automatic void same_rows(input attn_tb_pass pass, input logic [511:0] q,
+                                    input logic [511:0] dout, input logic [31:0] l,
+                                    input logic [31:0] d);
+    for (int position = 0; position < 12; position++) begin
+      pass.model.set_row(position, q, dout, l, d);
+    end
+  endfunction
+
+  // Sums of 2^j and 3 * 2^(j-1) units, either sign, for j from 0 to 41, so
+  // the leading one of s takes every place. Each pass has a SCALE that puts
+  // |SCALE * s| between 2^-3 and 96, and with L = 0 and dp' - D = 1 a wrong
+  // count moves p by at least 4%.
+  task automatic run_leading_ones();
+    logic [31:0]  scales [5] = '{32'h47000000, 32'h42000000, 32'h3D000000, 32'h38000000,
+                                 32'h35800000};
+    int           q_powers [4] = '{0, 0, 9, 17};
+    int           counts [10] = '{1, 2, 3, 5, 6, 11, 21, 32, 42, 64};
+    pass_params_t params;
+    attn_tb_pass  pass;
+    logic [511:0] q;
+    logic [511:0] k;
+    longint       total;
+    int           key;
+
+    foreach (scales[group]) begin
+      params = random_params(group < 4 ? 40 : 20, 12);
+      params.scale = scales[group];
+      pass = new_pass(params, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN);
+      key = 0;
+
+      // 448 x 448 terms reach the top places
+      if (group == 4) begin
+        same_rows(pass, {64{8'h7E}}, '0, 32'h00000000, 32'hBF800000);
+        foreach (counts[index]) begin
+          for (int sign = 0; sign < 2; sign++) begin
+            k = '0;
+            for (int element = 0; element < counts[index]; element++) begin
+              k[8*element +: 8] = {1'(sign), 7'h7E};
+            end
+            pass.set_key(key, k, k);
+            key++;
+          end
+        end
+      end
+      else begin
+        for (int element = 0; element < 64; element++) begin
+          q[8*element +: 8] = e4m3_power(q_powers[group]);
+        end
+        same_rows(pass, q, '0, 32'h00000000, 32'hBF800000);
+        for (int place = 10 * group; place < 10 * group + 10; place++) begin
+          for (int shape = 0; shape < 2; shape++) begin
+            total = longint'(1) << place;
+            if (shape == 1 && place > 0) begin
+              total = total | (longint'(1) << (place - 1));
+            end
+            for (int sign = 0; sign < 2; sign++) begin
+              k = e4m3_terms(total >> q_powers[group], 1'(sign));
+              pass.set_key(key, k, k);
+              key++;
+            end
+          end
+        end
+      end
+      run_pass(pass);
+    end
+  endtask
+
+  // Sums of 2^24 + 1, 2^24 + 3, 2^25 + 2 and 2^25 + 3 units: exact ties over
+  // an even and an odd last bit and a round bit with sticky. With SCALE = 0.5
+  // and L = 0, p is exactly 2^32 or 2^-32 (2^64 or 2^-64), and
+  // dp' - D = 1 + 1/256 or 1 + 3/256 is itself a BF16 tie, so p one step
+  // above or below a power of two changes dS.
+  task automatic run_score_ties();
+    logic [7:0]   lows [4] = '{8'h01, 8'h03, 8'h02, 8'h03};
+    pass_params_t params;
+    attn_tb_pass  pass;
+    logic [511:0] q;
+    logic [511:0] dout;
+    logic [511:0] k;
+    logic [511:0] v;
+    logic [7:0]   high;
+    int           variant;
+
+    params = random_params(16, 12);
+    params.scale = 32'h3F000000;
+    pass = new_pass(params, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN);
+    q = '0;
+    q[7:0] = e4m3_power(12);
+    q[15:8] = 8'h01;
+    dout = '0;
+    dout[7:0] = 8'h38;
+    same_rows(pass, q, dout, 32'h00000000, 32'hBF800000);
+    for (int key = 0; key < 16; key++) begin
+      variant = key / 4;
+      high = e4m3_power(variant < 2 ? 12 : 13);
+      k = '0;
+      k[7:0] = {1'(key % 2), high[6:0]};
+      k[15:8] = {1'(key % 2), lows[variant][6:0]};
+      v = '0;
+      v[7:0] = (key / 2) % 2 == 0 ? 8'h02 : 8'h06;
+      pass.set_key(key, k, v);
+    end
+    run_pass(pass);
+  endtask
+
+  // dp = 16 + n * 2^-18 for n up to 60, times DROP_FACTOR = 1.3333334, so
+  // dp' rounds up for about half the keys. D takes out dp' of n = 0 and
+  // leaves a difference of at most eight bits, and p = 1/8 keeps dS exact.
+  task automatic run_gradient_rounding();
+    pass_params_t params;
+    attn_tb_pass  pass;
+    logic [511:0] dout;
+    logic [511:0] v;
+
+    params = random_params(31, 12);
+    params.scale = 32'h3F800000;
+    params.factor = 32'h3FAAAAAB;
+    pass = new_pass(params, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN);
+    dout = '0;
+    dout[7:0] = 8'h38;
+    dout[15:8] = 8'h01;
+    same_rows(pass, '0, dout, 32'h40400000, 32'h41AAAAAB);
+    for (int key = 0; key < 31; key++) begin
+      v = '0;
+      v[7:0] = e4m3_power(13);
+      v[15:8] = 8'(key + 1);
+      pass.set_key(key, e4m3_vector(MIX_PLAIN), v);
+    end
+    run_pass(pass);
+  endtask
+
+  // D of +inf and -inf on alternate positions against dp of either sign, so
+  // every tile subtracts a finite value from an infinity. DROP_FACTOR = 2^120
+  // brings dp' within 2^-23 of the infinity's place, where an adder that lost
+  // the infinity would leave a finite result, and p = 2^-8 keeps that finite
+  // in dS.
+  task automatic run_infinite_difference();
+    pass_params_t params;
+    attn_tb_pass  pass;
+    logic [511:0] dout;
+    logic [511:0] v;
+    logic [7:0]   element;
+
+    params = random_params(16, 12);
+    params.factor = 32'h7B800000;
+    pass = new_pass(params, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN);
+    dout = '0;
+    dout[7:0] = 8'h38;
+    for (int position = 0; position < 12; position++) begin
+      pass.model.set_row(position, '0, dout, 32'h41000000,
+                         position % 2 == 0 ? 32'h7F800000 : 32'hFF800000);
+    end
+    for (int key = 0; key < 16; key++) begin
+      element = e4m3_value(MIX_PLAIN);
+      v = '0;
+      v[7:0] = {1'(key % 2), element[6:0]};
+      pass.set_key(key, e4m3_vector(MIX_PLAIN), v);
+    end
+    run_pass(pass);
+  endtask
+
   // NaN, zeros, subnormals and extremes in every operand
   task automatic run_special();
     mix_t         mixed;
@@ -944,6 +1113,12 @@ module attn_grad_tb;
     pass = new_pass(params, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN);
     pass.fill_wide();
     run_pass(pass);
+
+    // Hand-set operands on every position
+    run_leading_ones();
+    run_score_ties();
+    run_gradient_rounding();
+    run_infinite_difference();
     wait_idle("after the special passes");
   endtask
 
@@ -960,7 +1135,7 @@ module attn_grad_tb;
     end
   endtask
 
-  // Core reset alone while keys stream, while rows load and in the drain
+  // Core reset alone while keys stream, while rows load, in the drain and for 1.2 ns at every beat
   task automatic run_core_reset();
     attn_tb_pass pass;
     logic [31:0] status;
@@ -989,9 +1164,28 @@ module attn_grad_tb;
       run_pass(plain_pass(3, 12));
       wait_idle("after the pass that follows a core reset");
     end
+
+    // A core reset of 1.2 ns at each beat of a key, so the reset reaches every
+    // tile while the last chunk of a key is in its dot-product pipeline
+    for (int beat = 0; beat < 16; beat++) begin
+      pass = plain_pass(6, 12);
+      program_pass(pass);
+      start_pass(pass);
+      wait_keys(pass, 16 * 2 + beat);
+      #(0.3 * period_ns * 1ns);
+      core_reset_low();
+      #(1.2ns);
+      rst_n = 1'b1;
+      clk_cycles(100);
+      wait_notice_clear("after a 1.2 ns core reset");
+      wait_idle("after a 1.2 ns core reset");
+      run_pass(plain_pass(2, 12));
+      wait_idle("after the pass that follows a 1.2 ns core reset");
+    end
   endtask
 
-  // START during a core reset, core resets at phases after START, and a 2 ns core reset
+  // START during a core reset, core resets at phases after START, short core resets and a
+  // cfg_clk pause
   task automatic run_start_reset();
     attn_tb_pass pass;
     attn_tb_pass second;
@@ -1065,6 +1259,45 @@ module attn_grad_tb;
     wait_idle("after a 2 ns core reset");
     run_pass(plain_pass(3, 12));
     wait_idle("after the pass that follows a 2 ns core reset");
+
+    // A 1.2 ns core reset just after a cfg_clk edge, over with a pending pass,
+    // must still reach STATUS and drop that pass
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      pass = plain_pass(16, 12);
+      second = plain_pass(4, 12);
+      program_pass(pass);
+      start_pass(pass);
+      do begin
+        read_status(status);
+      end while (status[STATUS_PENDING] !== 1'b0);
+      program_pass(second);
+      start_pass(second);
+      wait_keys(pass, 30);
+      @(posedge cfg_clk);
+      #(0.5ns);
+      core_reset_low();
+      #(1.2ns);
+      rst_n = 1'b1;
+      clk_cycles(300);
+      wait_notice_clear("after a 1.2 ns core reset with a pass pending");
+      wait_idle("after a 1.2 ns core reset with a pass pending");
+    end
+    run_pass(plain_pass(3, 12));
+    wait_idle("after the pass that follows the 1.2 ns core resets");
+
+    // The request of a pass shorter than its handshake stays high after the
+    // pass while cfg_clk pauses, and must not start it a second time
+    pass = plain_pass(1, 1);
+    program_pass(pass);
+    passes.push_back(pass);
+    reg_write_word(ADDR_CONTROL, 32'd1);
+    cfg_pause_ns = 1200.0;
+    wait_pass(pass);
+    clk_cycles(500);
+    cfg_cycles(20);
+    wait_idle("after a pass started before a cfg_clk pause");
+    run_pass(plain_pass(2, 12));
+    wait_idle("after the pass that follows the cfg_clk pause");
   endtask
 
   // Configuration reset alone while a pass runs, with one pending, and against START
@@ -1353,9 +1586,9 @@ module attn_grad_tb;
       "workload":    begin deadline_ns = 40000.0; run_workload(); end
       "stall":       begin deadline_ns = 20000.0; run_stall(); end
       "dropout":     begin deadline_ns = 20000.0; run_dropout(); end
-      "special":     begin deadline_ns = 20000.0; run_special(); end
+      "special":     begin deadline_ns = 40000.0; run_special(); end
       "rows":        begin deadline_ns = 20000.0; run_rows(); end
-      "core_reset":  begin deadline_ns = 30000.0; run_core_reset(); end
+      "core_reset":  begin deadline_ns = 60000.0; run_core_reset(); end
       "start_reset": begin deadline_ns = 60000.0; run_start_reset(); end
       "cfg_reset":   begin deadline_ns = 60000.0; run_cfg_reset(); end
       "registers":   begin deadline_ns = 40000.0; run_registers(); end

@@ -110,6 +110,30 @@ package attn_tb_pkg;
     return {1'b0, 4'(n - 2), 3'd0};
   endfunction
 
+  // Powers of two of at most 2^17 units, largest first, that add up to total
+  function automatic logic [511:0] e4m3_terms(input longint total, input bit negative);
+    logic [511:0] vector;
+    int           element;
+    int           power;
+    logic [7:0]   term;
+    vector = '0;
+    element = 0;
+    while (total > 0) begin
+      if (element == 64) begin
+        $fatal(1, "attn_tb_pkg: %0d units need more than 64 terms", total);
+      end
+      power = 17;
+      while ((longint'(1) << power) > total) begin
+        power--;
+      end
+      term = e4m3_power(power);
+      vector[8*element +: 8] = {negative, term[6:0]};
+      total -= longint'(1) << power;
+      element++;
+    end
+    return vector;
+  endfunction
+
   // Small E4M3, at most 2^-4 in magnitude
   function automatic logic [7:0] e4m3_small();
     return {1'($urandom), 4'($urandom_range(3)), 3'($urandom)};
