@@ -179,22 +179,22 @@ checks-table:
 # Idle power
 # -----------------------------------------------------------------------------
 
-# The workload runs on the final netlists, and each window's activity is
-# timed at the typical corner with the typical parasitics. Kit models exist
-# for RVT only; function and pins are the same at every threshold, so the
-# simulated copies name RVT cells and drop taps, fill and decap.
-CHECKS_POWER     := $(CHECKS_OUT)/power
-CHECKS_MODELS    := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v \
-                      asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
-                      asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
-CHECKS_BENCH     := rtl/attn_pkg.sv rtl/attn_exp2_table_pkg.sv model/attn_model_pkg.sv \
-                    tb/attn_tb_pkg.sv tb/attn_grad_tb.sv scripts/power/power_top.sv
-CHECKS_VERILATOR := verilator --binary --timing -j 2 --timescale 1ns/1ps \
-                    -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN \
-                    --x-initial unique --x-assign unique --trace-saif --trace-underscore \
-                    -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
-CHECKS_RUN_ARGS  := +verilator+seed+1 +verilator+rand+reset+2 +test=workload +period_ns=0.909
-CHECKS_SCOPE     := power_top/tb/dut
+# Each tile's power comes from its routed netlist under the tile testbench,
+# the stream run for load and the idle run for idle. The top's own power
+# comes from the block testbench's workload windows, with the tiles as their
+# timing views. The block is twelve tiles and the top, at the typical corner.
+# Kit models exist for RVT only; function and pins are the same at every
+# threshold, so the simulated copies name RVT cells and drop taps, fill and
+# decap.
+CHECKS_POWER         := $(CHECKS_BUILD)/power
+CHECKS_POWER_TILES   := 12
+CHECKS_POWER_TIMEOUT ?= 1800
+CHECKS_POWER_MODELS  := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v \
+                          asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
+                          asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
+CHECKS_POWER_COMMON  := rtl/attn_pkg.sv rtl/attn_exp2_table_pkg.sv model/attn_model_pkg.sv tb/attn_tb_pkg.sv
+CHECKS_POWER_NEEDS    = $(CHECKS_TILE_NETLIST) $(CHECKS_GRAD_NETLIST) $(call checks_tile_spef,TT) \
+                        $(call checks_grad_spef,TT) $(call checks_tile_view,TT)
 
 $(CHECKS_POWER)/netlists/%.v: $(wildcard $(CHECKS_TILE_NETLIST) $(CHECKS_GRAD_NETLIST))
 	@mkdir -p $(@D)
@@ -203,43 +203,90 @@ $(CHECKS_POWER)/netlists/%.v: $(wildcard $(CHECKS_TILE_NETLIST) $(CHECKS_GRAD_NE
 	  $(if $(filter attn_tile,$*),$(CHECKS_TILE_NETLIST),$(CHECKS_GRAD_NETLIST)) > $@
 	! grep -qE '^ *[A-Za-z0-9_]+_ASAP7_75t_S?L ' $@
 
-$(CHECKS_POWER)/power_top: scripts/power/power.vlt $(CHECKS_POWER)/netlists/attn_tile.v $(CHECKS_POWER)/netlists/attn_grad.v $(CHECKS_BENCH)
-	$(CHECKS_PIN) $(CHECKS_VERILATOR) --top-module power_top -Mdir $(CHECKS_POWER)/obj -o ../power_top \
-	  scripts/power/power.vlt $(CHECKS_MODELS) $(filter %.v,$^) $(CHECKS_BENCH) > $(CHECKS_POWER)/build.log 2>&1 \
-	  || { grep -m 20 '%Error' $(CHECKS_POWER)/build.log; echo "FAIL idle-power: the netlist bench did not build"; exit 1; }
+# $(call checks_power_sim,TOP,FILES,PLUSARGS,LOG) runs a netlist bench. The
+# kit's models go last, because their timescale would otherwise carry over
+# into the bench and round its clock to 10 ps.
+checks_power_sim = (cd $(CHECKS_POWER) && $(CHECKS_PIN) timeout $(CHECKS_POWER_TIMEOUT) \
+                     $(SIM) $(SIM_ARGS) $(SIM_NETLIST_ARGS) $(call sim_threads,1) --cache sim_cache \
+                     $(abspath $(CHECKS_POWER_COMMON) $(2)) $(CHECKS_POWER_MODELS) --top $(1) \
+                     +period_ns=0.909 $(3) > $(4) 2>&1)
 
-# The whole workload first, for the bench's verdict and its windows
-$(CHECKS_POWER)/workload.log: $(CHECKS_POWER)/power_top
-	$(CHECKS_PIN) $< $(CHECKS_RUN_ARGS) > $@.part 2>&1; \
-	if grep -qx 'BENCH PASS' $@.part && ! grep -q 'BENCH FAIL' $@.part; then mv $@.part $@; \
-	else tail -n 5 $@.part; echo "FAIL idle-power: the workload failed on the netlist"; exit 1; fi
+# $(call checks_power_verdict,LOG) holds when the bench passed
+checks_power_verdict = grep -qx 'BENCH PASS' $(1) && ! grep -q 'BENCH FAIL' $(1)
 
-# $(call checks_window,LOG,FROM,TO) reads a window's edges from the bench
-checks_window = $$(sed -n 's/^FIGURE $(2) \([0-9.]*\)$$/\1/p' $(1)) $$(sed -n 's/^FIGURE $(3) \([0-9.]*\)$$/\1/p' $(1))
+# Tile windows: the bench picks them and prints their edges
+CHECKS_POWER_TILE_RUN_load := +test=stream +window=load
+CHECKS_POWER_TILE_RUN_idle := +test=idle +window=idle
 
-$(CHECKS_POWER)/%.saif: $(CHECKS_POWER)/workload.log scripts/power/saif_window.py
-	@set -- $(if $(filter load,$*),$(call checks_window,$<,load_start_ns,load_end_ns),$(call checks_window,$<,idle_start_ns,idle_end_ns)); \
+$(CHECKS_POWER)/tile_%.window: $(CHECKS_POWER)/netlists/attn_tile.v scripts/power/tile_window.sv $(CHECKS_POWER_COMMON) tb/attn_tile_tb.sv
+	@echo "tile $* window"
+	@rm -f $@; $(call checks_power_sim,tile_window,tb/attn_tile_tb.sv scripts/power/tile_window.sv $(CHECKS_POWER)/netlists/attn_tile.v,\
+	  $(CHECKS_POWER_TILE_RUN_$*) +window_file=tile_$*.vcd,tile_$*.log) \
+	  || { tail -n 5 $(CHECKS_POWER)/tile_$*.log; echo "FAIL idle-power: the tile's $* run stopped"; exit 1; }
+	@$(call checks_power_verdict,$(CHECKS_POWER)/tile_$*.log) \
+	  || { tail -n 5 $(CHECKS_POWER)/tile_$*.log; echo "FAIL idle-power: the tile's $* run failed"; exit 1; }
+	@set -- $$(sed -n 's/^POWER WINDOW $* \([0-9.]*\) \([0-9.]*\) cycles \([0-9]*\) beats \([0-9]*\)$$/\1 \2 \3 \4/p' $(CHECKS_POWER)/tile_$*.log); \
+	test $$# -eq 4 || { echo "FAIL idle-power: no $* window in $(CHECKS_POWER)/tile_$*.log"; exit 1; }; \
+	if test $* = load; then test $$4 -gt 0; else test $$4 -eq 0; fi \
+	  || { echo "FAIL idle-power: $$4 k/v beats in the tile's $* window"; exit 1; }; \
+	echo "tile $* window $$1 to $$2 ns, $$3 cycles, $$4 with a k/v beat"; echo "$$1 $$2" > $@
+
+# Top windows: the workload's own figures, read from a run without a dump
+$(CHECKS_POWER)/workload.log: $(CHECKS_POWER)/netlists/attn_tile.v $(CHECKS_POWER)/netlists/attn_grad.v \
+                              scripts/power/power_top.sv $(CHECKS_POWER_COMMON) tb/attn_grad_tb.sv
+	@echo "block workload"
+	@$(call checks_power_sim,power_top,tb/attn_grad_tb.sv scripts/power/power_top.sv $(CHECKS_POWER)/netlists/attn_grad.v $(CHECKS_POWER)/netlists/attn_tile.v,\
+	  +test=workload,workload.log.part) || true
+	@$(call checks_power_verdict,$@.part) && mv $@.part $@ \
+	  || { tail -n 5 $@.part; echo "FAIL idle-power: the workload failed on the netlist"; exit 1; }
+
+# $(call checks_figure,LOG,NAME) reads one figure of the bench
+checks_figure = $$(sed -n 's/^FIGURE $(2) \([0-9.]*\)$$/\1/p' $(1))
+
+$(CHECKS_POWER)/top.windows: $(CHECKS_POWER)/workload.log
+	@printf 'load %s %s\nidle %s %s\n' $(call checks_figure,$<,load_start_ns) $(call checks_figure,$<,load_end_ns) \
+	  $(call checks_figure,$<,idle_start_ns) $(call checks_figure,$<,idle_end_ns) > $@
+	@test $$(wc -w < $@) -eq 6 || { rm -f $@; echo "FAIL idle-power: no windows in $<"; exit 1; }
+
+$(CHECKS_POWER)/top_%.window: $(CHECKS_POWER)/top.windows
+	@set -- $$(sed -n 's/^$* \([0-9.]*\) \([0-9.]*\)$$/\1 \2/p' $<); \
 	test $$# -eq 2 || { echo "FAIL idle-power: no $* window in $<"; exit 1; }; \
-	echo "$* window $$1 to $$2 ns"; \
-	$(CHECKS_PIN) $(CHECKS_POWER)/power_top $(CHECKS_RUN_ARGS) +window_from_ns=$$1 +window_to_ns=$$2 \
-	  +window_file=$(CHECKS_POWER)/$*_raw.saif > $(CHECKS_POWER)/$*.log 2>&1; \
-	grep -q "^POWER WINDOW" $(CHECKS_POWER)/$*.log || { tail -n 5 $(CHECKS_POWER)/$*.log; echo "FAIL idle-power: the $* window did not close"; exit 1; }; \
-	python3 scripts/power/saif_window.py $(CHECKS_POWER)/$*_raw.saif $@ --from-ns $$1 --to-ns $$2 && \
-	echo "$$1,$$2" > $(CHECKS_POWER)/$*.window
+	echo "top $* window $$1 to $$2 ns"; \
+	$(call checks_power_sim,power_top,tb/attn_grad_tb.sv scripts/power/power_top.sv $(CHECKS_POWER)/netlists/attn_grad.v $(CHECKS_POWER)/netlists/attn_tile.v,\
+	  +test=workload +window_from_ns=$$1 +window_to_ns=$$2 +window_file=top_$*.vcd,top_$*.log); \
+	grep -q '^POWER WINDOW' $(CHECKS_POWER)/top_$*.log \
+	  || { tail -n 5 $(CHECKS_POWER)/top_$*.log; echo "FAIL idle-power: the top's $* window did not close"; exit 1; }; \
+	echo "$$1 $$2" > $@
 
-.SECONDARY: $(CHECKS_POWER)/load.saif $(CHECKS_POWER)/idle.saif
+# Activity on every cell pin, from the nets of the dump
+CHECKS_POWER_SCOPE_tile := tile_window.tb.dut
+CHECKS_POWER_SCOPE_top  := power_top.tb.dut
+CHECKS_POWER_MODULE_tile := attn_tile
+CHECKS_POWER_MODULE_top  := attn_grad
 
-$(CHECKS_POWER)/%.summary: $(CHECKS_POWER)/%.saif scripts/power/power.tcl
+$(CHECKS_POWER)/%.saif: $(CHECKS_POWER)/%.window scripts/power/vcd_saif.py
+	@set -- $$(cat $<); \
+	python3 scripts/power/vcd_saif.py $(CHECKS_POWER)/$*.vcd $@.part --from-ns $$1 --to-ns $$2 \
+	  --scope $(CHECKS_POWER_SCOPE_$(firstword $(subst _, ,$*))) --top $(CHECKS_POWER_MODULE_$(firstword $(subst _, ,$*))) \
+	  --netlist $(CHECKS_POWER)/netlists/$(CHECKS_POWER_MODULE_$(firstword $(subst _, ,$*))).v \
+	  && mv $@.part $@ || { rm -f $@.part; echo "FAIL idle-power: no activity for $*"; exit 1; }
+
+.SECONDARY: $(foreach level,tile top,$(foreach window,load idle,$(CHECKS_POWER)/$(level)_$(window).saif $(CHECKS_POWER)/$(level)_$(window).window))
+
+$(CHECKS_POWER)/%.summary: $(CHECKS_POWER)/%.saif scripts/power/power.tcl $(wildcard $(CHECKS_POWER_NEEDS))
 	@echo "power session $*"
-	@rm -f $@; env CHECK_OUT=$(CHECKS_POWER)/$* CHECK_LIBS="$(call checks_libs,TT)" CHECK_TREE=$(CHECKS_TREE) \
-	  CHECK_TILE_NETLIST=$(CHECKS_TILE_NETLIST) CHECK_GRAD_NETLIST=$(CHECKS_GRAD_NETLIST) \
-	  CHECK_TILE_SPEF=$(call checks_tile_spef,TT) CHECK_GRAD_SPEF=$(call checks_grad_spef,TT) \
-	  CHECK_SDC=$(GRAD_SDC) CHECK_SAIF=$< CHECK_SCOPE=$(CHECKS_SCOPE) CHECK_WINDOW=$$(cat $(CHECKS_POWER)/$*.window) \
+	@rm -f $@; env CHECK_OUT=$(CHECKS_POWER)/$* CHECK_LEVEL=$(firstword $(subst _, ,$*)) CHECK_LIBS="$(call checks_libs,TT)" \
+	  CHECK_TREE=$(CHECKS_TREE) CHECK_TILE_NETLIST=$(CHECKS_TILE_NETLIST) CHECK_GRAD_NETLIST=$(CHECKS_GRAD_NETLIST) \
+	  CHECK_TILE_SPEF=$(call checks_tile_spef,TT) CHECK_GRAD_SPEF=$(call checks_grad_spef,TT) CHECK_TILE_VIEW=$(call checks_tile_view,TT) \
+	  CHECK_SDC=$(if $(filter tile_%,$*),$(TILE_SDC),$(GRAD_SDC)) CHECK_SAIF=$< \
+	  CHECK_SCOPE=$(subst .,/,$(CHECKS_POWER_SCOPE_$(firstword $(subst _, ,$*)))) CHECK_WINDOW=$$(tr ' ' , < $(CHECKS_POWER)/$*.window) \
 	  $(CHECKS_PIN) sta -no_splash -exit scripts/power/power.tcl > $(CHECKS_POWER)/$*_power.log 2>&1 \
 	  || { rm -f $@; echo "FAIL idle-power: the $* session stopped, see $(CHECKS_POWER)/$*_power.log"; exit 1; }
 
+CHECKS_POWER_SUMMARIES := $(foreach level,tile top,$(foreach window,load idle,$(CHECKS_POWER)/$(level)_$(window).summary))
+
 idle-power:
-	@$(CHECKS_PREPARE)
-	$(call checks_need,idle-power,$(CHECKS_TILE_NETLIST) $(CHECKS_GRAD_NETLIST) $(call checks_tile_spef,TT) $(call checks_grad_spef,TT))
-	$(MAKE) --no-print-directory -j$(CHECKS_JOBS) $(CHECKS_POWER)/load.summary $(CHECKS_POWER)/idle.summary
-	tclsh scripts/power/idle_share.tcl $(CHECKS_IDLE_PCT) $(CHECKS_POWER)/load $(CHECKS_POWER)/idle
+	$(call checks_need,idle-power,$(CHECKS_POWER_NEEDS))
+	$(MAKE) --no-print-directory -j$(CHECKS_JOBS) $(CHECKS_POWER_SUMMARIES)
+	tclsh scripts/power/idle_share.tcl $(CHECKS_IDLE_PCT) $(CHECKS_POWER_TILES) \
+	  $(foreach level,tile top,$(foreach window,load idle,$(CHECKS_POWER)/$(level)_$(window)))

@@ -1,20 +1,26 @@
 # =============================================================================
-# power.tcl      Block power over one activity window
+# power.tcl      Tile or top power over one activity window
 # =============================================================================
 
 set out     $::env(CHECK_OUT)
+set level   $::env(CHECK_LEVEL)
 set started [clock seconds]
 
 foreach lib $::env(CHECK_LIBS) {
     read_liberty $lib
 }
-read_verilog $::env(CHECK_TILE_NETLIST)
-read_verilog $::env(CHECK_GRAD_NETLIST)
-link_design attn_grad
 
-read_spef $::env(CHECK_GRAD_SPEF)
-foreach tile [get_cells -filter "ref_name == attn_tile"] {
-    read_spef -path [get_full_name $tile] $::env(CHECK_TILE_SPEF)
+# The top reads the tiles as their timing view, so its own cells alone are
+# counted outside the macro group
+if {$level eq "top"} {
+    read_liberty $::env(CHECK_TILE_VIEW)
+    read_verilog $::env(CHECK_GRAD_NETLIST)
+    link_design attn_grad
+    read_spef $::env(CHECK_GRAD_SPEF)
+} else {
+    read_verilog $::env(CHECK_TILE_NETLIST)
+    link_design attn_tile
+    read_spef $::env(CHECK_TILE_SPEF)
 }
 
 set ::clock_tree_built $::env(CHECK_TREE)
@@ -24,7 +30,7 @@ read_saif -scope $::env(CHECK_SCOPE) $::env(CHECK_SAIF)
 report_activity_annotation > $out.annotation
 report_power -digits 6 > $out.power
 
-# Group lines of the report: internal, switching, leakage and total in watts
+# Group lines: internal, switching, leakage and total in watts
 set summary [open $out.summary w]
 set channel [open $out.power]
 foreach line [split [read $channel] \n] {
