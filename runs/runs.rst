@@ -61,3 +61,16 @@ The placed layouts of runs 003 and 005 are drawn in
 ``attn_tile_place.png`` and ``attn_grad_place.png``, and the routed tile of
 run 007 in ``attn_tile_route.png``, and the routed block of run 012 in
 ``attn_grad_route.png``.
+
+3 Other records
+===============
+
+The records below cover runs that are not stages of the flow.
+
+============================  ==============================================================
+Record                        Content
+============================  ==============================================================
+``013_idle_power.rst``        Idle power of the block against full load, 6.25% at TT
+``rtl_freeze.rst``            RTL freeze at commit 3eff9b6, coverage of both levels
+``signoff.csv``               Main figures of the tile's recorded sign-off run
+============================  ==============================================================
