@@ -23,7 +23,9 @@ router's count. Run 008 repeats it to global routing with a hold margin of
 012 take the block to GDS on the routed tile of run 007, with the RTL of commits a2ed229, 5205038, 222d348 and 7f4f9ba; their
 slacks after the tree are the flow's and their routed slacks sign-off's. Area is the
 standard-cell area with taps, utilization is taken over the area open to
-cells, and cells are placed instances without taps and tiles.
+cells, and cells are placed instances without taps and tiles. Run 013
+repeats run 012 from the floorplan with the supply grid of
+``013_block_ir.rst``; its slacks are sign-off's.
 
 =====  ======  ==========  ======  =======  ======  ========  ===  =========  =====  ======  ===============================
 Run    Level   Stage       WNS     TNS      Hold    Overflow  DRC  Area um2   Util   Cells   Record
@@ -48,6 +50,7 @@ Run    Level   Stage       WNS     TNS      Hold    Overflow  DRC  Area um2   Ut
 011    block   routed      --      --       --      0%        0    --         --     --      ``009_block_route.rst``
 012    block   clock tree  +89.0   0        +10.0   --        --   --         --     --      ``009_block_route.rst``
 012    block   routed      +99.6   0        +11.1   0%        0    2,167      72.9%  12,076  ``009_block_route.rst``
+013    block   routed      +70.0   0        +10.4   --        0    --         --     --      ``013_block_ir.rst``
 =====  ======  ==========  ======  =======  ======  ========  ===  =========  =====  ======  ===============================
 
 The synthesis slacks are the synthesis tool's own estimate of the layout.

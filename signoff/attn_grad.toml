@@ -45,70 +45,181 @@ lib  = { slow = "$tile/attn_tile_slow.lib", typical = "$tile/attn_tile_typical.l
 
 # The chip feeds the block at its bumps, whose pattern is not given here. A
 # staggered array of 16 um bumps stands in: 43.2 um apart along a row, four
-# rows 33.48 um apart that alternate VDD and VSS, each bump on an M9 strap
-# of its rail, fed at three points over its width.
+# rows 33.48 um apart that alternate VDD and VSS. Each bump lands on every
+# M9 strap of its rail that lies wholly under it (two or three at the
+# 5.4 um pitch), each fed at three points over the bump's height.
 [power]
 sources.VDD = [
-    ["M9", 5.0, 10.74], ["M9", 5.0, 16.74], ["M9", 5.0, 22.74], ["M9", 48.2, 10.74],
-    ["M9", 48.2, 16.74], ["M9", 48.2, 22.74], ["M9", 91.4, 10.74], ["M9", 91.4, 16.74],
-    ["M9", 91.4, 22.74], ["M9", 134.6, 10.74], ["M9", 134.6, 16.74], ["M9", 134.6, 22.74],
-    ["M9", 177.8, 10.74], ["M9", 177.8, 16.74], ["M9", 177.8, 22.74], ["M9", 221.0, 10.74],
-    ["M9", 221.0, 16.74], ["M9", 221.0, 22.74], ["M9", 264.2, 10.74], ["M9", 264.2, 16.74],
-    ["M9", 264.2, 22.74], ["M9", 307.4, 10.74], ["M9", 307.4, 16.74], ["M9", 307.4, 22.74],
-    ["M9", 350.6, 10.74], ["M9", 350.6, 16.74], ["M9", 350.6, 22.74], ["M9", 393.8, 10.74],
-    ["M9", 393.8, 16.74], ["M9", 393.8, 22.74], ["M9", 437.0, 10.74], ["M9", 437.0, 16.74],
-    ["M9", 437.0, 22.74], ["M9", 480.2, 10.74], ["M9", 480.2, 16.74], ["M9", 480.2, 22.74],
-    ["M9", 523.4, 10.74], ["M9", 523.4, 16.74], ["M9", 523.4, 22.74], ["M9", 566.6, 10.74],
-    ["M9", 566.6, 16.74], ["M9", 566.6, 22.74], ["M9", 609.8, 10.74], ["M9", 609.8, 16.74],
-    ["M9", 609.8, 22.74], ["M9", 653.0, 10.74], ["M9", 653.0, 16.74], ["M9", 653.0, 22.74],
-    ["M9", 696.2, 10.74], ["M9", 696.2, 16.74], ["M9", 696.2, 22.74], ["M9", 739.4, 10.74],
-    ["M9", 739.4, 16.74], ["M9", 739.4, 22.74], ["M9", 782.6, 10.74], ["M9", 782.6, 16.74],
-    ["M9", 782.6, 22.74], ["M9", 5.0, 77.70], ["M9", 5.0, 83.70], ["M9", 5.0, 89.70],
-    ["M9", 48.2, 77.70], ["M9", 48.2, 83.70], ["M9", 48.2, 89.70], ["M9", 91.4, 77.70],
-    ["M9", 91.4, 83.70], ["M9", 91.4, 89.70], ["M9", 134.6, 77.70], ["M9", 134.6, 83.70],
-    ["M9", 134.6, 89.70], ["M9", 177.8, 77.70], ["M9", 177.8, 83.70], ["M9", 177.8, 89.70],
-    ["M9", 221.0, 77.70], ["M9", 221.0, 83.70], ["M9", 221.0, 89.70], ["M9", 264.2, 77.70],
-    ["M9", 264.2, 83.70], ["M9", 264.2, 89.70], ["M9", 307.4, 77.70], ["M9", 307.4, 83.70],
-    ["M9", 307.4, 89.70], ["M9", 350.6, 77.70], ["M9", 350.6, 83.70], ["M9", 350.6, 89.70],
-    ["M9", 393.8, 77.70], ["M9", 393.8, 83.70], ["M9", 393.8, 89.70], ["M9", 437.0, 77.70],
-    ["M9", 437.0, 83.70], ["M9", 437.0, 89.70], ["M9", 480.2, 77.70], ["M9", 480.2, 83.70],
-    ["M9", 480.2, 89.70], ["M9", 523.4, 77.70], ["M9", 523.4, 83.70], ["M9", 523.4, 89.70],
-    ["M9", 566.6, 77.70], ["M9", 566.6, 83.70], ["M9", 566.6, 89.70], ["M9", 609.8, 77.70],
-    ["M9", 609.8, 83.70], ["M9", 609.8, 89.70], ["M9", 653.0, 77.70], ["M9", 653.0, 83.70],
-    ["M9", 653.0, 89.70], ["M9", 696.2, 77.70], ["M9", 696.2, 83.70], ["M9", 696.2, 89.70],
-    ["M9", 739.4, 77.70], ["M9", 739.4, 83.70], ["M9", 739.4, 89.70], ["M9", 782.6, 77.70],
-    ["M9", 782.6, 83.70], ["M9", 782.6, 89.70],
+    ["M9", 5.0, 10.74], ["M9", 10.4, 10.74], ["M9", 5.0, 16.74], ["M9", 10.4, 16.74],
+    ["M9", 5.0, 22.74], ["M9", 10.4, 22.74], ["M9", 42.8, 10.74], ["M9", 48.2, 10.74],
+    ["M9", 53.6, 10.74], ["M9", 42.8, 16.74], ["M9", 48.2, 16.74], ["M9", 53.6, 16.74],
+    ["M9", 42.8, 22.74], ["M9", 48.2, 22.74], ["M9", 53.6, 22.74], ["M9", 86.0, 10.74],
+    ["M9", 91.4, 10.74], ["M9", 96.8, 10.74], ["M9", 86.0, 16.74], ["M9", 91.4, 16.74],
+    ["M9", 96.8, 16.74], ["M9", 86.0, 22.74], ["M9", 91.4, 22.74], ["M9", 96.8, 22.74],
+    ["M9", 129.2, 10.74], ["M9", 134.6, 10.74], ["M9", 140.0, 10.74], ["M9", 129.2, 16.74],
+    ["M9", 134.6, 16.74], ["M9", 140.0, 16.74], ["M9", 129.2, 22.74], ["M9", 134.6, 22.74],
+    ["M9", 140.0, 22.74], ["M9", 172.4, 10.74], ["M9", 177.8, 10.74], ["M9", 183.2, 10.74],
+    ["M9", 172.4, 16.74], ["M9", 177.8, 16.74], ["M9", 183.2, 16.74], ["M9", 172.4, 22.74],
+    ["M9", 177.8, 22.74], ["M9", 183.2, 22.74], ["M9", 215.6, 10.74], ["M9", 221.0, 10.74],
+    ["M9", 226.4, 10.74], ["M9", 215.6, 16.74], ["M9", 221.0, 16.74], ["M9", 226.4, 16.74],
+    ["M9", 215.6, 22.74], ["M9", 221.0, 22.74], ["M9", 226.4, 22.74], ["M9", 258.8, 10.74],
+    ["M9", 264.2, 10.74], ["M9", 269.6, 10.74], ["M9", 258.8, 16.74], ["M9", 264.2, 16.74],
+    ["M9", 269.6, 16.74], ["M9", 258.8, 22.74], ["M9", 264.2, 22.74], ["M9", 269.6, 22.74],
+    ["M9", 302.0, 10.74], ["M9", 307.4, 10.74], ["M9", 312.8, 10.74], ["M9", 302.0, 16.74],
+    ["M9", 307.4, 16.74], ["M9", 312.8, 16.74], ["M9", 302.0, 22.74], ["M9", 307.4, 22.74],
+    ["M9", 312.8, 22.74], ["M9", 345.2, 10.74], ["M9", 350.6, 10.74], ["M9", 356.0, 10.74],
+    ["M9", 345.2, 16.74], ["M9", 350.6, 16.74], ["M9", 356.0, 16.74], ["M9", 345.2, 22.74],
+    ["M9", 350.6, 22.74], ["M9", 356.0, 22.74], ["M9", 388.4, 10.74], ["M9", 393.8, 10.74],
+    ["M9", 399.2, 10.74], ["M9", 388.4, 16.74], ["M9", 393.8, 16.74], ["M9", 399.2, 16.74],
+    ["M9", 388.4, 22.74], ["M9", 393.8, 22.74], ["M9", 399.2, 22.74], ["M9", 431.6, 10.74],
+    ["M9", 437.0, 10.74], ["M9", 442.4, 10.74], ["M9", 431.6, 16.74], ["M9", 437.0, 16.74],
+    ["M9", 442.4, 16.74], ["M9", 431.6, 22.74], ["M9", 437.0, 22.74], ["M9", 442.4, 22.74],
+    ["M9", 474.8, 10.74], ["M9", 480.2, 10.74], ["M9", 485.6, 10.74], ["M9", 474.8, 16.74],
+    ["M9", 480.2, 16.74], ["M9", 485.6, 16.74], ["M9", 474.8, 22.74], ["M9", 480.2, 22.74],
+    ["M9", 485.6, 22.74], ["M9", 518.0, 10.74], ["M9", 523.4, 10.74], ["M9", 528.8, 10.74],
+    ["M9", 518.0, 16.74], ["M9", 523.4, 16.74], ["M9", 528.8, 16.74], ["M9", 518.0, 22.74],
+    ["M9", 523.4, 22.74], ["M9", 528.8, 22.74], ["M9", 561.2, 10.74], ["M9", 566.6, 10.74],
+    ["M9", 572.0, 10.74], ["M9", 561.2, 16.74], ["M9", 566.6, 16.74], ["M9", 572.0, 16.74],
+    ["M9", 561.2, 22.74], ["M9", 566.6, 22.74], ["M9", 572.0, 22.74], ["M9", 604.4, 10.74],
+    ["M9", 609.8, 10.74], ["M9", 615.2, 10.74], ["M9", 604.4, 16.74], ["M9", 609.8, 16.74],
+    ["M9", 615.2, 16.74], ["M9", 604.4, 22.74], ["M9", 609.8, 22.74], ["M9", 615.2, 22.74],
+    ["M9", 647.6, 10.74], ["M9", 653.0, 10.74], ["M9", 658.4, 10.74], ["M9", 647.6, 16.74],
+    ["M9", 653.0, 16.74], ["M9", 658.4, 16.74], ["M9", 647.6, 22.74], ["M9", 653.0, 22.74],
+    ["M9", 658.4, 22.74], ["M9", 690.8, 10.74], ["M9", 696.2, 10.74], ["M9", 701.6, 10.74],
+    ["M9", 690.8, 16.74], ["M9", 696.2, 16.74], ["M9", 701.6, 16.74], ["M9", 690.8, 22.74],
+    ["M9", 696.2, 22.74], ["M9", 701.6, 22.74], ["M9", 734.0, 10.74], ["M9", 739.4, 10.74],
+    ["M9", 744.8, 10.74], ["M9", 734.0, 16.74], ["M9", 739.4, 16.74], ["M9", 744.8, 16.74],
+    ["M9", 734.0, 22.74], ["M9", 739.4, 22.74], ["M9", 744.8, 22.74], ["M9", 777.2, 10.74],
+    ["M9", 782.6, 10.74], ["M9", 788.0, 10.74], ["M9", 777.2, 16.74], ["M9", 782.6, 16.74],
+    ["M9", 788.0, 16.74], ["M9", 777.2, 22.74], ["M9", 782.6, 22.74], ["M9", 788.0, 22.74],
+    ["M9", 5.0, 77.70], ["M9", 10.4, 77.70], ["M9", 5.0, 83.70], ["M9", 10.4, 83.70],
+    ["M9", 5.0, 89.70], ["M9", 10.4, 89.70], ["M9", 42.8, 77.70], ["M9", 48.2, 77.70],
+    ["M9", 53.6, 77.70], ["M9", 42.8, 83.70], ["M9", 48.2, 83.70], ["M9", 53.6, 83.70],
+    ["M9", 42.8, 89.70], ["M9", 48.2, 89.70], ["M9", 53.6, 89.70], ["M9", 86.0, 77.70],
+    ["M9", 91.4, 77.70], ["M9", 96.8, 77.70], ["M9", 86.0, 83.70], ["M9", 91.4, 83.70],
+    ["M9", 96.8, 83.70], ["M9", 86.0, 89.70], ["M9", 91.4, 89.70], ["M9", 96.8, 89.70],
+    ["M9", 129.2, 77.70], ["M9", 134.6, 77.70], ["M9", 140.0, 77.70], ["M9", 129.2, 83.70],
+    ["M9", 134.6, 83.70], ["M9", 140.0, 83.70], ["M9", 129.2, 89.70], ["M9", 134.6, 89.70],
+    ["M9", 140.0, 89.70], ["M9", 172.4, 77.70], ["M9", 177.8, 77.70], ["M9", 183.2, 77.70],
+    ["M9", 172.4, 83.70], ["M9", 177.8, 83.70], ["M9", 183.2, 83.70], ["M9", 172.4, 89.70],
+    ["M9", 177.8, 89.70], ["M9", 183.2, 89.70], ["M9", 215.6, 77.70], ["M9", 221.0, 77.70],
+    ["M9", 226.4, 77.70], ["M9", 215.6, 83.70], ["M9", 221.0, 83.70], ["M9", 226.4, 83.70],
+    ["M9", 215.6, 89.70], ["M9", 221.0, 89.70], ["M9", 226.4, 89.70], ["M9", 258.8, 77.70],
+    ["M9", 264.2, 77.70], ["M9", 269.6, 77.70], ["M9", 258.8, 83.70], ["M9", 264.2, 83.70],
+    ["M9", 269.6, 83.70], ["M9", 258.8, 89.70], ["M9", 264.2, 89.70], ["M9", 269.6, 89.70],
+    ["M9", 302.0, 77.70], ["M9", 307.4, 77.70], ["M9", 312.8, 77.70], ["M9", 302.0, 83.70],
+    ["M9", 307.4, 83.70], ["M9", 312.8, 83.70], ["M9", 302.0, 89.70], ["M9", 307.4, 89.70],
+    ["M9", 312.8, 89.70], ["M9", 345.2, 77.70], ["M9", 350.6, 77.70], ["M9", 356.0, 77.70],
+    ["M9", 345.2, 83.70], ["M9", 350.6, 83.70], ["M9", 356.0, 83.70], ["M9", 345.2, 89.70],
+    ["M9", 350.6, 89.70], ["M9", 356.0, 89.70], ["M9", 388.4, 77.70], ["M9", 393.8, 77.70],
+    ["M9", 399.2, 77.70], ["M9", 388.4, 83.70], ["M9", 393.8, 83.70], ["M9", 399.2, 83.70],
+    ["M9", 388.4, 89.70], ["M9", 393.8, 89.70], ["M9", 399.2, 89.70], ["M9", 431.6, 77.70],
+    ["M9", 437.0, 77.70], ["M9", 442.4, 77.70], ["M9", 431.6, 83.70], ["M9", 437.0, 83.70],
+    ["M9", 442.4, 83.70], ["M9", 431.6, 89.70], ["M9", 437.0, 89.70], ["M9", 442.4, 89.70],
+    ["M9", 474.8, 77.70], ["M9", 480.2, 77.70], ["M9", 485.6, 77.70], ["M9", 474.8, 83.70],
+    ["M9", 480.2, 83.70], ["M9", 485.6, 83.70], ["M9", 474.8, 89.70], ["M9", 480.2, 89.70],
+    ["M9", 485.6, 89.70], ["M9", 518.0, 77.70], ["M9", 523.4, 77.70], ["M9", 528.8, 77.70],
+    ["M9", 518.0, 83.70], ["M9", 523.4, 83.70], ["M9", 528.8, 83.70], ["M9", 518.0, 89.70],
+    ["M9", 523.4, 89.70], ["M9", 528.8, 89.70], ["M9", 561.2, 77.70], ["M9", 566.6, 77.70],
+    ["M9", 572.0, 77.70], ["M9", 561.2, 83.70], ["M9", 566.6, 83.70], ["M9", 572.0, 83.70],
+    ["M9", 561.2, 89.70], ["M9", 566.6, 89.70], ["M9", 572.0, 89.70], ["M9", 604.4, 77.70],
+    ["M9", 609.8, 77.70], ["M9", 615.2, 77.70], ["M9", 604.4, 83.70], ["M9", 609.8, 83.70],
+    ["M9", 615.2, 83.70], ["M9", 604.4, 89.70], ["M9", 609.8, 89.70], ["M9", 615.2, 89.70],
+    ["M9", 647.6, 77.70], ["M9", 653.0, 77.70], ["M9", 658.4, 77.70], ["M9", 647.6, 83.70],
+    ["M9", 653.0, 83.70], ["M9", 658.4, 83.70], ["M9", 647.6, 89.70], ["M9", 653.0, 89.70],
+    ["M9", 658.4, 89.70], ["M9", 690.8, 77.70], ["M9", 696.2, 77.70], ["M9", 701.6, 77.70],
+    ["M9", 690.8, 83.70], ["M9", 696.2, 83.70], ["M9", 701.6, 83.70], ["M9", 690.8, 89.70],
+    ["M9", 696.2, 89.70], ["M9", 701.6, 89.70], ["M9", 734.0, 77.70], ["M9", 739.4, 77.70],
+    ["M9", 744.8, 77.70], ["M9", 734.0, 83.70], ["M9", 739.4, 83.70], ["M9", 744.8, 83.70],
+    ["M9", 734.0, 89.70], ["M9", 739.4, 89.70], ["M9", 744.8, 89.70], ["M9", 777.2, 77.70],
+    ["M9", 782.6, 77.70], ["M9", 788.0, 77.70], ["M9", 777.2, 83.70], ["M9", 782.6, 83.70],
+    ["M9", 788.0, 83.70], ["M9", 777.2, 89.70], ["M9", 782.6, 89.70], ["M9", 788.0, 89.70],
 ]
 sources.VSS = [
-    ["M9", 23.6, 44.22], ["M9", 23.6, 50.22], ["M9", 23.6, 56.22], ["M9", 66.8, 44.22],
-    ["M9", 66.8, 50.22], ["M9", 66.8, 56.22], ["M9", 110.0, 44.22], ["M9", 110.0, 50.22],
-    ["M9", 110.0, 56.22], ["M9", 153.2, 44.22], ["M9", 153.2, 50.22], ["M9", 153.2, 56.22],
-    ["M9", 196.4, 44.22], ["M9", 196.4, 50.22], ["M9", 196.4, 56.22], ["M9", 239.6, 44.22],
-    ["M9", 239.6, 50.22], ["M9", 239.6, 56.22], ["M9", 282.8, 44.22], ["M9", 282.8, 50.22],
-    ["M9", 282.8, 56.22], ["M9", 326.0, 44.22], ["M9", 326.0, 50.22], ["M9", 326.0, 56.22],
-    ["M9", 369.2, 44.22], ["M9", 369.2, 50.22], ["M9", 369.2, 56.22], ["M9", 412.4, 44.22],
-    ["M9", 412.4, 50.22], ["M9", 412.4, 56.22], ["M9", 455.6, 44.22], ["M9", 455.6, 50.22],
-    ["M9", 455.6, 56.22], ["M9", 498.8, 44.22], ["M9", 498.8, 50.22], ["M9", 498.8, 56.22],
-    ["M9", 542.0, 44.22], ["M9", 542.0, 50.22], ["M9", 542.0, 56.22], ["M9", 585.2, 44.22],
-    ["M9", 585.2, 50.22], ["M9", 585.2, 56.22], ["M9", 628.4, 44.22], ["M9", 628.4, 50.22],
-    ["M9", 628.4, 56.22], ["M9", 671.6, 44.22], ["M9", 671.6, 50.22], ["M9", 671.6, 56.22],
-    ["M9", 714.8, 44.22], ["M9", 714.8, 50.22], ["M9", 714.8, 56.22], ["M9", 758.0, 44.22],
-    ["M9", 758.0, 50.22], ["M9", 758.0, 56.22], ["M9", 801.2, 44.22], ["M9", 801.2, 50.22],
-    ["M9", 801.2, 56.22], ["M9", 23.6, 111.18], ["M9", 23.6, 117.18], ["M9", 23.6, 123.18],
-    ["M9", 66.8, 111.18], ["M9", 66.8, 117.18], ["M9", 66.8, 123.18], ["M9", 110.0, 111.18],
-    ["M9", 110.0, 117.18], ["M9", 110.0, 123.18], ["M9", 153.2, 111.18], ["M9", 153.2, 117.18],
-    ["M9", 153.2, 123.18], ["M9", 196.4, 111.18], ["M9", 196.4, 117.18], ["M9", 196.4, 123.18],
-    ["M9", 239.6, 111.18], ["M9", 239.6, 117.18], ["M9", 239.6, 123.18], ["M9", 282.8, 111.18],
-    ["M9", 282.8, 117.18], ["M9", 282.8, 123.18], ["M9", 326.0, 111.18], ["M9", 326.0, 117.18],
-    ["M9", 326.0, 123.18], ["M9", 369.2, 111.18], ["M9", 369.2, 117.18], ["M9", 369.2, 123.18],
-    ["M9", 412.4, 111.18], ["M9", 412.4, 117.18], ["M9", 412.4, 123.18], ["M9", 455.6, 111.18],
-    ["M9", 455.6, 117.18], ["M9", 455.6, 123.18], ["M9", 498.8, 111.18], ["M9", 498.8, 117.18],
-    ["M9", 498.8, 123.18], ["M9", 542.0, 111.18], ["M9", 542.0, 117.18], ["M9", 542.0, 123.18],
-    ["M9", 585.2, 111.18], ["M9", 585.2, 117.18], ["M9", 585.2, 123.18], ["M9", 628.4, 111.18],
-    ["M9", 628.4, 117.18], ["M9", 628.4, 123.18], ["M9", 671.6, 111.18], ["M9", 671.6, 117.18],
-    ["M9", 671.6, 123.18], ["M9", 714.8, 111.18], ["M9", 714.8, 117.18], ["M9", 714.8, 123.18],
-    ["M9", 758.0, 111.18], ["M9", 758.0, 117.18], ["M9", 758.0, 123.18], ["M9", 801.2, 111.18],
-    ["M9", 801.2, 117.18], ["M9", 801.2, 123.18],
+    ["M9", 18.5, 44.22], ["M9", 23.9, 44.22], ["M9", 29.3, 44.22], ["M9", 18.5, 50.22],
+    ["M9", 23.9, 50.22], ["M9", 29.3, 50.22], ["M9", 18.5, 56.22], ["M9", 23.9, 56.22],
+    ["M9", 29.3, 56.22], ["M9", 61.7, 44.22], ["M9", 67.1, 44.22], ["M9", 72.5, 44.22],
+    ["M9", 61.7, 50.22], ["M9", 67.1, 50.22], ["M9", 72.5, 50.22], ["M9", 61.7, 56.22],
+    ["M9", 67.1, 56.22], ["M9", 72.5, 56.22], ["M9", 104.9, 44.22], ["M9", 110.3, 44.22],
+    ["M9", 115.7, 44.22], ["M9", 104.9, 50.22], ["M9", 110.3, 50.22], ["M9", 115.7, 50.22],
+    ["M9", 104.9, 56.22], ["M9", 110.3, 56.22], ["M9", 115.7, 56.22], ["M9", 148.1, 44.22],
+    ["M9", 153.5, 44.22], ["M9", 158.9, 44.22], ["M9", 148.1, 50.22], ["M9", 153.5, 50.22],
+    ["M9", 158.9, 50.22], ["M9", 148.1, 56.22], ["M9", 153.5, 56.22], ["M9", 158.9, 56.22],
+    ["M9", 191.3, 44.22], ["M9", 196.7, 44.22], ["M9", 202.1, 44.22], ["M9", 191.3, 50.22],
+    ["M9", 196.7, 50.22], ["M9", 202.1, 50.22], ["M9", 191.3, 56.22], ["M9", 196.7, 56.22],
+    ["M9", 202.1, 56.22], ["M9", 234.5, 44.22], ["M9", 239.9, 44.22], ["M9", 245.3, 44.22],
+    ["M9", 234.5, 50.22], ["M9", 239.9, 50.22], ["M9", 245.3, 50.22], ["M9", 234.5, 56.22],
+    ["M9", 239.9, 56.22], ["M9", 245.3, 56.22], ["M9", 277.7, 44.22], ["M9", 283.1, 44.22],
+    ["M9", 288.5, 44.22], ["M9", 277.7, 50.22], ["M9", 283.1, 50.22], ["M9", 288.5, 50.22],
+    ["M9", 277.7, 56.22], ["M9", 283.1, 56.22], ["M9", 288.5, 56.22], ["M9", 320.9, 44.22],
+    ["M9", 326.3, 44.22], ["M9", 331.7, 44.22], ["M9", 320.9, 50.22], ["M9", 326.3, 50.22],
+    ["M9", 331.7, 50.22], ["M9", 320.9, 56.22], ["M9", 326.3, 56.22], ["M9", 331.7, 56.22],
+    ["M9", 364.1, 44.22], ["M9", 369.5, 44.22], ["M9", 374.9, 44.22], ["M9", 364.1, 50.22],
+    ["M9", 369.5, 50.22], ["M9", 374.9, 50.22], ["M9", 364.1, 56.22], ["M9", 369.5, 56.22],
+    ["M9", 374.9, 56.22], ["M9", 407.3, 44.22], ["M9", 412.7, 44.22], ["M9", 418.1, 44.22],
+    ["M9", 407.3, 50.22], ["M9", 412.7, 50.22], ["M9", 418.1, 50.22], ["M9", 407.3, 56.22],
+    ["M9", 412.7, 56.22], ["M9", 418.1, 56.22], ["M9", 450.5, 44.22], ["M9", 455.9, 44.22],
+    ["M9", 461.3, 44.22], ["M9", 450.5, 50.22], ["M9", 455.9, 50.22], ["M9", 461.3, 50.22],
+    ["M9", 450.5, 56.22], ["M9", 455.9, 56.22], ["M9", 461.3, 56.22], ["M9", 493.7, 44.22],
+    ["M9", 499.1, 44.22], ["M9", 504.5, 44.22], ["M9", 493.7, 50.22], ["M9", 499.1, 50.22],
+    ["M9", 504.5, 50.22], ["M9", 493.7, 56.22], ["M9", 499.1, 56.22], ["M9", 504.5, 56.22],
+    ["M9", 536.9, 44.22], ["M9", 542.3, 44.22], ["M9", 547.7, 44.22], ["M9", 536.9, 50.22],
+    ["M9", 542.3, 50.22], ["M9", 547.7, 50.22], ["M9", 536.9, 56.22], ["M9", 542.3, 56.22],
+    ["M9", 547.7, 56.22], ["M9", 580.1, 44.22], ["M9", 585.5, 44.22], ["M9", 590.9, 44.22],
+    ["M9", 580.1, 50.22], ["M9", 585.5, 50.22], ["M9", 590.9, 50.22], ["M9", 580.1, 56.22],
+    ["M9", 585.5, 56.22], ["M9", 590.9, 56.22], ["M9", 623.3, 44.22], ["M9", 628.7, 44.22],
+    ["M9", 634.1, 44.22], ["M9", 623.3, 50.22], ["M9", 628.7, 50.22], ["M9", 634.1, 50.22],
+    ["M9", 623.3, 56.22], ["M9", 628.7, 56.22], ["M9", 634.1, 56.22], ["M9", 666.5, 44.22],
+    ["M9", 671.9, 44.22], ["M9", 677.3, 44.22], ["M9", 666.5, 50.22], ["M9", 671.9, 50.22],
+    ["M9", 677.3, 50.22], ["M9", 666.5, 56.22], ["M9", 671.9, 56.22], ["M9", 677.3, 56.22],
+    ["M9", 709.7, 44.22], ["M9", 715.1, 44.22], ["M9", 720.5, 44.22], ["M9", 709.7, 50.22],
+    ["M9", 715.1, 50.22], ["M9", 720.5, 50.22], ["M9", 709.7, 56.22], ["M9", 715.1, 56.22],
+    ["M9", 720.5, 56.22], ["M9", 752.9, 44.22], ["M9", 758.3, 44.22], ["M9", 763.7, 44.22],
+    ["M9", 752.9, 50.22], ["M9", 758.3, 50.22], ["M9", 763.7, 50.22], ["M9", 752.9, 56.22],
+    ["M9", 758.3, 56.22], ["M9", 763.7, 56.22], ["M9", 796.1, 44.22], ["M9", 801.5, 44.22],
+    ["M9", 796.1, 50.22], ["M9", 801.5, 50.22], ["M9", 796.1, 56.22], ["M9", 801.5, 56.22],
+    ["M9", 18.5, 111.18], ["M9", 23.9, 111.18], ["M9", 29.3, 111.18], ["M9", 18.5, 117.18],
+    ["M9", 23.9, 117.18], ["M9", 29.3, 117.18], ["M9", 18.5, 123.18], ["M9", 23.9, 123.18],
+    ["M9", 29.3, 123.18], ["M9", 61.7, 111.18], ["M9", 67.1, 111.18], ["M9", 72.5, 111.18],
+    ["M9", 61.7, 117.18], ["M9", 67.1, 117.18], ["M9", 72.5, 117.18], ["M9", 61.7, 123.18],
+    ["M9", 67.1, 123.18], ["M9", 72.5, 123.18], ["M9", 104.9, 111.18], ["M9", 110.3, 111.18],
+    ["M9", 115.7, 111.18], ["M9", 104.9, 117.18], ["M9", 110.3, 117.18], ["M9", 115.7, 117.18],
+    ["M9", 104.9, 123.18], ["M9", 110.3, 123.18], ["M9", 115.7, 123.18], ["M9", 148.1, 111.18],
+    ["M9", 153.5, 111.18], ["M9", 158.9, 111.18], ["M9", 148.1, 117.18], ["M9", 153.5, 117.18],
+    ["M9", 158.9, 117.18], ["M9", 148.1, 123.18], ["M9", 153.5, 123.18], ["M9", 158.9, 123.18],
+    ["M9", 191.3, 111.18], ["M9", 196.7, 111.18], ["M9", 202.1, 111.18], ["M9", 191.3, 117.18],
+    ["M9", 196.7, 117.18], ["M9", 202.1, 117.18], ["M9", 191.3, 123.18], ["M9", 196.7, 123.18],
+    ["M9", 202.1, 123.18], ["M9", 234.5, 111.18], ["M9", 239.9, 111.18], ["M9", 245.3, 111.18],
+    ["M9", 234.5, 117.18], ["M9", 239.9, 117.18], ["M9", 245.3, 117.18], ["M9", 234.5, 123.18],
+    ["M9", 239.9, 123.18], ["M9", 245.3, 123.18], ["M9", 277.7, 111.18], ["M9", 283.1, 111.18],
+    ["M9", 288.5, 111.18], ["M9", 277.7, 117.18], ["M9", 283.1, 117.18], ["M9", 288.5, 117.18],
+    ["M9", 277.7, 123.18], ["M9", 283.1, 123.18], ["M9", 288.5, 123.18], ["M9", 320.9, 111.18],
+    ["M9", 326.3, 111.18], ["M9", 331.7, 111.18], ["M9", 320.9, 117.18], ["M9", 326.3, 117.18],
+    ["M9", 331.7, 117.18], ["M9", 320.9, 123.18], ["M9", 326.3, 123.18], ["M9", 331.7, 123.18],
+    ["M9", 364.1, 111.18], ["M9", 369.5, 111.18], ["M9", 374.9, 111.18], ["M9", 364.1, 117.18],
+    ["M9", 369.5, 117.18], ["M9", 374.9, 117.18], ["M9", 364.1, 123.18], ["M9", 369.5, 123.18],
+    ["M9", 374.9, 123.18], ["M9", 407.3, 111.18], ["M9", 412.7, 111.18], ["M9", 418.1, 111.18],
+    ["M9", 407.3, 117.18], ["M9", 412.7, 117.18], ["M9", 418.1, 117.18], ["M9", 407.3, 123.18],
+    ["M9", 412.7, 123.18], ["M9", 418.1, 123.18], ["M9", 450.5, 111.18], ["M9", 455.9, 111.18],
+    ["M9", 461.3, 111.18], ["M9", 450.5, 117.18], ["M9", 455.9, 117.18], ["M9", 461.3, 117.18],
+    ["M9", 450.5, 123.18], ["M9", 455.9, 123.18], ["M9", 461.3, 123.18], ["M9", 493.7, 111.18],
+    ["M9", 499.1, 111.18], ["M9", 504.5, 111.18], ["M9", 493.7, 117.18], ["M9", 499.1, 117.18],
+    ["M9", 504.5, 117.18], ["M9", 493.7, 123.18], ["M9", 499.1, 123.18], ["M9", 504.5, 123.18],
+    ["M9", 536.9, 111.18], ["M9", 542.3, 111.18], ["M9", 547.7, 111.18], ["M9", 536.9, 117.18],
+    ["M9", 542.3, 117.18], ["M9", 547.7, 117.18], ["M9", 536.9, 123.18], ["M9", 542.3, 123.18],
+    ["M9", 547.7, 123.18], ["M9", 580.1, 111.18], ["M9", 585.5, 111.18], ["M9", 590.9, 111.18],
+    ["M9", 580.1, 117.18], ["M9", 585.5, 117.18], ["M9", 590.9, 117.18], ["M9", 580.1, 123.18],
+    ["M9", 585.5, 123.18], ["M9", 590.9, 123.18], ["M9", 623.3, 111.18], ["M9", 628.7, 111.18],
+    ["M9", 634.1, 111.18], ["M9", 623.3, 117.18], ["M9", 628.7, 117.18], ["M9", 634.1, 117.18],
+    ["M9", 623.3, 123.18], ["M9", 628.7, 123.18], ["M9", 634.1, 123.18], ["M9", 666.5, 111.18],
+    ["M9", 671.9, 111.18], ["M9", 677.3, 111.18], ["M9", 666.5, 117.18], ["M9", 671.9, 117.18],
+    ["M9", 677.3, 117.18], ["M9", 666.5, 123.18], ["M9", 671.9, 123.18], ["M9", 677.3, 123.18],
+    ["M9", 709.7, 111.18], ["M9", 715.1, 111.18], ["M9", 720.5, 111.18], ["M9", 709.7, 117.18],
+    ["M9", 715.1, 117.18], ["M9", 720.5, 117.18], ["M9", 709.7, 123.18], ["M9", 715.1, 123.18],
+    ["M9", 720.5, 123.18], ["M9", 752.9, 111.18], ["M9", 758.3, 111.18], ["M9", 763.7, 111.18],
+    ["M9", 752.9, 117.18], ["M9", 758.3, 117.18], ["M9", 763.7, 117.18], ["M9", 752.9, 123.18],
+    ["M9", 758.3, 123.18], ["M9", 763.7, 123.18], ["M9", 796.1, 111.18], ["M9", 801.5, 111.18],
+    ["M9", 796.1, 117.18], ["M9", 801.5, 117.18], ["M9", 796.1, 123.18], ["M9", 801.5, 123.18],
 ]
 
 # -----------------------------------------------------------------------------
