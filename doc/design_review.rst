@@ -76,7 +76,9 @@ The findings are listed below in the order in which they were raised.
      - Serious
      - Every register of the block is balanced to one arrival, with about
        200 ps of H-tree and 200 ps inside a tile.
-     - Open: top clock tree and the insertion and skew script
+     - ``make grad-clock-report`` on run 012: top's registers 12 ps ahead
+       of the tiles' mean at SS; port budgets met in the block's sign-off
+       timing
    * - S7
      - Top registers balanced to the tile clock pins were 380 ps early, so
        paths into tile 0 failed hold.
@@ -153,23 +155,25 @@ The findings are listed below in the order in which they were raised.
      - Two Threefry rounds in a stage take about 700 ps.
      - Minor
      - One round per stage, SLVT on its adders first.
-     - Trial synthesis and placement at the slow corner
+     - Runs 002 and 003: one round a stage, SLVT on the adders, placed at
+       +29 ps
    * - M12
      - Twelve tiles plus the top give about 290,000 cells, below 330,000.
      - Minor
      - Planned sizes corrected after the first synthesis.
-     - Cell count record in ``runs/``
+     - Run 001 record: 427,079 cells after synthesis
    * - M13
      - The tile's input hold window costs about 700 hold buffers.
      - Minor
      - Counted in the tile's size.
-     - Tile and flat hold reports
+     - Run 007: 1,835 hold buffers in the tile, hold +3.5 ps at FF
    * - M14
      - Skew with OCV derates across 500 ps of divergent path would exceed
        120 ps.
      - Minor
      - Skew is measured on propagated arrivals without derates.
-     - Open: skew script
+     - ``make clock-check`` and ``make grad-clock-report``: 8.0 ps in the
+       tile and 44.0 ps across the block at SS, without derates
    * - M15
      - A 48 µm tile is off the M5 and site grids.
      - Minor
