@@ -85,14 +85,16 @@ The findings are listed below in the order in which they were raised.
      - Serious
      - As S6, with the skew script comparing the top's registers with the
        tiles' mean.
-     - Open: flat timing script
+     - ``make flat-timing`` on runs 007 and 012: flat hold +9.3 ps at FF,
+       top's registers 13.4 ps from the tiles' mean at SS
    * - S8
      - A tile model folds in-tile latency into its pin checks, while flat
        timing derates it by 5%, about 19 ps at 380 ps.
      - Serious
      - In-tile insertion near 200 ps, views written one corner a session
        without the clock driver, compared on the first placed tile.
-     - Open: flat against model script
+     - ``make model-compare`` on run 014: open, the comparison's flat side
+       reads pin slack instead of path slack (``signoff/pending``)
    * - M1
      - A product of two E4M3 values needs a sign and a 36-bit magnitude.
      - Minor
