@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. 013_idle_power.rst      Idle power of the block against full load
+.. 015_idle_power.rst      Idle power of the block against full load
 .. ===========================================================================
 
 ==================================
-Run 013: Idle Power
+Run 015: Idle Power
 ==================================
 
 1 Result
