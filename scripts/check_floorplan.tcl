@@ -414,7 +414,11 @@ if {$level eq "tile"} {
             foreach wire [$net getSWires] {
                 foreach shape [$wire getWires] {
                     if {[$shape isVia] && [overlap $box $shape]} {
+                        # Stacks split into single cuts use the technology's vias
                         set via [$shape getBlockVia]
+                        if {$via eq "NULL"} {
+                            set via [$shape getTechVia]
+                        }
                         if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "M5"} {
                             incr vias
                         }
