@@ -582,7 +582,7 @@ Block run          Content
 ``workload``       Back-to-back passes of 96, 256 and 256 keys, rate figures, load and idle windows
 ``stall``          Bubbles, a 300-cycle stall mid-pass and a 200-cycle stall after beat 16N − 1
 ``dropout``        Thresholds 0, 77, 128 and 255 with several factors
-``special``        NaN, zeros, subnormals and extremes in every operand, overflowing dS and p'
+``special``        NaN, zeros, subnormals, extremes and rounding ties in every operand and row
 ``rows``           ROWS below 12 with subnormal running values, and N of 1, 2 and 3
 ``core_reset``     Core reset alone in mid-traffic, first access and pass after it
 ``start_reset``    START during a core reset, resets 0 to 20 ns after START, a 2 ns reset
