@@ -97,7 +97,7 @@ orfs = $(FLOW_PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_
          REPORTS_DIR=$(CURDIR)/$(2)/reports OBJECTS_DIR=$(CURDIR)/$(2)/objects \
          NUM_CORES=$(FLOW_THREADS)
 
-FLOORPLAN_SCRIPTS := $(addprefix $(FLOW_SCRIPTS)/,floorplan.tcl pins.tcl scan.tcl taps.tcl pdn.tcl pdn_pins.tcl)
+FLOORPLAN_SCRIPTS := $(addprefix $(FLOW_SCRIPTS)/,floorplan.tcl pins.tcl scan.tcl taps.tcl pdn_pins.tcl)
 PLACE_SCRIPTS     := $(addprefix $(FLOW_SCRIPTS)/,scan.tcl place_stitch.tcl place_report.tcl)
 
 # $(call def,BUILD,STAGE) writes STAGE.def beside STAGE.odb
@@ -133,7 +133,7 @@ synth = $(FLOW_PIN) env SYNTH_TOP=$(1) SYNTH_NETLIST=$(2) SYNTH_REPORTS=$(3)/rep
 TILE_SYNTH_STAMP     := $(call stamp,$(TILE_STAMPS),synth,$(TILE_SOURCES) $(TILE_SDC) $(SYNTH_SCRIPT),attn_tile $(SYNTH_STAMPED))
 TILE_UNITS_STAMP     := $(call stamp,$(TILE_STAMPS),units,$(TILE_SOURCES) $(TILE_SDC) $(SYNTH_SCRIPT),attn_tile $(SYNTH_STAMPED) by unit)
 TILE_NETLIST_STAMP   := $(call stamp,$(TILE_STAMPS),synth_odb,flow/attn_tile/config.mk,$(PNR_EXE))
-TILE_FLOORPLAN_STAMP := $(call stamp,$(TILE_STAMPS),floorplan,flow/attn_tile/config.mk $(FLOORPLAN_SCRIPTS),$(PNR_EXE))
+TILE_FLOORPLAN_STAMP := $(call stamp,$(TILE_STAMPS),floorplan,flow/attn_tile/config.mk $(FLOORPLAN_SCRIPTS) $(FLOW_SCRIPTS)/pdn.tcl,$(PNR_EXE))
 TILE_PLACE_STAMP     := $(call stamp,$(TILE_STAMPS),place,$(PLACE_SCRIPTS) $(PNR_PLACE_HOOK),$(PNR_EXE))
 
 $(TILE_BUILD)/1_synth.v: $(TILE_SYNTH_STAMP)
@@ -194,7 +194,7 @@ grad-image: $(GRAD_BUILD)/3_place.png
 GRAD_SYNTH_STAMP     := $(call stamp,$(GRAD_STAMPS),synth,$(GRAD_SOURCES) $(GRAD_SDC) $(SYNTH_SCRIPT),attn_grad $(SYNTH_STAMPED))
 GRAD_UNITS_STAMP     := $(call stamp,$(GRAD_STAMPS),units,$(GRAD_SOURCES) $(GRAD_SDC) $(SYNTH_SCRIPT),attn_grad $(SYNTH_STAMPED) by unit)
 GRAD_NETLIST_STAMP   := $(call stamp,$(GRAD_STAMPS),synth_odb,flow/attn_grad/config.mk,$(PNR_EXE))
-GRAD_FLOORPLAN_STAMP := $(call stamp,$(GRAD_STAMPS),floorplan,flow/attn_grad/config.mk $(FLOORPLAN_SCRIPTS),$(PNR_EXE))
+GRAD_FLOORPLAN_STAMP := $(call stamp,$(GRAD_STAMPS),floorplan,flow/attn_grad/config.mk $(FLOORPLAN_SCRIPTS) $(FLOW_SCRIPTS)/pdn_grad.tcl,$(PNR_EXE))
 GRAD_PLACE_STAMP     := $(call stamp,$(GRAD_STAMPS),place,$(PLACE_SCRIPTS) $(PNR_PLACE_HOOK),$(PNR_EXE))
 
 # The tile's views enter the block by content as well, because a copy or
