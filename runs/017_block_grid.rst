@@ -60,41 +60,41 @@ drop 0.53%. The last line and the check lines of its log:
 
 ::
 
-    N    /    A                   r    e    b    u    i    l    t                                  n    o         [    [    r    e    b    u    i    l    t    ]    ]         v    i    e    w         i    s         l    i    s    t    e    d    
-    N    /    A                   f    r    o    z    e    n                                       t    h    e         c    o    n    f    i    g    u    r    a    t    i    o    n         f    r    e    e    z    e    s         n    o    t    h    i    n    g    
-    P    A    S    S              l    o    c    k                                                 2         o    f         2         i    t    e    m    s         p    a    s    s    e    d    ,         0         s    
-    N    /    A                   a    n    t    e    n    n    a                                  t    h    e         k    i    t         h    a    s         n    o         a    n    t    e    n    n    a         r    u    l    e    s    
-    P    A    S    S              s    i    z    e                                                 2         o    f         2         i    t    e    m    s         p    a    s    s    e    d    ,         3    0         s    
-    P    A    S    S              s    t    r    u    c    t    u    r    e                        7         o    f         7         i    t    e    m    s         p    a    s    s    e    d    ,         3    1         s    
-    P    A    S    S              d    e    s    i    g    n                                       1    4         o    f         1    4         i    t    e    m    s         p    a    s    s    e    d    ,         4    9         s    
-    P    A    S    S              e    q    u    i    v                                            6         o    f         6         i    t    e    m    s         p    a    s    s    e    d    ,         7    1         s    
-    P    A    S    S              c    r    o    s    s    i    n    g    s                        6         o    f         6         i    t    e    m    s         p    a    s    s    e    d    ,         8    9         s    
-    P    A    S    S              p    a    r    a    s    i    t    i    c    s                   3         o    f         3         i    t    e    m    s         p    a    s    s    e    d    ,         1    1    0         s    
-    P    A    S    S              e    l    e    c    t    r    i    c    a    l                   1    9         o    f         1    9         i    t    e    m    s         p    a    s    s    e    d    ,         1    1    0         s    
-    P    A    S    S              s    l    a    c    k                                            4    8         o    f         4    8         i    t    e    m    s         p    a    s    s    e    d    ,         1    1    2         s    
-    P    A    S    S              c    o    r    n    e    r    s                                  1    1         o    f         1    1         i    t    e    m    s         p    a    s    s    e    d    ,         1    1    2         s    
-    P    A    S    S              g    r    i    d                                                 7         o    f         7         i    t    e    m    s         p    a    s    s    e    d    ,         1    8    6         s    
-    P    A    S    S              c    l    o    c    k    s                                       1    6         o    f         1    6         i    t    e    m    s         p    a    s    s    e    d    ,         2    2    2         s    
-    P    A    S    S              c    o    n    s    t    r    a    i    n    e    d              1    9         o    f         1    9         i    t    e    m    s         p    a    s    s    e    d    ,         2    2    3         s    
-    P    A    S    S              p    l    a    c    e    m    e    n    t                        4         o    f         4         i    t    e    m    s         p    a    s    s    e    d    ,         2    2    4         s    
-    P    A    S    S              e    x    c    e    p    t    i    o    n    s                   3         o    f         3         i    t    e    m    s         p    a    s    s    e    d    ,         2    2    5         s    
-    P    A    S    S              s    d    c                                                      2    3         o    f         2    3         i    t    e    m    s         p    a    s    s    e    d    ,         2    2    5         s    
-    P    A    S    S              b    e    n    c    h                                            1    4         o    f         1    4         i    t    e    m    s         p    a    s    s    e    d    ,         3    4    0         s    
-    P    A    S    S              m    a    c    r    o    s                                       7         o    f         7         i    t    e    m    s         p    a    s    s    e    d    ,         3    6    1         s    
-    P    A    S    S              r    t    l                                                      6         o    f         6         i    t    e    m    s         p    a    s    s    e    d    ,         3    7    6         s    
-    P    A    S    S              p    o    w    e    r                                            4         o    f         4         i    t    e    m    s         p    a    s    s    e    d    ,         3    9    7         s    
-    P    A    S    S              l    v    s                                                      7         o    f         7         i    t    e    m    s         p    a    s    s    e    d    ,         5    1    8         s    
-    P    A    S    S              i    r                                                           2         o    f         2         i    t    e    m    s         p    a    s    s    e    d    ,         6    2    4         s    
-    P    A    S    S              c    o    v    e    r    a    g    e                             3         o    f         3         i    t    e    m    s         p    a    s    s    e    d    ,         6    9    2         s    
-    P    A    S    S              r    o    u    t    i    n    g                                  6         o    f         6         i    t    e    m    s         p    a    s    s    e    d    ,         7    0    7         s    
-    P    A    S    S              g    a    t    e    s    i    m                                  2    0         o    f         2    0         i    t    e    m    s         p    a    s    s    e    d    ,         8    2    3         s    
-    P    A    S    S              m    u    t    a    n    t    s                                  2         o    f         2         i    t    e    m    s         p    a    s    s    e    d    ,         2    6    6    7         s    
-    P    A    S    S              d    r    c                                                      3         o    f         3         i    t    e    m    s         p    a    s    s    e    d    ,         3    9    9    7         s    
-    O    P    E    N              l    e    v    e    l    s                                       0         o    f         1         i    t    e    m    s         p    a    s    s    e    d    ,         0         s    
-    P    A    S    S              g    o    a    l    s                                            1         o    f         1         i    t    e    m    s         p    a    s    s    e    d    ,         0         s    
-    N    /    A                   f    a    u    l    t    s                                       n    o         [    [    f    a    u    l    t    ]    ]         i    s         l    i    s    t    e    d         f    o    r         t    h    i    s         r    u    n    
-    E    R    R    O    R         r    e    c    o    r    d                                       0         o    f         1         i    t    e    m    s         p    a    s    s    e    d    ,         0         s    
-    S    I    G    N    O    F    F         F    A    I    L         a    t    t    n    _    g    r    a    d         (    n    o    t         s    i    g    n    e    d         o    f    f    )    :         2    8         p    a    s    s    e    d    ;         f    a    i    l    e    d    :         r    e    c    o    r    d    ;         o    p    e    n    :         l    e    v    e    l    s    ;         n    o    t         a    p    p    l    i    c    a    b    l    e    :         f    r    o    z    e    n    ,         a    n    t    e    n    n    a    ,         r    e    b    u    i    l    t    ,         f    a    u    l    t    s    
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 30 s
+    PASS  structure    7 of 7 items passed, 31 s
+    PASS  design       14 of 14 items passed, 49 s
+    PASS  equiv        6 of 6 items passed, 71 s
+    PASS  crossings    6 of 6 items passed, 89 s
+    PASS  parasitics   3 of 3 items passed, 110 s
+    PASS  electrical   19 of 19 items passed, 110 s
+    PASS  slack        48 of 48 items passed, 112 s
+    PASS  corners      11 of 11 items passed, 112 s
+    PASS  grid         7 of 7 items passed, 186 s
+    PASS  clocks       16 of 16 items passed, 222 s
+    PASS  constrained  19 of 19 items passed, 223 s
+    PASS  placement    4 of 4 items passed, 224 s
+    PASS  exceptions   3 of 3 items passed, 225 s
+    PASS  sdc          23 of 23 items passed, 225 s
+    PASS  bench        14 of 14 items passed, 340 s
+    PASS  macros       7 of 7 items passed, 361 s
+    PASS  rtl          6 of 6 items passed, 376 s
+    PASS  power        4 of 4 items passed, 397 s
+    PASS  lvs          7 of 7 items passed, 518 s
+    PASS  ir           2 of 2 items passed, 624 s
+    PASS  coverage     3 of 3 items passed, 692 s
+    PASS  routing      6 of 6 items passed, 707 s
+    PASS  gatesim      20 of 20 items passed, 823 s
+    PASS  mutants      2 of 2 items passed, 2667 s
+    PASS  drc          3 of 3 items passed, 3997 s
+    OPEN  levels       0 of 1 items passed, 0 s
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL attn_grad (not signed off): 28 passed; failed: record; open: levels; not applicable: frozen, antenna, rebuilt, faults
 
 4 Not checked
 =============
