@@ -5,6 +5,8 @@
 HANDOFF        ?= $(BUILD)/handoff
 SIGNOFF_LOGS   ?= $(BUILD)/signoff_logs
 SIGNOFF_JOBS   ?= 4
+# --record writes each level's figures to runs/signoff.csv
+SIGNOFF_FLAGS  ?=
 
 # -----------------------------------------------------------------------------
 # Hand-off views
@@ -49,8 +51,8 @@ signoff:
 	  case $$step in \
 	    tile-layout)  command="$(MAKE) --no-print-directory signoff-tile-layout" ;; \
 	    grad-layout)  command="$(MAKE) --no-print-directory signoff-grad-layout" ;; \
-	    tile-signoff) command="$(SIGNOFF) run signoff/attn_tile.toml -j $(SIGNOFF_JOBS)" ;; \
-	    grad-signoff) command="$(SIGNOFF) run signoff/attn_grad.toml -j $(SIGNOFF_JOBS)" ;; \
+	    tile-signoff) command="$(SIGNOFF) run signoff/attn_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" ;; \
+	    grad-signoff) command="$(SIGNOFF) run signoff/attn_grad.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)" ;; \
 	    *)            command="$(MAKE) --no-print-directory $$step" ;; \
 	  esac; \
 	  if $$command > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
