@@ -51,6 +51,17 @@ puts $summary "setup_wns_ps [sta::format_time [sta::worst_slack_cmd max] 3]"
 puts $summary "setup_tns_ps [sta::format_time [sta::total_negative_slack_cmd max] 3]"
 puts $summary "hold_wns_ps [sta::format_time [sta::worst_slack_cmd min] 3]"
 puts $summary "hold_tns_ps [sta::format_time [sta::total_negative_slack_cmd min] 3]"
+
+# Port delays count from the register nearest the mean clock arrival that
+# the constraints picked, which differs between the flat and the view
+# session because the views hide the tiles' registers
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+    set clock [lindex [split $key ,] 0]
+    set pin $::clock_arrival::chosen($key)
+    set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+    puts $summary "reference_$clock [get_full_name $pin]"
+    puts $summary "reference_${clock}_ps [format %.1f $arrival]"
+}
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $out.setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $out.hold.rpt
 
@@ -85,9 +96,21 @@ proc through_slack {pin side} {
     return $slack
 }
 
+# Worst slack of the paths that a search through the pin finds
+proc path_slack {pin side} {
+    set slack 1e30
+    foreach path [find_timing_paths -through $pin -path_delay $side -group_path_count 1] {
+        set value [get_property $path slack]
+        if {$value < $slack} {
+            set slack $value
+        }
+    }
+    return $slack
+}
+
 # The clock pin carries no data path, and supply pins, which a view may
 # list as inputs, are left unconnected in the netlist
-set table [open $out.ports w]
+set signal_pins {}
 set skipped 0
 foreach tile $tiles {
     foreach pin [get_pins -of_objects $tile] {
@@ -95,12 +118,40 @@ foreach tile $tiles {
             incr skipped
             continue
         }
-        puts $table [format "%s %s %.3f %.3f" [get_full_name $pin] [get_property $pin direction] \
-                         [through_slack $pin max] [through_slack $pin min]]
+        lappend signal_pins $pin
     }
 }
-close $table
 puts $summary "skipped_pins $skipped"
+
+# Every 97th signal pin by name is also searched path by path
+set signal_pins [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $signal_pins]
+set sample {}
+for {set index 0} {$index < [llength $signal_pins]} {incr index 97} {
+    lappend sample [lindex $signal_pins $index]
+}
+
+# With reconvergence pessimism removal on, a pin's slack property inside
+# the tile read up to 34 ps above the worst path through the pin, so the
+# table of every pin is taken with it off, where the two agree. The
+# sample is searched both ways.
+set table [open $out.sample w]
+foreach pin $sample {
+    puts $table [format "%s crpr %.3f %.3f" [get_full_name $pin] [path_slack $pin max] [path_slack $pin min]]
+}
+sta::set_crpr_enabled 0
+foreach pin $sample {
+    puts $table [format "%s path %.3f %.3f" [get_full_name $pin] [path_slack $pin max] [path_slack $pin min]]
+    puts $table [format "%s pin %.3f %.3f" [get_full_name $pin] [through_slack $pin max] [through_slack $pin min]]
+}
+close $table
+
+set table [open $out.ports w]
+foreach pin $signal_pins {
+    puts $table [format "%s %s %.3f %.3f" [get_full_name $pin] [get_property $pin direction] \
+                     [through_slack $pin max] [through_slack $pin min]]
+}
+close $table
+sta::set_crpr_enabled 1
 
 # -----------------------------------------------------------------------------
 # Clock arrivals
