@@ -111,12 +111,18 @@ CHECKS_SDCS    := $(wildcard constraints/attn_*_func.sdc)
 $(CHECKS_OUT)/flat_%.summary: $(CHECKS_SCRIPTS) $(CHECKS_SDCS) $(wildcard $(CHECKS_NEEDS))
 	@mkdir -p $(@D)
 	@echo "timing session $(notdir $(basename $@))"
-	@$(call checks_session,scripts/timing/block.tcl,$*,$(@D)/flat_$*,CHECK_VIEW=flat)
+	@$(call checks_session,scripts/timing/block.tcl,$*,$(@D)/flat_$*,CHECK_VIEW=flat CHECK_TABLES=0)
 
 $(CHECKS_OUT)/model_%.summary: $(CHECKS_SCRIPTS) $(CHECKS_SDCS) $(wildcard $(CHECKS_NEEDS) $(call checks_tile_view,SS) $(call checks_tile_view,TT) $(call checks_tile_view,FF))
 	@mkdir -p $(@D)
 	@echo "timing session $(notdir $(basename $@))"
 	@$(call checks_session,scripts/timing/block.tcl,$*,$(@D)/model_$*,CHECK_VIEW=model CHECK_TILE_LIB=$(call checks_tile_view,$*))
+
+# Flat again, with the port delays counted from the views' reference registers
+$(CHECKS_OUT)/pins_%.summary: $(CHECKS_OUT)/model_%.summary $(CHECKS_SCRIPTS) $(CHECKS_SDCS) $(wildcard $(CHECKS_NEEDS))
+	@mkdir -p $(@D)
+	@echo "timing session $(notdir $(basename $@))"
+	@$(call checks_session,scripts/timing/block.tcl,$*,$(@D)/pins_$*,CHECK_VIEW=flat CHECK_REFERENCE=$<)
 
 $(CHECKS_OUT)/tile_%.summary: $(CHECKS_SCRIPTS) $(CHECKS_SDCS) $(wildcard $(CHECKS_NEEDS))
 	@mkdir -p $(@D)
@@ -126,6 +132,7 @@ $(CHECKS_OUT)/tile_%.summary: $(CHECKS_SCRIPTS) $(CHECKS_SDCS) $(wildcard $(CHEC
 CHECKS_FLAT  := $(foreach corner,$(CHECKS_CORNERS),$(CHECKS_OUT)/flat_$(corner).summary)
 CHECKS_MODEL := $(foreach corner,$(CHECKS_CORNERS),$(CHECKS_OUT)/model_$(corner).summary)
 CHECKS_TILE  := $(foreach corner,$(CHECKS_CORNERS),$(CHECKS_OUT)/tile_$(corner).summary)
+CHECKS_PINS  := $(foreach corner,$(CHECKS_CORNERS),$(CHECKS_OUT)/pins_$(corner).summary)
 
 # -----------------------------------------------------------------------------
 # Checks
@@ -142,8 +149,9 @@ flat-timing:
 model-compare:
 	@$(CHECKS_PREPARE)
 	$(call checks_need,model-compare,$(CHECKS_NEEDS) $(foreach corner,$(CHECKS_CORNERS),$(call checks_tile_view,$(corner))))
-	$(MAKE) --no-print-directory -j$(CHECKS_JOBS) $(CHECKS_FLAT) $(CHECKS_MODEL)
-	tclsh scripts/timing/compare.tcl $(CHECKS_AGREE_PS) $(foreach corner,$(CHECKS_CORNERS),$(CHECKS_OUT)/flat_$(corner) $(CHECKS_OUT)/model_$(corner))
+	$(MAKE) --no-print-directory -j$(CHECKS_JOBS) $(CHECKS_FLAT) $(CHECKS_PINS) $(CHECKS_MODEL)
+	tclsh scripts/timing/compare.tcl $(CHECKS_AGREE_PS) \
+	  $(foreach corner,$(CHECKS_CORNERS),$(CHECKS_OUT)/flat_$(corner) $(CHECKS_OUT)/pins_$(corner) $(CHECKS_OUT)/model_$(corner))
 
 clock-check:
 	@$(CHECKS_PREPARE)

@@ -36,8 +36,42 @@ if {$view eq "flat"} {
     }
 }
 
+# With CHECK_REFERENCE, port delays count from the registers that the
+# views' session picked (reference_CLOCK lines of its summary) instead of
+# the register nearest this session's mean, so that port paths differ
+# between the sessions only by the tile views
+set sdc $::env(CHECK_SDC)
+if {[info exists ::env(CHECK_REFERENCE)] && $::env(CHECK_REFERENCE) ne ""} {
+    set channel [open $::env(CHECK_REFERENCE)]
+    set references {}
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^reference_(\S+) (\S+)$} $line -> clock name] && ![string match *_ps $clock]} {
+            dict set references $clock $name
+        }
+    }
+    close $channel
+    set channel [open $sdc]
+    set text [read $channel]
+    close $channel
+    dict for {clock name} $references {
+        set pattern [string map {[ \\[ ] \\]} $name]
+        set call "\[at_mean_arrival $clock\]"
+        if {[string first $call $text] < 0} {
+            error "no port delay of $clock counts from its mean arrival in $sdc"
+        }
+        set text [string map [list $call "\[list -clock $clock -reference_pin \[get_pins {$pattern}\]\]"] $text]
+    }
+    if {![dict size $references]} {
+        error "no port reference in $::env(CHECK_REFERENCE)"
+    }
+    set sdc $out.sdc
+    set channel [open $sdc w]
+    puts -nonewline $channel $text
+    close $channel
+}
+
 set ::clock_tree_built $::env(CHECK_TREE)
-read_sdc $::env(CHECK_SDC)
+read_sdc $sdc
 
 # -----------------------------------------------------------------------------
 # Slack
@@ -55,15 +89,18 @@ puts $summary "hold_tns_ps [sta::format_time [sta::total_negative_slack_cmd min]
 # Port delays count from the register nearest the mean clock arrival that
 # the constraints picked, which differs between the flat and the view
 # session because the views hide the tiles' registers
-foreach key [lsort [array names ::clock_arrival::chosen]] {
-    set clock [lindex [split $key ,] 0]
-    set pin $::clock_arrival::chosen($key)
+if {![info exists references]} {
+    set references {}
+    foreach key [array names ::clock_arrival::chosen] {
+        dict set references [lindex [split $key ,] 0] [get_full_name $::clock_arrival::chosen($key)]
+    }
+}
+foreach clock [lsort [dict keys $references]] {
+    set pin [get_pins [string map {[ \\[ ] \\]} [dict get $references $clock]]]
     set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
     puts $summary "reference_$clock [get_full_name $pin]"
     puts $summary "reference_${clock}_ps [format %.1f $arrival]"
 }
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $out.setup.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $out.hold.rpt
 
 # -----------------------------------------------------------------------------
 # Slack through every tile pin
@@ -108,50 +145,53 @@ proc path_slack {pin side} {
     return $slack
 }
 
-# The clock pin carries no data path, and supply pins, which a view may
-# list as inputs, are left unconnected in the netlist
-set signal_pins {}
-set skipped 0
-foreach tile $tiles {
-    foreach pin [get_pins -of_objects $tile] {
-        if {[$pin port_name] eq "clk" || [$pin is_pwr_gnd] || [$pin net] eq "NULL" || [$pin net] eq ""} {
-            incr skipped
-            continue
+# CHECK_TABLES 0 leaves the tables out where only slack and arrivals are read
+if {![info exists ::env(CHECK_TABLES)] || $::env(CHECK_TABLES)} {
+    # The clock pin carries no data path, and supply pins, which a view may
+    # list as inputs, are left unconnected in the netlist
+    set signal_pins {}
+    set skipped 0
+    foreach tile $tiles {
+        foreach pin [get_pins -of_objects $tile] {
+            if {[$pin port_name] eq "clk" || [$pin is_pwr_gnd] || [$pin net] eq "NULL" || [$pin net] eq ""} {
+                incr skipped
+                continue
+            }
+            lappend signal_pins $pin
         }
-        lappend signal_pins $pin
     }
-}
-puts $summary "skipped_pins $skipped"
+    puts $summary "skipped_pins $skipped"
 
-# Every 97th signal pin by name is also searched path by path
-set signal_pins [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $signal_pins]
-set sample {}
-for {set index 0} {$index < [llength $signal_pins]} {incr index 97} {
-    lappend sample [lindex $signal_pins $index]
-}
+    # Every 97th signal pin by name is also searched path by path
+    set signal_pins [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $signal_pins]
+    set sample {}
+    for {set index 0} {$index < [llength $signal_pins]} {incr index 97} {
+        lappend sample [lindex $signal_pins $index]
+    }
 
-# With reconvergence pessimism removal on, a pin's slack property inside
-# the tile read up to 34 ps above the worst path through the pin, so the
-# table of every pin is taken with it off, where the two agree. The
-# sample is searched both ways.
-set table [open $out.sample w]
-foreach pin $sample {
-    puts $table [format "%s crpr %.3f %.3f" [get_full_name $pin] [path_slack $pin max] [path_slack $pin min]]
-}
-sta::set_crpr_enabled 0
-foreach pin $sample {
-    puts $table [format "%s path %.3f %.3f" [get_full_name $pin] [path_slack $pin max] [path_slack $pin min]]
-    puts $table [format "%s pin %.3f %.3f" [get_full_name $pin] [through_slack $pin max] [through_slack $pin min]]
-}
-close $table
+    # With reconvergence pessimism removal on, a pin's slack property inside
+    # the tile read up to 34 ps above the worst path through the pin, so the
+    # table of every pin is taken with it off, where the two agree. The
+    # sample is searched both ways.
+    set table [open $out.sample w]
+    foreach pin $sample {
+        puts $table [format "%s crpr %.3f %.3f" [get_full_name $pin] [path_slack $pin max] [path_slack $pin min]]
+    }
+    sta::set_crpr_enabled 0
+    foreach pin $sample {
+        puts $table [format "%s path %.3f %.3f" [get_full_name $pin] [path_slack $pin max] [path_slack $pin min]]
+        puts $table [format "%s pin %.3f %.3f" [get_full_name $pin] [through_slack $pin max] [through_slack $pin min]]
+    }
+    close $table
 
-set table [open $out.ports w]
-foreach pin $signal_pins {
-    puts $table [format "%s %s %.3f %.3f" [get_full_name $pin] [get_property $pin direction] \
-                     [through_slack $pin max] [through_slack $pin min]]
+    set table [open $out.ports w]
+    foreach pin $signal_pins {
+        puts $table [format "%s %s %.3f %.3f" [get_full_name $pin] [get_property $pin direction] \
+                         [through_slack $pin max] [through_slack $pin min]]
+    }
+    close $table
+    sta::set_crpr_enabled 1
 }
-close $table
-sta::set_crpr_enabled 1
 
 # -----------------------------------------------------------------------------
 # Clock arrivals

@@ -115,10 +115,11 @@ proc sample_kind {sample kind} {
 }
 
 puts [format "%-8s %-7s %6s %-6s %11s  %s" Corner Table Pins Check Difference "Worst pin"]
-foreach {flat model} [lrange $argv 1 end] {
+foreach {own flat model} [lrange $argv 1 end] {
+    set own_summary [read_summary $own.summary]
     set flat_summary [read_summary $flat.summary]
     set model_summary [read_summary $model.summary]
-    if {![dict size $flat_summary] || ![dict size $model_summary]} continue
+    if {![dict size $own_summary] || ![dict size $flat_summary] || ![dict size $model_summary]} continue
     set corner [dict get $flat_summary corner]
     set flat_ports [read_ports $flat]
     set model_ports [read_ports $model]
@@ -132,14 +133,21 @@ foreach {flat model} [lrange $argv 1 end] {
         fail "$corner: flat has [dict size $flat_sample] sampled pins, the views [dict size $model_sample]"
         continue
     }
+
+    # Flat port delays count from the views' reference registers; the
+    # flat session's own choice is shown beside them
     foreach clock {clk cfg_clk} {
-        foreach side {flat views} summary [list $flat_summary $model_summary] {
-            if {![dict exists $summary reference_$clock]} {
+        foreach side {own flat views} summary [list $own_summary $flat_summary $model_summary] {
+            if {![dict exists $summary reference_$clock] || ![dict exists $summary reference_${clock}_ps]} {
                 fail "$corner: the $side summary names no port reference for $clock"
                 continue
             }
             puts [format "%-8s reference %-7s %-5s %8.1f ps  %s" $corner $clock $side \
                       [dict get $summary reference_${clock}_ps] [dict get $summary reference_$clock]]
+        }
+        if {[dict exists $flat_summary reference_$clock] && [dict exists $model_summary reference_$clock]
+            && [dict get $flat_summary reference_$clock] ne [dict get $model_summary reference_$clock]} {
+            fail "$corner: flat port delays of $clock count from another register than the views'"
         }
     }
     check_sample $corner flat $flat_sample
@@ -159,7 +167,7 @@ foreach {flat model} [lrange $argv 1 end] {
         }
     }
 }
-if {[llength $argv] != 7} {
-    fail "expected three corners of flat and view tables"
+if {[llength $argv] != 10} {
+    fail "expected three corners of flat, flat pin and view sessions"
 }
 finish model-compare
