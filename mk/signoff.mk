@@ -41,8 +41,8 @@ SIGNOFF_STEPS := tile-layout tile-signoff grad-layout grad-signoff handoff \
                  tile-check grad-check checks-sim checks lanes2
 
 .PHONY: signoff signoff-tile-layout signoff-grad-layout
-signoff-tile-layout: tile-final tile-handoff
-signoff-grad-layout: grad-final grad-gds
+signoff-tile-layout: tile-final tile-handoff $(TILE_BUILD)/3_place.def
+signoff-grad-layout: grad-final grad-gds $(GRAD_BUILD)/3_place.def
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
