@@ -593,9 +593,12 @@ Block run          Content
 
 The tile testbench drives the tile ports as the top does, with runs
 ``stream``, ``short``, ``dropout``, ``no_row``, ``special``, ``reset``,
-``idle`` and ``stall``. The ``workload`` run prints the rate while keys
-stream (``scores_per_kcycle``, 750.0 in the bench runs of this commit) and
-over whole passes (``pass_scores_per_kcycle``, 683.3), and the times of a
+``idle`` and ``stall``. In every run, once the tile has seen 32 edges with
+``kin_wake`` and ``kin_reset`` low and no beat, ``kout_kv`` and ``kout_acc``
+must hold still, because the stream registers are then without a clock.
+The ``workload`` run prints the rate while keys stream
+(``scores_per_kcycle``, 750.0 in the bench runs of this commit) and over
+whole passes (``pass_scores_per_kcycle``, 683.3), and the times of a
 full-load and an idle window for the power checks.
 
 Both levels are signed off by the sign-off command. The project's own

@@ -9,6 +9,7 @@ module attn_tile_tb;
 
   localparam int TILE_LATENCY = 5;
   localparam int HISTORY      = 16;
+  localparam int QUIET_EDGES  = 32;
 
   // ===========================================================================
   // Clock and ports
@@ -161,6 +162,11 @@ module attn_tile_tb;
   int          driven_beat = -1;
   int          pass_count = 0;
 
+  // Edges in a row with wake and reset low and no beat on kin
+  int           quiet_edges = 0;
+  logic [63:0]  kout_kv_held = '0;
+  logic [127:0] kout_acc_held = '0;
+
   // dS chain traffic from the east: none, light, or eleven slots in every sixteen
   int          chain_load = 0;
   int          chain_slot = 0;
@@ -296,6 +302,12 @@ module attn_tile_tb;
     if (kin_reset === 1'b1) begin
       reset_edge = cycle;
     end
+    if ({kin_reset, kin_wake, kin_kv_valid, kin_acc_valid, kin_load} === 5'b00000) begin
+      quiet_edges++;
+    end
+    else begin
+      quiet_edges = 0;
+    end
 
     // The feed entry driven before this edge carries the beat number
     if (kin_reset !== 1'b1 && current != null && (kin_kv_valid === 1'b1 || kin_acc_valid === 1'b1)
@@ -400,6 +412,20 @@ module attn_tile_tb;
                  $sformatf("own dS of pass %0d key %0d", value.pass, value.key));
   endfunction
 
+  // The stream registers load kin_kv and the lane results at every edge of
+  // the gated clock, so outputs that move while the tile is idle show a root
+  // gate left open. Noise on kin_kv keeps the check sharp.
+  function automatic void check_gated();
+    string what;
+    if (checking && quiet_edges >= QUIET_EDGES) begin
+      what = $sformatf(" %0d edges into idle, root clock gate", quiet_edges);
+      expect_equal(kout_kv, kout_kv_held, {"kout_kv", what});
+      expect_equal(kout_acc, kout_acc_held, {"kout_acc", what});
+    end
+    kout_kv_held = kout_kv;
+    kout_acc_held = kout_acc;
+  endfunction
+
   function automatic void drive_inputs();
     feed_t entry;
     if (feed.size() > 0) begin
@@ -443,6 +469,7 @@ module attn_tile_tb;
     check_stream();
     check_chains();
     check_ds_chain();
+    check_gated();
     sample_inputs();
   end
 
