@@ -32,7 +32,7 @@
   "reset": {"port": "kin_reset", "active": "high", "sync": true},
   "bench": {"top": "attn_tile_tb", "files": ["model/attn_model_pkg.sv", "tb/attn_tb_pkg.sv", "tb/attn_tile_tb.sv"], "inc": [],
             "data": [], "seconds": null,
-            "plusargs": ["+test=stream", "+test=short", "+test=dropout", "+test=no_row", "+test=special", "+test=reset", "+test=idle", "+test=stall"]},
+            "plusargs": ["+test=stream", "+test=short", "+test=dropout", "+test=no_row", "+test=special", "+test=reset", "+test=idle", "+test=stall", "+test=flush"]},
   "spec": "doc/specification.rst",
   "model": "model/attn_model_pkg.sv",
   "macros": [],

@@ -593,10 +593,12 @@ Block run          Content
 
 The tile testbench drives the tile ports as the top does, with runs
 ``stream``, ``short``, ``dropout``, ``no_row``, ``special``, ``reset``,
-``idle`` and ``stall``. In every run, once the tile has seen 32 edges with
-``kin_wake`` and ``kin_reset`` low and no beat, ``kout_kv`` and ``kout_acc``
-must hold still, because the stream registers are then without a clock.
-The ``workload`` run prints the rate while keys stream
+``idle``, ``stall`` and ``flush``. In ``flush`` L is -0 or a negative
+subnormal, and D places one key's dS on a rounding tie, so a b of one unit
+instead of zero would change dS. In every run, once the tile has seen 32
+edges with ``kin_wake`` and ``kin_reset`` low and no beat, ``kout_kv`` and
+``kout_acc`` must hold still, because the stream registers are then without
+a clock. The ``workload`` run prints the rate while keys stream
 (``scores_per_kcycle``, 750.0 in the bench runs of this commit) and over
 whole passes (``pass_scores_per_kcycle``, 683.3), and the times of a
 full-load and an idle window for the power checks.

@@ -10,7 +10,7 @@ BENCH_PIN     := taskset -c $(BENCH_CPUS)
 
 # Runs, one plusargs string each, as listed in the design files
 TILE_RUNS := +test=stream +test=short +test=dropout +test=no_row +test=special \
-             +test=reset +test=idle +test=stall
+             +test=reset +test=idle +test=stall +test=flush
 GRAD_RUNS := +test=workload +test=stall +test=dropout +test=special +test=rows \
              +test=core_reset +test=start_reset +test=cfg_reset +test=registers +test=idle
 

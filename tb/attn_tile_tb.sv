@@ -688,6 +688,61 @@ module attn_tile_tb;
     run_pass(pass, 0, 2);
   endtask
 
+  // D for which key 0's dS changes when x moves up by one unit of 2^-24.
+  // An L of -2^-24 gives b = -1 exactly, so the model supplies both sides.
+  function automatic logic [31:0] tie_difference(input logic [31:0] scale, input logic [31:0] s,
+                                                 input logic [31:0] l);
+    logic [31:0] probability;
+    logic [31:0] probability_up;
+    real         estimate;
+    logic [31:0] t;
+    probability = exp2_p(scale, s, l);
+    probability_up = exp2_p(scale, s, 32'hB3800000);
+    if (probability[30:23] != 8'd127 || probability_up == probability) begin
+      fail($sformatf("flush: p %h and %h for s %h leave no tie to place", probability,
+                     probability_up, s));
+      return 32'hBF000000;
+    end
+
+    // t near (1 + 2^-8) / p, then stepped onto the tie between 1 and 1 + 2^-7
+    estimate = 1.00390625 / (1.0 + real'(probability[22:0]) / 8388608.0);
+    t = {1'b0, 8'd126, 23'($rtoi((2.0 * estimate - 1.0) * 8388608.0) - 64)};
+    repeat (128) begin
+      if (bf16_mul(probability, t) != bf16_mul(probability_up, t)) begin
+        return {1'b1, t[30:0]};
+      end
+      t++;
+    end
+    fail($sformatf("flush: no D splits p %h from %h", probability, probability_up));
+    return 32'hBF000000;
+  endfunction
+
+  // L of -0 or a negative subnormal counts as zero, so b is 0 and not -1.
+  // SCALE just below 1 and 0 < s < 1 leave the six dropped bits of a all
+  // set, and D puts key 0's dS on a rounding tie, where a carry into x shows.
+  task automatic run_flush();
+    logic [31:0]  zeros [3] = '{32'h80000000, 32'h807FFFFF, 32'h00000000};
+    pass_params_t params;
+    attn_tb_pass  pass;
+    logic [511:0] q;
+    logic [511:0] k;
+    logic [31:0]  d;
+    chain_load = 1;
+    foreach (zeros[index]) begin
+      params = random_params(4, 12);
+      params.scale = 32'h3F7FFFFF;
+      pass = make_pass(params, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN);
+      q = pass.model.q[position];
+      q[7:0] = 8'h38;
+      k = '0;
+      k[7:0] = {1'b0, 4'($urandom_range(6, 1)), 3'($urandom)};
+      d = tie_difference(params.scale, dot_fp32(q, k), zeros[index]);
+      pass.set_row(position, q, pass.model.dout[position], zeros[index], d);
+      pass.set_key(0, k, '0);
+      run_pass(pass, 0, 2);
+    end
+  endtask
+
   // kin_reset while keys stream, while rows load and while dS waits to leave
   task automatic run_reset();
     attn_tb_pass pass;
@@ -797,6 +852,7 @@ module attn_tile_tb;
       "special": position = 9;
       "reset":   position = 2;
       "idle":    position = 11;
+      "flush":   position = 8;
       default:   position = 4;
     endcase
     void'($value$plusargs("position=%d", position));
@@ -827,6 +883,7 @@ module attn_tile_tb;
       "reset":   run_reset();
       "idle":    run_idle();
       "stall":   run_stall();
+      "flush":   run_flush();
       default:   fail($sformatf("unknown test %s", test_name));
     endcase
     clk_cycles(20);
