@@ -18,7 +18,7 @@ TILE_LIBS_fast     := $(call corner_libs,FF)
 
 # Stamps of the stages after placement
 TILE_CTS_STAMP     := $(call stamp,$(TILE_STAMPS),cts,$(TILE_CTS_SCRIPTS) $(TILE_SDC),$(PNR_EXE))
-TILE_SPEF_STAMP    := $(call stamp,$(TILE_STAMPS),spef,$(FLOW_SCRIPTS)/tile_spef.tcl,$(PNR_RUN) $(TILE_CORNERS) $(TILE_LIBS_slow) $(ASAP7)/rcx_patterns.rules)
+TILE_SPEF_STAMP    := $(call stamp,$(TILE_STAMPS),spef,$(FLOW_SCRIPTS)/tile_spef.tcl $(ASAP7)/setRC.tcl,openroad $(TILE_CORNERS) $(SLOW_LEFS) $(ASAP7)/rcx_patterns.rules)
 TILE_VIEWS_STAMP   := $(call stamp,$(TILE_STAMPS),views,$(TILE_SDC) $(FLOW_SCRIPTS)/tile_views.tcl,$(PNR_RUN) $(foreach corner,$(TILE_CORNERS),$(TILE_LIBS_$(corner))))
 TILE_LEF_STAMP     := $(call stamp,$(TILE_STAMPS),lef,$(FLOW_SCRIPTS)/tile_lef.tcl,$(PNR_RUN))
 TILE_PINS_STAMP    := $(call stamp,$(TILE_STAMPS),pins,$(FLOW_SCRIPTS)/tile_pins.tcl,$(SLOW_LEFS))
@@ -61,10 +61,11 @@ $(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/6_final.def
 TILE_SPEFS         := $(foreach corner,$(TILE_CORNERS),$(TILE_BUILD)/attn_tile_$(corner).spef)
 TILE_LIBS_OUT      := $(foreach corner,$(TILE_CORNERS),$(TILE_BUILD)/attn_tile_$(corner).lib)
 
-$(TILE_SPEFS) &: $(TILE_BUILD)/6_final.odb $(TILE_SPEF_STAMP)
-	$(FLOW_PIN) env FLOW_ODB=$< FLOW_LIBS="$(TILE_LIBS_slow)" FLOW_CORNERS="$(TILE_CORNERS)" \
-	  FLOW_SPEF_STEM=$(TILE_BUILD)/attn_tile FLOW_RCX=$(ASAP7)/rcx_patterns.rules \
-	  $(PNR_RUN) $(FLOW_SCRIPTS)/tile_spef.tcl > $(TILE_BUILD)/logs/6_spef.log 2>&1
+# The sign-off's extractor, so that the views agree with flat timing
+$(TILE_SPEFS) &: $(TILE_BUILD)/6_final.def $(TILE_SPEF_STAMP)
+	$(FLOW_PIN) env FLOW_DEF=$< FLOW_LEFS="$(SLOW_LEFS)" FLOW_CORNERS="$(TILE_CORNERS)" \
+	  FLOW_SPEF_STEM=$(TILE_BUILD)/attn_tile FLOW_RCX=$(ASAP7)/rcx_patterns.rules FLOW_SETRC=$(ASAP7)/setRC.tcl \
+	  openroad -exit -no_splash $(FLOW_SCRIPTS)/tile_spef.tcl > $(TILE_BUILD)/logs/6_spef.log 2>&1
 
 # One session a corner, so that no view takes another corner's delays
 $(TILE_BUILD)/attn_tile_%.lib: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/attn_tile_%.spef $(TILE_VIEWS_STAMP)

@@ -197,7 +197,7 @@ if {![info exists ::env(CHECK_TABLES)] || $::env(CHECK_TABLES)} {
 # Clock arrivals
 # -----------------------------------------------------------------------------
 
-if {$view eq "flat"} {
+if {$view eq "flat" && $sdc eq $::env(CHECK_SDC)} {
     source [file join [file dirname [info script]] arrivals.tcl]
     write_arrivals $out.arrivals
 }
