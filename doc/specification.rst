@@ -603,6 +603,16 @@ a clock. The ``workload`` run prints the rate while keys stream
 whole passes (``pass_scores_per_kcycle``, 683.3), and the times of a
 full-load and an idle window for the power checks.
 
+Some logic of the block cannot be seen at its ports, and the block
+testbench does not look for it. A tile whose root gate stays open moves its
+stream data for four more edges once it is idle, and that data reaches
+``key_out`` only while ``key_out_valid`` is low, so the gate is checked at
+the tile's ports by the tile testbench. The accumulate lanes decode
+subnormal dS and p' values, but section 2.4 makes both zero below 2^-126,
+so that decoding is never used. The dS collector is only ever given the
+row's arrival order, in which the value of position p reaches it 6 cycles
+ahead of the value of position p+1 for the same key.
+
 Both levels are signed off by the sign-off command. The project's own
 checks cover what the command does not measure:
 
