@@ -25,7 +25,11 @@ slacks after the tree are the flow's and their routed slacks sign-off's. Area is
 standard-cell area with taps, utilization is taken over the area open to
 cells, and cells are placed instances without taps and tiles. Run 013
 repeats run 012 from the floorplan with the supply grid of
-``013_block_ir.rst``; its slacks are sign-off's.
+``013_block_ir.rst``; its slacks are sign-off's. Run 018 is the second
+end-to-end run of ``make signoff`` at commit f64860c, with the frozen RTL
+and the tile of run 007 whose views were written from the sign-off's
+extraction. Its clock tree row is the flow's, its routed row the
+sign-off's, and its DRC is the detailed router's count.
 
 =====  ======  ==========  ======  =======  ======  ========  ===  =========  =====  ======  ===============================
 Run    Level   Stage       WNS     TNS      Hold    Overflow  DRC  Area um2   Util   Cells   Record
@@ -51,6 +55,8 @@ Run    Level   Stage       WNS     TNS      Hold    Overflow  DRC  Area um2   Ut
 012    block   clock tree  +89.0   0        +10.0   --        --   --         --     --      ``009_block_route.rst``
 012    block   routed      +99.6   0        +11.1   0%        0    2,167      72.9%  12,076  ``009_block_route.rst``
 013    block   routed      +70.0   0        +10.4   --        0    --         --     --      ``013_block_ir.rst``
+018    block   clock tree  +107.0  0        +10.0   --        --   --         --     --      ``018_end_to_end.rst``
+018    block   routed      +103.8  0        +8.9    --        0    2,207      --     12,547  ``018_end_to_end.rst``
 =====  ======  ==========  ======  =======  ======  ========  ===  =========  =====  ======  ===============================
 
 The synthesis slacks are the synthesis tool's own estimate of the layout.
@@ -62,7 +68,7 @@ top has 9,519 cells; the tile is unchanged there and places as in run 003.
 
 The placed layouts of runs 003 and 005 are drawn in
 ``attn_tile_place.png`` and ``attn_grad_place.png``, and the routed tile of
-run 007 in ``attn_tile_route.png``, and the routed block of run 012 in
+run 007 in ``attn_tile_route.png``, and the routed block of run 018 in
 ``attn_grad_route.png``.
 
 3 Other records
@@ -75,8 +81,10 @@ Record                        Content
 ============================  ==============================================================
 ``016_block_signoff.rst``      Block sign-off by groups on runs 012 and 013
 ``017_block_grid.rst``        Block grid with M6 and M7 straps: supply drop 0.53%
+``018_end_to_end.rst``        End-to-end sign-off: both levels SIGNOFF PASS, tile views
+                              within 4.4 ps of flat timing
 ``014_flat_timing.rst``        Flat timing and the tile views against it on runs 007 and 012
 ``015_idle_power.rst``        Idle power of the block against full load, 6.25% at TT
 ``rtl_freeze.rst``            RTL freeze at commit 3eff9b6, coverage of both levels
-``signoff.csv``               Main figures of the tile's recorded sign-off run
+``signoff.csv``               Main figures of both levels' recorded sign-off runs (run 018)
 ============================  ==============================================================

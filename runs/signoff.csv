@@ -5,19 +5,19 @@ attn_grad,bench_load_end_ns,6140.75
 attn_grad,bench_load_start_ns,2650.19
 attn_grad,bench_pass_scores_per_kcycle,683.3
 attn_grad,bench_scores_per_kcycle,750
-attn_grad,cell_area_um2,1831.06
+attn_grad,cell_area_um2,1830.65
 attn_grad,core_area_um2,107955
 attn_grad,die_area_um2,107955
 attn_grad,excepted_endpoints,984
 attn_grad,exceptions,28
-attn_grad,hold_slack_ns,0.011142
+attn_grad,hold_slack_ns,0.008882
 attn_grad,max_delays_ns,10.909
 attn_grad,period_ns,0.909
-attn_grad,power_mw,260.598
-attn_grad,setup_slack_ns,0.065373
-attn_grad,synth_cells,9520
+attn_grad,power_mw,260.582
+attn_grad,setup_slack_ns,0.10384
+attn_grad,synth_cells,9509
 attn_grad,timed_endpoints,16256
-attn_grad,wire_length_um,72513.5
+attn_grad,wire_length_um,74541.7
 attn_tile,cell_area_um2,5809.62
 attn_tile,core_area_um2,8099.48
 attn_tile,die_area_um2,8099.48
