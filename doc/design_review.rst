@@ -93,8 +93,8 @@ The findings are listed below in the order in which they were raised.
      - Serious
      - In-tile insertion near 200 ps, views written one corner a session
        without the clock driver, compared on the first placed tile.
-     - ``make model-compare`` on run 014: open, the comparison's flat side
-       reads pin slack instead of path slack (``signoff/pending``)
+     - ``make model-compare`` on run 018: within 4.4 ps at SS, 3.7 ps at
+       TT and 2.9 ps at FF, views written from the sign-off's extraction
    * - M1
      - A product of two E4M3 values needs a sign and a 36-bit magnitude.
      - Minor

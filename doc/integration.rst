@@ -13,21 +13,21 @@ The block is delivered as a hardened macro with a hardened tile inside
 it. ``make handoff`` builds every view under ``build/handoff/`` from a
 clean checkout, and the views are listed below.
 
-==========================  ===============================================================
-View                        Content
-==========================  ===============================================================
-``attn_tile.lef``           Tile abstract: outline, M4 signal pins, M5 power pins
-``attn_tile.gds``           Tile layout
+=====================================  =======================================================================
+View                                   Content
+=====================================  =======================================================================
+``attn_tile.lef``                      Tile abstract: outline, M4 signal pins, M5 power pins
+``attn_tile.gds``                      Tile layout
 ``attn_tile_{slow,typical,fast}.lib``  Tile timing views at SS, TT and FF, one corner a session
-``attn_tile.v``             Tile routed netlist
-``attn_tile_*.spef``        Tile parasitics at each corner
-``attn_tile_pins.csv``      Tile pin order: pin, direction, use, edge, layer, offset
-``attn_grad.gds``           Block layout with the twelve tile layouts merged
-``attn_grad.v``             Block routed netlist, tiles as instances of ``attn_tile``
-``attn_grad_*.spef``        Block parasitics at each corner
-``attn_grad_pins.csv``      Block pin order
-``*_func.sdc``, ``*_shift.sdc``  Constraints of each level in each mode
-==========================  ===============================================================
+``attn_tile.v``                        Tile routed netlist
+``attn_tile_*.spef``                   Tile parasitics at each corner, extracted as the sign-off extracts them
+``attn_tile_pins.csv``                 Tile pin order: pin, direction, use, edge, layer, offset
+``attn_grad.gds``                      Block layout with the twelve tile layouts merged
+``attn_grad.v``                        Block routed netlist, tiles as instances of ``attn_tile``
+``attn_grad.spef``                     Block parasitics from the router's extraction
+``attn_grad_pins.csv``                 Block pin order
+``*_func.sdc``, ``*_shift.sdc``        Constraints of each level in each mode
+=====================================  =======================================================================
 
 2 Placement in the core
 =======================
@@ -89,5 +89,9 @@ while the current pass still runs.
 6 Known limits
 ==============
 
-The block is not signed off as a whole. The open items are listed in
-``signoff/pending`` and summarized in the README.
+Both levels are signed off (run 018), and ``signoff/pending`` lists no open
+item. Port delays at the block's edge count from the register nearest the
+mean clock arrival. Timing on the tile views sees only the top's registers
+and picks a top register, which at SS arrives 7.8 ps before the register
+that flat timing picks (run 018). Port budgets at the chip level should
+allow for that difference.
