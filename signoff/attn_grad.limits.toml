@@ -102,3 +102,20 @@ load_ff = 10.0
 [[goal]]                            # twelve score elements per 16 cycles at four lanes
 figure = "bench_scores_per_kcycle"
 min    = 750
+
+# -----------------------------------------------------------------------------
+# Outline
+# -----------------------------------------------------------------------------
+
+# Twelve tile outlines at 68% to 70% utilization, with the top's west region,
+# eleven channels and the east strip as frozen (80.35 x 133.92 um).
+[[goal]]
+figure = "die_area_um2"
+min    = 106500
+max    = 109500
+
+[[goal]]                            # about 6:1
+figure = "aspect_ratio"
+value  = "width_um / height_um"
+min    = 5.7
+max    = 6.3

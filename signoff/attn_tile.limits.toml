@@ -28,3 +28,14 @@ name           = ["clk"]
 modes          = ["shift"]
 period_ns      = 10.0               # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.030]
+
+# -----------------------------------------------------------------------------
+# Outline
+# -----------------------------------------------------------------------------
+
+# 68% utilization of the frozen tile's placed cells and taps (5,587 um2) gives
+# an outline of 8,216 um2. The band allows from 68% to 70%.
+[[goal]]
+figure = "die_area_um2"
+min    = 7980
+max    = 8220
