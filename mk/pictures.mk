@@ -1,0 +1,25 @@
+# =============================================================================
+# pictures.mk      Layout pictures in runs/ from routed DEFs
+# =============================================================================
+
+# The pictures are generated and committed, so a changed script or a new
+# routed DEF calls for a new commit of them.
+PICTURE_SCRIPT := $(FLOW_SCRIPTS)/picture.tcl
+
+# $(call picture,DEF,LEFS,WIDTH,LOG) draws the routed DEF into $@
+picture = $(FLOW_PIN) env QT_QPA_PLATFORM=offscreen FLOW_DEF=$(1) FLOW_LEFS="$(SLOW_LEFS) $(2)" \
+            FLOW_PNG=$@ FLOW_PNG_WIDTH=$(3) openroad -exit -no_splash $(PICTURE_SCRIPT) > $(4) 2>&1
+
+.PHONY: pictures grad-readme-picture tile-route-picture
+pictures: grad-readme-picture tile-route-picture
+grad-readme-picture: runs/attn_grad_readme.png
+tile-route-picture: runs/attn_tile_route.png
+
+# The README's picture of the routed block, about 1600 by 290 pixels
+runs/attn_grad_readme.png: $(GRAD_BUILD)/6_final.def $(TILE_BUILD)/attn_tile.lef $(PICTURE_SCRIPT)
+	mkdir -p $(GRAD_BUILD)/logs
+	$(call picture,$<,$(TILE_BUILD)/attn_tile.lef,1600,$(GRAD_BUILD)/logs/readme_picture.log)
+
+runs/attn_tile_route.png: $(TILE_BUILD)/6_final.def $(PICTURE_SCRIPT)
+	mkdir -p $(TILE_BUILD)/logs
+	$(call picture,$<,,640,$(TILE_BUILD)/logs/route_picture.log)
