@@ -19,6 +19,7 @@ TILE_LIBS_fast     := $(call corner_libs,FF)
 # Stamps of the stages after placement
 TILE_CTS_STAMP     := $(call stamp,$(TILE_STAMPS),cts,$(TILE_CTS_SCRIPTS) $(TILE_SDC),$(PNR_EXE))
 TILE_SPEF_STAMP    := $(call stamp,$(TILE_STAMPS),spef,$(FLOW_SCRIPTS)/tile_spef.tcl $(ASAP7)/setRC.tcl,openroad $(TILE_CORNERS) $(SLOW_LEFS) $(ASAP7)/rcx_patterns.rules)
+TILE_ECO_STAMP     := $(call stamp,$(TILE_STAMPS),eco,$(ECO_SCRIPTS) $(TILE_SDC) $(ASAP7)/setRC.tcl,$(ECO_SETTINGS) $(TILE_LIBS_slow) $(TILE_LIBS_fast))
 TILE_VIEWS_STAMP   := $(call stamp,$(TILE_STAMPS),views,$(TILE_SDC) $(FLOW_SCRIPTS)/tile_views.tcl,$(PNR_RUN) $(foreach corner,$(TILE_CORNERS),$(TILE_LIBS_$(corner))))
 TILE_LEF_STAMP     := $(call stamp,$(TILE_STAMPS),lef,$(FLOW_SCRIPTS)/tile_lef.tcl,$(PNR_RUN))
 TILE_PINS_STAMP    := $(call stamp,$(TILE_STAMPS),pins,$(FLOW_SCRIPTS)/tile_pins.tcl,$(SLOW_LEFS))
@@ -27,10 +28,11 @@ TILE_PINS_STAMP    := $(call stamp,$(TILE_STAMPS),pins,$(FLOW_SCRIPTS)/tile_pins
 # Clock tree, routing and final database
 # -----------------------------------------------------------------------------
 
-.PHONY: tile-cts tile-grt tile-route tile-final tile-gds
+.PHONY: tile-cts tile-grt tile-route tile-eco tile-final tile-gds
 tile-cts: $(TILE_BUILD)/4_cts.odb
 tile-grt: $(TILE_BUILD)/5_1_grt.odb
-tile-route: $(TILE_BUILD)/5_route.odb
+tile-route: $(TILE_BUILD)/5_3_fillcell.odb
+tile-eco: $(TILE_BUILD)/5_route.odb
 tile-final: $(TILE_BUILD)/6_final.odb
 tile-gds: $(TILE_BUILD)/6_final.gds
 
@@ -40,8 +42,13 @@ $(TILE_BUILD)/4_cts.odb: $(TILE_BUILD)/3_place.odb $(TILE_CTS_STAMP)
 $(TILE_BUILD)/5_1_grt.odb: $(TILE_BUILD)/4_cts.odb
 	$(TILE_ORFS) do-5_1_grt
 
-$(TILE_BUILD)/5_route.odb: $(TILE_BUILD)/5_1_grt.odb
-	$(TILE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(TILE_BUILD)/5_3_fillcell.odb: $(TILE_BUILD)/5_1_grt.odb
+	$(TILE_ORFS) do-5_2_route do-5_3_fillcell
+
+# Timing ECO on the routed database, which the final stage takes
+$(TILE_BUILD)/5_route.odb: $(TILE_BUILD)/5_3_fillcell.odb $(TILE_ECO_STAMP)
+	$(call eco,$(TILE_BUILD),$(TILE_SDC),$(TILE_LIBS_slow),$(TILE_LIBS_fast))
+	$(TILE_ORFS) do-5_route.sdc
 
 # The final report writes the database, DEF and netlist before extraction
 $(TILE_BUILD)/6_final.odb: $(TILE_BUILD)/5_route.odb
