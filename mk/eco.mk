@@ -29,13 +29,15 @@ eco_session = $(FLOW_PIN) env FLOW_ODB=$(1)/$(2).odb FLOW_SDC=$(4) FLOW_LIBS_SLO
 
 # $(call eco,BUILD,SDC,SLOW_LIBS,FAST_LIBS,LEFS) takes the routed and filled
 # database to 5_route.odb, and the table of its figures before and after
-# to reports/5_4_eco.txt
+# to reports/5_4_eco.txt. An unchanged database is a copy that keeps its
+# date, so it is touched.
 define eco
 	mkdir -p $(1)/eco $(1)/reports
 	$(call def,$(1),5_3_fillcell)
 	$(call eco_spef,$(1),5_3_fillcell,$(5))
 	$(call eco_session,$(1),5_3_fillcell,before,$(2),$(3),$(4),FLOW_ODB_OUT=$(1)/5_route.odb) \
 	  > $(1)/logs/5_4_eco.log 2>&1
+	touch $(1)/5_route.odb
 	$(call def,$(1),5_route)
 	$(call eco_spef,$(1),5_route,$(5))
 	$(call eco_session,$(1),5_route,after,$(2),$(3),$(4),FLOW_ECO_BEFORE=$(1)/eco/before.txt FLOW_ECO_TABLE=$(1)/reports/5_4_eco.txt) \
