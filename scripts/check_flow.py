@@ -28,6 +28,9 @@ RULES = [
 ORPHANED = re.compile(r"\[WARNING STA-(3294|3158)\]")
 UNCONSTRAINED = re.compile(r"There (?:is|are) (\d+) (unconstrained endpoints?|output ports? missing set_output_delay)")
 DRC_COUNT = re.compile(r"(?:Total number of violations|Number of violations)\s*=\s*(\d+)")
+ECO_ROW = re.compile(r"^(.+?)\s{2,}(-?\d+(?:\.\d+)?)\s+(-?\d+(?:\.\d+)?)$")
+ECO_ROWS = ["Setup WNS, ps", "Hold WNS, ps", "Ends under the setup margin", "Ends under the hold margin",
+            "Router violations", "Cells without taps and fill"]
 UNROUTED = re.compile(r"(\d+) (?:nets? (?:are |is )?unrouted|unrouted nets?)", re.I)
 
 
@@ -154,6 +157,31 @@ def main():
                     failures.append(f"routing: {log.name}: {match.group(0)}")
     else:
         notes.append(f"not routed yet, last stage {reached}")
+
+    # Timing ECO, which the final stage takes: its table must be whole, and
+    # its slack after the ECO is judged as the routed slack is
+    if order.index(reached) >= order.index("final"):
+        table = build / "reports" / "5_4_eco.txt"
+        rows = {}
+        if table.exists():
+            for line in table.read_text().splitlines()[2:]:
+                found = ECO_ROW.match(line)
+                if not found:
+                    failures.append(f"eco: unread line in {table.name}: {line.strip()[:200]}")
+                    continue
+                rows[found.group(1)] = (found.group(2), found.group(3))
+        missing = [name for name in ECO_ROWS if name not in rows]
+        if missing:
+            failures.append(f"eco: {table} lacks {', '.join(missing) if rows else 'its table'}")
+        else:
+            for name, key in [("Setup WNS, ps", "setup_wns_ps"), ("Hold WNS, ps", "hold_wns_ps")]:
+                slack = float(rows[name][1])
+                if slack >= 0 or listed(pending, ["slack"]):
+                    notes.append(f"{key} {slack} after the ECO")
+                else:
+                    failures.append(f"slack: {key} {slack} after the ECO")
+            notes.append(f"ECO: {rows['Cells without taps and fill'][0]} cells before, "
+                         f"{rows['Cells without taps and fill'][1]} after")
 
     for note in notes:
         print(f"note {arguments.name}: {note}")
