@@ -1,34 +1,11 @@
 # =============================================================================
-# signoff.mk      Whole sign-off of both levels and hand-off views
+# signoff.mk      Whole sign-off of both levels
 # =============================================================================
 
-HANDOFF        ?= $(BUILD)/handoff
 SIGNOFF_LOGS   ?= $(BUILD)/signoff_logs
 SIGNOFF_JOBS   ?= 4
 # --record writes each level's figures to runs/signoff.csv
 SIGNOFF_FLAGS  ?=
-
-# -----------------------------------------------------------------------------
-# Hand-off views
-# -----------------------------------------------------------------------------
-
-$(GRAD_BUILD)/attn_grad_pins.csv: $(GRAD_BUILD)/6_final.def $(FLOW_SCRIPTS)/tile_pins.tcl
-	env FLOW_DEF=$< FLOW_LEFS="$(SLOW_LEFS) $(TILE_BUILD)/attn_tile.lef" FLOW_PINS=$@ \
-	  openroad -exit -no_splash $(FLOW_SCRIPTS)/tile_pins.tcl > $(GRAD_BUILD)/logs/6_pins.log 2>&1
-
-.PHONY: handoff
-handoff: tile-handoff grad-gds $(GRAD_BUILD)/attn_grad_pins.csv
-	mkdir -p $(HANDOFF)
-	cp $(TILE_BUILD)/attn_tile.lef $(TILE_BUILD)/attn_tile_*.lib $(TILE_BUILD)/attn_tile_*.spef \
-	   $(TILE_BUILD)/attn_tile_pins.csv $(HANDOFF)/
-	cp $(TILE_BUILD)/6_final.gds $(HANDOFF)/attn_tile.gds
-	cp $(TILE_BUILD)/6_final.v $(HANDOFF)/attn_tile.v
-	cp $(GRAD_BUILD)/6_final.gds $(HANDOFF)/attn_grad.gds
-	cp $(GRAD_BUILD)/6_final.v $(HANDOFF)/attn_grad.v
-	cp $(GRAD_BUILD)/6_final.spef $(HANDOFF)/attn_grad.spef
-	cp $(GRAD_BUILD)/attn_grad_pins.csv $(HANDOFF)/
-	cp constraints/*.sdc $(HANDOFF)/
-	ls -l $(HANDOFF)
 
 # -----------------------------------------------------------------------------
 # Whole sign-off
