@@ -9,89 +9,289 @@ Attention-Gradient Block: Integration Notes
 1 Deliverables
 ==============
 
-The block is delivered as a hardened macro with a hardened tile inside
-it. ``make handoff`` builds every view under ``build/handoff/`` from a
-clean checkout, and the views are listed below.
+The block is delivered as a hardened macro that contains twelve copies of
+a hardened tile, and the chip places it once per compute core. ``make
+handoff`` writes every view into ``build/handoff/``. It checks the timing
+views of both levels against their LEFs first and copies nothing if a
+check fails. Most views come from run 018. The block's abstract, timing
+views and parasitics were added later. They were written by ``make
+handoff`` at commit 0d68956 from run 018's layout, called the hand-off
+build below.
 
-=====================================  =======================================================================
-View                                   Content
-=====================================  =======================================================================
-``attn_tile.lef``                      Tile abstract: outline, M4 signal pins, M5 power pins
-``attn_tile.gds``                      Tile layout
-``attn_tile_{slow,typical,fast}.lib``  Tile timing views at SS, TT and FF, one corner a session
-``attn_tile.v``                        Tile routed netlist
-``attn_tile_*.spef``                   Tile parasitics at each corner, extracted as the sign-off extracts them
-``attn_tile_pins.csv``                 Tile pin order: pin, direction, use, edge, layer, offset
-``attn_grad.gds``                      Block layout with the twelve tile layouts merged
-``attn_grad.v``                        Block routed netlist, tiles as instances of ``attn_tile``
-``attn_grad.spef``                     Block parasitics from the router's extraction
-``attn_grad_pins.csv``                 Block pin order
-``*_func.sdc``, ``*_shift.sdc``        Constraints of each level in each mode
-=====================================  =======================================================================
+The views are listed below with their corner or mode and the build that
+made them. The corners SS, TT and FF are named ``slow``, ``typical`` and
+``fast`` in the file names, and the modes ``func`` and ``shift``.
 
-2 Placement in the core
-=======================
+================================  ==========================================================  ============  ==============
+View                              Content                                                     Corner, mode  Built by
+================================  ==========================================================  ============  ==============
+``attn_grad.lef``                 Block abstract: outline, signal pins, M9 power pins         --            hand-off build
+``attn_grad_<corner>.lib``        Block timing view, one corner a session                     SS, TT, FF;   hand-off build
+                                                                                              func
+``attn_grad_<corner>.spef``       Block parasitics, extracted as the sign-off extracts them   SS, TT, FF    hand-off build
+``attn_grad.gds``                 Block layout with the tile's layout merged                  --            run 018
+``attn_grad.v``                   Block routed netlist, tiles as instances of ``attn_tile``   --            run 018
+``attn_grad_pins.csv``            Block pin order: pin, direction, use, edge, layer, offset   --            run 018
+``attn_grad_<mode>.sdc``          Block constraints                                           func, shift   source
+``attn_tile.lef``                 Tile abstract: outline, M4 signal pins, M5 power pins       --            run 018
+``attn_tile_<corner>.lib``        Tile timing view, one corner a session                      SS, TT, FF;   run 018
+                                                                                              func
+``attn_tile_<corner>.spef``       Tile parasitics, extracted as the sign-off extracts them    SS, TT, FF    run 018
+``attn_tile.gds``                 Tile layout                                                 --            run 018
+``attn_tile.v``                   Tile routed netlist                                         --            run 018
+``attn_tile_pins.csv``            Tile pin order                                              --            run 018
+``attn_tile_<mode>.sdc``          Tile constraints                                            func, shift   source
+================================  ==========================================================  ============  ==============
 
-The block is 806.112 µm wide and 133.92 µm high (run 010). Its key stream,
-query load, dS, register and scan ports are on the west edge, ``key_out``
-and the clock scan outputs on the east edge, and ``clk`` on the north edge
-at x = 409.536 µm. The block routes signals up to M7, so the core's routing
-may cross it on M8 and above only where the block's own M8 and M9 straps
-leave room. M9 carries the block's power pins.
+The kit has one set of extraction rules, so the three SPEF files of a
+level hold the same values under the names of their corners. The block's
+SPEF equals the sign-off's own SPEF of run 018 at every corner apart from
+its date line, with 15,640 nets and 11.23 pF in all. The router's
+extraction, which earlier hand-offs delivered, held 15,642 nets and
+12.49 pF.
 
-Blocks of the chip can be chained east to west, with the ``key_out`` of
-one feeding the ``key_in`` of the next. ``key_out`` has no ready and its
-neighbour must accept every beat. The specification's output budget of
-340 ps leaves the neighbour 540 ps.
+The timing views are written in the functional mode, from the functional
+constraints without their port drivers, and hold only the ports' arcs.
+The checks of the hand-off build on the block's views gave the figures
+below. Every port of the LEF has a pin of the same direction in each
+view, and the clock-to-output range shrinks from SS to TT to FF at every
+output.
 
-3 Clocks and resets
-===================
+==========================================  =================  =================  =================
+Figure (hand-off build)                     SS                 TT                 FF
+==========================================  =================  =================  =================
+Pins, timing groups                         589, 1,172         589, 1,172         589, 1,172
+Ports with arcs                             585                585                585
+Clock to output, over the tables            217.8 to 949.6 ps  155.5 to 660.6 ps  119.5 to 497.7 ps
+``clk`` tree arcs, early to late            340.2 to 416.9 ps  260.0 to 320.0 ps  213.6 to 268.5 ps
+``cfg_clk`` tree arcs, early to late        97.1 to 107.5 ps   75.0 to 83.6 ps    62.5 to 70.1 ps
+==========================================  =================  =================  =================
 
-``clk`` must reach the north pin with the slew of a ``BUFx4_ASAP7_75t_R``
-driver or better. The block's own tree inserts about 370 to 400 ps at the
-slow corner (run 010) to its registers, and port budgets count from the
-mean arrival at them, so the core's tree should balance the block's
-``clk`` pin 380 ps earlier than the registers it talks to. ``cfg_clk`` is
-asynchronous to ``clk``.
+The four ports without arcs have none by design. ``reg_addr[1:0]`` select
+nothing (Attention-Gradient Block: Interface, section 7.1), and
+``scan_en`` and ``test_mode`` are held at 0 in the functional mode.
 
-``rst_n`` and ``cfg_rst_n`` may be asserted at any time and in any order.
-The behaviour of each reset alone is given in the interface document
-(Attention-Gradient Block: Interface, section 9).
+The GDS holds every cell that it uses (249 cells under ``attn_grad``),
+with the kit's cell names and its database unit of 0.25 nm.
 
-4 Power
+2 Placement
+===========
+
+The block is 806.112 µm wide and 133.92 µm high, 496 rows of 0.27 µm,
+so both its north and south edges lie on a ground rail. It was built and
+checked in R0 only. Its outline lies on the grid of 0.432 µm sites and
+0.27 µm rows, and it should be placed on that grid, so that its pins meet
+the chip's tracks. Its pins are listed below, with offsets from its
+south-west corner.
+
+=========================================  =====  =====  ================================  ==========
+Pins                                       Edge   Layer  Offset (µm)                       Pitch (µm)
+=========================================  =====  =====  ================================  ==========
+Every signal but those below (387 pins)    West   M4     y = 0.348 to 130.044              0.336
+``key_out_*``, ``scan_out`` (201 pins)     East   M4     y = 16.812 to 133.836             0.528
+``clk``                                    North  M7     x = 409.536                       --
+``VSS``, ``VDD`` (149 straps each)         --     M9     x = 2.3 and 5.0, full height      5.4 a rail
+=========================================  =====  =====  ================================  ==========
+
+Signal pins reach 0.192 µm into the outline. The east pins stand at the
+heights of tile 11's pins and the west pins do not, so two blocks chained
+east to west are joined by routing between them, never by abutment.
+
+The block routes signals up to M7 and its grid on M8 and M9, and its LEF
+obstructs every layer from M1 to M9 over the whole outline. The chip's
+signals must therefore route around the block, and only the kit's Pad
+layer above M9 is open. The M9 straps are 1.6 µm wide, VSS and VDD in turn
+every 2.7 µm, and they are the block's power pins. The LEF gives no halo.
+The channels between the tiles and the strip at the east end are
+placement keep-outs inside the block and ask nothing of the chip.
+
+3 Power
 =======
 
-The static IR-drop limit of 2% per rail is shared out as 0.5% inside the
-tile and 1.5% for the block's grid. The block's drop is computed with
-feed points on its M9 straps at a bump pitch that stands in for the
-chip's, and is stated in ``runs/``. The chip's bumps must sit no further
-apart than that pitch.
+The static drop limit of 2% per rail is shared out as 0.5% inside the tile
+and 1.5% for the block's grid. Run 018 gave 0.23% in the tile and, in the
+block's grid, 1.34% (9.4 mV) on VDD and 1.19% on VSS, so the two levels
+add up to 1.57%. The block drew 288.24 mW at full load and 18.06 mW idle
+at TT (run 018), or 2.67 W/mm² over its outline at full load.
 
-The block's idle power (clock running, no keys) is held by the tiles' root
-clock gates, which close once a pass has ended and the tile is empty.
+The block's drop is computed with a stand-in bump pattern, because the
+chip's pattern is not known. The pattern is given as the ``[power]``
+sources of the block's sign-off configuration and is summed up below.
 
-5 Programming
+==========================  ====================================================
+Item                        Stand-in pattern
+==========================  ====================================================
+Bump                        16 µm square
+Pitch along a row           43.2 µm, 19 bumps a row
+Rows                        four, 33.48 µm apart, at y = 16.74 (VDD),
+                            50.22 (VSS), 83.70 (VDD) and 117.18 µm (VSS)
+Bump centres in x           VDD 5.0 + 43.2k µm, VSS 23.9 + 43.2k µm, k = 0 to 18
+Bumps a rail                38, one for each 43.2 x 66.96 µm of outline
+Feed                        every M9 strap of the rail wholly under the bump
+                            (two or three), at three points over its height
+==========================  ====================================================
+
+The figures end at the bumps, so the drop in the bumps, the package and
+any grid above M9 is not counted. An offset of the chip's bumps in x
+changes little, because a 16 µm bump covers at least two M9 straps of its
+rail wherever it lands. Bumps that are farther apart on a rail, or
+smaller, raise the drop, and only 0.16% of the block's 1.5% is left. In
+that case the chip's bump positions, in the block's coordinates, must
+replace the stand-in sources, and the sign-off's drop check must be run
+again on the block.
+
+4 Clocks
+========
+
+The block has two clocks, which are asynchronous to each other. ``clk``
+enters on M7 at the north edge and drives a balanced H-tree to the twelve
+tiles and the top's registers. ``cfg_clk`` enters at the west edge and
+drives the register port. Both must be driven with the slew of a
+``BUFx4_ASAP7_75t_R`` or better, and the constraints assume a clock slew
+of 50 ps at the pins.
+
+The insertion delays of run 018 are listed below. They run from the
+``clk`` pin to the registers, the tiles' registers included, on the
+sign-off's parasitics.
+
+=============================  ===============  ===============  ===============
+Figure (run 018, flat)         SS               TT               FF
+=============================  ===============  ===============  ===============
+Block, earliest register       394.7 ps         293.2 ps         235.8 ps
+Block, mean                    409.7 ps         308.5 ps         251.7 ps
+Block, latest register         422.0 ps         319.9 ps         265.3 ps
+Block skew                     27.3 ps          26.7 ps          29.4 ps
+Tile alone, insertion, skew    190.8, 8.0 ps    139.9, 10.9 ps   111.8, 12.4 ps
+=============================  ===============  ===============  ===============
+
+Port budgets count from the block's mean register arrival. The chip's
+tree should therefore reach the block's ``clk`` pin about 410 ps (SS)
+before it reaches the registers that talk to the block's ports. The
+timing views carry this delay in their clock tree arcs. ``cfg_clk`` has
+about 100 ps of insertion at SS (section 1), and the register port's
+budgets are wide enough that its balance is not critical.
+
+5 Resets
+========
+
+``rst_n`` resets the core and the tiles, and ``cfg_rst_n`` the register
+port. Each is asserted asynchronously and released through a two-stage
+synchronizer, and they may be asserted and released in any order. The
+behaviour of each is given in the interface document (Attention-Gradient
+Block: Interface, section 9).
+
+Both clocks must run for a reset to be released, and ``clk`` must run for
+the core reset to reach the tiles, which it does one tile a cycle. At
+power-up both resets are asserted while the clocks start. Once both are
+released, STATUS.CORE_RESET reads 1 until the configuration domain has
+acknowledged the core reset, and the first START must wait for it to read
+0 (section 6). ``key_in_ready`` and ``query_ready`` rise no earlier than
+18 ``clk`` cycles after ``rst_n`` rises.
+
+6 Programming
 =============
 
-A pass is programmed over the register port as follows.
+A pass is programmed over the register port. Registers and outcomes are
+given in the interface document (Attention-Gradient Block: Interface,
+sections 6 and 7).
 
-1. Read STATUS until PENDING reads 0.
+1. Read STATUS until CORE_RESET and PENDING read 0. A START while
+   CORE_RESET reads 1 has no effect and sets no ERROR.
 2. Write KEYS, ROWS, SCALE, DROP_FACTOR, DROP_THRESHOLD, SEED_LO, SEED_HI,
    HEAD, ROW_BASE and KEY_BASE.
-3. Write CONTROL.START.
+3. Write CONTROL.START, then read STATUS. ERROR set means that a write
+   since ERROR was last cleared was refused. It is cleared by writing
+   STATUS with bit 3 set.
 4. Send 17 beats per row on ``query_data``, then 16(N+3) beats on
    ``key_in``.
-5. Collect 6N beats of dS on ``ds_data`` and 16(N+3) beats on ``key_out``.
+5. Collect 6N beats of dS on ``ds_data`` and the key beats on
+   ``key_out``.
 
 The next pass can be written and started as soon as PENDING reads 0,
 while the current pass still runs.
 
-6 Known limits
+7 Neighbours' budgets
+=====================
+
+The block's constraints leave the time below to the logic outside each
+port in the functional mode, counted from the block's mean register
+arrival (Attention-Gradient Block: Specification, section 8.2). For an
+input it is the latest that the data may reach the pin, and for an output
+what the receiver may spend from the pin to its register, setup included.
+The earliest figure is 0 ps at every port, so a sender must hold its data
+until its own clock edge and a receiver must need no hold time after it.
+
+=========================================================  ========  ============  =========
+Ports                                                      Clock     Outside (ps)  Load (fF)
+=========================================================  ========  ============  =========
+``key_in_valid``, ``key_in_kv``, ``key_in_acc``            clk       320           --
+``key_in_ready``                                           clk       320           5
+``key_out_*``                                              clk       340           5
+``query_valid``, ``query_data``                            clk       450           --
+``query_ready``, ``ds_*``                                  clk       450           10
+``scan_in``, ``scan_en``, ``test_mode``                    clk       450           --
+``scan_out``                                               clk       450           10
+``scan_cfg_in``                                            cfg_clk   450           --
+``scan_cfg_out``                                           cfg_clk   450           10
+``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``    cfg_clk   4,000         --
+``reg_rdata``, ``reg_ack``                                 cfg_clk   4,000         10
+=========================================================  ========  ============  =========
+
+Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R``. In the
+shift mode every port has 4,000 ps. ``rst_n`` and ``cfg_rst_n`` have no
+budget, because each is synchronized inside.
+
+``key_out`` has no ready, so its receiver must accept every beat. Two
+blocks chained directly, ``key_out`` of one into ``key_in`` of the next,
+were timed in OpenSTA on the hand-off build's views, with both ``clk``
+pins on one net and no wire between the blocks. Setup was met by 182.9 ps
+at SS and hold by 118.4 ps at FF, which bounds the wire and the clock
+skew between two chained blocks.
+
+8 What the views leave out
+==========================
+
+The LEF and the Liberty views describe the block at its ports only. They
+leave out the items below, which are covered elsewhere or not at all.
+
+==========================================  ===============================================
+Item                                        Covered by
+==========================================  ===============================================
+Internal timing, crossings, exceptions      the block's sign-off (run 018)
+Shift-mode timing                           ``attn_grad_shift.sdc`` on netlist and SPEF
+Scan chain order and lengths                the block's netlist
+Power, leakage and power states             the netlists and SPEF, figures in section 3
+Noise and crosstalk delay                   not covered by the views
+Clock gates inside (one a tile, one in      their delay is in the clock tree arcs, their
+the top)                                    enables are internal
+Antenna information                         not needed, the kit has no antenna rules
+Routing over the block                      none, every metal layer is obstructed
+==========================================  ===============================================
+
+The block contains no latches besides those inside its clock gates. Its
+views are written from the tile's views, not from the tile's netlist, so
+they carry the tile views' difference from flat timing, at most 4.4 ps at
+SS (run 018).
+
+9 Known limits
 ==============
 
-Both levels are signed off (run 018), and ``signoff/pending`` lists no open
-item. Port delays at the block's edge count from the register nearest the
-mean clock arrival. Timing on the tile views sees only the top's registers
-and picks a top register, which at SS arrives 7.8 ps before the register
-that flat timing picks (run 018). Port budgets at the chip level should
-allow for that difference.
+Both levels are signed off (run 018), and ``signoff/pending`` lists no
+open item. The hand-off has the limits below.
+
+- The block's views were not compared with flat timing of the block.
+- The block's constraints name their port drivers unconditionally, so the
+  views are written from a copy without them. In the hand-off build a
+  slow view written from the constraints as they stand came out
+  byte-identical, so with the present router the copy changes nothing.
+- The router warns that the views leave out the exceptions that end at
+  internal cells (``-to``). Those are the block's clock crossings, which
+  have no port arcs.
+- Port delays at the block's edge count from the register nearest the
+  mean clock arrival. Timing on the tile views picks a top register, which
+  at SS arrives 7.8 ps before the tile register that flat timing picks
+  (run 018). Port budgets at the chip level should allow for that.
+- The drop figures hold for the stand-in bump pattern only (section 3).
+- The hand-off build ran on a copy of run 018's build folder. From an
+  empty build folder, ``make handoff`` was only seen to resolve its rules
+  (``make -n``).
