@@ -15,7 +15,7 @@ handoff`` writes every view into ``build/handoff/``. It checks the timing
 views of both levels against their LEFs first and copies nothing if a
 check fails. Most views come from run 018. The block's abstract, timing
 views and parasitics were added later. They were written by ``make
-handoff`` at commit 0d68956 from run 018's layout, called the hand-off
+handoff`` at commit eace0db from run 018's layout, called the hand-off
 build below.
 
 The views are listed below with their corner or mode and the build that
