@@ -84,9 +84,12 @@ The records below cover runs that are not stages of the flow.
 Record                        Content
 ============================  ==============================================================
 ``016_block_signoff.rst``      Block sign-off by groups on runs 012 and 013
-``017_block_grid.rst``        Block grid with M6 and M7 straps: supply drop 0.53%
+``017_block_grid.rst``        Block grid with M6 and M7 straps: supply drop 0.53% without
+                              the tiles' power
 ``018_end_to_end.rst``        End-to-end sign-off: both levels SIGNOFF PASS, tile views
                               within 4.4 ps of flat timing
+``020_supply_drop.rst``       Block supply drop traced: 1.34% with the tiles' own power,
+                              1.48% at their load-window power
 ``014_flat_timing.rst``        Flat timing and the tile views against it on runs 007 and 012
 ``015_idle_power.rst``        Idle power of the block against full load, 6.25% at TT
 ``rtl_freeze.rst``            RTL freeze at commit 3eff9b6, coverage of both levels
