@@ -367,9 +367,15 @@ east port logic.
 ``clk`` enters on M7 on the north edge, above the channel between tiles 5
 and 6. A balanced H-tree on M6 and M7, with its buffers in the channels,
 drives the twelve tile clock pins and the top's registers, and the tree
-builder completes the leaf nets. Top signals route up to M7. Power straps
-on M8 and M9 cover the block and reach the tiles' M5 straps through vias on
-M6 and M7, and M9 carries the block's power pins.
+builder completes the leaf nets. Top signals route up to M7.
+
+Horizontal M6 straps of 0.288 µm, 1.4 µm apart on each rail with VDD and
+VSS in turn, cross every tile's M5 power pins with a via at each crossing.
+Vertical M7 straps of 0.416 µm, 2.592 µm apart on each rail, join them to
+M8 straps of 0.9 µm every 2.8 µm and M9 straps of 1.6 µm every 5.4 µm. M9
+carries the block's power pins. The block's static drop counts each tile
+at the power of the tile's own sign-off run, so the block's figure holds
+only once that run has passed on the same tile layout (run record 020).
 
 8 Budgets
 =========
@@ -555,6 +561,28 @@ and port delays then refer to the register nearest the mean clock arrival.
 The tile's timing views are written with ``::timing_views`` set to 1, which
 leaves out the port drivers that a view would otherwise count into every
 arc.
+
+8.8 Timing ECO
+--------------
+
+Each level's routed database passes through a timing ECO before the final
+stage (``make tile-eco``, ``make grad-eco``). It times the database at SS
+and FF on parasitics extracted as the sign-off extracts them, and repairs
+only when an end has less than 10 ps of setup slack or 8 ps of hold slack
+over the constraints' margins. The repair runs on the router's extraction,
+routes the nets it touched and takes back a round that loses. The database
+is then extracted and timed again, and ``reports/5_4_eco.txt`` gives both
+sets of figures. With nothing under the margins the database passes
+unchanged, and the ECO log says so.
+
+The setup margin is the flow's own. The hold margin is 8 ps because the
+router's extraction reads the tile's worst hold ends 1.2 to 1.6 ps above
+the sign-off's, so 8 ps there leaves about the 10 ps that the flow aims at
+after the clock tree. The worst hold ends of the tile are the ``dsin``
+ports into the ``dsout`` registers. Delay added there for hold at FF
+costs more than twice as much setup at SS on the same paths, so a larger
+hold margin soon makes them the worst setup paths of the tile. The margins
+were chosen from the trials of run 021.
 
 9 Verification
 ==============
