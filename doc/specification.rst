@@ -575,14 +575,14 @@ is then extracted and timed again, and ``reports/5_4_eco.txt`` gives both
 sets of figures. With nothing under the margins the database passes
 unchanged, and the ECO log says so.
 
-The setup margin is the flow's own. The hold margin is 8 ps because the
-router's extraction reads the tile's worst hold ends 1.2 to 1.6 ps above
-the sign-off's, so 8 ps there leaves about the 10 ps that the flow aims at
-after the clock tree. The worst hold ends of the tile are the ``dsin``
-ports into the ``dsout`` registers. Delay added there for hold at FF
-costs more than twice as much setup at SS on the same paths, so a larger
-hold margin soon makes them the worst setup paths of the tile. The margins
-were chosen from the trials of run 021.
+The setup margin is the flow's own. The hold margin is 8 ps. On the
+router's extraction the tile's worst hold ends read 0.4 to 1.6 ps above
+the sign-off's, and an aim of 8 ps gave 10.5 ps at sign-off, about the
+10 ps that the flow aims at after the clock tree. The worst hold ends of
+the tile are the ``dsin`` ports into the ``dsout`` registers, and delay
+added there for hold at FF costs setup at SS on the same paths. An aim of
+10 ps took 319 buffers instead of 165 and left those paths 8.6 ps of setup
+(run 021).
 
 9 Verification
 ==============

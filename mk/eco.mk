@@ -4,9 +4,9 @@
 
 # Margins (ps) over the constraints' own uncertainty. Setup keeps the
 # flow's 10 ps. Hold aims at 8 ps on the router's extraction, which read
-# the tile's worst hold ends 1.2 to 1.6 ps above the sign-off's; that
-# leaves about the 10 ps that the flow aims at with the tree. The reason
-# and the trial at 10 ps are in run record 021.
+# the tile's worst hold ends 0.4 to 1.6 ps above the sign-off's. An aim
+# of 10 ps took twice the buffers and left the dsin port paths less setup
+# than the tile had before (run record 021).
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN  ?= 8
 ECO_SCRIPTS       = $(addprefix $(FLOW_SCRIPTS)/,eco.tcl tile_spef.tcl write_def.tcl) $(PNR_ECO_HOOK)
