@@ -20,7 +20,7 @@ BENCH_RTL      := $(BENCH_PACKAGES) \
                   tests/models/ICGx1_ASAP7_75t_R.sv
 BENCH_COMMON   := model/attn_model_pkg.sv tb/attn_tb_pkg.sv
 TILE_BENCH     := $(BENCH_RTL) $(BENCH_COMMON) tb/attn_tile_tb.sv
-GRAD_BENCH     := $(BENCH_RTL) $(BENCH_COMMON) tb/attn_grad_tb.sv
+GRAD_BENCH     := $(BENCH_RTL) $(BENCH_COMMON) tb/attn_grad_tb.sv tb/attn_grad_probes.sv
 
 # Same options as the sign-off build, so the run times compare
 BENCH_VERILATOR := verilator --binary --timing -j $(BENCH_THREADS) --timescale 1ns/1ps \

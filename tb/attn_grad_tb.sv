@@ -2,10 +2,39 @@
 // attn_grad_tb.sv      Self-checking testbench of the attention-gradient block
 // =============================================================================
 
+// Findings of the probes bound into the design, when they are compiled in
+package attn_grad_probe_pkg;
+
+  bit    probes_present = 1'b0;
+
+  int    gate_watches = 0;
+  real   gated_edge_ns = 0.0;
+  bit    gates_quiet = 1'b0;
+  int    quiet_edges = 0;
+  string quiet_gate = "";
+  real   quiet_gate_ns = 0.0;
+
+  int    order_watches = 0;
+  int    order_values = 0;
+  int    order_gap_min = 1000;
+  int    order_gap_max = 0;
+  int    order_errors = 0;
+  string order_first = "";
+
+  function automatic void order_fail(input string text);
+    order_errors++;
+    if (order_first == "") begin
+      order_first = $sformatf("%0.3f ns: %s", $realtime / 1ns, text);
+    end
+  endfunction
+
+endpackage
+
 module attn_grad_tb;
 
   import attn_model_pkg::*;
   import attn_tb_pkg::*;
+  import attn_grad_probe_pkg::*;
 
   // Register map
   localparam logic [11:0] ADDR_ID         = 12'h000;
@@ -31,6 +60,14 @@ module attn_grad_tb;
 
   localparam int LATENCY           = 60;
   localparam real CFG_PERIOD_NS    = 10.0;
+  localparam int TILES             = attn_pkg::TILES;
+
+  // A tile's root gate stops within QUIET_EDGES edges once no beat, load,
+  // queued dS, wake or reset is left in it. Wake and reset leave tile i i
+  // cycles after tile 0, which is at most WAKE_DELAY cycles after the last
+  // beat of the pass on key_out or ds_data, or after a core reset's release.
+  localparam int QUIET_EDGES       = 32;
+  localparam int WAKE_DELAY        = 4;
 
   // ===========================================================================
   // Clocks and ports
@@ -704,6 +741,41 @@ module attn_grad_tb;
 
   task automatic clk_cycles(input int count);
     repeat (count) @(posedge clk);
+  endtask
+
+  // Idle for a number of cycles, with every watched root gate required to
+  // be shut from QUIET_EDGES edges after the tiles went quiet. The flag
+  // changes on falling edges, so it never races a gated edge.
+  task automatic gates_stop(input longint quiet_from, input int count, input string when);
+    longint shut;
+    if (!probes_present) begin
+      $display("root gates %s: not watched, the probes are not compiled in", when);
+      clk_cycles(count);
+      return;
+    end
+    if (gate_watches < TILES) begin
+      fail($sformatf("%s: %0d root clock gates are watched, at least %0d expected", when,
+                     gate_watches, TILES));
+    end
+    shut = quiet_from + WAKE_DELAY + TILES + QUIET_EDGES;
+    while (cycle < shut) begin
+      @(posedge clk);
+    end
+    @(negedge clk);
+    quiet_edges = 0;
+    quiet_gate = "";
+    gates_quiet = 1'b1;
+    $display("root gates %s: last gated edge %0d cycles after the quiet point, none expected from %0d",
+             when, longint'((gated_edge_ns - now_ns()) / period_ns + 0.5) + cycle - quiet_from,
+             shut - quiet_from);
+    clk_cycles(count);
+    @(negedge clk);
+    gates_quiet = 1'b0;
+    checks++;
+    if (quiet_edges > 0) begin
+      fail($sformatf("%s: %0d edges of gated clocks in %0d idle cycles, the first at %0.3f ns from %s",
+                     when, quiet_edges, count, quiet_gate_ns, quiet_gate));
+    end
   endtask
 
   // Polled on clock edges, which also fixes the phase of what follows
@@ -1529,10 +1601,10 @@ module attn_grad_tb;
   task automatic run_idle();
     run_pass(plain_pass(4, 12));
     wait_idle("after the first pass");
-    clk_cycles(600);
+    gates_stop(last_done.end_cycle, 600, "after the first pass");
     run_pass(plain_pass(4, 12));
     wait_idle("after the pass that follows idling");
-    clk_cycles(600);
+    gates_stop(last_done.end_cycle, 600, "after the second pass");
     #(0.29ns);
     core_reset_low();
     clk_cycles(30);
@@ -1540,18 +1612,47 @@ module attn_grad_tb;
     rst_n = 1'b1;
     wait_notice_clear("after a core reset of an idle block");
     wait_idle("after a core reset of an idle block");
+    gates_stop(release_edge, 200, "after a core reset of an idle block");
     run_pass(plain_pass(4, 12));
     wait_idle("after the pass that follows a core reset of an idle block");
+    gates_stop(last_done.end_cycle, 200, "after the last pass");
   endtask
 
   // ===========================================================================
   // Main sequence
   // ===========================================================================
 
+  // The order watch is bound to the tile, so it is absent where the design
+  // is one flattened module, which still shows its gate cells
+  function automatic void check_order();
+    if (!probes_present) begin
+      $display("dS order not watched: the probes are not compiled in");
+      return;
+    end
+    if (order_watches == 0 && gate_watches >= TILES) begin
+      $display("dS order not watched: the design holds no attn_tile instance");
+      return;
+    end
+    checks++;
+    if (order_watches != TILES) begin
+      fail($sformatf("dS order watched at %0d tiles, %0d expected", order_watches, TILES));
+    end
+    else if (order_values == 0) begin
+      fail("dS order watched, yet no dS value left a tile");
+    end
+    if (order_errors > 0) begin
+      fail($sformatf("%0d dS values out of the row's order, the first at %s", order_errors,
+                     order_first));
+    end
+    $display("dS order: %0d values at %0d tiles, %0d to %0d cycles behind the previous position",
+             order_values, order_watches, order_gap_min, order_gap_max);
+  endfunction
+
   function automatic void finish_run();
     if (errors == 0 && passes.size() != 0) begin
       fail($sformatf("%0d passes still expected at the end", passes.size()));
     end
+    check_order();
     $display("test %s: %0d checks, %0d mismatches", test_name, checks, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
