@@ -223,6 +223,19 @@ sources.VSS = [
 ]
 
 # -----------------------------------------------------------------------------
+# Probed bench
+# -----------------------------------------------------------------------------
+
+# The block bench with its probes bound inside the design: the tiles' root
+# clock gates and the order of dS values on the chain. The bench of the
+# design file keeps to the ports, so these probes count only here.
+[[extra_bench]]
+top      = "attn_grad_tb"
+files    = ["model/attn_model_pkg.sv", "tb/attn_tb_pkg.sv", "tb/attn_grad_tb.sv",
+            "tb/attn_grad_probes.sv"]
+plusargs = ["+test=idle"]
+
+# -----------------------------------------------------------------------------
 # Crossings
 # -----------------------------------------------------------------------------
 
