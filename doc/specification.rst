@@ -631,15 +631,47 @@ a clock. The ``workload`` run prints the rate while keys stream
 whole passes (``pass_scores_per_kcycle``, 683.3), and the times of a
 full-load and an idle window for the power checks.
 
-Some logic of the block cannot be seen at its ports, and the block
-testbench does not look for it. A tile whose root gate stays open moves its
-stream data for four more edges once it is idle, and that data reaches
-``key_out`` only while ``key_out_valid`` is low, so the gate is checked at
-the tile's ports by the tile testbench. The accumulate lanes decode
-subnormal dS and p' values, but section 2.4 makes both zero below 2^-126,
-so that decoding is never used. The dS collector is only ever given the
-row's arrival order, in which the value of position p reaches it 6 cycles
-ahead of the value of position p+1 for the same key.
+Some logic of the block cannot be seen at its ports. The block testbench
+watches it with probes that ``tb/attn_grad_probes.sv`` binds into the
+design, and ``make bench-grad`` compiles them in. The bench of the design
+file keeps to the ports, as the sign-off requires, so the sign-off runs the
+probed bench's ``idle`` run as a second bench, which counts for its
+coverage and mutant checks. The sign-off's runs on netlists take the bench
+without probes.
+
+In the ``idle`` run, no root clock gate may give an edge from 48 cycles
+after the last beat of a pass on ``key_out`` or ``ds_data``, or after the
+release of a core reset. Wake and reset leave tile i i cycles after tile 0,
+which is at most 4 cycles after that point, so the limit is 32 edges after
+the last beat, load, queued dS, wake or reset in the tile. The probe is
+bound to the gate cell, which keeps its instance in the flattened RTL of
+the mutant check and in the tile models of the netlist runs. A tile whose
+root gate stays open moves its stream data for four more edges once it is
+idle, and that data reaches ``key_out`` only while ``key_out_valid`` is
+low, so the tile testbench also checks the gate at the tile's ports.
+
+In every run, the value of position p must leave each tile westward, and so
+reach the dS collector, ahead of the value of position p+1 for the same
+key. The gap is 6 cycles, less where a value waits for a free slot on the
+chain. Positions 0 to 3 of a key wait one cycle behind positions 8 to 11 of
+the key three keys earlier, which leaves 5 cycles between positions 3 and
+4, and bubbles in the key stream give 4. The collector itself needs only
+each position's values in key order. A slot flag of position 3 set one key
+early, which is a surviving mutant, changes nothing while position 3 is
+never the last of its key. No input at the block's ports changes the order,
+because position 3 would have to wait 48 cycles while the chain east of
+tile 3 carries eight values a key, so that mutant stays uncaught. The order
+probe is bound to the tile and is absent where the design is one flattened
+module.
+
+The accumulate lanes decode subnormal dS and p' values, but section 2.4
+makes both zero below 2^-126. ``make proof-flush`` proves with SymbiYosys
+(``tests/formal/attn_flush_proof.sby``) that the BF16 rounding stage, the
+p' register and the result queue never present a subnormal value to the
+decoders, for any rounding inputs and any pushes and pops, from the third
+edge after a reset of at least two edges begins, as no result is pushed in
+those edges. The decoding is therefore never used, and its mutant stays
+uncaught by any test.
 
 Both levels are signed off by the sign-off command. The project's own
 checks cover what the command does not measure:

@@ -37,9 +37,9 @@ module attn_gate_watch (
 endmodule
 
 // Each position's value of a key leaves a tile westward ahead of the next
-// position's, which the dS collector relies on. The gap is six cycles, one
-// less or more where a value waits a cycle for a free slot. Keys are at
-// least 16 cycles apart, so a position has one value waiting at most.
+// position's, so the dS collector never sees position 3 last. The gap is
+// six cycles, less where a value waited for a free slot. Keys are at least
+// 16 cycles apart, so a position has one value waiting at most.
 module attn_ds_order_watch (
   input logic       clk,
   input logic       kin_reset,
