@@ -54,23 +54,30 @@ module attn_ds_order_watch (
   localparam int TILES = attn_pkg::TILES;
 
   bit     armed = 1'b0;
+  int     reset_edges = 0;
   longint edges = 0;
   longint arrival [TILES];
   bit     waiting [TILES];
 
   initial order_watches++;
 
-  // Nothing is judged before the first reset has reached the tile
+  // Nothing is judged before a reset of 16 edges has reached the tile.
+  // From a random start the reset chain holds random bits for up to 14
+  // edges, and a shorter first reset would arm the watch on them.
   always @(posedge clk) begin
     int     tag;
     int     first;
     longint gap;
     edges++;
     if (kin_reset === 1'b1 || kout_reset === 1'b1) begin
-      armed = 1'b1;
+      reset_edges++;
+      armed = armed || reset_edges >= 16;
       waiting = '{default: 1'b0};
     end
-    else if (armed && dsout_valid === 1'b1) begin
+    else if (!armed) begin
+      reset_edges = 0;
+    end
+    else if (dsout_valid === 1'b1) begin
       tag = int'(dsout_tag);
       first = int'(kin_position);
       order_values++;
