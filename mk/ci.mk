@@ -34,7 +34,7 @@ CI_MAKE              := $(MAKE) -j1 --no-print-directory $(CI_LEVELS)
 CI_CHECK_PIN         := taskset -c $(CI_CHECK_CPUS)
 CI_PENDING           := signoff/pending $(wildcard tb/pending)
 
-CI_STEPS := lock function-tile function-grad flow-tile flow-grad check-tile check-grad \
+CI_STEPS := lock function-tile function-grad proof flow-tile flow-grad check-tile check-grad \
             early-tile early-grad floorplan-tile floorplan-grad equiv-tile equiv-grad
 
 # -----------------------------------------------------------------------------
@@ -89,6 +89,10 @@ ci-function-tile:
 ci-function-grad:
 	$(call ci_step,function-grad,,$(CI_CHECK_PIN) $(SIGNOFF) run signoff/attn_grad.toml \
 	  --only $(call ci_function_checks,attn_grad) -j $(CI_GRAD_CHECK_JOBS) --out $(CI_SIGNOFF)/ci_attn_grad)
+
+# Proof that the accumulate lanes never decode a subnormal factor
+ci-proof:
+	$(call ci_step,proof,,$(CI_MAKE) proof-flush PROOF_CPUS=$(CI_CHECK_CPUS))
 
 # Flow at full size, to the last stage that the make fragments hold. The
 # tile also gives the block its timing views of every corner and times
@@ -155,7 +159,7 @@ ci-steps:
 
 # Commands that CI needs on the machine, tools of the flow included
 CI_COMMANDS := $(SIGNOFF) $(firstword $(SIM)) $(firstword $(SYNTH)) $(PNR_EXE) $(firstword $(EQUIV)) \
-               openroad verilator yosys python3 taskset realpath
+               openroad verilator yosys sby python3 taskset realpath
 
 ci-tools:
 	@missing=0; \

@@ -15,7 +15,7 @@ SIGNOFF_FLAGS  ?=
 # tile first, and the project's own checks follow. Every step runs even when
 # an earlier one fails, and the last line counts them.
 SIGNOFF_STEPS := tile-layout tile-signoff grad-layout grad-signoff handoff \
-                 tile-check grad-check checks-sim checks lanes2
+                 tile-check grad-check checks-sim proof-flush checks lanes2
 
 .PHONY: signoff signoff-tile-layout signoff-grad-layout
 signoff-tile-layout: tile-final tile-handoff $(TILE_BUILD)/3_place.def
