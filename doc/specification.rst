@@ -2,9 +2,9 @@
 .. specification.rst      Specification of the attention-gradient block
 .. ===========================================================================
 
-======================================
+=======================================
 Attention-Gradient Block: Specification
-======================================
+=======================================
 
 1 Design
 ========
@@ -109,7 +109,7 @@ counts as zero. With S = a + P exactly:
 - If a or P is NaN, or the sum is ∞ - ∞, the result is the quiet NaN.
   Otherwise an infinite operand gives that infinity.
 - If S = 0, the result is +0.
-- Otherwise, with E = floor(log2 |S|) and u = 2^(E-15), Q = floor(|S| / u)
+- Otherwise, with E = floor(log2 abs(S)) and u = 2^(E-15), Q = floor(abs(S) / u)
   is a 16-bit integer in [2^15, 2^16). With the 8-bit draw d (section 2.6),
   M = floor((Q + d) / 2^8), which lies in [2^7, 2^8]. The magnitude is
   M · 2^(E-7).

@@ -48,17 +48,17 @@ first flop's wire, so the tile's view showed a weak driver and a 5 fF
 input, and the block's repair put slew buffers into every channel (run
 004).
 
-==================  =========  =========
-Figure              Run 002    Run 003
-==================  =========  =========
-Setup WNS           -33.2 ps   +29.2 ps
-Setup TNS           -424.5 ps  0
-Hold WNS (ideal)    -91.3 ps   -65.4 ps
-Cells, taps aside   40,045     39,042
-Cell area           5,639 um2  5,580 um2
-Utilization         69.6%      68.9%
-SLVT share (placed) 4.5%       7.3%
-==================  =========  =========
+====================  =========  =========
+Figure                Run 002    Run 003
+====================  =========  =========
+Setup WNS             -33.2 ps   +29.2 ps
+Setup TNS             -424.5 ps  0
+Hold WNS (ideal)      -91.3 ps   -65.4 ps
+Cells, taps aside     40,045     39,042
+Cell area             5,639 um2  5,580 um2
+Utilization           69.6%      68.9%
+SLVT share (placed)   4.5%       7.3%
+====================  =========  =========
 
 The hold misses lie at ports, whose minimum input delay of -70 ps counts
 on the clock tree to come; hold is repaired after the tree.
