@@ -30,8 +30,8 @@ set utilization_tolerance 3.0
 set tile_height_um 105.0
 set tile_height_tolerance 1.5
 set channel_limit_um 10.0
-set block_aspect 6.0
-set block_aspect_tolerance 0.5
+set block_aspect_min 5.7
+set block_aspect_max 6.3
 set chain_count 8
 set tile_count 12
 
@@ -343,8 +343,8 @@ if {$level eq "block"} {
     verdict [expr {$row_ok && $widest <= round($channel_limit_um * $dbu)}] tile_row \
         "[llength $tiles] tiles in R0 in one row, widest channel [um $widest] um, limit $channel_limit_um um"
     set aspect [expr {double([$die dx]) / [$die dy]}]
-    verdict [expr {abs($aspect - $block_aspect) <= $block_aspect_tolerance}] outline_aspect \
-        "[um [$die dx]] x [um [$die dy]] um, [format %.2f $aspect]:1, target $block_aspect:1 +- $block_aspect_tolerance"
+    verdict [expr {$aspect >= $block_aspect_min && $aspect <= $block_aspect_max}] outline_aspect \
+        "[um [$die dx]] x [um [$die dy]] um, [format %.2f $aspect]:1, goal $block_aspect_min to $block_aspect_max"
 }
 
 # -----------------------------------------------------------------------------
