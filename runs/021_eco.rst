@@ -69,4 +69,79 @@ padded for hold: with no setup aim they fell to +8.6 ps, and with a
 3 Results
 =========
 
-RESULTS
+The stage ran in a trial of ``make signoff`` at commit f974e7e (no
+``--record``), in a build folder that held run 018's databases up to
+routing, so that both levels were taken through the ECO, the final stage
+and the whole sign-off again. CI at commit b5cea6d built both levels from
+empty and gave the same tables. The tile's table:
+
+::
+
+    ECO of attn_tile, setup margin 10 ps, hold margin 8 ps
+    Figure                               Before      After
+    Setup WNS, ps                          29.6       23.7
+    Hold WNS, ps                            3.2       10.5
+    Ends under the setup margin               0          0
+    Ends under the hold margin               18          0
+    Router violations                         0          0
+    Cells without taps and fill           41877      42042
+
+The block, on the tile's new views, had nothing under the margins, and its
+log says so:
+
+::
+
+    ECO: setup slack is at least 10 ps and hold slack at least 8 ps, so the database is unchanged
+    Setup WNS, ps                          99.7       99.7
+    Hold WNS, ps                           11.4       11.4
+
+The sign-off figures before and after the ECO are listed below. The tile
+gained 165 hold buffers and no router violations, its drop, area and
+power barely moved, and the block's hold rose with the tile's views.
+
+======================================  ===============  ===============
+Figure                                  Run 018          Run 021
+======================================  ===============  ===============
+Tile setup, SS (sign-off)               +29.6 ps         +23.6 ps
+Tile hold, FF (sign-off)                +3.5 ps          +10.5 ps
+Tile placed cells, taps aside           41,877           42,042
+Tile cell area                          5,809.6 µm²      5,816.5 µm²
+Tile power (stream run)                 21.26 mW         21.25 mW
+Block setup, SS (sign-off)              +103.8 ps        +108.1 ps
+Block hold, FF (sign-off)               +8.9 ps          +11.4 ps
+Block drop, VDD                         1.34%            1.34%
+Flat setup, SS                          +31.1 ps         +31.1 ps
+Flat hold, FF                           +9.3 ps          +10.1 ps
+Views against flat, SS / TT / FF        4.4 / 3.7 /      4.4 / 3.6 /
+                                        2.9 ps           2.9 ps
+======================================  ===============  ===============
+
+The tile's views still agree with flat timing within 4.4 ps. The worst
+pins of the comparison are ``kout_acc`` outputs, as in run 018, not the
+``dsin`` inputs that the ECO buffered. The tile passed its whole sign-off
+(28 checks, DRC and LVS included). The block passed every check but
+``goals``, whose new aspect-ratio goal names a figure that the sign-off
+command does not record (section 4).
+
+4 Open and unchecked
+====================
+
+The block's aspect-ratio goal divides ``width_um`` by ``height_um``. The
+sign-off command's help names these as figures of its placement check,
+but version 1.6d records ``die_width_um`` and ``die_height_um`` instead,
+so the goal reads no figure and the check ends in an error:
+
+::
+
+    ERROR goals        3 of 4 items passed, 0 s
+            error aspect_ratio: this run measured no figure width_um; it has ...
+
+A goal in the project's configuration that computes ``width_um`` from
+``die_width_um`` was tried and is not seen by the locked goal. The item
+stands in ``signoff/pending`` as a fault of the command, and the
+floorplan check now holds the outline to the goal's bounds of 5.7 to 6.3
+(6.02:1, seen to fail on a DEF widened to 6.39:1).
+
+The ECO repairs in the functional mode only. Shift-mode slack was judged
+by the sign-off afterwards and passed. The margin trials ran on the
+tile only, since the block had nothing under the margins.
