@@ -29,7 +29,9 @@ repeats run 012 from the floorplan with the supply grid of
 end-to-end run of ``make signoff`` at commit f64860c, with the frozen RTL
 and the tile of run 007 whose views were written from the sign-off's
 extraction. Its clock tree row is the flow's, its routed row the
-sign-off's, and its DRC is the detailed router's count.
+sign-off's, and its DRC is the detailed router's count. Run 021 takes the
+routed levels of run 018 through the timing ECO at commit f974e7e, and its
+rows are the sign-off's, with the router's violation count after the ECO.
 
 =====  ======  ==========  ======  =======  ======  ========  ===  =========  =====  ======  ===============================
 Run    Level   Stage       WNS     TNS      Hold    Overflow  DRC  Area um2   Util   Cells   Record
@@ -57,6 +59,8 @@ Run    Level   Stage       WNS     TNS      Hold    Overflow  DRC  Area um2   Ut
 013    block   routed      +70.0   0        +10.4   --        0    --         --     --      ``013_block_ir.rst``
 018    block   clock tree  +107.0  0        +10.0   --        --   --         --     --      ``018_end_to_end.rst``
 018    block   routed      +103.8  0        +8.9    --        0    2,207      --     12,547  ``018_end_to_end.rst``
+021    tile    ECO         +23.6   0        +10.5   --        0    5,816      72.3%  42,042  ``021_eco.rst``
+021    block   routed      +108.1  0        +11.4   --        0    1,841      --     12,691  ``021_eco.rst``
 =====  ======  ==========  ======  =======  ======  ========  ===  =========  =====  ======  ===============================
 
 The synthesis slacks are the synthesis tool's own estimate of the layout.
@@ -83,15 +87,17 @@ The records below cover runs that are not stages of the flow.
 ============================  ==============================================================
 Record                        Content
 ============================  ==============================================================
-``016_block_signoff.rst``      Block sign-off by groups on runs 012 and 013
+``014_flat_timing.rst``       Flat timing and the tile views against it on runs 007 and 012
+``015_idle_power.rst``        Idle power of the block against full load, 6.25% at TT
+``016_block_signoff.rst``     Block sign-off by groups on runs 012 and 013
 ``017_block_grid.rst``        Block grid with M6 and M7 straps: supply drop 0.53% without
                               the tiles' power
 ``018_end_to_end.rst``        End-to-end sign-off: both levels SIGNOFF PASS, tile views
                               within 4.4 ps of flat timing
+``019_block_mutants.rst``     Block bench probes: both held-gate mutants caught, 28 of 30
 ``020_supply_drop.rst``       Block supply drop traced: 1.34% with the tiles' own power,
                               1.48% at their load-window power
-``014_flat_timing.rst``        Flat timing and the tile views against it on runs 007 and 012
-``015_idle_power.rst``        Idle power of the block against full load, 6.25% at TT
+``021_eco.rst``               Timing ECO stage: tile hold +3.5 to +10.5 ps, block unchanged
 ``rtl_freeze.rst``            RTL freeze at commit 3eff9b6, coverage of both levels
-``signoff.csv``               Main figures of both levels' recorded sign-off runs (run 018)
+``signoff.csv``               Main figures of both levels' recorded sign-off runs
 ============================  ==============================================================
