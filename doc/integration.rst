@@ -114,6 +114,12 @@ block's grid, 1.34% (9.4 mV) on VDD and 1.19% on VSS, so the two levels
 add up to 1.57%. The block drew 288.24 mW at full load and 18.06 mW idle
 at TT (run 018), or 2.67 W/mm² over its outline at full load.
 
+The block's drop counts each tile at the power of the tile's own sign-off
+run, so the block's figure holds only once that run has passed on the same
+tile layout (run 020). With each tile at its power in the full-load window
+of the workload, 23.53 mW instead of its 21.26 mW average, the block's
+grid drops 1.48% on VDD.
+
 The block's drop is computed with a stand-in bump pattern, because the
 chip's pattern is not known. The pattern is given as the ``[power]``
 sources of the block's sign-off configuration and is summed up below.
