@@ -13,10 +13,9 @@ The block is delivered as a hardened macro that contains twelve copies of
 a hardened tile, and the chip places it once per compute core. ``make
 handoff`` writes every view into ``build/handoff/``. It checks the timing
 views of both levels against their LEFs first and copies nothing if a
-check fails. Most views come from run 018. The block's abstract, timing
-views and parasitics were added later. They were written by ``make
-handoff`` at commit eace0db from run 018's layout, called the hand-off
-build below.
+check fails. Every view of release 1.0 was written by the release run
+(run 022), which rebuilt both levels from an empty build folder at commit
+0f9fd39.
 
 The views are listed below with their corner or mode and the build that
 made them. The corners SS, TT and FF are named ``slow``, ``typical`` and
@@ -25,35 +24,36 @@ made them. The corners SS, TT and FF are named ``slow``, ``typical`` and
 ================================  ==========================================================  ============  ==============
 View                              Content                                                     Corner, mode  Built by
 ================================  ==========================================================  ============  ==============
-``attn_grad.lef``                 Block abstract: outline, signal pins, M9 power pins         --            hand-off build
-``attn_grad_<corner>.lib``        Block timing view, one corner a session                     SS, TT, FF;   hand-off build
+``attn_grad.lef``                 Block abstract: outline, signal pins, M9 power pins         --            run 022
+``attn_grad_<corner>.lib``        Block timing view, one corner a session                     SS, TT, FF;   run 022
                                                                                               func
-``attn_grad_<corner>.spef``       Block parasitics, extracted as the sign-off extracts them   SS, TT, FF    hand-off build
-``attn_grad.gds``                 Block layout with the tile's layout merged                  --            run 018
-``attn_grad.v``                   Block routed netlist, tiles as instances of ``attn_tile``   --            run 018
-``attn_grad_pins.csv``            Block pin order: pin, direction, use, edge, layer, offset   --            run 018
+``attn_grad_<corner>.spef``       Block parasitics, extracted as the sign-off extracts them   SS, TT, FF    run 022
+``attn_grad.gds``                 Block layout with the tile's layout merged                  --            run 022
+``attn_grad.v``                   Block routed netlist, tiles as instances of ``attn_tile``   --            run 022
+``attn_grad_pins.csv``            Block pin order: pin, direction, use, edge, layer, offset   --            run 022
 ``attn_grad_<mode>.sdc``          Block constraints                                           func, shift   source
-``attn_tile.lef``                 Tile abstract: outline, M4 signal pins, M5 power pins       --            run 018
-``attn_tile_<corner>.lib``        Tile timing view, one corner a session                      SS, TT, FF;   run 018
+``attn_tile.lef``                 Tile abstract: outline, M4 signal pins, M5 power pins       --            run 022
+``attn_tile_<corner>.lib``        Tile timing view, one corner a session                      SS, TT, FF;   run 022
                                                                                               func
-``attn_tile_<corner>.spef``       Tile parasitics, extracted as the sign-off extracts them    SS, TT, FF    run 018
-``attn_tile.gds``                 Tile layout                                                 --            run 018
-``attn_tile.v``                   Tile routed netlist                                         --            run 018
-``attn_tile_pins.csv``            Tile pin order                                              --            run 018
+``attn_tile_<corner>.spef``       Tile parasitics, extracted as the sign-off extracts them    SS, TT, FF    run 022
+``attn_tile.gds``                 Tile layout                                                 --            run 022
+``attn_tile.v``                   Tile routed netlist                                         --            run 022
+``attn_tile_pins.csv``            Tile pin order                                              --            run 022
 ``attn_tile_<mode>.sdc``          Tile constraints                                            func, shift   source
 ================================  ==========================================================  ============  ==============
 
 The kit has one set of extraction rules, so the three SPEF files of a
 level hold the same values under the names of their corners. The block's
-SPEF equals the sign-off's own SPEF of run 018 at every corner apart from
-its date line, with 15,640 nets and 11.23 pF in all. The router's
+SPEF equals the sign-off's own SPEF of run 022 at every corner apart from
+its date line. In run 018's layout it held 15,640 nets and 11.23 pF. The router's
 extraction, which earlier hand-offs delivered, held 15,642 nets and
 12.49 pF.
 
 The timing views are written in the functional mode, from the functional
 constraints without their port drivers, and hold only the ports' arcs.
-The checks of the hand-off build on the block's views gave the figures
-below. Every port of the LEF has a pin of the same direction in each
+The checks of the block's views gave the figures below, the same in the
+hand-off build on run 018's layout and in run 022 for the pin and arc
+counts. Every port of the LEF has a pin of the same direction in each
 view, and the clock-to-output range shrinks from SS to TT to FF at every
 output.
 
@@ -156,7 +156,9 @@ drives the register port. Both must be driven with the slew of a
 ``BUFx4_ASAP7_75t_R`` or better, and the constraints assume a clock slew
 of 50 ps at the pins.
 
-The insertion delays of run 018 are listed below. They run from the
+The insertion delays of run 018 are listed below. Run 022 read the same
+latest arrival and skew at every corner for the block, and a tile skew of
+7.9 ps at SS. They run from the
 ``clk`` pin to the registers, the tiles' registers included, on the
 sign-off's parasitics.
 
@@ -282,8 +284,11 @@ SS (run 018).
 9 Known limits
 ==============
 
-Both levels are signed off (run 018), and ``signoff/pending`` lists no
-open item. The hand-off has the limits below.
+The tile is signed off and released (run 022). The block passed every
+check of the release run but the goal on its aspect ratio, which reads a
+figure that the sign-off command does not record and stands open in
+``signoff/pending``. Its outline is 6.02:1, inside the goal. The hand-off
+has the limits below.
 
 - The block's views were not compared with flat timing of the block.
 - The block's constraints name their port drivers unconditionally, so the
@@ -298,6 +303,6 @@ open item. The hand-off has the limits below.
   at SS arrives 7.8 ps before the tile register that flat timing picks
   (run 018). Port budgets at the chip level should allow for that.
 - The drop figures hold for the stand-in bump pattern only (section 3).
-- The hand-off build ran on a copy of run 018's build folder. From an
-  empty build folder, ``make handoff`` was only seen to resolve its rules
-  (``make -n``).
+- ``make handoff`` ran from an empty build folder in run 022. The
+  clock-to-output figures of section 1 were read in the hand-off build on
+  run 018's layout and were not read again.

@@ -673,8 +673,8 @@ edge after a reset of at least two edges begins, as no result is pushed in
 those edges. The decoding is therefore never used, and its mutant stays
 uncaught by any test.
 
-Both levels are signed off by the sign-off command. The project's own
-checks cover what the command does not measure:
+Both levels are judged by the sign-off command. The project's own checks
+cover what the command does not measure:
 
 ====================================  ==========================================  ==========================
 Check                                 Limit                                       Target

@@ -31,7 +31,9 @@ and the tile of run 007 whose views were written from the sign-off's
 extraction. Its clock tree row is the flow's, its routed row the
 sign-off's, and its DRC is the detailed router's count. Run 021 takes the
 routed levels of run 018 through the timing ECO at commit f974e7e, and its
-rows are the sign-off's, with the router's violation count after the ECO.
+rows are the sign-off's, with the router's violation count after the ECO. Run 022 is
+the release run at commit 0f9fd39 from an empty build folder, with the
+sign-off's slacks.
 
 =====  ======  ==========  ======  =======  ======  ========  ===  =========  =====  ======  ===============================
 Run    Level   Stage       WNS     TNS      Hold    Overflow  DRC  Area um2   Util   Cells   Record
@@ -61,6 +63,8 @@ Run    Level   Stage       WNS     TNS      Hold    Overflow  DRC  Area um2   Ut
 018    block   routed      +103.8  0        +8.9    --        0    2,207      --     12,547  ``018_end_to_end.rst``
 021    tile    ECO         +23.6   0        +10.5   --        0    5,816      72.3%  42,042  ``021_eco.rst``
 021    block   routed      +108.1  0        +11.4   --        0    1,841      --     12,691  ``021_eco.rst``
+022    tile    routed      +23.6   0        +10.5   --        0    5,816      72.3%  42,042  ``022_release.rst``
+022    block   routed      +108.1  0        +11.4   --        0    1,841      --     12,691  ``022_release.rst``
 =====  ======  ==========  ======  =======  ======  ========  ===  =========  =====  ======  ===============================
 
 The synthesis slacks are the synthesis tool's own estimate of the layout.
@@ -72,10 +76,10 @@ top has 9,519 cells; the tile is unchanged there and places as in run 003.
 
 The placed layouts of runs 003 and 005 are drawn in
 ``attn_tile_place.png`` and ``attn_grad_place.png``, and the routed block
-of run 018 in ``attn_grad_route.png``. The routed tile of run 018 is drawn
+of run 018 in ``attn_grad_route.png``. The routed tile of run 022 is drawn
 in ``attn_tile_route.png`` by ``make tile-route-picture``, with its flops
 and clock gates in yellow and its clock nets in red. The README's picture
-``attn_grad_readme.png`` is the routed block of run 018, drawn by ``make
+``attn_grad_readme.png`` is the routed block of run 022, drawn by ``make
 grad-readme-picture``. Both are drawn by ``flow/scripts/picture.tcl``
 without the power grid.
 
@@ -98,6 +102,8 @@ Record                        Content
 ``020_supply_drop.rst``       Block supply drop traced: 1.34% with the tiles' own power,
                               1.48% at their load-window power
 ``021_eco.rst``               Timing ECO stage: tile hold +3.5 to +10.5 ps, block unchanged
+``022_release.rst``           Release run 1.0: tile SIGNOFF PASS, block open on its
+                              aspect-ratio goal only
 ``rtl_freeze.rst``            RTL freeze at commit 3eff9b6, coverage of both levels
 ``signoff.csv``               Main figures of both levels' recorded sign-off runs
 ============================  ==============================================================
