@@ -107,15 +107,15 @@ min    = 750
 # Outline
 # -----------------------------------------------------------------------------
 
-# Twelve tile outlines at 68% to 70% utilization, with the top's west region,
-# eleven channels and the east strip as frozen (80.35 x 133.92 um).
+# Twelve tile outlines at 68% utilization, with the top's west region,
+# eleven channels and the east strip of release 1.0 (80.35 x 133.92 um),
+# the largest allowed.
 [[goal]]
 figure = "die_area_um2"
-min    = 106500
 max    = 109500
 
 [[goal]]                            # about 6:1
 figure = "aspect_ratio"
-value  = "width_um / height_um"
+value  = "die_width_um / die_height_um"
 min    = 5.7
 max    = 6.3

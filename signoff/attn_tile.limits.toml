@@ -33,9 +33,9 @@ uncertainty_ns = [0.008, 0.030]
 # Outline
 # -----------------------------------------------------------------------------
 
-# 68% utilization of the frozen tile's placed cells and taps (5,587 um2) gives
-# an outline of 8,216 um2. The band allows from 68% to 70%.
+# 68% utilization of release 1.0's placed cells and taps (5,587 um2) gives
+# an outline of 8,216 um2, the largest allowed. A design with fewer cells
+# gets a smaller outline, and the floorplan check holds its utilization.
 [[goal]]
 figure = "die_area_um2"
-min    = 7980
 max    = 8220
