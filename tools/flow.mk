@@ -20,6 +20,7 @@ PNR_VERSION    := $(PNR_EXE) -version
 PNR_PLACE_HOOK := $(CURDIR)/tools/hooks/place_routability.tcl
 PNR_HTREE_HOOK := $(CURDIR)/tools/hooks/htree_layers.tcl
 PNR_ECO_HOOK   := $(CURDIR)/tools/hooks/eco_repair.tcl
+PNR_VIEWS_HOOK := $(CURDIR)/tools/hooks/views_timing.tcl
 ORFS_TOOLS     := OPENROAD_EXE=$(PNR_EXE) PNR_PLACE_HOOK=$(PNR_PLACE_HOOK) PNR_HTREE_HOOK=$(PNR_HTREE_HOOK)
 
 # Simulation and equivalence, for the version table only
