@@ -49,10 +49,14 @@ CHECKS_TILE_VIEW    ?= $(BUILD)/attn_tile/attn_tile_%.lib
 CHECKS_TREE         ?= 1
 endif
 
+# The block's hand-off views exist only for the routed block
+CHECKS_GRAD_VIEW    ?= $(BUILD)/attn_grad/attn_grad_%.lib
+
 # A % in a SPEF name stands for the corner, in a view's for slow, typical or fast
 checks_tile_spef = $(subst %,$(1),$(CHECKS_TILE_SPEF))
 checks_grad_spef = $(subst %,$(1),$(CHECKS_GRAD_SPEF))
 checks_tile_view = $(subst %,$(call checks_view_name,$(1)),$(CHECKS_TILE_VIEW))
+checks_grad_view = $(subst %,$(call checks_view_name,$(1)),$(CHECKS_GRAD_VIEW))
 
 CHECKS_NEEDS = $(CHECKS_TILE_NETLIST) $(CHECKS_GRAD_NETLIST) \
                $(foreach corner,$(CHECKS_CORNERS),$(call checks_tile_spef,$(corner)) $(call checks_grad_spef,$(corner)))
@@ -124,6 +128,29 @@ $(CHECKS_OUT)/pins_%.summary: $(CHECKS_OUT)/model_%.summary $(CHECKS_SCRIPTS) $(
 	@echo "timing session $(notdir $(basename $@))"
 	@$(call checks_session,scripts/timing/block.tcl,$*,$(@D)/pins_$*,CHECK_VIEW=flat CHECK_REFERENCE=$<)
 
+# The block at its ports, flat and on its own view, with the functional
+# constraints as the views were written from them
+CHECKS_PORTS_SCRIPTS := scripts/timing/ports.tcl scripts/timing/view_wrapper.py
+CHECKS_WRAPPER       := $(CHECKS_OUT)/attn_grad_view.v
+# The resets and the clocks that release them
+CHECKS_RESETS        := rst_n clk cfg_rst_n cfg_clk
+
+$(CHECKS_WRAPPER): $(wildcard $(CHECKS_GRAD_NETLIST)) scripts/timing/view_wrapper.py
+	@mkdir -p $(@D)
+	python3 scripts/timing/view_wrapper.py $(CHECKS_GRAD_NETLIST) --module attn_grad --wrapper attn_grad_view -o $@
+
+$(CHECKS_OUT)/ports_flat_%.summary: $(CHECKS_PORTS_SCRIPTS) $(CHECKS_SDCS) $(wildcard $(CHECKS_NEEDS))
+	@mkdir -p $(@D)
+	@echo "timing session $(notdir $(basename $@))"
+	@$(call checks_session,scripts/timing/ports.tcl,$*,$(@D)/ports_flat_$*,CHECK_VIEW=flat CHECK_RESETS="$(CHECKS_RESETS)")
+
+$(CHECKS_OUT)/ports_model_%.summary: $(CHECKS_PORTS_SCRIPTS) $(CHECKS_SDCS) $(CHECKS_WRAPPER) \
+                                     $(wildcard $(call checks_grad_view,SS) $(call checks_grad_view,TT) $(call checks_grad_view,FF))
+	@mkdir -p $(@D)
+	@echo "timing session $(notdir $(basename $@))"
+	@$(call checks_session,scripts/timing/ports.tcl,$*,$(@D)/ports_model_$*,CHECK_VIEW=model CHECK_RESETS="$(CHECKS_RESETS)" \
+	  CHECK_GRAD_LIB=$(call checks_grad_view,$*) CHECK_WRAPPER=$(CHECKS_WRAPPER))
+
 $(CHECKS_OUT)/tile_%.summary: $(CHECKS_SCRIPTS) $(CHECKS_SDCS) $(wildcard $(CHECKS_NEEDS))
 	@mkdir -p $(@D)
 	@echo "timing session $(notdir $(basename $@))"
@@ -138,7 +165,7 @@ CHECKS_PINS  := $(foreach corner,$(CHECKS_CORNERS),$(CHECKS_OUT)/pins_$(corner).
 # Checks
 # -----------------------------------------------------------------------------
 
-.PHONY: flat-timing model-compare clock-check slvt-share idle-power checks checks-table
+.PHONY: flat-timing model-compare grad-model-compare clock-check slvt-share idle-power checks checks-table
 
 flat-timing:
 	@$(CHECKS_PREPARE)
@@ -153,6 +180,15 @@ model-compare:
 	tclsh scripts/timing/compare.tcl $(CHECKS_AGREE_PS) \
 	  $(foreach corner,$(CHECKS_CORNERS),$(CHECKS_OUT)/flat_$(corner) $(CHECKS_OUT)/pins_$(corner) $(CHECKS_OUT)/model_$(corner))
 
+# Each port of the block's views against flat timing of the block, setup
+# and hold, rise and fall, at each corner, held to the tile views' limit
+grad-model-compare:
+	$(call checks_need,grad-model-compare,$(CHECKS_NEEDS) $(foreach corner,$(CHECKS_CORNERS),$(call checks_grad_view,$(corner))))
+	$(MAKE) --no-print-directory -j$(CHECKS_JOBS) \
+	  $(foreach corner,$(CHECKS_CORNERS),$(CHECKS_OUT)/ports_flat_$(corner).summary $(CHECKS_OUT)/ports_model_$(corner).summary)
+	tclsh scripts/timing/ports_compare.tcl $(CHECKS_AGREE_PS) \
+	  $(foreach corner,$(CHECKS_CORNERS),$(CHECKS_OUT)/ports_flat_$(corner) $(CHECKS_OUT)/ports_model_$(corner))
+
 clock-check:
 	@$(CHECKS_PREPARE)
 	$(call checks_need,clock-check,$(CHECKS_NEEDS))
@@ -166,7 +202,7 @@ slvt-share:
 	  --tile $(CHECKS_TILE_NETLIST) --block $(CHECKS_GRAD_NETLIST)
 
 checks:
-	$(MAKE) --no-print-directory -k flat-timing model-compare clock-check slvt-share idle-power
+	$(MAKE) --no-print-directory -k flat-timing model-compare grad-model-compare clock-check slvt-share idle-power
 
 # Where each target of the owner's requirements is measured
 checks-table:
@@ -174,6 +210,7 @@ checks-table:
 	  "Target" "Limit" "Check" \
 	  "Flat setup and hold slack" "0 ps" "make flat-timing" \
 	  "Tile ports, flat against views" "10 ps" "make model-compare" \
+	  "Block ports, flat against views" "10 ps" "make grad-model-compare" \
 	  "Insertion inside a tile" "380 ps" "make clock-check" \
 	  "Skew inside a tile" "60 ps" "make clock-check" \
 	  "Insertion, block root to register" "650 ps" "make clock-check" \

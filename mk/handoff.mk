@@ -7,7 +7,7 @@ GRAD_CORNERS       := $(TILE_CORNERS)
 
 # Stamps of the block's views
 GRAD_SPEF_STAMP    := $(call stamp,$(GRAD_STAMPS),spef,$(FLOW_SCRIPTS)/tile_spef.tcl $(ASAP7)/setRC.tcl,openroad $(GRAD_CORNERS) $(SLOW_LEFS) $(ASAP7)/rcx_patterns.rules)
-GRAD_VIEWS_STAMP   := $(call stamp,$(GRAD_STAMPS),views,$(GRAD_SDC) $(FLOW_SCRIPTS)/tile_views.tcl,$(PNR_RUN) $(foreach corner,$(GRAD_CORNERS),$(TILE_LIBS_$(corner))))
+GRAD_VIEWS_STAMP   := $(call stamp,$(GRAD_STAMPS),views,$(GRAD_SDC) $(FLOW_SCRIPTS)/tile_views.tcl $(PNR_VIEWS_HOOK),$(PNR_RUN) $(foreach corner,$(GRAD_CORNERS),$(TILE_LIBS_$(corner))))
 GRAD_LEF_STAMP     := $(call stamp,$(GRAD_STAMPS),lef,$(FLOW_SCRIPTS)/tile_lef.tcl,$(PNR_RUN))
 GRAD_PINS_STAMP    := $(call stamp,$(GRAD_STAMPS),pins,$(FLOW_SCRIPTS)/tile_pins.tcl,$(SLOW_LEFS))
 
@@ -47,7 +47,7 @@ $(GRAD_VIEWS_SDC): $(GRAD_VIEWS_STAMP)
 $(GRAD_LIBS_OUT): $(GRAD_BUILD)/attn_grad_%.lib: $(GRAD_BUILD)/6_final.def $(GRAD_BUILD)/attn_grad_%.spef \
                                                 $(GRAD_VIEWS_SDC) $(GRAD_STAMPS)/tile_view_%.sha256
 	$(FLOW_PIN) env FLOW_ODB=$(GRAD_BUILD)/6_final.odb FLOW_LIBS="$(TILE_LIBS_$*) $(TILE_BUILD)/attn_tile_$*.lib" FLOW_SDC=$(GRAD_VIEWS_SDC) \
-	  FLOW_SPEF=$(GRAD_BUILD)/attn_grad_$*.spef FLOW_VIEW=attn_grad_$* FLOW_VIEW_LIB=$@ \
+	  FLOW_SPEF=$(GRAD_BUILD)/attn_grad_$*.spef FLOW_VIEW=attn_grad_$* FLOW_VIEW_LIB=$@ PNR_VIEWS_HOOK=$(PNR_VIEWS_HOOK) \
 	  $(PNR_RUN) -threads $(FLOW_THREADS) $(FLOW_SCRIPTS)/tile_views.tcl > $(GRAD_BUILD)/logs/6_view_$*.log 2>&1
 
 $(GRAD_BUILD)/attn_grad.lef: $(GRAD_BUILD)/6_final.def $(GRAD_LEF_STAMP)
