@@ -104,6 +104,8 @@ Record                        Content
 ``021_eco.rst``               Timing ECO stage: tile hold +3.5 to +10.5 ps, block unchanged
 ``022_release.rst``           Release run 1.0: tile SIGNOFF PASS, block open on its
                               aspect-ratio goal only
+``025_cell_breakdown.rst``    Tile cells and area by unit and kind, synthesis and ECO:
+                              hold buffers 3.0%, 80% of them on abutted inputs
 ``rtl_freeze.rst``            RTL freeze at commit 3eff9b6, coverage of both levels
 ``signoff.csv``               Main figures of both levels' recorded sign-off runs
 ============================  ==============================================================
