@@ -142,6 +142,11 @@ stands in ``signoff/pending`` as a fault of the command, and the
 floorplan check now holds the outline to the goal's bounds of 5.7 to 6.3
 (6.02:1, seen to fail on a DEF widened to 6.39:1).
 
+Correction (run 024). The goal misnamed its figures in the limits. The
+command records the die's width and height as ``die_width_um`` and
+``die_height_um``, as its help lists them, and the corrected goal reads
+those and passes. It was not a fault of the command.
+
 The ECO repairs in the functional mode only. Shift-mode slack was judged
 by the sign-off afterwards and passed. The margin trials ran on the
 tile only, since the block had nothing under the margins.

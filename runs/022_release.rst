@@ -51,6 +51,14 @@ refuses. This is what blocks the release of the block. The outline
 itself is 6.02:1, inside the goal's 5.7 to 6.3, as ``make grad-check``
 shows in this run.
 
+Correction (run 024). The diagnosis above was wrong. The fault was in the
+locked limits, not in the sign-off command: its help lists the layout
+figures as die and core area, width and height, that is
+``die_width_um`` and ``die_height_um``, and the goal named ``width_um``.
+The corrected limits divide ``die_width_um`` by ``die_height_um``, and the
+goal then passes at 6.0194 on the same outline. What was seen in this run
+stands as recorded.
+
 A first attempt with ``SIGNOFF_FLAGS="--record --release"`` stopped at
 once on both levels, because the command compares a release with the
 record and will not write it in the same run:
@@ -124,7 +132,8 @@ empty HOME, passed 16 steps of 16 (``make ci`` took 963 s).
 ====================
 
 - The block's aspect-ratio goal (section 1) blocks the release of the
-  block. The tile is released.
+  block. The tile is released. The goal itself was misstated in the
+  limits (see the correction in section 1).
 - The GDS was judged only by the sign-off's ``drc``, which reads a sample
   of windows at the block.
 - The block's drop leaves 0.16% of its 1.5% share at the workload's
