@@ -281,16 +281,27 @@ views are written from the tile's views, not from the tile's netlist, so
 they carry the tile views' difference from flat timing, at most 4.4 ps at
 SS (run 018).
 
+Each port arc of the block's views is compared with flat timing of the
+block, every tile as its routed netlist and parasitics, by ``make
+grad-model-compare``. Both sides take the functional constraints without
+port drivers, with port delays counted from the clock at the ``clk`` and
+``cfg_clk`` ports, as the chip sees them. The resets, whose bounds ignore
+clock latency, are compared as recovery arcs at an input delay of 0. The
+worst difference of setup or hold slack, rise or fall, at any of the 587
+signal port bits was 5.7 ps at SS and 3.4 ps at FF (run 023), against a
+limit of 10 ps. The views are written with the router's inputs timed one
+by one, as the sign-off timer times them; with its default they read up
+to 15.8 ps pessimistic on the hold arcs of ``key_in_kv`` and
+``key_in_acc`` (run 023).
+
 9 Known limits
 ==============
 
-The tile is signed off and released (run 022). The block passed every
-check of the release run but the goal on its aspect ratio, which reads a
-figure that the sign-off command does not record and stands open in
-``signoff/pending``. Its outline is 6.02:1, inside the goal. The hand-off
-has the limits below.
+The tile was released in release 1.0 (run 022). The block's goal on its
+aspect ratio then named figures that the sign-off does not record, a
+fault of the limits that the corrected limits mend (6.02:1, inside the
+goal). The hand-off has the limits below.
 
-- The block's views were not compared with flat timing of the block.
 - The block's constraints name their port drivers unconditionally, so the
   views are written from a copy without them. In the hand-off build a
   slow view written from the constraints as they stand came out
