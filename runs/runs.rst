@@ -103,7 +103,9 @@ Record                        Content
                               1.48% at their load-window power
 ``021_eco.rst``               Timing ECO stage: tile hold +3.5 to +10.5 ps, block unchanged
 ``022_release.rst``           Release run 1.0: tile SIGNOFF PASS, block open on its
-                              aspect-ratio goal only
+                              aspect-ratio goal only (a fault of the limits)
+``023_block_views.rst``       Block views against flat timing at the ports: within 5.7 ps
+                              once the router times joint inputs one by one
 ``025_cell_breakdown.rst``    Tile cells and area by unit and kind, synthesis and ECO:
                               hold buffers 3.0%, 80% of them on abutted inputs
 ``rtl_freeze.rst``            RTL freeze at commit 3eff9b6, coverage of both levels
