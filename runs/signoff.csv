@@ -1,4 +1,5 @@
 name,figure,value
+attn_grad,aspect_ratio,6.01935
 attn_grad,bench_idle_end_ns,11393.9
 attn_grad,bench_idle_start_ns,10484.9
 attn_grad,bench_load_end_ns,6140.75
