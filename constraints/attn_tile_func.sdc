@@ -41,8 +41,9 @@ set_load 5 [all_outputs]
 # -----------------------------------------------------------------------------
 
 # Each port is a register in one tile to a register in the next. The
-# neighbour takes 477 ps of the cycle outside the port, and its data may change
-# up to 70 ps before this tile's mean clock edge, so hold is mended here.
+# neighbour takes 477 ps of the cycle outside the port. Its data may change
+# up to 25 ps before this tile's mean clock edge, from the clock arrivals
+# that adjacent tiles see, so hold is mended here.
 set abutted_inputs  [get_ports {kin_* dsin_* scan_in*}]
 set abutted_outputs [get_ports {kout_* dsout_* scan_out*}]
 
@@ -50,7 +51,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 set_input_delay  {*}$outside -max 477 $abutted_inputs
-set_input_delay  {*}$outside -min -70 $abutted_inputs
+set_input_delay  {*}$outside -min -25 $abutted_inputs
 set_output_delay {*}$outside -max 477 $abutted_outputs
 set_output_delay {*}$outside -min 0   $abutted_outputs
 

@@ -55,6 +55,6 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 set_input_delay  {*}$outside -max 6000 $abutted_inputs
-set_input_delay  {*}$outside -min -70  $abutted_inputs
+set_input_delay  {*}$outside -min -25  $abutted_inputs
 set_output_delay {*}$outside -max 6000 $abutted_outputs
 set_output_delay {*}$outside -min 0    $abutted_outputs
