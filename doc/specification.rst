@@ -463,14 +463,40 @@ may share none of, plus the 200 ps inside the tile. A tile therefore has an
 output delay of 75 + 402 = 477 ps and an input delay of 402 + 75 = 477 ps,
 which leaves it 402 ps on each side of the cycle.
 
-For hold, the data of a neighbour can change 30 + 40 = 70 ps before this
-tile's mean clock edge, while the sending tile holds its outputs until its
-own mean edge (output minimum 0 ps). The input minimum of -70 ps places every
-hold buffer of an abutted path in the receiving tile.
+For hold, the sending tile holds its outputs until its own mean clock edge
+(output minimum 0 ps), and the receiving tile mends hold from an input
+minimum d, counted from its own mean edge. Tile A sends and tile B
+receives. A's guarantee counts from the late clock at its reference
+register, and B's input from the early clock at its reference register,
+so d holds in the block when
+
+::
+
+    d <= (L_A,early - L_B,late) + (R_late - R_early)
+
+where L is the block tree's arrival at a tile's clock pin and R the
+arrival at the reference register inside the tile, each with the 5% of
+OCV. No credit is taken for the clock path that the two tiles share, and
+the hold uncertainty of 8 ps stays in each tile. The terms on the routed
+block of release 1.0 are listed below.
+
+======  ==========================  ================  ===================  ========
+Corner  Worst L_A,early - L_B,late  Pair (A to B)     R_late - R_early     Bound
+======  ==========================  ================  ===================  ========
+SS      -46.6 ps                    tile 4 to tile 3  33.3 ps              -13.3 ps
+FF      -31.6 ps                    tile 7 to tile 6  16.7 ps              -14.9 ps
+======  ==========================  ================  ===================  ========
+
+The input minimum is -25 ps, 10 ps below the tighter bound. It places
+every hold buffer of an abutted path in the receiving tile, and flat
+timing of the block at SS and FF, with every tile's netlist and
+parasitics, is its proof (``make flat-timing``). The earlier budget of
+-70 ps added the whole 30 ps of skew and 40 ps of variation of the table
+above, which the clock arrivals do not reach.
 
 In ``shift`` the neighbour takes 6,000 ps outside each port, which leaves
 each tile 3,970 ps and still covers the gap of 75 ps. The hold window stays
-at -70 ps, because the clock tree is the same. Every tile input is driven by
+at -25 ps, because the clock tree is the same. Every tile input is driven by
 ``BUFx4_ASAP7_75t_R`` and every output carries 5 fF, a neighbour's input
 across the channel.
 
