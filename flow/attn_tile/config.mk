@@ -80,6 +80,7 @@ export STRAP_PITCH          = 5.184
 
 export GPL_TIMING_DRIVEN    = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_KEEP_OVERFLOW    = 0
 export PLACE_DENSITY_LB_ADDON = 0.10
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_TCL)/place_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_TCL)/place_report.tcl
