@@ -25,6 +25,8 @@ UNIT_SCALAR_FILES := \
   rtl/attn_exp2_argument.sv \
   rtl/attn_exp2.sv \
   rtl/attn_scalar_unit.sv \
+  rtl/attn_clock_gate.sv \
+  tests/models/ICGx1_ASAP7_75t_R.sv \
   tests/unit/attn_scalar_unit_tb.sv
 
 UNIT_VERILATOR := verilator --binary --timing -Wno-fatal -j $(UNIT_ARITH_JOBS)

@@ -6,9 +6,10 @@ RNG_BUILD   := $(BUILD)/unit_rng
 RNG_THREADS := 3
 RNG_MODEL   := rtl/attn_pkg.sv rtl/attn_exp2_table_pkg.sv model/attn_model_pkg.sv
 
-RNG_ROUND_FILES := $(RNG_MODEL) rtl/attn_threefry_round.sv rtl/attn_round_gen.sv \
+RNG_GATE        := rtl/attn_clock_gate.sv tests/models/ICGx1_ASAP7_75t_R.sv
+RNG_ROUND_FILES := $(RNG_MODEL) rtl/attn_threefry_round.sv rtl/attn_round_gen.sv $(RNG_GATE) \
                    tests/unit/attn_round_gen_tb.sv
-RNG_MASK_FILES  := $(RNG_MODEL) rtl/attn_threefry_round.sv rtl/attn_mask_gen.sv \
+RNG_MASK_FILES  := $(RNG_MODEL) rtl/attn_threefry_round.sv rtl/attn_mask_gen.sv $(RNG_GATE) \
                    tests/unit/attn_mask_gen_tb.sv
 RNG_ACCUM_FILES := $(RNG_MODEL) rtl/attn_accum_factor.sv rtl/attn_accum_element.sv rtl/attn_accum_lanes.sv \
                    tests/unit/attn_accum_lanes_tb.sv

@@ -1,5 +1,5 @@
 // =============================================================================
-// attn_clock_gate.sv      Root clock gate of the tile
+// attn_clock_gate.sv      Integrated clock gate, root and register banks
 // =============================================================================
 
 module attn_clock_gate (

@@ -4,6 +4,7 @@
 
 module attn_mask_gen (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        rst,
   input  logic        start,
   input  logic [31:0] seed_lo,
@@ -39,6 +40,13 @@ module attn_mask_gen (
   logic [2:0]  key_index;
   logic        last_key;
   logic        swap;
+
+  // Banks behind clock gates
+  logic        engine_enable;
+  logic        engine_clk;
+  logic        group_enable;
+  logic        group_clk;
+  logic        current_clk;
 
   assign key2       = 32'h1BD11BDA ^ seed_lo ^ seed_hi;
   assign counter_x0 = {1'b0, head, row};
@@ -129,20 +137,55 @@ module attn_mask_gen (
   end
 
   // Engine data
-  always_ff @(posedge clk) begin
+  // The engine state, the next group and the current group are banks
+  // behind clock gates. start is the tile control's register, and swap
+  // decodes registers (done, current_valid, key_index and the dot lanes'
+  // valid bit) in a few gates, so the enables settle early in the cycle.
+  assign engine_enable = start || swap || running;
+  assign group_enable  = start || swap;
+
+  attn_clock_gate u_engine_gate (
+    .clk         (clk),
+    .enable      (engine_enable),
+    .test_enable (test_mode),
+    .gated_clk   (engine_clk)
+  );
+
+  attn_clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (group_enable),
+    .test_enable (test_mode),
+    .gated_clk   (group_clk)
+  );
+
+  attn_clock_gate u_current_gate (
+    .clk         (clk),
+    .enable      (swap),
+    .test_enable (test_mode),
+    .gated_clk   (current_clk)
+  );
+
+  always_ff @(posedge engine_clk) begin
     if (start) begin
-      x0    <= counter_x0;
-      x1    <= {3'd0, key_base[31:3]};
-      group <= key_base[31:3] + 29'd1;
+      x0 <= counter_x0;
+      x1 <= {3'd0, key_base[31:3]};
     end
     else if (swap) begin
-      x0    <= counter_x0;
-      x1    <= {3'd0, group};
-      group <= group + 29'd1;
+      x0 <= counter_x0;
+      x1 <= {3'd0, group};
     end
-    else if (running) begin
+    else begin
       x0 <= round_x0;
       x1 <= round_x1;
+    end
+  end
+
+  always_ff @(posedge group_clk) begin
+    if (start) begin
+      group <= key_base[31:3] + 29'd1;
+    end
+    else begin
+      group <= group + 29'd1;
     end
   end
 
@@ -166,10 +209,8 @@ module attn_mask_gen (
   end
 
   // At round 20 the sum carries the last injection into word 1
-  always_ff @(posedge clk) begin
-    if (swap) begin
-      current <= {round_sum, x0};
-    end
+  always_ff @(posedge current_clk) begin
+    current <= {round_sum, x0};
   end
 
   assign ready = current_valid;

@@ -6,6 +6,7 @@ module attn_round_gen #(
   parameter int LANES = attn_pkg::LANES
 ) (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        rst,
   input  logic        start,
   input  logic [31:0] seed_lo,
@@ -25,6 +26,8 @@ module attn_round_gen #(
   logic        filling;
   logic [4:0]  filled;
   logic        advance;
+  logic        counter_enable;
+  logic        counter_clk;
 
   logic [31:0] stage_x0 [ROUNDS];
   logic [31:0] stage_x1 [ROUNDS];
@@ -75,7 +78,17 @@ module attn_round_gen #(
     end
   end
 
+  // The stages and the counter are banks behind clock gates. take is the
+  // input port register's dK/dV beat bit and filling a register here, so
+  // the gates' enables are one gate deep.
   assign advance = take || filling;
+
+  attn_clock_gate u_counter_gate (
+    .clk         (clk),
+    .enable      (counter_enable),
+    .test_enable (test_mode),
+    .gated_clk   (counter_clk)
+  );
 
   if (LANES == 2) begin : g_half
     // Ten stages of two rounds each, one evaluation every two advances.
@@ -92,6 +105,8 @@ module attn_round_gen #(
     logic [31:0] word_x1;
     logic [15:0] late_x0;
     logic [15:0] late_x1;
+    logic        late_enable;
+    logic        late_clk;
 
     always_ff @(posedge clk) begin
       if (rst || start) begin
@@ -103,11 +118,13 @@ module attn_round_gen #(
     end
 
     // Counter word {key[27:0], chunk}
-    always_ff @(posedge clk) begin
+    assign counter_enable = start || (advance && !odd);
+
+    always_ff @(posedge counter_clk) begin
       if (start) begin
         counter <= {key_base[27:0], 4'd0};
       end
-      else if (advance && !odd) begin
+      else begin
         counter <= counter + 32'd1;
       end
     end
@@ -145,12 +162,25 @@ module attn_round_gen #(
         .x1_sum    ()
       );
 
-      always_ff @(posedge clk) begin
-        if (advance) begin
-          half_x0[k] <= next_x0[k];
-          half_x1[k] <= next_x1[k];
-        end
+      logic stage_clk;
+
+      attn_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (advance),
+        .test_enable (test_mode),
+        .gated_clk   (stage_clk)
+      );
+
+      logic [31:0] x0;
+      logic [31:0] x1;
+
+      always_ff @(posedge stage_clk) begin
+        x0 <= next_x0[k];
+        x1 <= next_x1[k];
       end
+
+      assign half_x0[k] = x0;
+      assign half_x1[k] = x1;
     end
 
     // Word 1 still owes k0 + 5 from the last injection. The even advance
@@ -158,22 +188,31 @@ module attn_round_gen #(
     // so the draws of elements 2 and 3 are kept for the second presentation.
     assign word_x1 = half_x1[STAGES-1] + seed_lo + 32'd5;
 
-    always_ff @(posedge clk) begin
-      if (advance && !odd) begin
-        late_x0 <= half_x0[STAGES-1][31:16];
-        late_x1 <= word_x1[31:16];
-      end
+    assign late_enable = advance && !odd;
+
+    attn_clock_gate u_late_gate (
+      .clk         (clk),
+      .enable      (late_enable),
+      .test_enable (test_mode),
+      .gated_clk   (late_clk)
+    );
+
+    always_ff @(posedge late_clk) begin
+      late_x0 <= half_x0[STAGES-1][31:16];
+      late_x1 <= word_x1[31:16];
     end
 
     assign draws = {late_x1, word_x1[15:0], late_x0, half_x0[STAGES-1][15:0]};
   end
   else begin : g_full
     // Counter word {key[27:0], chunk}
-    always_ff @(posedge clk) begin
+    assign counter_enable = start || advance;
+
+    always_ff @(posedge counter_clk) begin
       if (start) begin
         counter <= {key_base[27:0], 4'd0};
       end
-      else if (advance) begin
+      else begin
         counter <= counter + 32'd1;
       end
     end
@@ -217,12 +256,26 @@ module attn_round_gen #(
         .x1_sum    ()
       );
 
-      always_ff @(posedge clk) begin
-        if (advance) begin
-          stage_x0[r] <= round_x0[r];
-          stage_x1[r] <= round_x1[r];
-        end
+      // One gate a stage keeps each gate beside its 64 registers
+      logic stage_clk;
+
+      attn_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (advance),
+        .test_enable (test_mode),
+        .gated_clk   (stage_clk)
+      );
+
+      logic [31:0] x0;
+      logic [31:0] x1;
+
+      always_ff @(posedge stage_clk) begin
+        x0 <= round_x0[r];
+        x1 <= round_x1[r];
       end
+
+      assign stage_x0[r] = x0;
+      assign stage_x1[r] = x1;
     end
 
     // Word 1 still owes k0 + 5 from the last injection

@@ -4,6 +4,7 @@
 
 module attn_scalar_unit (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        rst,
   input  logic        in_valid,
   input  logic [31:0] in_s,
@@ -67,6 +68,7 @@ module attn_scalar_unit (
   logic [11:0] fraction;
   logic [31:0] probability;
   logic [31:0] probability_held;
+  logic        probability_clk;
   logic [31:0] difference;
 
   // SCALE, factor, L and D are held for the pass, so each is read in the
@@ -132,10 +134,17 @@ module attn_scalar_unit (
     .probability (probability)
   );
 
-  always_ff @(posedge clk) begin
-    if (valid_delay[ISSUE_SLOPE + PRODUCT_CYCLES]) begin
-      probability_held <= probability;
-    end
+  // The held probability is a bank behind a clock gate, enabled by a bit of
+  // the valid delay line
+  attn_clock_gate u_probability_gate (
+    .clk         (clk),
+    .enable      (valid_delay[ISSUE_SLOPE + PRODUCT_CYCLES]),
+    .test_enable (test_mode),
+    .gated_clk   (probability_clk)
+  );
+
+  always_ff @(posedge probability_clk) begin
+    probability_held <= probability;
   end
 
   // ===========================================================================

@@ -6,6 +6,7 @@ module attn_stream_regs
   import attn_pkg::*;
 (
   input  logic         clk,
+  input  logic         test_mode,
   input  logic         rst,
 
   // From the west
@@ -91,15 +92,35 @@ module attn_stream_regs
       end
     end
 
-    // dK/dV elements 2 and 3 wait for the second presentation
+    // dK/dV elements 2 and 3 wait for the second presentation, in a bank
+    // behind a clock gate whose enable is a register
+    logic        upper_enable;
+    logic        upper_clk;
+    logic [31:0] lower_dk;
+    logic [31:0] lower_dv;
+    logic [31:0] upper_dk;
+    logic [31:0] upper_dv;
+
+    assign upper_enable = ~in_first;
+
+    attn_clock_gate u_upper_gate (
+      .clk         (clk),
+      .enable      (upper_enable),
+      .test_enable (test_mode),
+      .gated_clk   (upper_clk)
+    );
+
     always_ff @(posedge clk) begin
-      in_acc[31:0]  <= kin_acc[31:0];
-      in_acc[95:64] <= kin_acc[95:64];
-      if (!in_first) begin
-        in_acc[63:32]  <= kin_acc[63:32];
-        in_acc[127:96] <= kin_acc[127:96];
-      end
+      lower_dk <= kin_acc[31:0];
+      lower_dv <= kin_acc[95:64];
     end
+
+    always_ff @(posedge upper_clk) begin
+      upper_dk <= kin_acc[63:32];
+      upper_dv <= kin_acc[127:96];
+    end
+
+    assign in_acc = {upper_dv, lower_dv, upper_dk, lower_dk};
 
     // k/v elements 2 and 3 are read one stage on, where they still are
     assign in_kv = {kv_stage[1][63:48], kv_stage[0][47:32], kv_stage[1][31:16], kv_stage[0][15:0]};

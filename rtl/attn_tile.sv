@@ -145,6 +145,7 @@ module attn_tile
 
   attn_stream_regs u_stream (
     .clk            (gated_clk),
+    .test_mode      (test_mode),
     .rst            (rst),
     .kin_kv         (kin_kv),
     .kin_acc        (kin_acc),
@@ -196,6 +197,7 @@ module attn_tile
 
   attn_operand_store u_store (
     .clk         (gated_clk),
+    .test_mode   (test_mode),
     .word        (load_word),
     .position    (position),
     .param_write (param_write),
@@ -235,21 +237,23 @@ module attn_tile
   );
 
   attn_mask_gen u_mask (
-    .clk      (gated_clk),
-    .rst      (rst),
-    .start    (generator_start),
-    .seed_lo  (seed_lo),
-    .seed_hi  (seed_hi),
-    .key_base (key_base),
-    .head     (head),
-    .row      (row),
-    .next     (mask_next),
-    .ready    (),
-    .draw     (mask_draw)
+    .clk       (gated_clk),
+    .test_mode (test_mode),
+    .rst       (rst),
+    .start     (generator_start),
+    .seed_lo   (seed_lo),
+    .seed_hi   (seed_hi),
+    .key_base  (key_base),
+    .head      (head),
+    .row       (row),
+    .next      (mask_next),
+    .ready     (),
+    .draw      (mask_draw)
   );
 
   attn_scalar_unit u_scalar (
     .clk       (gated_clk),
+    .test_mode (test_mode),
     .rst       (rst),
     .in_valid  (score_valid),
     .in_s      (score_s),
@@ -285,17 +289,18 @@ module attn_tile
   attn_round_gen #(
     .LANES (LANES)
   ) u_round (
-    .clk      (gated_clk),
-    .rst      (rst),
-    .start    (generator_start),
-    .seed_lo  (seed_lo),
-    .seed_hi  (seed_hi),
-    .key_base (key_base),
-    .head     (head),
-    .row      (row),
-    .take     (in_acc_beat),
-    .ready    (),
-    .draws    (round_draws)
+    .clk       (gated_clk),
+    .test_mode (test_mode),
+    .rst       (rst),
+    .start     (generator_start),
+    .seed_lo   (seed_lo),
+    .seed_hi   (seed_hi),
+    .key_base  (key_base),
+    .head      (head),
+    .row       (row),
+    .take      (in_acc_beat),
+    .ready     (),
+    .draws     (round_draws)
   );
 
   attn_accum_lanes #(

@@ -26,17 +26,18 @@ module attn_mask_gen_tb;
   always #5 clk = ~clk;
 
   attn_mask_gen dut (
-    .clk      (clk),
-    .rst      (rst),
-    .start    (start),
-    .seed_lo  (seed_lo),
-    .seed_hi  (seed_hi),
-    .key_base (key_base),
-    .head     (head),
-    .row      (row),
-    .next     (next),
-    .ready    (ready),
-    .draw     (draw)
+    .clk       (clk),
+    .test_mode (1'b0),
+    .rst       (rst),
+    .start     (start),
+    .seed_lo   (seed_lo),
+    .seed_hi   (seed_hi),
+    .key_base  (key_base),
+    .head      (head),
+    .row       (row),
+    .next      (next),
+    .ready     (ready),
+    .draw      (draw)
   );
 
   // Starts a pass and returns the cycles until ready

@@ -26,17 +26,18 @@ module attn_round_gen_tb;
   always #5 clk = ~clk;
 
   attn_round_gen dut (
-    .clk      (clk),
-    .rst      (rst),
-    .start    (start),
-    .seed_lo  (seed_lo),
-    .seed_hi  (seed_hi),
-    .key_base (key_base),
-    .head     (head),
-    .row      (row),
-    .take     (take),
-    .ready    (ready),
-    .draws    (draws)
+    .clk       (clk),
+    .test_mode (1'b0),
+    .rst       (rst),
+    .start     (start),
+    .seed_lo   (seed_lo),
+    .seed_hi   (seed_hi),
+    .key_base  (key_base),
+    .head      (head),
+    .row       (row),
+    .take      (take),
+    .ready     (ready),
+    .draws     (draws)
   );
 
   // ===========================================================================
