@@ -268,6 +268,56 @@ with its queue, and the root gate's enable. The root gate is open while the
 tile is in reset, while ``wake`` is set, or while any valid beat, load
 beat or queued result is inside. In test mode the gate is open.
 
+Behind the root gate, each bank of registers that loads under one enable
+has a clock gate of its own, and its registers take their inputs at every
+edge of the gated clock, without a multiplexer that holds their value. A
+bank is gated where it holds at least 8 bits and its enable is a register
+or a few gates from registers. Every gate is an instance of
+``attn_clock_gate``, takes ``gated_clk`` as its clock, so that the root
+gate still stops the whole tile, and takes ``test_mode`` as its test
+enable. The gated banks at four lanes are listed below.
+
+==================  =============================  ======  =====  =======================================================
+Unit                Bank                           Bits    Gates  Enable
+==================  =============================  ======  =====  =======================================================
+Operand store       Parameter words 0 to 3         200     4      ``param_write[i]``, registers of the tile control
+Operand store       q and dO words, L and D        1,088   17     ``row_write[w]``, registers of the tile control
+Rounding generator  Stages, one gate a stage       1,280   20     ``take`` or ``filling``, two registers, one gate
+Rounding generator  Counter                        32      1      ``start`` or ``take`` or ``filling``
+Mask generator      Engine words x0 and x1         64      1      ``start``, ``swap`` or ``running``
+Mask generator      Next group                     29      1      ``start`` or ``swap``
+Mask generator      Current group of draws         64      1      ``swap``
+Scalar unit         Held probability               32      1      Bit 8 of the valid delay line
+Total                                              2,789   46
+==================  =============================  ======  =====  =======================================================
+
+``swap`` is the deepest enable: it decodes ``done``, ``current_valid``,
+``key_index`` and the dot lanes' valid bit in a few gates. A gate's clock
+pin lies about 100 ps up the tree from the registers behind it, and its
+latch needs about 75 ps of setup at SS, so an enable must settle some
+175 ps before the registers' edge, which leaves over half the period to
+the enables listed. The routed tile meets every gate's enable with at
+least 226 ps of setup slack at SS (the mask engine's gate) and 72 ps of
+hold slack at FF (a parameter word's gate). The tree builder balances the
+registers behind each gate against the rest of the tree (section 8.4).
+
+At two lanes the rounding generator has ten stage gates, its counter gate
+opens at every second advance, a gate holds the draw bytes kept for the
+second presentation, and the input port register's dK/dV elements 2 and 3
+are a gated bank whose enable is the inverse of the register
+``in_first``.
+
+Banks that are not gated keep their multiplexers: the always-on queue of
+dS values, which is on the branch ahead of the root gate, the result
+queue, whose free entries load in every cycle, so that a gate would stay
+open while the queue is not full, and enables of fewer than 8 bits
+(the beat counter, the scalar unit's keep and row bits, the dot lanes'
+half-beat bit).
+
+In ``shift`` ``test_mode`` is 1 and opens every gate, so every scan flop
+takes every shift edge. In ``func`` ``test_mode`` is 0 and each gate
+follows its enable.
+
 4.4 dS chain
 ------------
 
@@ -537,7 +587,7 @@ stated again at those pins of every tile. Scan chains are still timed in
 Inside a tile both are static inputs with no clock. Each feedthrough is
 bounded at 150 ps, so a change of ``scan_en`` reaches the last of the twelve
 tiles within 1.8 ns, a fifth of a shift cycle. Their paths to the tile's
-registers and root clock gate are bounded at one clk period, and their hold
+registers and clock gates are bounded at one clk period, and their hold
 is not checked. In ``shift`` the tile holds both at 1, as the block does.
 
 8.6 Exceptions
@@ -564,7 +614,7 @@ Parameter registers to ``clk``                           909          10,000    
                                                                                    take two clk edges after the synchronized
                                                                                    request
 Tile feedthroughs of ``scan_en`` and ``test_mode``       150          held         Buffered feedthrough, section 8.5
-Tile ``scan_en``, ``test_mode`` to registers and gate    909          held         Static test controls, section 8.5
+Tile ``scan_en``, ``test_mode`` to registers and gates   909          held         Static test controls, section 8.5
 =======================================================  ===========  ===========  ==============================================
 
 8.7 Constraint files
