@@ -715,16 +715,18 @@ probed bench's ``idle`` run as a second bench, which counts for its
 coverage and mutant checks. The sign-off's runs on netlists take the bench
 without probes.
 
-In the ``idle`` run, no root clock gate may give an edge from 48 cycles
+In the ``idle`` run, no clock gate may give an edge from 48 cycles
 after the last beat of a pass on ``key_out`` or ``ds_data``, or after the
 release of a core reset. Wake and reset leave tile i i cycles after tile 0,
 which is at most 4 cycles after that point, so the limit is 32 edges after
 the last beat, load, queued dS, wake or reset in the tile. The probe is
 bound to the gate cell, which keeps its instance in the flattened RTL of
-the mutant check and in the tile models of the netlist runs. A tile whose
-root gate stays open moves its stream data for four more edges once it is
-idle, and that data reaches ``key_out`` only while ``key_out_valid`` is
-low, so the tile testbench also checks the gate at the tile's ports.
+the mutant check and in the tile models of the netlist runs. It watches
+the gates of the register banks too, which stand behind the root gate and
+are quiet with it. A tile whose root gate stays open moves its stream
+data for four more edges once it is idle, and that data reaches
+``key_out`` only while ``key_out_valid`` is low, so the tile testbench
+also checks the gate at the tile's ports.
 
 In every run, the value of position p must leave each tile westward, and so
 reach the dS collector, ahead of the value of position p+1 for the same
