@@ -318,6 +318,13 @@ In ``shift`` ``test_mode`` is 1 and opens every gate, so every scan flop
 takes every shift edge. In ``func`` ``test_mode`` is 0 and each gate
 follows its enable.
 
+Against release 1.0 the gates take the flat synthesis of the tile from
+34,802 to 30,035 cells, the placed tile after the timing ECO from 42,042
+to 38,383 cells and 5,816.5 to 5,478.0 µm² of cells, and the sign-off's
+workload power from 21.25 to 17.80 mW. The tree grows from 190.8 to
+210.8 ps of mean insertion and from 7.9 to 22.8 ps of skew at SS, inside
+the limits of section 8.4.
+
 4.4 dS chain
 ------------
 
