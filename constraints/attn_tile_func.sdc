@@ -66,7 +66,7 @@ set_max_delay -ignore_clock_latency 150 -from [get_ports scan_en] -to [get_ports
 # test_mode feeds through to the next tile like scan_en, bounded at 150 ps.
 set_max_delay -ignore_clock_latency 150 -from [get_ports test_mode] -to [get_ports test_mode_out]
 
-# The static test controls must settle at this tile's registers and clock gate
+# The static test controls must settle at this tile's registers and clock gates
 # within one clock period.
 set_max_delay -ignore_clock_latency 909 -from [get_ports {scan_en test_mode}]
 

@@ -26,7 +26,7 @@ set_timing_derate -late  -cell_delay -net_delay 1.05
 # -----------------------------------------------------------------------------
 
 # Shift holds scan_en and test_mode high, which selects the scan inputs of
-# every flop and opens the root clock gate.
+# every flop and opens every clock gate, the root gate and those of the banks.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
