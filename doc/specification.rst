@@ -274,7 +274,7 @@ edge of the gated clock, without a multiplexer that holds their value. A
 bank is gated where it holds at least 8 bits and its enable is a register
 or a few gates from registers. Every gate is an instance of
 ``attn_clock_gate``, takes ``gated_clk`` as its clock, so that the root
-gate still stops the whole tile, and takes ``test_mode`` as its test
+gate still stops the whole tile, and takes ``scan_en`` as its test
 enable. The gated banks at four lanes are listed below.
 
 ==================  =============================  ======  =====  =======================================================
@@ -314,9 +314,11 @@ open while the queue is not full, and enables of fewer than 8 bits
 (the beat counter, the scalar unit's keep and row bits, the dot lanes'
 half-beat bit).
 
-In ``shift`` ``test_mode`` is 1 and opens every gate, so every scan flop
-takes every shift edge. In ``func`` ``test_mode`` is 0 and each gate
-follows its enable.
+In ``shift`` ``scan_en`` is 1 and opens every bank gate, and ``test_mode``
+opens the root gate, so every scan flop takes every shift edge. In a
+capture cycle ``scan_en`` is 0 and each bank gate follows its enable, so
+the enables' logic is tested by scan as the multiplexers were. In
+``func`` both are 0.
 
 Against release 1.0 the gates take the flat synthesis of the tile from
 34,802 to 30,035 cells, the placed tile after the timing ECO from 42,042

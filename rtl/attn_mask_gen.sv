@@ -4,7 +4,7 @@
 
 module attn_mask_gen (
   input  logic        clk,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        rst,
   input  logic        start,
   input  logic [31:0] seed_lo,
@@ -147,21 +147,21 @@ module attn_mask_gen (
   attn_clock_gate u_engine_gate (
     .clk         (clk),
     .enable      (engine_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (engine_clk)
   );
 
   attn_clock_gate u_group_gate (
     .clk         (clk),
     .enable      (group_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (group_clk)
   );
 
   attn_clock_gate u_current_gate (
     .clk         (clk),
     .enable      (swap),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (current_clk)
   );
 

@@ -4,7 +4,7 @@
 
 module attn_operand_store (
   input  logic         clk,
-  input  logic         test_mode,
+  input  logic         scan_en,
   input  logic [63:0]  word,
   input  logic [3:0]   position,
   input  logic [3:0]   param_write,
@@ -39,12 +39,12 @@ module attn_operand_store (
 
   // Each word is a bank of its own behind a clock gate. The write enables
   // come straight from registers of the tile control, so a gate's enable
-  // settles early in the cycle, and test_mode opens every gate for scan.
+  // settles early in the cycle, and scan_en opens every gate for shift.
   for (genvar p = 0; p < 4; p++) begin : g_param_gate
     attn_clock_gate u_gate (
       .clk         (clk),
       .enable      (param_write[p]),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (param_clk[p])
     );
   end
@@ -53,7 +53,7 @@ module attn_operand_store (
     attn_clock_gate u_gate (
       .clk         (clk),
       .enable      (row_write[w]),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (row_clk[w])
     );
   end

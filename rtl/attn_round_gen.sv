@@ -6,7 +6,7 @@ module attn_round_gen #(
   parameter int LANES = attn_pkg::LANES
 ) (
   input  logic        clk,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        rst,
   input  logic        start,
   input  logic [31:0] seed_lo,
@@ -86,7 +86,7 @@ module attn_round_gen #(
   attn_clock_gate u_counter_gate (
     .clk         (clk),
     .enable      (counter_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (counter_clk)
   );
 
@@ -167,7 +167,7 @@ module attn_round_gen #(
       attn_clock_gate u_gate (
         .clk         (clk),
         .enable      (advance),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (stage_clk)
       );
 
@@ -193,7 +193,7 @@ module attn_round_gen #(
     attn_clock_gate u_late_gate (
       .clk         (clk),
       .enable      (late_enable),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (late_clk)
     );
 
@@ -262,7 +262,7 @@ module attn_round_gen #(
       attn_clock_gate u_gate (
         .clk         (clk),
         .enable      (advance),
-        .test_enable (test_mode),
+        .test_enable (scan_en),
         .gated_clk   (stage_clk)
       );
 

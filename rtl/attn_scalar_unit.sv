@@ -4,7 +4,7 @@
 
 module attn_scalar_unit (
   input  logic        clk,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        rst,
   input  logic        in_valid,
   input  logic [31:0] in_s,
@@ -139,7 +139,7 @@ module attn_scalar_unit (
   attn_clock_gate u_probability_gate (
     .clk         (clk),
     .enable      (valid_delay[ISSUE_SLOPE + PRODUCT_CYCLES]),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (probability_clk)
   );
 

@@ -6,7 +6,7 @@ module attn_stream_regs
   import attn_pkg::*;
 (
   input  logic         clk,
-  input  logic         test_mode,
+  input  logic         scan_en,
   input  logic         rst,
 
   // From the west
@@ -106,7 +106,7 @@ module attn_stream_regs
     attn_clock_gate u_upper_gate (
       .clk         (clk),
       .enable      (upper_enable),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (upper_clk)
     );
 

@@ -145,7 +145,7 @@ module attn_tile
 
   attn_stream_regs u_stream (
     .clk            (gated_clk),
-    .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .rst            (rst),
     .kin_kv         (kin_kv),
     .kin_acc        (kin_acc),
@@ -197,7 +197,7 @@ module attn_tile
 
   attn_operand_store u_store (
     .clk         (gated_clk),
-    .test_mode   (test_mode),
+    .scan_en     (scan_en),
     .word        (load_word),
     .position    (position),
     .param_write (param_write),
@@ -238,7 +238,7 @@ module attn_tile
 
   attn_mask_gen u_mask (
     .clk       (gated_clk),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .rst       (rst),
     .start     (generator_start),
     .seed_lo   (seed_lo),
@@ -253,7 +253,7 @@ module attn_tile
 
   attn_scalar_unit u_scalar (
     .clk       (gated_clk),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .rst       (rst),
     .in_valid  (score_valid),
     .in_s      (score_s),
@@ -290,7 +290,7 @@ module attn_tile
     .LANES (LANES)
   ) u_round (
     .clk       (gated_clk),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .rst       (rst),
     .start     (generator_start),
     .seed_lo   (seed_lo),

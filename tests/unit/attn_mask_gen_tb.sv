@@ -27,7 +27,7 @@ module attn_mask_gen_tb;
 
   attn_mask_gen dut (
     .clk       (clk),
-    .test_mode (1'b0),
+    .scan_en   (1'b0),
     .rst       (rst),
     .start     (start),
     .seed_lo   (seed_lo),

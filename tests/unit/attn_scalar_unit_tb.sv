@@ -30,7 +30,7 @@ module attn_scalar_unit_tb;
 
   attn_scalar_unit dut (
     .clk       (clk),
-    .test_mode (1'b0),
+    .scan_en   (1'b0),
     .rst       (rst),
     .in_valid  (in_valid),
     .in_s      (in_s),
