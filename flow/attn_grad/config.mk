@@ -43,17 +43,14 @@ export FLOW_TEST_FREE       = 1
 # Outline (um)
 # The top's logic sits west of twelve tiles in one row, with a channel for
 # the clock tree between tiles and a strip for the east port buffers.
-#   top cells after synthesis, 9,427       A   = 1,354
-#   scan swap, 0.0729 a flop, 2,548 flops      +   186
-#   taps in the west region, about 1,200       +    35
-#   clock tree and hold buffers, 0.033 a flop  +    84
-#   total                                  1,659, at 68% 2,440
-# which over the tile's height of 133.92 gives a west region of 18.2 um,
-# or 42 x 0.432 = 18.144. Channels and strip are 12 x 0.432 = 5.184 um
-# each. With tiles of 60.48 um the outline is 806.112 x 133.92 um, 6.02:1.
+# Placed at the tile's height of 128.52, the top took 1,700 um2 of cells
+# and taps (72.9% of a west region of 18.144 um, run 026), which at 68%
+# asks for 2,500 um2, or 45 x 0.432 = 19.44 um. Channels and strip are
+# 12 x 0.432 = 5.184 um each. With tiles of 57.456 um the outline is
+# 771.12 x 128.52 um, 6.00:1.
 TILE_SIZE                  := $(shell awk '/^ *SIZE/ { print $$2, $$4; exit }' $(ADDITIONAL_LEFS) 2>/dev/null)
 export TILE_CHANNEL         = 5.184
-export TOP_WEST_WIDTH       = 18.144
+export TOP_WEST_WIDTH       = 19.44
 export TOP_EAST_WIDTH       = 5.184
 export TOP_WIDTH            = $(shell awk 'BEGIN { printf "%.3f", $(TOP_WEST_WIDTH) + 12 * $(word 1,$(TILE_SIZE)) + 11 * $(TILE_CHANNEL) + $(TOP_EAST_WIDTH) }')
 export TOP_HEIGHT           = $(word 2,$(TILE_SIZE))

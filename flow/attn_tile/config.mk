@@ -34,26 +34,19 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFF
 # Floorplan
 # -----------------------------------------------------------------------------
 
-# Outline (um), from the first synthesis of the full tile
-#   synthesized cells, 34,802              A   = 4,778
-#   scan swap, 0.0729 a flop, 6,274 flops      +   457
-#   taps, about 1,400 of 0.029                 +    40
-#   clock tree, a BUFx12f for 24 flops         +    68
-#   hold buffers, 0.3 BUFx2 a flop             +   137
-#   total                                  5,480, at 68% a core of 8,059
-# The placed tile of run 003 took 5,580 um2 at 68.9% of a core of 8,101.
-#
-# The block is twelve tiles in a row beside the top's west region (2,440
-# um2 of core), with eleven channels and an east strip of 5.184 um each,
-# and must be about 6:1. For a tile core A = 8,101 of height h:
-#   (12 A / h + 2,440 / h + 62.2) / h = 6   gives   h = 134.2
+# Outline (um), from the placed tile with its register banks behind clock
+# gates: 5,006 um2 of placed cells and taps (run 026), at 68% a core of
+# 7,362. The block is twelve tiles in a row beside the top's west region
+# (2,498 um2 of core), with eleven channels and an east strip of 5.184 um
+# each, and must be about 6:1. For a tile core A = 7,362 of height h:
+#   (12 A / h + 2,498 / h + 62.2) / h = 6   gives   h = 128.3
 # Rows are 0.27 um, and an even count ends the tile on the ground rail at
-# both edges: 496 rows give 133.92 um. x is on the 0.432 um grid of site
-# and M5 pitch: 8,101 / 133.92 = 60.49, so 140 x 0.432 = 60.48 um, a core
-# of 8,099.5 um2, which keeps the 68% of run 003. The block is then
-# 18.144 + 12 x 60.48 + 11 x 5.184 + 5.184 = 806.1 um wide, or 6.02:1.
-export TILE_WIDTH          ?= 60.48
-export TILE_HEIGHT         ?= 133.92
+# both edges: 476 rows give 128.52 um. x is on the 0.432 um grid of site
+# and M5 pitch: 7,362 / 128.52 = 57.28, so 133 x 0.432 = 57.456 um, a core
+# of 7,384 um2. The block is then
+# 19.44 + 12 x 57.456 + 11 x 5.184 + 5.184 = 771.1 um wide, or 6.00:1.
+export TILE_WIDTH          ?= 57.456
+export TILE_HEIGHT         ?= 128.52
 export DIE_AREA             = 0 0 $(TILE_WIDTH) $(TILE_HEIGHT)
 export CORE_AREA            = 0 0 $(TILE_WIDTH) $(TILE_HEIGHT)
 
