@@ -280,3 +280,13 @@ hold   = { scan_en = 0, "g_tile[0].u_tile/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*", "scan_cfg*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted by the layout flow; tile 0's scan inputs are driven by scan_in in the RTL and by the last flop of the top's part of each chain in the layout, and with scan_en = 0 the tile's scan muxes ignore them, so both sides hold them at 0"
+
+# -----------------------------------------------------------------------------
+# Goals
+# -----------------------------------------------------------------------------
+
+# Placed cells of the block with its twelve tiles, held at or below
+# release 1.0.1's (run 024)
+[[goal]]
+figure = "all_levels_cells"
+max    = 517195
