@@ -534,24 +534,26 @@ so d holds in the block when
     d <= (L_A,early - L_B,late) + (R_late - R_early)
 
 where L is the block tree's arrival at a tile's clock pin and R the
-arrival at the reference register inside the tile, each with the 5% of
-OCV. No credit is taken for the clock path that the two tiles share, and
-the hold uncertainty of 8 ps stays in each tile. The terms on the routed
-block of release 1.0 are listed below.
+arrival at the tile's reference register, the register nearest the mean
+arrival that the constraints pick (section 8.7). Each is read from the
+timer, early and late, with the 5% of OCV, so the spread of R also holds
+the cells' own early and late delays. No credit is taken for the clock
+path that the two tiles share, and the hold uncertainty of 8 ps stays in
+each tile. The terms on the routed block of release 1.1 are listed below.
 
 ======  ==========================  ================  ===================  ========
 Corner  Worst L_A,early - L_B,late  Pair (A to B)     R_late - R_early     Bound
 ======  ==========================  ================  ===================  ========
-SS      -46.6 ps                    tile 4 to tile 3  33.3 ps              -13.3 ps
-FF      -31.6 ps                    tile 7 to tile 6  16.7 ps              -14.9 ps
+SS      -44.9 ps                    tile 1 to tile 0  38.5 ps              -6.4 ps
+FF      -30.7 ps                    tile 1 to tile 0  20.0 ps              -10.7 ps
 ======  ==========================  ================  ===================  ========
 
-The input minimum is -25 ps, 10 ps below the tighter bound. It places
+The input minimum is -25 ps, 14 ps below the tighter bound. It places
 every hold buffer of an abutted path in the receiving tile, and flat
 timing of the block at SS and FF, with every tile's netlist and
 parasitics, is its proof (``make flat-timing``). The earlier budget of
--70 ps added the whole 30 ps of skew and 40 ps of variation of the table
-above, which the clock arrivals do not reach.
+-70 ps added the whole 30 ps of skew and 40 ps of variation of the setup
+table above, which the clock arrivals do not reach.
 
 In ``shift`` the neighbour takes 6,000 ps outside each port, which leaves
 each tile 3,970 ps and still covers the gap of 75 ps. The hold window stays
