@@ -11,7 +11,10 @@ Attention-Gradient Block: Design Review
 
 The plan was reviewed before design work, from the requirements and the
 plan alone, by working concrete cases through it. A second review of the
-plan added three cases (R1 to R3). Each finding below gives the failing
+plan added three cases (R1 to R3). The change of release 1.1, which puts
+the tile's register banks behind clock gates of their own and derives the
+abutted inputs' hold window from the clock arrivals, was reviewed the same
+way (C1 to C5). Each finding below gives the failing
 case, its severity, the fix or the reason for none, and the test or run
 that covers it. A cover marked "open" has no passing test yet, and its
 state is listed in ``signoff/pending`` or ``tb/pending``.
@@ -210,3 +213,48 @@ The findings are listed below in the order in which they were raised.
        continues, an untaken one is dropped, and BUSY shows the core's
        state.
      - Block bench ``test=cfg_reset``
+   * - C1
+     - The hold bound of the abutted inputs, recomputed with a reference
+       spread of 10% of a 190.8 ps insertion, is -27.5 ps at SS, above
+       the input minimum of -25 ps.
+     - Serious
+     - The spread is the timer's, early and late, at the reference
+       register, which also holds the cells' early and late delays. On the
+       gated block it reads 38.5 ps at SS and 20.0 ps at FF, for bounds of
+       -6.4 and -10.7 ps. The specification now says so and gives the
+       figures of the gated block.
+     - ``make flat-timing`` (hold at SS and FF with every tile's netlist);
+       specification 8.3
+   * - C2
+     - The gated tree raises the tile's insertion above the 200 ps of the
+       setup budget, which would take the views past 10 ps of flat timing
+       and the variation share past 40 ps.
+     - Moderate
+     - The tile's insertion is 230.2 ps at SS with 21.0 ps of skew. The
+       views are held to flat timing by measurement, and the tile meets
+       setup with its port budgets in its sign-off.
+     - ``make model-compare``, ``make clock-check``; tile sign-off
+       ``slack``
+   * - C3
+     - Bank gates save nothing while the root gate is closed, so the idle
+       share of full-load power rises by at least 12%.
+     - Moderate
+     - None needed while the share stays under 15%. It is measured on the
+       gated build.
+     - ``make idle-power``
+   * - C4
+     - With ``test_mode`` as the bank gates' test enable, every gate is
+       open in a capture cycle, so no fault in an enable's logic is seen
+       by scan.
+     - Minor
+     - The bank gates take ``scan_en`` as their test enable. They are open
+       in shift and follow their enables in capture.
+     - ``make scan-tile`` (every chain shifts); tile sign-off ``rtl`` and
+       ``equiv``
+   * - C5
+     - Text left from the earlier plan: the 70 ps hold window, the
+       operand store's multiplexers, the tile's area table and the
+       corners of the tree figures.
+     - Minor
+     - Corrected in the specification.
+     - Specification 4.1, 4.3, 7.1 and 8.3

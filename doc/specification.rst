@@ -234,8 +234,9 @@ and the top 9,455 cells. The planned sizes are therefore about 35,000
 cells a tile and 9,500 for the top, or about 430,000 for the block after
 synthesis and about 480,000 placed. The accumulate lanes are twice their
 estimate, because each of the eight elements aligns, adds and normalizes a
-16-bit exact sum with its own draw, and the operand store holds every word
-behind a write-enable multiplexer.
+16-bit exact sum with its own draw, and the operand store held every word
+behind a write-enable multiplexer until its words were put behind clock
+gates (section 4.3).
 
 The sizing rule would bring the block nearest 330,000 cells at two lanes.
 ``LANES`` stays at 4, because the specification's goal of 750 scores per
@@ -320,12 +321,12 @@ capture cycle ``scan_en`` is 0 and each bank gate follows its enable, so
 the enables' logic is tested by scan as the multiplexers were. In
 ``func`` both are 0.
 
-Against release 1.0 the gates take the flat synthesis of the tile from
-34,802 to 30,035 cells, the placed tile after the timing ECO from 42,042
-to 38,383 cells and 5,816.5 to 5,478.0 µm² of cells, and the sign-off's
-workload power from 21.25 to 17.80 mW. The tree grows from 190.8 to
-210.8 ps of mean insertion and from 7.9 to 22.8 ps of skew at SS, inside
-the limits of section 8.4.
+Release 1.1 adds these gates, the hold window of section 8.3 and a
+placement that keeps no cells of its early timing repair. Against release
+1.0.1 they take the placed tile after the timing ECO from 42,042 to
+35,921 cells and from 5,816.5 to 5,347.9 µm² of cells (run 026). The
+tile's tree grows from 190.8 to 230.2 ps of mean insertion and from 7.9 to
+21.0 ps of skew at SS, inside the limits of section 8.4.
 
 4.4 dS chain
 ------------
@@ -383,27 +384,18 @@ the east edge. One ``cfg_clk`` chain starts and ends at the west edge.
 7.1 Tile
 --------
 
-The tile is 60.48 µm wide and 133.92 µm high (140 sites of 0.432 µm by
-496 rows of 0.27 µm). Its outline follows from the first synthesis, as
-derived below, and from the block's aspect ratio of about 6:1.
-
-=====================================================  ==========
-Item                                                   Area (µm²)
-=====================================================  ==========
-Synthesized cells (34,802)                             4,778
-Scan flip-flops in place of plain ones (6,274)         457
-Taps                                                   40
-Clock tree buffers                                     68
-Hold buffers for the input window                      137
-Total, at 68% utilization a core of                    8,059
-=====================================================  ==========
-
-The placed tile of run 003 took 8,101 µm² of core at 68.9%. With the top's
-west region of about 2,440 µm², eleven channels and an east strip of
-5.184 µm each, a block of aspect ratio 6 needs a core height h with
-(12 · 8,101 + 2,440) / h + 62.2 = 6 h, so h = 134.2 µm. An even number of
-rows ends the tile on the ground rail at both edges, and 496 rows give
-133.92 µm.
+The tile is 57.456 µm wide and 128.52 µm high (133 sites of 0.432 µm by
+476 rows of 0.27 µm). Its outline follows from the placed tile of release
+1.1, with its register banks behind clock gates, and from the block's
+aspect ratio of about 6:1. The placed cells and taps take 5,006 µm²
+(run 026), which at 68% asks for a core of 7,362 µm². With the top's west
+region of 2,498 µm², eleven channels and an east strip of 5.184 µm each, a
+block of aspect ratio 6 needs a core height h with
+(12 · 7,362 + 2,498) / h + 62.2 = 6 h, so h = 128.3 µm. An even number of
+rows ends the tile on the ground rail at both edges, and 476 rows give
+128.52 µm. The width is then 7,362 / 128.52 = 57.28 µm, or 133 sites. The
+outline of release 1.0 (60.48 by 133.92 µm) was sized from the first
+synthesis, before the gates.
 
 Signal pins are on M4 along the west and east edges, 0.528 µm apart, and
 every east output lies at the height of the west input of the same name.
@@ -415,8 +407,8 @@ each in its own band of rows.
 7.2 Block
 ---------
 
-The block is 806.112 µm wide and 133.92 µm high, an aspect ratio of 6.02.
-From the west it holds the top's logic in 18.144 µm, then the twelve
+The block is 771.12 µm wide and 128.52 µm high, an aspect ratio of 6.00.
+From the west it holds the top's logic in 19.44 µm, then the twelve
 tiles in R0, with 5.184 µm channels between them and a 5.184 µm strip at
 the east end for the east port buffers. The tiles are not mirrored,
 because every tile's east edge feeds the next tile's west edge. Channels
@@ -788,9 +780,9 @@ Risk                                         Handling
 ===========================================  ===============================================================
 32-bit add chains in the rounding generator  One round a stage, SLVT cells first on its adders
 Enables reaching twelve gated tiles          Wake and reset pipelined one tile a cycle on always-on branches
-Hold between abutted tiles                   Register-to-register ports, balanced tile clock pins, a 70 ps
-                                             input hold window in the tile's constraints
-Tile models against flat timing              In-tile insertion near 200 ps, views one corner a session
+Hold between abutted tiles                   Register-to-register ports, balanced tile clock pins, a 25 ps
+                                             input hold window derived from the clock arrivals
+Tile models against flat timing              In-tile insertion near 230 ps, views one corner a session
 Bit-exact stochastic rounding                Exact sum with a sticky bit, unit tests against the model
 Pass overhead at short N                     Per-pass rate stated and measured by the bench
 Block larger than planned                    Sizes corrected from the first synthesis, LANES kept at 4
