@@ -108,6 +108,8 @@ Record                        Content
                               once the router times joint inputs one by one
 ``025_cell_breakdown.rst``    Tile cells and area by unit and kind, synthesis and ECO:
                               hold buffers 3.0%, 80% of them on abutted inputs
+``026_recovery.rst``          Tile recovery: hold window, placement repair, bank clock
+                              gates, new outline; 36,087 cells, 5,353.5 um2, 17.57 mW
 ``rtl_freeze.rst``            RTL freeze at commit 3eff9b6, coverage of both levels
 ``signoff.csv``               Main figures of both levels' recorded sign-off runs
 ============================  ==============================================================
