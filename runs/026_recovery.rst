@@ -67,7 +67,7 @@ test enable) and is the design of release 1.1.
 3 Release 1.1 Design
 ====================
 
-The figures of trial G, built at commit 1040c5c from an empty build
+The figures of trial G, built from the sources of commit 84998c6 from an empty build
 folder, are listed below against release 1.0.1. The sign-off figures are
 those of ``signoff run --record`` on that build.
 

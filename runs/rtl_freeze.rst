@@ -31,13 +31,13 @@ in ``signoff/pending``; 18 of 20 control mutants (90%, bar 70%) are caught.
 Release 1.1
 ===========
 
-The RTL of release 1.1 is frozen at commit 92ab974. It changes the RTL
+The RTL of release 1.1 is frozen at commit f544e29. It changes the RTL
 after the first freeze for the area and power recovery of run 026: the
 tile's register banks that load under one enable are behind clock gates
 of their own, 46 at four lanes, with ``scan_en`` as their test enable,
 and the unit testbenches tie that input low. The testbenches of both
 levels and the reference model are unchanged. Coverage at this freeze is
-listed below (run 026, on the RTL of commit 92ab974).
+listed below (run 026, on the RTL of commit f544e29).
 
 =======  ===========  ============  ==========================================
 Level    Lines        Branches      Run
