@@ -106,10 +106,14 @@ Record                        Content
                               aspect-ratio goal only (a fault of the limits)
 ``023_block_views.rst``       Block views against flat timing at the ports: within 5.7 ps
                               once the router times joint inputs one by one
+``024_release_101.rst``       Release run 1.0.1: tile SIGNOFF PASS, block failing only
+                              record on the newly measured aspect ratio
 ``025_cell_breakdown.rst``    Tile cells and area by unit and kind, synthesis and ECO:
                               hold buffers 3.0%, 80% of them on abutted inputs
 ``026_recovery.rst``          Tile recovery: hold window, placement repair, bank clock
                               gates, new outline; 36,087 cells, 5,353.5 um2, 17.57 mW
+``027_release_11.rst``        Release run 1.1: tile SIGNOFF PASS, block failing only ir on
+                              bump points of the old outline
 ``rtl_freeze.rst``            RTL freeze at commit 3eff9b6, coverage of both levels
 ``signoff.csv``               Main figures of both levels' recorded sign-off runs
 ============================  ==============================================================
