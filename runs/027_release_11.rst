@@ -76,12 +76,21 @@ The block's placed sum is twelve tiles and the top's own placed cells
 and is listed as it reads. On the build of the same sources (run 026) the
 own checks read flat setup +30.6 ps and hold +1.8 ps, tile views within
 7.2 ps, idle power 5.63%, SLVT 11.4% and 11.1%, and tile insertion and
-skew 230.2 and 21.0 ps at SS. In this run flat timing and the tile views'
-comparison passed again. The rest of ``make checks`` and ``lanes2`` had
-not finished when this record was written.
+skew 230.2 and 21.0 ps at SS. In this run ``make checks`` passed flat timing, the tile views'
+comparison, clocks, SLVT share and idle power, and failed
+``grad-model-compare``: the block's views read setup 11.1 ps worse than
+flat timing at SS on ``key_out_acc[63]`` (flat -163.7, view -174.9 ps;
+7.4 ps at TT, 5.3 ps at FF), against the limit of 10 ps. The port is an
+output of tile 11's key stream, whose path runs through the tile's own
+view, now 7.2 ps off flat timing with the tile's insertion of 230 ps
+(review finding C2). ``lanes2`` had not finished when this record was
+written.
 
 3 Open
 ======
+
+- The block's views of release 1.1 miss the 10 ps limit against flat
+  timing by 1.1 ps at SS (``grad-model-compare``, a listed miss).
 
 - The block's release sign-off with the new feed points was not run; the
   ir check passed alone on the same layout.
