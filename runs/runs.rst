@@ -76,10 +76,10 @@ top has 9,519 cells; the tile is unchanged there and places as in run 003.
 
 The placed layouts of runs 003 and 005 are drawn in
 ``attn_tile_place.png`` and ``attn_grad_place.png``, and the routed block
-of run 018 in ``attn_grad_route.png``. The routed tile of run 022 is drawn
+of run 018 in ``attn_grad_route.png``. The routed tile of run 027 is drawn
 in ``attn_tile_route.png`` by ``make tile-route-picture``, with its flops
 and clock gates in yellow and its clock nets in red. The README's picture
-``attn_grad_readme.png`` is the routed block of run 022, drawn by ``make
+``attn_grad_readme.png`` is the routed block of run 027, drawn by ``make
 grad-readme-picture``. Both are drawn by ``flow/scripts/picture.tcl``
 without the power grid.
 
