@@ -77,7 +77,8 @@ with the kit's cell names and its database unit of 0.25 nm.
 2 Placement
 ===========
 
-The block is 806.112 µm wide and 133.92 µm high, 496 rows of 0.27 µm,
+The block of release 1.1 (run 027) is 771.12 µm wide and 128.52 µm high,
+476 rows of 0.27 µm,
 so both its north and south edges lie on a ground rail. It was built and
 checked in R0 only. Its outline lies on the grid of 0.432 µm sites and
 0.27 µm rows, and it should be placed on that grid, so that its pins meet
@@ -87,10 +88,10 @@ south-west corner.
 =========================================  =====  =====  ================================  ==========
 Pins                                       Edge   Layer  Offset (µm)                       Pitch (µm)
 =========================================  =====  =====  ================================  ==========
-Every signal but those below (387 pins)    West   M4     y = 0.348 to 130.044              0.336
-``key_out_*``, ``scan_out`` (201 pins)     East   M4     y = 16.812 to 133.836             0.528
-``clk``                                    North  M7     x = 409.536                       --
-``VSS``, ``VDD`` (149 straps each)         --     M9     x = 2.3 and 5.0, full height      5.4 a rail
+Every signal but those below (387 pins)    West   M4     y = 0.348 to 111.516              0.336
+``key_out_*``, ``scan_out`` (201 pins)     East   M4     y = 14.172 to 128.508             0.528
+``clk``                                    North  M7     x = 392.656                       --
+``VSS``, ``VDD`` (143 and 142 straps)      --     M9     x = 2.3 and 5.0, full height      5.4 a rail
 =========================================  =====  =====  ================================  ==========
 
 Signal pins reach 0.192 µm into the outline. The east pins stand at the
@@ -109,7 +110,9 @@ placement keep-outs inside the block and ask nothing of the chip.
 =======
 
 The static drop limit of 2% per rail is shared out as 0.5% inside the tile
-and 1.5% for the block's grid. Run 018 gave 0.23% in the tile and, in the
+and 1.5% for the block's grid. Release 1.1 reads 0.35% in the tile (run
+027) and 1.26% in the block's grid (``signoff run --only ir`` on run 027's
+layout with the pattern below). The figures of release 1.0 follow. Run 018 gave 0.23% in the tile and, in the
 block's grid, 1.34% (9.4 mV) on VDD and 1.19% on VSS, so the two levels
 add up to 1.57%. The block drew 288.24 mW at full load and 18.06 mW idle
 at TT (run 018), or 2.67 W/mm² over its outline at full load.
@@ -128,11 +131,13 @@ sources of the block's sign-off configuration and is summed up below.
 Item                        Stand-in pattern
 ==========================  ====================================================
 Bump                        16 µm square
-Pitch along a row           43.2 µm, 19 bumps a row
-Rows                        four, 33.48 µm apart, at y = 16.74 (VDD),
-                            50.22 (VSS), 83.70 (VDD) and 117.18 µm (VSS)
-Bump centres in x           VDD 5.0 + 43.2k µm, VSS 23.9 + 43.2k µm, k = 0 to 18
-Bumps a rail                38, one for each 43.2 x 66.96 µm of outline
+Pitch along a row           43.2 µm, 18 VDD and 17 VSS bumps a row
+Rows                        four, 33.48 µm apart, at y = 14.04 (VDD),
+                            47.52 (VSS), 81.00 (VDD) and 114.48 µm (VSS)
+Bump centres in x           VDD 10.8 + 43.2k µm (k = 0 to 17),
+                            VSS 32.4 + 43.2k µm (k = 0 to 16)
+Bumps a rail                36 VDD and 34 VSS, written by
+                            ``scripts/power_sources.py`` from the routed DEF
 Feed                        every M9 strap of the rail wholly under the bump
                             (two or three), at three points over its height
 ==========================  ====================================================
