@@ -105,6 +105,7 @@ checks_session = rm -f $(3).summary; \
           env CHECK_CORNER=$(2) CHECK_OUT=$(3) CHECK_LIBS="$(call checks_libs,$(2))" CHECK_TREE=$(CHECKS_TREE) \
             CHECK_TILE_NETLIST=$(CHECKS_TILE_NETLIST) CHECK_GRAD_NETLIST=$(CHECKS_GRAD_NETLIST) \
             CHECK_TILE_SPEF=$(call checks_tile_spef,$(2)) CHECK_GRAD_SPEF=$(call checks_grad_spef,$(2)) \
+            CHECK_FLAT_SPEF=$(CHECKS_OUT)/flat_$(2).spef \
             CHECK_SDC=$(GRAD_SDC) CHECK_TILE_SDC=$(TILE_SDC) $(4) \
             $(CHECKS_PIN) sta -no_splash -exit $(1) > $(3).log 2>&1 \
           || { rm -f $(3).summary; echo "FAIL $(notdir $(3)): the session stopped, see $(3).log"; exit 1; }
@@ -112,7 +113,20 @@ checks_session = rm -f $(3).summary; \
 CHECKS_SCRIPTS := scripts/timing/block.tcl scripts/timing/tile.tcl scripts/timing/arrivals.tcl
 CHECKS_SDCS    := $(wildcard constraints/attn_*_func.sdc)
 
-$(CHECKS_OUT)/flat_%.summary: $(CHECKS_SCRIPTS) $(CHECKS_SDCS) $(wildcard $(CHECKS_NEEDS))
+# Flat parasitics: the block's and every tile's SPEF in one, with the nets
+# joined at the tiles' pins. Read one by one, the timer kept a single
+# network for a net across a tile's edge and lost part of its wire (run 028).
+.PRECIOUS: $(CHECKS_OUT)/flat_%.spef
+$(CHECKS_OUT)/flat_%.spef: scripts/timing/merge_spef.py $(wildcard $(CHECKS_NEEDS))
+	@mkdir -p $(@D)
+	$(call checks_need,flat parasitics,$(CHECKS_NEEDS))
+	$(CHECKS_PIN) python3 scripts/timing/merge_spef.py --block $(call checks_grad_spef,$*) \
+	  --tile $(call checks_tile_spef,$*) --block-netlist $(CHECKS_GRAD_NETLIST) \
+	  --tile-netlist $(CHECKS_TILE_NETLIST) -o $@.tmp > $(@D)/flat_$*.merge.log 2>&1 \
+	  || { rm -f $@.tmp; echo "FAIL flat parasitics: see $(@D)/flat_$*.merge.log"; exit 1; }
+	@mv $@.tmp $@
+
+$(CHECKS_OUT)/flat_%.summary: $(CHECKS_OUT)/flat_%.spef $(CHECKS_SCRIPTS) $(CHECKS_SDCS) $(wildcard $(CHECKS_NEEDS))
 	@mkdir -p $(@D)
 	@echo "timing session $(notdir $(basename $@))"
 	@$(call checks_session,scripts/timing/block.tcl,$*,$(@D)/flat_$*,CHECK_VIEW=flat CHECK_TABLES=0)
@@ -123,7 +137,7 @@ $(CHECKS_OUT)/model_%.summary: $(CHECKS_SCRIPTS) $(CHECKS_SDCS) $(wildcard $(CHE
 	@$(call checks_session,scripts/timing/block.tcl,$*,$(@D)/model_$*,CHECK_VIEW=model CHECK_TILE_LIB=$(call checks_tile_view,$*))
 
 # Flat again, with the port delays counted from the views' reference registers
-$(CHECKS_OUT)/pins_%.summary: $(CHECKS_OUT)/model_%.summary $(CHECKS_SCRIPTS) $(CHECKS_SDCS) $(wildcard $(CHECKS_NEEDS))
+$(CHECKS_OUT)/pins_%.summary: $(CHECKS_OUT)/model_%.summary $(CHECKS_OUT)/flat_%.spef $(CHECKS_SCRIPTS) $(CHECKS_SDCS) $(wildcard $(CHECKS_NEEDS))
 	@mkdir -p $(@D)
 	@echo "timing session $(notdir $(basename $@))"
 	@$(call checks_session,scripts/timing/block.tcl,$*,$(@D)/pins_$*,CHECK_VIEW=flat CHECK_REFERENCE=$<)
@@ -139,7 +153,7 @@ $(CHECKS_WRAPPER): $(wildcard $(CHECKS_GRAD_NETLIST)) scripts/timing/view_wrappe
 	@mkdir -p $(@D)
 	python3 scripts/timing/view_wrapper.py $(CHECKS_GRAD_NETLIST) --module attn_grad --wrapper attn_grad_view -o $@
 
-$(CHECKS_OUT)/ports_flat_%.summary: $(CHECKS_PORTS_SCRIPTS) $(CHECKS_SDCS) $(wildcard $(CHECKS_NEEDS))
+$(CHECKS_OUT)/ports_flat_%.summary: $(CHECKS_OUT)/flat_%.spef $(CHECKS_PORTS_SCRIPTS) $(CHECKS_SDCS) $(wildcard $(CHECKS_NEEDS))
 	@mkdir -p $(@D)
 	@echo "timing session $(notdir $(basename $@))"
 	@$(call checks_session,scripts/timing/ports.tcl,$*,$(@D)/ports_flat_$*,CHECK_VIEW=flat CHECK_RESETS="$(CHECKS_RESETS)")

@@ -2,7 +2,8 @@
 # block.tcl      Block timed flat or on tile views, one corner
 # =============================================================================
 
-# CHECK_VIEW flat reads the tile's netlist and parasitics for every copy;
+# CHECK_VIEW flat reads the tile's netlist for every copy and the flat
+# parasitics;
 # CHECK_VIEW model reads the tile's Liberty view in their place.
 set view    $::env(CHECK_VIEW)
 set corner  $::env(CHECK_CORNER)
@@ -29,11 +30,13 @@ if {[llength $tiles] != 12} {
 # Parasitics and constraints
 # -----------------------------------------------------------------------------
 
-read_spef $::env(CHECK_GRAD_SPEF)
+# Flat, one SPEF that joins the block's nets and the tiles' at the tiles'
+# pins (CHECK_FLAT_SPEF, from scripts/timing/merge_spef.py): read one by
+# one, a net across a tile's edge kept only a part of its wire.
 if {$view eq "flat"} {
-    foreach tile $tiles {
-        read_spef -path [get_full_name $tile] $::env(CHECK_TILE_SPEF)
-    }
+    read_spef $::env(CHECK_FLAT_SPEF)
+} else {
+    read_spef $::env(CHECK_GRAD_SPEF)
 }
 
 # With CHECK_REFERENCE, port delays count from the registers that the

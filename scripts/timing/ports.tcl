@@ -3,7 +3,7 @@
 # =============================================================================
 
 # CHECK_VIEW flat reads the block's routed netlist with every tile's netlist
-# and parasitics; CHECK_VIEW model reads the block's Liberty view
+# and the flat parasitics; CHECK_VIEW model reads the block's Liberty view
 # (CHECK_GRAD_LIB) under a wrapper of the same ports (CHECK_WRAPPER). Both
 # take the block's constraints with the port delays counted from the clock
 # at its port, as a chip that places the block sees them, and write the
@@ -25,10 +25,8 @@ if {$view eq "flat"} {
     if {[llength $tiles] != 12} {
         error "expected 12 tiles, found [llength $tiles]"
     }
-    read_spef $::env(CHECK_GRAD_SPEF)
-    foreach tile $tiles {
-        read_spef -path [get_full_name $tile] $::env(CHECK_TILE_SPEF)
-    }
+    # One SPEF with the nets joined at the tiles' pins, as in block.tcl
+    read_spef $::env(CHECK_FLAT_SPEF)
 } elseif {$view eq "model"} {
     read_liberty $::env(CHECK_GRAD_LIB)
     read_verilog $::env(CHECK_WRAPPER)
