@@ -283,18 +283,23 @@ Routing over the block                      none, every metal layer is obstructe
 
 The block contains no latches besides those inside its clock gates. Its
 views are written from the tile's views, not from the tile's netlist, so
-they carry the tile views' difference from flat timing, at most 4.4 ps at
-SS (run 018).
+they carry the tile views' difference from flat timing, at most 1.5 ps at
+SS on the layout of release 1.1 (run 028).
 
 Each port arc of the block's views is compared with flat timing of the
-block, every tile as its routed netlist and parasitics, by ``make
-grad-model-compare``. Both sides take the functional constraints without
+block, every tile as its routed netlist, by ``make grad-model-compare``.
+The flat side reads one SPEF in which ``scripts/timing/merge_spef.py``
+joins the block's nets and the tiles' at the tiles' pins; read one SPEF
+at a time, the timer lost part of the tile's wire on every net across a
+tile's edge (run 028). Both sides take the functional constraints without
 port drivers, with port delays counted from the clock at the ``clk`` and
 ``cfg_clk`` ports, as the chip sees them. The resets, whose bounds ignore
 clock latency, are compared as recovery arcs at an input delay of 0. The
 worst difference of setup or hold slack, rise or fall, at any of the 587
-signal port bits was 5.7 ps at SS and 3.4 ps at FF (run 023), against a
-limit of 10 ps. The views are written with the router's inputs timed one
+signal port bits is 2.4 ps at SS, 2.0 ps at TT and 1.5 ps at FF on the
+layout of release 1.1 (run 028), against a limit of 10 ps. With the
+earlier reading the same layout gave 11.1 ps at SS (run 027), and release
+1.0.1 gave 5.7 ps at SS (run 023). The views are written with the router's inputs timed one
 by one, as the sign-off timer times them; with its default they read up
 to 15.8 ps pessimistic on the hold arcs of ``key_in_kv`` and
 ``key_in_acc`` (run 023).

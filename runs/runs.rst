@@ -114,6 +114,8 @@ Record                        Content
                               gates, new outline; 36,087 cells, 5,353.5 um2, 17.57 mW
 ``027_release_11.rst``        Release run 1.1: tile SIGNOFF PASS, block failing only ir on
                               bump points of the old outline
+``028_flat_parasitics.rst``   Flat timing on one SPEF joined at the tiles' pins: block views
+                              within 2.4 ps of flat timing, tile views within 1.5 ps
 ``rtl_freeze.rst``            RTL freeze at commit 3eff9b6, coverage of both levels
 ``signoff.csv``               Main figures of both levels' recorded sign-off runs
 ============================  ==============================================================
