@@ -231,8 +231,9 @@ The findings are listed below in the order in which they were raised.
        and the variation share past 40 ps.
      - Moderate
      - The tile's insertion is 230.2 ps at SS with 21.0 ps of skew. The
-       views are held to flat timing by measurement, and the tile meets
-       setup with its port budgets in its sign-off.
+       views are held to flat timing by measurement (within 1.5 ps at the
+       tile's ports and 2.4 ps at the block's in run 030), and the tile
+       meets setup with its port budgets in its sign-off.
      - ``make model-compare``, ``make clock-check``; tile sign-off
        ``slack``
    * - C3

@@ -13,9 +13,10 @@ The block is delivered as a hardened macro that contains twelve copies of
 a hardened tile, and the chip places it once per compute core. ``make
 handoff`` writes every view into ``build/handoff/``. It checks the timing
 views of both levels against their LEFs first and copies nothing if a
-check fails. Every view of release 1.0 was written by the release run
-(run 022), which rebuilt both levels from an empty build folder at commit
-0f9fd39.
+check fails. Every view of release 1.1 was written by its release run
+(run 030), which rebuilt both levels from an empty build folder at commit
+3742418. The views are those of run 027's build byte for byte, apart from
+the date lines.
 
 The views are listed below with their corner or mode and the build that
 made them. The corners SS, TT and FF are named ``slow``, ``typical`` and
@@ -24,54 +25,53 @@ made them. The corners SS, TT and FF are named ``slow``, ``typical`` and
 ================================  ==========================================================  ============  ==============
 View                              Content                                                     Corner, mode  Built by
 ================================  ==========================================================  ============  ==============
-``attn_grad.lef``                 Block abstract: outline, signal pins, M9 power pins         --            run 022
-``attn_grad_<corner>.lib``        Block timing view, one corner a session                     SS, TT, FF;   run 022
+``attn_grad.lef``                 Block abstract: outline, signal pins, M9 power pins         --            run 030
+``attn_grad_<corner>.lib``        Block timing view, one corner a session                     SS, TT, FF;   run 030
                                                                                               func
-``attn_grad_<corner>.spef``       Block parasitics, extracted as the sign-off extracts them   SS, TT, FF    run 022
-``attn_grad.gds``                 Block layout with the tile's layout merged                  --            run 022
-``attn_grad.v``                   Block routed netlist, tiles as instances of ``attn_tile``   --            run 022
-``attn_grad_pins.csv``            Block pin order: pin, direction, use, edge, layer, offset   --            run 022
+``attn_grad_<corner>.spef``       Block parasitics, extracted as the sign-off extracts them   SS, TT, FF    run 030
+``attn_grad.gds``                 Block layout with the tile's layout merged                  --            run 030
+``attn_grad.v``                   Block routed netlist, tiles as instances of ``attn_tile``   --            run 030
+``attn_grad_pins.csv``            Block pin order: pin, direction, use, edge, layer, offset   --            run 030
 ``attn_grad_<mode>.sdc``          Block constraints                                           func, shift   source
-``attn_tile.lef``                 Tile abstract: outline, M4 signal pins, M5 power pins       --            run 022
-``attn_tile_<corner>.lib``        Tile timing view, one corner a session                      SS, TT, FF;   run 022
+``attn_tile.lef``                 Tile abstract: outline, M4 signal pins, M5 power pins       --            run 030
+``attn_tile_<corner>.lib``        Tile timing view, one corner a session                      SS, TT, FF;   run 030
                                                                                               func
-``attn_tile_<corner>.spef``       Tile parasitics, extracted as the sign-off extracts them    SS, TT, FF    run 022
-``attn_tile.gds``                 Tile layout                                                 --            run 022
-``attn_tile.v``                   Tile routed netlist                                         --            run 022
-``attn_tile_pins.csv``            Tile pin order                                              --            run 022
+``attn_tile_<corner>.spef``       Tile parasitics, extracted as the sign-off extracts them    SS, TT, FF    run 030
+``attn_tile.gds``                 Tile layout                                                 --            run 030
+``attn_tile.v``                   Tile routed netlist                                         --            run 030
+``attn_tile_pins.csv``            Tile pin order                                              --            run 030
 ``attn_tile_<mode>.sdc``          Tile constraints                                            func, shift   source
 ================================  ==========================================================  ============  ==============
 
 The kit has one set of extraction rules, so the three SPEF files of a
-level hold the same values under the names of their corners. The block's
-SPEF equals the sign-off's own SPEF of run 022 at every corner apart from
-its date line. In run 018's layout it held 15,640 nets and 11.23 pF. The router's
-extraction, which earlier hand-offs delivered, held 15,642 nets and
-12.49 pF.
+level hold the same values under the names of their corners. Each level's
+SPEF equals the sign-off's own SPEF of run 030 at every corner apart from
+its date line. The block's holds 15,966 nets and 11.02 pF. In run 018's
+layout the router's extraction, which earlier hand-offs delivered, held
+11% more capacitance than the sign-off's.
 
 The timing views are written in the functional mode, from the functional
 constraints without their port drivers, and hold only the ports' arcs.
-The checks of the block's views gave the figures below, the same in the
-hand-off build on run 018's layout and in run 022 for the pin and arc
-counts. Every port of the LEF has a pin of the same direction in each
-view, and the clock-to-output range shrinks from SS to TT to FF at every
+The checks of the block's views gave the figures below in run 030.
+Every port of the LEF has a pin of the same direction in each view, and the clock-to-output range shrinks from SS to TT to FF at every
 output.
 
-==========================================  =================  =================  =================
-Figure (hand-off build)                     SS                 TT                 FF
-==========================================  =================  =================  =================
-Pins, timing groups                         589, 1,172         589, 1,172         589, 1,172
-Ports with arcs                             585                585                585
-Clock to output, over the tables            217.8 to 949.6 ps  155.5 to 660.6 ps  119.5 to 497.7 ps
-``clk`` tree arcs, early to late            340.2 to 416.9 ps  260.0 to 320.0 ps  213.6 to 268.5 ps
-``cfg_clk`` tree arcs, early to late        97.1 to 107.5 ps   75.0 to 83.6 ps    62.5 to 70.1 ps
-==========================================  =================  =================  =================
+==========================================  ===================  ===================  ===================
+Figure (hand-off build)                     SS                   TT                   FF
+==========================================  ===================  ===================  ===================
+Pins, timing groups                         589, 1,172           589, 1,172           589, 1,172
+Ports with arcs                             585                  585                  585
+Clock to output, over the tables            217.5 to 1024.4 ps   155.4 to 712.2 ps    119.5 to 536.0 ps
+``clk`` tree arcs, early to late            357.2 to 444.1 ps    269.2 to 335.4 ps    217.7 to 276.4 ps
+``cfg_clk`` tree arcs, early to late        95.9 to 106.7 ps     73.9 to 82.8 ps      61.5 to 69.2 ps
+==========================================  ===================  ===================  ===================
 
 The four ports without arcs have none by design. ``reg_addr[1:0]`` select
 nothing (Attention-Gradient Block: Interface, section 7.1), and
 ``scan_en`` and ``test_mode`` are held at 0 in the functional mode.
 
-The GDS holds every cell that it uses (249 cells under ``attn_grad``),
+The GDS holds every cell that it uses (256 cells under ``attn_grad`` in
+run 030),
 with the kit's cell names and its database unit of 0.25 nm.
 
 2 Placement
@@ -110,18 +110,19 @@ placement keep-outs inside the block and ask nothing of the chip.
 =======
 
 The static drop limit of 2% per rail is shared out as 0.5% inside the tile
-and 1.5% for the block's grid. Release 1.1 reads 0.35% in the tile (run
-027) and 1.26% in the block's grid (``signoff run --only ir`` on run 027's
-layout with the pattern below). The figures of release 1.0 follow. Run 018 gave 0.23% in the tile and, in the
-block's grid, 1.34% (9.4 mV) on VDD and 1.19% on VSS, so the two levels
-add up to 1.57%. The block drew 288.24 mW at full load and 18.06 mW idle
-at TT (run 018), or 2.67 W/mm² over its outline at full load.
+and 1.5% for the block's grid. Release 1.1 reads 0.35% in the tile and
+1.26% (8.82 mV) in the block's grid with the pattern below (run 030), so
+the two levels add up to 1.61%. The block drew 245.2 mW at full load and
+13.69 mW idle at TT in the own idle-power check (run 030), or 2.47 W/mm²
+over its outline at full load, and 216.4 mW over the sign-off's workload.
+Release 1.0 read 0.23% and 1.34% (run 018).
 
 The block's drop counts each tile at the power of the tile's own sign-off
 run, so the block's figure holds only once that run has passed on the same
-tile layout (run 020). With each tile at its power in the full-load window
-of the workload, 23.53 mW instead of its 21.26 mW average, the block's
-grid drops 1.48% on VDD.
+tile layout (run 020). On release 1.0's layout, with each tile at its
+power in the full-load window of the workload, 23.53 mW instead of its
+21.26 mW average, the block's grid dropped 1.48% on VDD (run 020); that
+trace was not repeated on release 1.1.
 
 The block's drop is computed with a stand-in bump pattern, because the
 chip's pattern is not known. The pattern is given as the ``[power]``
@@ -161,24 +162,22 @@ drives the register port. Both must be driven with the slew of a
 ``BUFx4_ASAP7_75t_R`` or better, and the constraints assume a clock slew
 of 50 ps at the pins.
 
-The insertion delays of run 018 are listed below. Run 022 read the same
-latest arrival and skew at every corner for the block, and a tile skew of
-7.9 ps at SS. They run from the
-``clk`` pin to the registers, the tiles' registers included, on the
-sign-off's parasitics.
+The insertion delays of release 1.1 (run 030) are listed below. They run
+from the ``clk`` pin to the registers, the tiles' registers included, on
+the sign-off's parasitics joined at the tiles' pins.
 
 =============================  ===============  ===============  ===============
-Figure (run 018, flat)         SS               TT               FF
+Figure (run 030, flat)         SS               TT               FF
 =============================  ===============  ===============  ===============
-Block, earliest register       394.7 ps         293.2 ps         235.8 ps
-Block, mean                    409.7 ps         308.5 ps         251.7 ps
-Block, latest register         422.0 ps         319.9 ps         265.3 ps
-Block skew                     27.3 ps          26.7 ps          29.4 ps
-Tile alone, insertion, skew    190.8, 8.0 ps    139.9, 10.9 ps   111.8, 12.4 ps
+Block, earliest register       411.2 ps         305.2 ps         241.6 ps
+Block, mean                    431.6 ps         321.9 ps         260.1 ps
+Block, latest register         449.1 ps         334.6 ps         274.3 ps
+Block skew                     37.9 ps          29.3 ps          32.7 ps
+Tile alone, insertion, skew    229.6, 20.7 ps   163.5, 14.8 ps   129.2, 16.9 ps
 =============================  ===============  ===============  ===============
 
 Port budgets count from the block's mean register arrival. The chip's
-tree should therefore reach the block's ``clk`` pin about 410 ps (SS)
+tree should therefore reach the block's ``clk`` pin about 430 ps (SS)
 before it reaches the registers that talk to the block's ports. The
 timing views carry this delay in their clock tree arcs. ``cfg_clk`` has
 about 100 ps of insertion at SS (section 1), and the register port's
@@ -270,7 +269,7 @@ leave out the items below, which are covered elsewhere or not at all.
 ==========================================  ===============================================
 Item                                        Covered by
 ==========================================  ===============================================
-Internal timing, crossings, exceptions      the block's sign-off (run 018)
+Internal timing, crossings, exceptions      the block's sign-off (run 030)
 Shift-mode timing                           ``attn_grad_shift.sdc`` on netlist and SPEF
 Scan chain order and lengths                the block's netlist
 Power, leakage and power states             the netlists and SPEF, figures in section 3
@@ -307,10 +306,9 @@ to 15.8 ps pessimistic on the hold arcs of ``key_in_kv`` and
 9 Known limits
 ==============
 
-The tile was released in release 1.0 (run 022). The block's goal on its
-aspect ratio then named figures that the sign-off does not record, a
-fault of the limits that the corrected limits mend (6.02:1, inside the
-goal). The hand-off has the limits below.
+Release 1.1 (tag ``v1.1``) passed the sign-off at both levels with
+``--release`` in run 030, and release 1.0.1 (tag ``v1.0.1``) in run 029.
+The hand-off has the limits below.
 
 - The block's constraints name their port drivers unconditionally, so the
   views are written from a copy without them. In the hand-off build a
@@ -320,10 +318,10 @@ goal). The hand-off has the limits below.
   internal cells (``-to``). Those are the block's clock crossings, which
   have no port arcs.
 - Port delays at the block's edge count from the register nearest the
-  mean clock arrival. Timing on the tile views picks a top register, which
-  at SS arrives 7.8 ps before the tile register that flat timing picks
-  (run 018). Port budgets at the chip level should allow for that.
+  mean clock arrival. Timing on the tile views may pick another register
+  than flat timing: in run 018 it arrived 7.8 ps earlier at SS, while in
+  run 030 both picked the same register at every corner. Port budgets at
+  the chip level should allow for that.
 - The drop figures hold for the stand-in bump pattern only (section 3).
-- ``make handoff`` ran from an empty build folder in run 022. The
-  clock-to-output figures of section 1 were read in the hand-off build on
-  run 018's layout and were not read again.
+- ``make handoff`` ran from an empty build folder in run 030, whose
+  view checks gave the figures of section 1.

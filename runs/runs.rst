@@ -116,8 +116,10 @@ Record                        Content
                               bump points of the old outline
 ``028_flat_parasitics.rst``   Flat timing on one SPEF joined at the tiles' pins: block views
                               within 2.4 ps of flat timing, tile views within 1.5 ps
-``029_release_101.rst``      Release run 1.0.1 repeated at 9448eaa: both levels SIGNOFF
+``029_release_101.rst``       Release run 1.0.1 repeated at 9448eaa: both levels SIGNOFF
                               PASS with --release, every own check passing; tag v1.0.1
+``030_release_11.rst``        Release run 1.1 repeated at 3742418: both levels SIGNOFF PASS
+                              with --release, every own check passing; tag v1.1
 ``rtl_freeze.rst``            RTL freeze at commit 3eff9b6, coverage of both levels
 ``signoff.csv``               Main figures of both levels' recorded sign-off runs
 ============================  ==============================================================
