@@ -107,12 +107,11 @@ min    = 750
 # Outline
 # -----------------------------------------------------------------------------
 
-# Twelve tile outlines at 68% utilization, with the top's west region,
-# eleven channels and the east strip of release 1.0 (80.35 x 133.92 um),
-# the largest allowed.
+# Release 1.1's outline: twelve tiles at 68% utilization with the top's
+# west region, eleven channels and the east strip, 771.12 x 128.52 um.
 [[goal]]
 figure = "die_area_um2"
-max    = 109500
+max    = 99150
 
 [[goal]]                            # about 6:1
 figure = "aspect_ratio"

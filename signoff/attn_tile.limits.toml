@@ -33,9 +33,9 @@ uncertainty_ns = [0.008, 0.030]
 # Outline
 # -----------------------------------------------------------------------------
 
-# 68% utilization of release 1.0's placed cells and taps (5,587 um2) gives
-# an outline of 8,216 um2, the largest allowed. A design with fewer cells
-# gets a smaller outline, and the floorplan check holds its utilization.
+# Release 1.1's outline: 57.456 x 128.52 um, 68% of its placed cells and
+# taps. A later release keeps it or a smaller one, and the floorplan check
+# holds its utilization.
 [[goal]]
 figure = "die_area_um2"
-max    = 8220
+max    = 7390
