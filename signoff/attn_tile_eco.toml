@@ -85,6 +85,7 @@ reason = "scan flops and chains are inserted by the layout flow"
 start  = "build/attn_tile/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
 layers = ["M1", "M2", "M3", "M4", "M5", "V1", "V2", "V3", "V4"]
+reason = "the keep rule of release 1.2 is the same comparator with its draw and threshold inputs exchanged"
 
 # -----------------------------------------------------------------------------
 # Goals
