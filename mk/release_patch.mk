@@ -1,5 +1,5 @@
 # =============================================================================
-# eco_patch.mk      Release 1.2's change, applied to a copy of release 1.1
+# release_patch.mk  Release 1.2's change, applied to a copy of release 1.1
 # =============================================================================
 
 # rtl/, tb/ and model/ hold release 1.1 as it was signed off. Release 1.2
@@ -11,13 +11,10 @@ ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
 ECO_FROZEN   := $(sort $(wildcard rtl/*.sv tb/*.sv model/*.sv))
 ECO_APPLIED  := $(ECO_SRC)/applied
 
-# Sources of release 1.2, in the order of the frozen lists
-ECO_RTL      := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(FLOW_SOURCES))
-
 .PHONY: eco-src
 eco-src: $(ECO_APPLIED)
 
-$(ECO_APPLIED): $(ECO_PATCHES) $(ECO_FROZEN) mk/eco_patch.mk
+$(ECO_APPLIED): $(ECO_PATCHES) $(ECO_FROZEN) mk/release_patch.mk
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb model $(ECO_SRC)/
@@ -26,4 +23,3 @@ $(ECO_APPLIED): $(ECO_PATCHES) $(ECO_FROZEN) mk/eco_patch.mk
 	done
 	printf '%s\n' $(ECO_PATCHES) > $@
 
-$(ECO_RTL): $(ECO_APPLIED) ;
