@@ -55,6 +55,9 @@ ifdef ECO_BASE_GRAD
 
 ECO_GRAD_STAMP  := $(call stamp,$(GRAD_STAMPS),eco_base,$(ECO_BASE_GRAD)/6_final.def $(ECO_BASE_GRAD)/6_final.odb,)
 
+# The block's GDS takes the ECO'd tile's
+$(GRAD_BUILD)/6_final.gds: $(TILE_BUILD)/6_final.gds
+
 # The block keeps release 1.1's database as it is
 $(GRAD_BUILD)/6_final.odb $(GRAD_BUILD)/6_final.def: $(ECO_GRAD_STAMP)
 	mkdir -p $(GRAD_BUILD)/logs $(GRAD_BUILD)/reports $(GRAD_BUILD)/objects

@@ -248,12 +248,12 @@ foreach {bit draw} {1 _31395_ 2 _31389_ 3 _31384_ 4 _31379_ 5 _31373_} {
 # free, and serves bit 6.
 set threshold_0 [lindex $threshold_n 0]
 move_pin _55035_ C1 _31399_ $threshold_0
-place_new NAND3x1_ASAP7_75t_R eco_keep_draw0 _55036_
+place_new NAND3x1_ASAP7_75t_R eco_keep_nand_draw0 _55036_
 new_net eco_keep_draw0
-connect_new eco_keep_draw0 A _31397_
-connect_new eco_keep_draw0 B _31398_
-connect_new eco_keep_draw0 C _31400_
-connect_new eco_keep_draw0 Y eco_keep_draw0
+connect_new eco_keep_nand_draw0 A _31397_
+connect_new eco_keep_nand_draw0 B _31398_
+connect_new eco_keep_nand_draw0 C _31400_
+connect_new eco_keep_nand_draw0 Y eco_keep_draw0
 move_pin _55036_ A1 _31397_ eco_keep_draw0
 move_pin _55036_ A2 _31398_ $threshold_0
 move_pin _55036_ A3 _31400_ $threshold_0
@@ -270,16 +270,16 @@ foreach {bit draw spare} {6 _31369_ _55034_ 7 _31410_ ""} {
         move_pin $spare A $threshold_0 $threshold
     } else {
         set true_threshold eco_keep_threshold$bit
-        place_new INVx1_ASAP7_75t_R $true_threshold _55046_
+        place_new INVx1_ASAP7_75t_R eco_keep_inv_threshold$bit _55046_
         new_net $true_threshold
-        connect_new $true_threshold A $threshold
-        connect_new $true_threshold Y $true_threshold
+        connect_new eco_keep_inv_threshold$bit A $threshold
+        connect_new eco_keep_inv_threshold$bit Y $true_threshold
     }
-    set inverted_draw eco_keep_draw$bit
-    place_new INVx1_ASAP7_75t_R $inverted_draw _55046_
+    set inverted_draw eco_keep_draw${bit}_n
+    place_new INVx1_ASAP7_75t_R eco_keep_inv_draw$bit _55046_
     new_net $inverted_draw
-    connect_new $inverted_draw A $draw
-    connect_new $inverted_draw Y $inverted_draw
+    connect_new eco_keep_inv_draw$bit A $draw
+    connect_new eco_keep_inv_draw$bit Y $inverted_draw
     foreach pin $draw_pins {
         move_pin {*}$pin $draw $true_threshold
     }
