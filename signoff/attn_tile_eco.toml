@@ -78,14 +78,13 @@ reason = "scan flops and chains are inserted by the layout flow"
 # Frozen layout
 # -----------------------------------------------------------------------------
 
-# Release 1.1's routed tile after its timing ECO. The keep rule changes in
-# the metal layers alone, so every cell keeps its place and the base
-# layers stay as they were.
+# Release 1.1's routed tile after its timing ECO. The keep rule changes
+# by rewired pins and four new cells set into former filler sites, so no
+# cell of the start moves, but the base layers gain those four cells.
 [frozen]
 start  = "build/attn_tile/6_final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
-layers = ["M1", "M2", "M3", "M4", "M5", "V1", "V2", "V3", "V4"]
-reason = "the keep rule of release 1.2 is the same comparator with its draw and threshold inputs exchanged"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "the comparator's draw and threshold inputs are exchanged; bit 0's draw shares a gate with the select and bits 6 and 7 lack a polarity, so four cells are added"
 
 # -----------------------------------------------------------------------------
 # Goals
@@ -104,3 +103,26 @@ max    = 5816.5
 [[goal]]
 figure = "power_mw"
 max    = 21.25
+
+# The ECO itself: the four cells that the comparator needs beside its
+# exchanged pins, on filler sites, and only the nets whose pins changed
+# routed again (run 031)
+[[goal]]
+figure = "cells_added"
+max    = 4
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 23
