@@ -24,12 +24,18 @@ interface document (Attention-Gradient Block: Interface).
 The sizing parameter is ``LANES``, the number of elements of k and of v
 that a tile takes in each cycle. It is 4, the top of its range of 2 to 4.
 
+This document describes release 1.2. It differs from release 1.1 only in
+the keep rule of the dropout mask (section 2.4), which is changed by an ECO
+on release 1.1's routed tile (section 4.5). Ports, registers, the block's
+layout and the timing constraints are those of release 1.1.
+
 2 Numerics
 ==========
 
 This section fixes every result bit. The reference model
 (``model/attn_model_pkg.sv``) implements it, and the RTL must equal the
-model bit for bit.
+model bit for bit. The RTL and model of release 1.2 are those of release
+1.1 with the patches in ``eco/`` applied (``make eco-src``).
 
 2.1 Formats
 -----------
@@ -75,9 +81,12 @@ n > 127 and +0 when n < -126.
 2.4 Mask and dS
 ---------------
 
-The mask draw of a key (section 2.6) keeps the element when the draw is at
-least DROP_THRESHOLD, so a threshold of zero keeps every element. With
-keep = 1:
+An element is kept when the mask draw of its key (section 2.6) is at most
+DROP_THRESHOLD. A threshold T therefore keeps an element with probability
+(T + 1)/256: 255 keeps all of them and 0 keeps one in 256. Release 1.1
+kept an element when the draw was at least DROP_THRESHOLD, with
+probability (256 - T)/256, so that 0 kept all of them and 255 kept one in
+256. With keep = 1:
 
 - dp' = fp32_mul(dp, DROP_FACTOR) and p' = bf16_mul(p, DROP_FACTOR).
 
@@ -325,8 +334,9 @@ Release 1.1 adds these gates, the hold window of section 8.3 and a
 placement that keeps no cells of its early timing repair. Against release
 1.0.1 they take the placed tile after the timing ECO from 42,042 to
 35,921 cells and from 5,816.5 to 5,347.9 µm² of cells (run 026). The
-tile's tree grows from 190.8 to 230.2 ps of mean insertion and from 7.9 to
-21.0 ps of skew at SS, inside the limits of section 8.4.
+tile's tree grows from 190.8 to 230.2 ps of insertion to its latest
+register and from 7.9 to 21.0 ps of skew at SS, inside the limits of
+section 8.4.
 
 4.4 dS chain
 ------------
@@ -337,6 +347,24 @@ four-entry queue and moves the head of the queue into the chain register
 in every cycle in which the slot arriving from the east is empty. Eleven
 tiles east of tile 0 send eleven values per 16 cycles, so at least five
 slots in 16 are free and the queue never fills.
+
+4.5 Keep-rule ECO
+-----------------
+
+The keep decision compares the 8-bit mask draw with the tile's copy of
+DROP_THRESHOLD in the tile control. Release 1.2 exchanges the two operands
+by an ECO on release 1.1's routed tile, taken after its timing ECO
+(section 8.8). Bits 1 to 5 of the comparator exchange their draw and
+threshold pins. Bit 0, whose draw select shares a gate with the threshold
+bit, and bits 6 and 7, which have no net of the other polarity, take four
+new cells placed in former filler sites. Only the changed nets are routed
+again, on M2 to M5.
+
+The tile keeps its ports, pins, outline, clock tree and the place of every
+other cell, and its abstract is unchanged. The block's routed database is
+release 1.1's, and it takes the new tile's layout and timing views. The
+netlist of the changed tile must be equivalent to the synthesized RTL of
+release 1.2.
 
 5 Top
 =====
@@ -432,8 +460,10 @@ only once that run has passed on the same tile layout (run record 020).
 =========
 
 Every number in the timing constraints of the two levels follows from the
-clocks of section 6 and the specification's limits, as derived below. Times
-are at the slow corner unless stated.
+clocks of section 6 and the specification's limits, as derived below. The
+tile's port delays were set for the planned clock tree, and section 8.3
+checks them against the tree of release 1.1 as measured. Times are at the
+slow corner unless stated.
 
 8.1 Clocks and margins
 ----------------------
@@ -496,23 +526,56 @@ A signal between abutted tiles leaves a register in one tile and enters a
 register in the next, over the channel between them. This holds for
 ``kout`` to ``kin`` and ``scan_out`` to ``scan_in`` eastward, and for
 ``dsout`` to ``dsin`` westward. The period less the setup margin, 879 ps, is
-shared along such a path as below.
+shared along such a path as below, for the clock tree of release 1.1.
 
 ====================================================  =====  ==========================================
 Share                                                 ps     Basis
 ====================================================  =====  ==========================================
-Sending tile, from its mean clock edge to its pin     402    half of what the gap leaves
+Sending tile, from its mean clock edge to its pin     399.5  half of what the gap leaves
 Wire across the channel                               5      at most 10 µm on M4
 Skew between tile clock pins                          30     H-tree, section 8.4
-Variation on the divergent clock path                 40     5% early and late on 400 ps at each end
-Receiving tile, from its pin to setup                 402    half of what the gap leaves
+Variation on the divergent clock path                 45     5% early and late on 449.1 ps at each end
+Receiving tile, from its pin to setup                 399.5  half of what the gap leaves
 Total                                                 879
 ====================================================  =====  ==========================================
 
-The divergent path at each end is the 200 ps of H-tree that adjacent tiles
-may share none of, plus the 200 ps inside the tile. A tile therefore has an
-output delay of 75 + 402 = 477 ps and an input delay of 402 + 75 = 477 ps,
-which leaves it 402 ps on each side of the cycle.
+The divergent path at each end is bounded by the whole path from the
+block's clock root to its latest register, 449.1 ps in flat timing
+(run 030), because adjacent tiles may share none of the H-tree. Of this,
+229.6 ps lie inside the tile, from its clock pin to its latest register
+(run 030), and the remaining 219.5 ps in the H-tree. A late derate of 5%
+at the sending end and an early one at the receiving end give 22.5 ps at
+each end, 45 ps in all. A tile's share is then (879 - 80)/2 = 399.5 ps,
+for an output delay of 5 + 30 + 45 + 399.5 = 479.5 ps and an input delay
+of the same 479.5 ps. The first budget assumed 200 ps of H-tree and 200 ps
+inside the tile, which gave 40 ps of variation, 402 ps a tile and port
+delays of 477 ps.
+
+The constraints keep the port delays of 477 ps. They leave each tile
+402 ps, 2.5 ps more than its share above, so two tiles that each used
+their whole 402 ps would overrun the path by 5 ps. On the routed design of
+release 1.1 the 477 ps still hold, for the reasons below.
+
+- The budget charges 52.0 ps to the H-tree: 30 ps of skew and 22.0 ps of
+  variation on its 219.5 ps. The hold table below reads the tile clock
+  pins from the timer with the derates and without credit for the shared
+  path. Abutted paths run both ways between adjacent tiles, so its worst
+  term at SS, read for the same two tiles the other way round, bounds a
+  sending tile's late pin arrival against the receiving tile's early one
+  at 44.9 ps. With that figure, the clock terms and the wire take
+  44.9 + 23.0 + 5 = 72.9 ps, where 23.0 ps is the variation on the
+  tiles' 229.6 ps. This is 2.1 ps inside the 75 ps that the constraints
+  leave between two tiles.
+- The tile's sign-off meets the 477 ps with at least 32.4 ps of setup
+  slack at SS (run 030). No port path of the routed tile takes more than
+  369.6 ps, which is 29.9 ps inside its share.
+- Flat timing of the block at SS, which times every abutted path on its
+  own clock arrivals with the derates, meets setup by 32.4 ps (run 030).
+
+No run record holds the terms of the hold table. Release 1.2 keeps both
+levels' clock trees and every placed cell of release 1.1, so the reasoning
+above carries over to it. Its tile sign-off and flat timing
+figures come from its release run (run 032), which has not been made.
 
 For hold, the sending tile holds its outputs until its own mean clock edge
 (output minimum 0 ps), and the receiving tile mends hold from an input
@@ -544,39 +607,56 @@ The input minimum is -25 ps, 14 ps below the tighter bound. It places
 every hold buffer of an abutted path in the receiving tile, and flat
 timing of the block at SS and FF, with every tile's netlist and
 parasitics, is its proof (``make flat-timing``). The earlier budget of
--70 ps added the whole 30 ps of skew and 40 ps of variation of the setup
-table above, which the clock arrivals do not reach.
+-70 ps added the whole 30 ps of skew and 40 ps of variation of the first
+setup budget, which the clock arrivals do not reach.
 
 In ``shift`` the neighbour takes 6,000 ps outside each port, which leaves
-each tile 3,970 ps and still covers the gap of 75 ps. The hold window stays
-at -25 ps, because the clock tree is the same. Every tile input is driven by
-``BUFx4_ASAP7_75t_R`` and every output carries 5 fF, a neighbour's input
-across the channel.
+each tile 3,970 ps and 2,030 ps between them, well over the gap of 80 ps.
+The hold window stays at -25 ps, because the clock tree is the same. Every
+tile input is driven by ``BUFx4_ASAP7_75t_R`` and every output carries
+5 fF, a neighbour's input across the channel.
 
 8.4 Clock trees
 ---------------
 
-The insertion delay and skew of the trees are budgeted below. Skew is
-measured on propagated arrivals without derates, at each corner.
+The insertion delay and skew of the trees are budgeted below, beside the
+figures of release 1.1 at SS (run 030). Insertion runs from the clock root
+to the latest register. Skew is measured on propagated arrivals without
+derates, at each corner.
 
-==============================  ==========  ==========
-Budget                          Target      Limit
-                                (ps)        (ps)
-==============================  ==========  ==========
-Insertion, inside a tile        200         380
-Insertion, block root to pin    200
-Insertion, block root to flop   400         650
-Skew, inside a tile             60          60
-Skew, among tile clock pins     30
-Skew, across the block          90          120
-==============================  ==========  ==========
+==============================  ==========  ==========  ============
+Budget                          Target      Limit       Release 1.1
+                                (ps)        (ps)        (ps)
+==============================  ==========  ==========  ============
+Insertion, inside a tile        200         380         229.6
+Insertion, block root to pin    200         --          --
+Insertion, block root to flop   400         650         449.1
+Skew, inside a tile             60          60          20.7
+Skew, among tile clock pins     30          --          --
+Skew, across the block          90          120         37.9
+==============================  ==========  ==========  ============
 
-A tile's timing view folds its own insertion delay into its pin arcs, while
-flat timing derates that delay by 5%. At 200 ps the two differ by 10 ps,
-the specification's limit between the views and flat timing. The top's
-registers are balanced to the mean arrival at the tiles' registers, not to
-the tile clock pins. Registers on port paths must lie within 30 ps of the
-mean arrival of their level.
+The tile's tree has been 29.6 ps over its target since its register
+banks went behind clock gates (section 4.3), which takes the block's tree
+49.1 ps over its own. Both stay inside their limits, and section 8.3 uses
+the measured figures. The clock check reads arrivals at registers only,
+so the tile clock pins have no figure of their own.
+
+A tile's timing view folds the tile's own insertion into its pin arcs. A
+view that carried this delay without the 5% derate that flat timing puts
+on it would differ from flat timing by 5% of the insertion, 11.5 ps at
+229.6 ps, over the specification's limit of 10 ps between the views and
+flat timing. The views are written on the propagated tree, and their
+clock-to-output arcs hold the tile's insertion without derates. The
+block's timer derates each arc once, as flat timing derates the tree, so
+the 5% falls on both sides (run 014). The views differ from flat timing by
+at most 1.5 ps at the tile's ports and 2.4 ps at the block's at SS
+(run 028, and again in run 030). The limit is therefore met by
+measurement, not by a bound on the insertion.
+
+The top's registers are balanced to the mean arrival at the tiles'
+registers, not to the tile clock pins. Registers on port paths must lie
+within 30 ps of the mean arrival of their level.
 
 8.5 Test controls
 -----------------
@@ -782,7 +862,8 @@ Risk                                         Handling
 Enables reaching twelve gated tiles          Wake and reset pipelined one tile a cycle on always-on branches
 Hold between abutted tiles                   Register-to-register ports, balanced tile clock pins, a 25 ps
                                              input hold window derived from the clock arrivals
-Tile models against flat timing              In-tile insertion near 230 ps, views one corner a session
+Tile models against flat timing              Views on the propagated tree, one corner a session, compared
+                                             with flat timing at every port
 Bit-exact stochastic rounding                Exact sum with a sticky bit, unit tests against the model
 Pass overhead at short N                     Per-pass rate stated and measured by the bench
 Block larger than planned                    Sizes corrected from the first synthesis, LANES kept at 4
