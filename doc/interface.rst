@@ -15,6 +15,10 @@ stream, the query load, the dS output and the twelve tiles. ``cfg_clk``
 signal of a group is sampled or driven on the rising edge of the group's
 clock. Port widths do not depend on ``LANES``.
 
+This document describes release 1.2. Against release 1.1 only the meaning
+of DROP_THRESHOLD changes (section 7.5). Every port and every other
+register is as in release 1.1.
+
 2 Block ports
 =============
 
@@ -183,7 +187,7 @@ Address  Name             Access  Reset      Fields
 0x014    ROWS             RW      none       3:0 query rows in the pass (1 to 12)
 0x018    SCALE            RW      none       31:0 FP32 softmax scale, in base-2 units
 0x01C    DROP_FACTOR      RW      none       31:0 FP32 factor applied to kept elements
-0x020    DROP_THRESHOLD   RW      none       7:0 an element is kept when its draw is at least this
+0x020    DROP_THRESHOLD   RW      none       7:0 T, an element is kept when its draw is at most T
 0x024    SEED_LO          RW      none       31:0 Threefry key word 0
 0x028    SEED_HI          RW      none       31:0 Threefry key word 1
 0x02C    HEAD             RW      none       14:0 head index for the generators
@@ -227,6 +231,46 @@ pass can meet at the core: the request is taken at the first idle cycle
 after the end, and its pass runs after the running one. A core reset and
 a pending request meet in the configuration domain: the reset drops the
 request (section 9).
+
+7.5 Dropout threshold
+---------------------
+
+DROP_THRESHOLD sets the keep rule of the dropout mask. Each element of a
+pass has an 8-bit mask draw (Attention-Gradient Block: Specification,
+sections 2.4 and 2.6), and the rule of release 1.2 is compared with that
+of release 1.1 below.
+
+============================  ===========================  ===========================
+Item                          Release 1.2                  Release 1.1
+============================  ===========================  ===========================
+Element kept when             draw <= T                    draw >= T
+Keep probability              (T + 1)/256                  (256 - T)/256
+T = 0                         one element in 256 kept      every element kept
+T = 255                       every element kept           one element in 256 kept
+T for keep probability P      round(256 P) - 1             256 - round(256 P)
+============================  ===========================  ===========================
+
+P ranges from 1/256 to 1, and no value drops every element. A value
+written for release 1.1 selects another mask on release 1.2. The value T1
+of release 1.1 becomes 255 - T1 for the same keep probability, but the two
+rules keep different elements, so the results match release 1.1's only
+when every element is kept (T = 255 on release 1.2, 0 on release 1.1). The
+ID register reads the same on both releases, so software cannot tell them
+apart from the block.
+
+The register's address, width and access are those of release 1.1, and
+so are DROP_FACTOR and the draws. Like every parameter register it has no
+reset value. A write while PENDING reads 1 is refused and sets ERROR
+(section 7.3). A write while a pass runs is accepted and applies from the
+next pass taken, because the core copies the parameters when it takes a
+pass and the running pass keeps its copy.
+
+Neither reset changes DROP_THRESHOLD. A configuration reset leaves the
+parameter registers as they are (section 9.2), and a core reset does not
+reach them. After power-up the register holds an unknown value, so it must
+be written before the first START. The first pass after any reset uses the
+value that the register holds when the core takes that pass, and the tiles
+receive it in the last parameter word of the load (section 10).
 
 8 Start handshake
 =================
