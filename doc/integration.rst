@@ -13,51 +13,69 @@ The block is delivered as a hardened macro that contains twelve copies of
 a hardened tile, and the chip places it once per compute core. ``make
 handoff`` writes every view into ``build/handoff/``. It checks the timing
 views of both levels against their LEFs first and copies nothing if a
-check fails. Every view of release 1.1 was written by its release run
-(run 030), which rebuilt both levels from an empty build folder at commit
-3742418. The views are those of run 027's build byte for byte, apart from
-the date lines.
+check fails.
 
-The views are listed below with their corner or mode and the build that
-made them. The corners SS, TT and FF are named ``slow``, ``typical`` and
-``fast`` in the file names, and the modes ``func`` and ``shift``.
+Release 1.2 changes the keep rule of the dropout mask by an ECO on release
+1.1's routed tile (Attention-Gradient Block: Specification, section 4.5).
+Its views are written from the ECO's builds (``build/attn_tile_eco`` and
+``build/attn_grad_eco``) by its release run (run 032), which has not been
+made. Every view of release 1.1 was written by its release run (run 030),
+which rebuilt both levels from an empty build folder at commit 3742418.
+Those views are run 027's byte for byte, apart from the date lines.
 
-================================  ==========================================================  ============  ==============
-View                              Content                                                     Corner, mode  Built by
-================================  ==========================================================  ============  ==============
-``attn_grad.lef``                 Block abstract: outline, signal pins, M9 power pins         --            run 030
-``attn_grad_<corner>.lib``        Block timing view, one corner a session                     SS, TT, FF;   run 030
+The views are listed below with their corner or mode, the run that wrote
+release 1.1's and what release 1.2 changes. The corners SS, TT and FF are
+named ``slow``, ``typical`` and ``fast`` in the file names, and the modes
+``func`` and ``shift``.
+
+================================  ==========================================================  ============  ===========  ======================
+View                              Content                                                     Corner, mode  Release 1.1  Release 1.2
+================================  ==========================================================  ============  ===========  ======================
+``attn_grad.lef``                 Block abstract: outline, signal pins, M9 power pins         --            run 030      unchanged
+``attn_grad_<corner>.lib``        Block timing view, one corner a session                     SS, TT, FF;   run 030      written again from the
+                                                                                              func                       new tile views
+``attn_grad_<corner>.spef``       Block parasitics, extracted as the sign-off extracts them   SS, TT, FF    run 030      extracted again
+``attn_grad.gds``                 Block layout with the tile's layout merged                  --            run 030      new tile layout merged
+``attn_grad.v``                   Block routed netlist, tiles as instances of ``attn_tile``   --            run 030      unchanged
+``attn_grad_pins.csv``            Block pin order: pin, direction, use, edge, layer, offset   --            run 030      unchanged
+``attn_grad_<mode>.sdc``          Block constraints                                           func, shift   source       unchanged
+``attn_tile.lef``                 Tile abstract: outline, M4 signal pins, M5 power pins       --            run 030      unchanged
+``attn_tile_<corner>.lib``        Tile timing view, one corner a session                      SS, TT, FF;   run 030      new
                                                                                               func
-``attn_grad_<corner>.spef``       Block parasitics, extracted as the sign-off extracts them   SS, TT, FF    run 030
-``attn_grad.gds``                 Block layout with the tile's layout merged                  --            run 030
-``attn_grad.v``                   Block routed netlist, tiles as instances of ``attn_tile``   --            run 030
-``attn_grad_pins.csv``            Block pin order: pin, direction, use, edge, layer, offset   --            run 030
-``attn_grad_<mode>.sdc``          Block constraints                                           func, shift   source
-``attn_tile.lef``                 Tile abstract: outline, M4 signal pins, M5 power pins       --            run 030
-``attn_tile_<corner>.lib``        Tile timing view, one corner a session                      SS, TT, FF;   run 030
-                                                                                              func
-``attn_tile_<corner>.spef``       Tile parasitics, extracted as the sign-off extracts them    SS, TT, FF    run 030
-``attn_tile.gds``                 Tile layout                                                 --            run 030
-``attn_tile.v``                   Tile routed netlist                                         --            run 030
-``attn_tile_pins.csv``            Tile pin order                                              --            run 030
-``attn_tile_<mode>.sdc``          Tile constraints                                            func, shift   source
-================================  ==========================================================  ============  ==============
+``attn_tile_<corner>.spef``       Tile parasitics, extracted as the sign-off extracts them    SS, TT, FF    run 030      new
+``attn_tile.gds``                 Tile layout                                                 --            run 030      new
+``attn_tile.v``                   Tile routed netlist                                         --            run 030      new
+``attn_tile_pins.csv``            Tile pin order                                              --            run 030      unchanged
+``attn_tile_<mode>.sdc``          Tile constraints                                            func, shift   source       unchanged
+================================  ==========================================================  ============  ===========  ======================
+
+In release 1.2 the tile's layout, netlist, parasitics and three timing
+views are new, because the ECO adds four cells and routes the changed nets
+again. The block's database is release 1.1's. Its GDS merges the new tile
+layout, its three timing views are written again from the new tile views,
+and its parasitics are extracted again from the same database. The LEF
+and pin order of both levels, the block's netlist and the constraints do
+not change, and those written again must equal release 1.1's apart from
+their date lines. A chip that has placed release 1.1 therefore takes
+release 1.2 without a change to its floorplan or routing, and must read
+the new GDS, timing views and parasitics.
 
 The kit has one set of extraction rules, so the three SPEF files of a
-level hold the same values under the names of their corners. Each level's
-SPEF equals the sign-off's own SPEF of run 030 at every corner apart from
-its date line. The block's holds 15,966 nets and 11.02 pF. In run 018's
-layout the router's extraction, which earlier hand-offs delivered, held
-11% more capacitance than the sign-off's.
+level hold the same values under the names of their corners. In release
+1.1 each level's SPEF equals the sign-off's own SPEF of run 030 at every
+corner apart from its date line, and the block's holds 15,966 nets and
+11.02 pF. In run 018's layout the router's extraction, which earlier
+hand-offs delivered, held 11% more capacitance than the sign-off's.
 
 The timing views are written in the functional mode, from the functional
 constraints without their port drivers, and hold only the ports' arcs.
-The checks of the block's views gave the figures below in run 030.
-Every port of the LEF has a pin of the same direction in each view, and the clock-to-output range shrinks from SS to TT to FF at every
-output.
+The checks of release 1.1's block views gave the figures below (run 030).
+Every port of the LEF has a pin of the same direction in each view, and
+the clock-to-output range shrinks from SS to TT to FF at every output.
+Release 1.2's figures come from its release run (run 032).
 
 ==========================================  ===================  ===================  ===================
-Figure (hand-off build)                     SS                   TT                   FF
+Figure (release 1.1, run 030)               SS                   TT                   FF
 ==========================================  ===================  ===================  ===================
 Pins, timing groups                         589, 1,172           589, 1,172           589, 1,172
 Ports with arcs                             585                  585                  585
@@ -70,20 +88,19 @@ The four ports without arcs have none by design. ``reg_addr[1:0]`` select
 nothing (Attention-Gradient Block: Interface, section 7.1), and
 ``scan_en`` and ``test_mode`` are held at 0 in the functional mode.
 
-The GDS holds every cell that it uses (256 cells under ``attn_grad`` in
-run 030),
-with the kit's cell names and its database unit of 0.25 nm.
+The GDS holds every cell that it uses, with the kit's cell names and its
+database unit of 0.25 nm. Release 1.1's holds 256 cells under
+``attn_grad`` (run 030).
 
 2 Placement
 ===========
 
-The block of release 1.1 (run 027) is 771.12 µm wide and 128.52 µm high,
-476 rows of 0.27 µm,
-so both its north and south edges lie on a ground rail. It was built and
-checked in R0 only. Its outline lies on the grid of 0.432 µm sites and
-0.27 µm rows, and it should be placed on that grid, so that its pins meet
-the chip's tracks. Its pins are listed below, with offsets from its
-south-west corner.
+The block of releases 1.1 and 1.2 (run 027) is 771.12 µm wide and
+128.52 µm high, 476 rows of 0.27 µm, so both its north and south edges lie
+on a ground rail. It was built and checked in R0 only. Its outline lies
+on the grid of 0.432 µm sites and 0.27 µm rows, and it should be placed on
+that grid, so that its pins meet the chip's tracks. Its pins are listed
+below, with offsets from its south-west corner.
 
 =========================================  =====  =====  ================================  ==========
 Pins                                       Edge   Layer  Offset (µm)                       Pitch (µm)
@@ -123,6 +140,11 @@ tile layout (run 020). On release 1.0's layout, with each tile at its
 power in the full-load window of the workload, 23.53 mW instead of its
 21.26 mW average, the block's grid dropped 1.48% on VDD (run 020); that
 trace was not repeated on release 1.1.
+
+Release 1.2 adds four cells to each tile and keeps both grids. Its drop
+and power are read again by its release run (run 032), because the block's
+drop counts each tile at the power of the tile's own sign-off run on the
+same tile layout.
 
 The block's drop is computed with a stand-in bump pattern, because the
 chip's pattern is not known. The pattern is given as the ``[power]``
@@ -176,6 +198,9 @@ Block skew                     37.9 ps          29.3 ps          32.7 ps
 Tile alone, insertion, skew    229.6, 20.7 ps   163.5, 14.8 ps   129.2, 16.9 ps
 =============================  ===============  ===============  ===============
 
+Release 1.2 keeps the clock trees of both levels, and its release run
+(run 032) is to confirm these figures.
+
 Port budgets count from the block's mean register arrival. The chip's
 tree should therefore reach the block's ``clk`` pin about 430 ps (SS)
 before it reaches the registers that talk to the block's ports. The
@@ -221,6 +246,25 @@ sections 6 and 7).
 
 The next pass can be written and started as soon as PENDING reads 0,
 while the current pass still runs.
+
+From release 1.2 DROP_THRESHOLD is encoded differently (Attention-Gradient
+Block: Interface, section 7.5). For a keep probability P from 1/256 to 1,
+software writes the value below.
+
+=======  ======================  ========================
+Release  Element kept when       DROP_THRESHOLD for P
+=======  ======================  ========================
+1.2      draw <= DROP_THRESHOLD  round(256 P) - 1
+1.1      draw >= DROP_THRESHOLD  256 - round(256 P)
+=======  ======================  ========================
+
+Software written for release 1.1 must change its encoding, and nothing
+else of the programming changes. A value T1 of release 1.1 becomes
+255 - T1 on release 1.2 for the same keep probability, but the mask is not
+the same, so the results equal release 1.1's only when every element is
+kept. The ID register reads the same on both releases, so the software
+must be built for the release that the chip contains. DROP_THRESHOLD has
+no reset value and must be written before the first START after power-up.
 
 7 Neighbours' budgets
 =====================
@@ -269,7 +313,7 @@ leave out the items below, which are covered elsewhere or not at all.
 ==========================================  ===============================================
 Item                                        Covered by
 ==========================================  ===============================================
-Internal timing, crossings, exceptions      the block's sign-off (run 030)
+Internal timing, crossings, exceptions      the block's sign-off (run 030 for release 1.1)
 Shift-mode timing                           ``attn_grad_shift.sdc`` on netlist and SPEF
 Scan chain order and lengths                the block's netlist
 Power, leakage and power states             the netlists and SPEF, figures in section 3
@@ -301,14 +345,21 @@ earlier reading the same layout gave 11.1 ps at SS (run 027), and release
 1.0.1 gave 5.7 ps at SS (run 023). The views are written with the router's inputs timed one
 by one, as the sign-off timer times them; with its default they read up
 to 15.8 ps pessimistic on the hold arcs of ``key_in_kv`` and
-``key_in_acc`` (run 023).
+``key_in_acc`` (run 023). Release 1.2's views are compared with flat
+timing by its release run (run 032).
 
 9 Known limits
 ==============
 
 Release 1.1 (tag ``v1.1``) passed the sign-off at both levels with
 ``--release`` in run 030, and release 1.0.1 (tag ``v1.0.1``) in run 029.
-The hand-off has the limits below.
+Release 1.2 has not been signed off, because its ECO run (run 031) and its
+release run (run 032) have not been made. The hand-off has the limits
+below.
+
+- Release 1.2's views are made from release 1.1's routed databases by the
+  keep-rule ECO, so its hand-off needs a build of release 1.1 in the same
+  build folder first.
 
 - The block's constraints name their port drivers unconditionally, so the
   views are written from a copy without them. In the hand-off build a
@@ -324,4 +375,4 @@ The hand-off has the limits below.
   the chip level should allow for that.
 - The drop figures hold for the stand-in bump pattern only (section 3).
 - ``make handoff`` ran from an empty build folder in run 030, whose
-  view checks gave the figures of section 1.
+  view checks gave release 1.1's figures of section 1.
