@@ -19,8 +19,8 @@ element when its mask draw is at most DROP_THRESHOLD, was reviewed against
 the specification and the interface by working every threshold value,
 both resets, a write during a pass and the first pass after a reset
 through the patched RTL, the patched model and the documents (E1 to E4).
-The tile and block testbenches of release 1.1 were run on the patched
-sources, because the change's own test additions were not yet available.
+The tile and block testbenches were run on the patched sources, first as
+they stand in release 1.1 and then with the change's bench patch.
 Each finding below gives the failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. A cover marked
 "open" has no passing test yet, and its state is listed in
@@ -270,55 +270,54 @@ The findings are listed below in the order in which they were raised.
    * - E1
      - The testbench package's pass parameters default to a
        DROP_THRESHOLD of 0, which kept every element in release 1.1 and
-       keeps one in 256 in release 1.2. Every run still passes against the model, but the
-       cases that need kept elements lose them. Block ``test=special``
-       keeps 61 of 4,680 elements instead of 4,641, and its score-tie,
-       gradient-rounding and infinite-difference passes keep 1 of 192,
-       3 of 372 and 0 of 192. ``test=workload`` keeps 633 of 7,296
-       instead of 6,697, block ``stall`` and ``rows`` keep none, and the
-       tile's ``stream`` run, whose window gives the full-load power,
-       keeps 1 of 72. A dp' truncated instead of rounded fails block
-       ``test=special`` at each of six seeds on release 1.1, but passes
-       it at three of them on release 1.2.
+       keeps one in 256 in release 1.2. With release 1.1's benches every
+       run still passes against the model, but the cases that need kept
+       elements lose them. Block ``test=special`` keeps 61 of 4,680
+       elements instead of 4,641, and its score-tie, gradient-rounding
+       and infinite-difference passes keep 1 of 192, 3 of 372 and 0 of
+       192. The tile's ``stream`` run, whose window gives the full-load
+       power, keeps 1 of 72. A dp' truncated instead of rounded then
+       passes block ``test=special`` at three of six seeds.
      - Moderate
-     - Proposed: the default threshold becomes 255 and the workload's
-       thresholds 255 − 16i, which keep what release 1.1 kept. The
-       ``dropout`` runs need no change, since 0 and 255 still give both
-       ends.
-     - Open, not yet listed in ``tb/pending``
+     - The bench patch of release 1.2 makes 255 the default and maps the
+       thresholds of the workload and special runs to 255 − T, which
+       keeps the same share as release 1.1.
+     - Block ``test=special`` with the bench patch: 4,629 of 4,680 kept,
+       and the truncated dp' fails at each of six seeds. Tile ``stream``
+       keeps 72 of 72.
    * - E2
      - ``make eco-src`` copies ``rtl/``, ``tb/`` and ``model/`` only, so
        the model self-test and the unit tests run on release 1.1 alone.
        On the patched model the self-test fails 27 of 300 checks, because
        its hand-worked cases follow the old rule (a draw of 0x59 dropped
        at threshold 0x5A, every element kept at 0, the mixed case at
-       0x40). The new rule is then compared only with RTL written from
-       the same change.
-     - Moderate
+       0x40). Release 1.2 thus has no self-test of its model.
+     - Minor
      - Proposed: a release 1.2 self-test run on the patched model, with
-       the draw of 0x59 kept at 0x59 and dropped at 0x58, threshold 255
-       where release 1.1 used 0, and the mixed case worked again by an
-       independent calculation. All 65,536 pairs of threshold and draw
-       were run through the patched tile control for this review. Each
-       threshold T keeps T + 1 draws, a draw equal to T included.
-     - Open, not yet listed in ``signoff/pending``
+       the draw of 0x59 kept at 0x59 and dropped at 0x58, 255 where
+       release 1.1 used 0, and the mixed case worked again by an
+       independent calculation. Otherwise the specification's
+       verification section must say that the self-test covers release
+       1.1's model only. The keep rule itself no longer rests on the
+       model, because the bench patch works it out from the draws.
+     - Open, not yet listed in ``signoff/pending``. A rule off by one in
+       the RTL and the model alike (T/256 kept) passes release 1.1's
+       block ``test=dropout`` and fails block and tile ``test=dropout``
+       with the bench patch.
    * - E3
      - DROP_THRESHOLD written while a pass runs. The register file
        refuses parameter writes until PENDING clears on the synchronized
        acknowledge, about two ``cfg_clk`` cycles after the core has copied
        the parameters at ``start``. A tile loads its threshold only from
        parameter word 0x03 of the load, so the running pass keeps its
-       value under either rule, as the interface states. The
-       ``registers`` run writes the queued pass's parameters while the
-       first pass runs, but both passes have threshold 0, so the write
-       cannot show in the running pass.
+       value under either rule, as the interface states.
      - Minor
-     - None needed in the RTL, and the new rule changes nothing there.
-       Proposed: the queued pass of the ``registers`` run takes another
-       threshold than the running pass.
-     - Interface, sections 7.3 and 7.5; block bench ``test=registers``
-       for the write outcomes. The running pass's value is open, not yet
-       listed in ``tb/pending``.
+     - None needed, and the new rule changes nothing there. Release 1.1's
+       ``registers`` run wrote the same threshold for both passes, so it
+       could not show such a write.
+     - Interface, sections 7.3 and 7.5; block ``test=dropout`` with the
+       bench patch (1 written while a pass of 254 runs, 77 refused while
+       a pass is pending)
    * - E4
      - A core or configuration reset, and the first pass after it.
        Neither reset changes DROP_THRESHOLD, and a core reset leaves the
@@ -330,5 +329,7 @@ The findings are listed below in the order in which they were raised.
      - Minor
      - None needed. The interface states both resets and the write
        before the first START.
-     - Interface, sections 7.5, 9.1 and 9.2; block bench
-       ``test=core_reset`` and ``test=cfg_reset``
+     - Interface, sections 7.5, 9.1 and 9.2; block ``core_reset``,
+       ``start_reset`` and ``cfg_reset`` and tile ``reset`` with the bench
+       patch, whose first pass after each reset has draws on both sides
+       of the threshold
