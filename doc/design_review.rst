@@ -14,10 +14,18 @@ plan alone, by working concrete cases through it. A second review of the
 plan added three cases (R1 to R3). The change of release 1.1, which puts
 the tile's register banks behind clock gates of their own and derives the
 abutted inputs' hold window from the clock arrivals, was reviewed the same
-way (C1 to C5). Each finding below gives the failing
-case, its severity, the fix or the reason for none, and the test or run
-that covers it. A cover marked "open" has no passing test yet, and its
-state is listed in ``signoff/pending`` or ``tb/pending``.
+way (C1 to C5). The keep-rule change of release 1.2, which keeps an
+element when its mask draw is at most DROP_THRESHOLD, was reviewed against
+the specification and the interface by working every threshold value,
+both resets, a write during a pass and the first pass after a reset
+through the patched RTL, the patched model and the documents (E1 to E4).
+The tile and block testbenches were run on the patched sources, first as
+they stand in release 1.1 and then with the change's bench patch.
+Each finding below gives the failing case, its severity, the fix or the
+reason for none, and the test or run that covers it. A cover marked
+"open" has no passing test yet, and its state is listed in
+``signoff/pending`` or ``tb/pending``, except where the cover says that it
+is not yet listed.
 
 2 Findings
 ==========
@@ -259,3 +267,69 @@ The findings are listed below in the order in which they were raised.
      - Minor
      - Corrected in the specification.
      - Specification 4.1, 4.3, 7.1 and 8.3
+   * - E1
+     - The testbench package's pass parameters default to a
+       DROP_THRESHOLD of 0, which kept every element in release 1.1 and
+       keeps one in 256 in release 1.2. With release 1.1's benches every
+       run still passes against the model, but the cases that need kept
+       elements lose them. Block ``test=special`` keeps 61 of 4,680
+       elements instead of 4,641, and its score-tie, gradient-rounding
+       and infinite-difference passes keep 1 of 192, 3 of 372 and 0 of
+       192. The tile's ``stream`` run, whose window gives the full-load
+       power, keeps 1 of 72. A dp' truncated instead of rounded then
+       passes block ``test=special`` at three of six seeds.
+     - Moderate
+     - The bench patch of release 1.2 makes 255 the default and maps the
+       thresholds of the workload and special runs to 255 − T, which
+       keeps the same share as release 1.1.
+     - Block ``test=special`` with the bench patch: 4,629 of 4,680 kept,
+       and the truncated dp' fails at each of six seeds. Tile ``stream``
+       keeps 72 of 72.
+   * - E2
+     - ``make eco-src`` copies ``rtl/``, ``tb/`` and ``model/`` only, so
+       the model self-test and the unit tests run on release 1.1 alone.
+       On the patched model the self-test fails 27 of 300 checks, because
+       its hand-worked cases follow the old rule (a draw of 0x59 dropped
+       at threshold 0x5A, every element kept at 0, the mixed case at
+       0x40). Release 1.2 thus has no self-test of its model.
+     - Minor
+     - Proposed: a release 1.2 self-test run on the patched model, with
+       the draw of 0x59 kept at 0x59 and dropped at 0x58, 255 where
+       release 1.1 used 0, and the mixed case worked again by an
+       independent calculation. Otherwise the specification's
+       verification section must say that the self-test covers release
+       1.1's model only. The keep rule itself no longer rests on the
+       model, because the bench patch works it out from the draws.
+     - Open, not yet listed in ``signoff/pending``. A rule off by one in
+       the RTL and the model alike (T/256 kept) passes release 1.1's
+       block ``test=dropout`` and fails block and tile ``test=dropout``
+       with the bench patch.
+   * - E3
+     - DROP_THRESHOLD written while a pass runs. The register file
+       refuses parameter writes until PENDING clears on the synchronized
+       acknowledge, about two ``cfg_clk`` cycles after the core has copied
+       the parameters at ``start``. A tile loads its threshold only from
+       parameter word 0x03 of the load, so the running pass keeps its
+       value under either rule, as the interface states.
+     - Minor
+     - None needed, and the new rule changes nothing there. Release 1.1's
+       ``registers`` run wrote the same threshold for both passes, so it
+       could not show such a write.
+     - Interface, sections 7.3 and 7.5; block ``test=dropout`` with the
+       bench patch (1 written while a pass of 254 runs, 77 refused while
+       a pass is pending)
+   * - E4
+     - A core or configuration reset, and the first pass after it.
+       Neither reset changes DROP_THRESHOLD, and a core reset leaves the
+       tile's copy as it was. Every pass stores the copy from parameter
+       word 0x03 before its first score, so the first pass after either
+       reset uses the value that the register holds when the core takes
+       the pass. The old direction plays no part, and after power-up the
+       value is unknown under both rules until it is written.
+     - Minor
+     - None needed. The interface states both resets and the write
+       before the first START.
+     - Interface, sections 7.5, 9.1 and 9.2; block ``core_reset``,
+       ``start_reset`` and ``cfg_reset`` and tile ``reset`` with the bench
+       patch, whose first pass after each reset has draws on both sides
+       of the threshold
