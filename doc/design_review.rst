@@ -301,10 +301,9 @@ The findings are listed below in the order in which they were raised.
        1.1's model only. The keep rule itself no longer rests on the
        model, because the bench patch works it out from the draws.
      - Open, listed in ``signoff/pending`` as ``model-test-eco``. A rule
-       off by one in
-       the RTL and the model alike (T/256 kept) passes release 1.1's
-       block ``test=dropout`` and fails block and tile ``test=dropout``
-       with the bench patch.
+       off by one in the RTL and the model alike (T/256 kept) passes
+       release 1.1's block ``test=dropout`` and fails block and tile
+       ``test=dropout`` with the bench patch.
    * - E3
      - DROP_THRESHOLD written while a pass runs. The register file
        refuses parameter writes until PENDING clears on the synchronized
