@@ -10,10 +10,26 @@ PICTURE_SCRIPT := $(FLOW_SCRIPTS)/picture.tcl
 picture = $(FLOW_PIN) env QT_QPA_PLATFORM=offscreen FLOW_DEF=$(1) FLOW_LEFS="$(SLOW_LEFS) $(2)" \
             FLOW_PNG=$@ FLOW_PNG_WIDTH=$(3) openroad -exit -no_splash $(PICTURE_SCRIPT) > $(4) 2>&1
 
-.PHONY: pictures grad-readme-picture tile-route-picture
-pictures: grad-readme-picture tile-route-picture
+.PHONY: pictures pictures-placed pictures-routed grad-readme-picture tile-route-picture
 grad-readme-picture: runs/attn_grad_readme.png
 tile-route-picture: runs/attn_tile_route.png
+
+# Release 1.2 keeps release 1.1's placement, so the placed pictures come
+# from release 1.1's folders and the routed ones from the ECO build
+pictures: pictures-placed eco-src
+	$(ECO_MAKE) pictures-routed
+
+pictures-placed: runs/attn_tile_place.png runs/attn_grad_place.png
+pictures-routed: runs/attn_grad_readme.png runs/attn_tile_route.png runs/attn_grad_route.png
+
+runs/attn_tile_place.png: $(TILE_BUILD)/3_place.png
+	cp $< $@
+
+runs/attn_grad_place.png: $(GRAD_BUILD)/3_place.png
+	cp $< $@
+
+runs/attn_grad_route.png: $(GRAD_BUILD)/6_final.png
+	cp $< $@
 
 # The README's picture of the routed block, about 1600 by 290 pixels
 runs/attn_grad_readme.png: $(GRAD_BUILD)/6_final.def $(TILE_BUILD)/attn_tile.lef $(PICTURE_SCRIPT)
