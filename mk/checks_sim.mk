@@ -4,7 +4,9 @@
 
 include tools/sim_checks.mk
 
-CHECKS_SIM_BUILD   := $(BUILD)/checks_sim
+# Release 1.2 runs these checks in a folder of its own, on the ECO'd
+# final netlists and the patched copy of rtl/ (make signoff)
+CHECKS_SIM_BUILD   ?= $(BUILD)/checks_sim
 CHECKS_SIM_CPUS    ?= 12-14
 CHECKS_SIM_THREADS ?= 3
 CHECKS_SIM_TIMEOUT ?= 1800

@@ -2,7 +2,7 @@
 # checks_timing.mk      Own timing, clock, threshold and power checks
 # =============================================================================
 
-CHECKS_BUILD   := $(BUILD)/checks
+CHECKS_BUILD   ?= $(BUILD)/checks
 CHECKS_CPUS    ?= 12-14
 CHECKS_JOBS    ?= 3
 CHECKS_PIN     := taskset -c $(CHECKS_CPUS)
@@ -11,6 +11,18 @@ CHECKS_CORNERS := SS TT FF
 # With final the checks read the routed levels as the sign-off run leaves
 # them. With place they read the placed levels with estimated parasitics.
 CHECKS_INPUTS  ?= final
+
+# The routed inputs are release 1.1's by default: its sign-off runs, its
+# builds and its sources. Release 1.2 names its own (make signoff passes
+# the sign-off runs of the ECO configurations, the ECO builds and the
+# patched copy), with CHECKS_BUILD a folder of its own.
+CHECKS_TILE_SIGNOFF ?= $(BUILD)/signoff/attn_tile
+CHECKS_GRAD_SIGNOFF ?= $(BUILD)/signoff/attn_grad
+CHECKS_TILE_BUILD   ?= $(BUILD)/attn_tile
+CHECKS_GRAD_BUILD   ?= $(BUILD)/attn_grad
+CHECKS_SRC_RTL      ?= rtl
+CHECKS_SRC_MODEL    ?= model
+CHECKS_SRC_TB       ?= tb
 CHECKS_OUT     := $(CHECKS_BUILD)/$(CHECKS_INPUTS)
 
 # Limits (ps, %)
@@ -41,16 +53,16 @@ CHECKS_GRAD_SPEF    ?= $(CHECKS_BUILD)/place/attn_grad.spef
 CHECKS_TILE_VIEW    ?= $(CHECKS_BUILD)/place/attn_tile_%.lib
 CHECKS_TREE         ?= 0
 else
-CHECKS_TILE_NETLIST ?= $(BUILD)/signoff/attn_tile/layout/final.v
-CHECKS_GRAD_NETLIST ?= $(BUILD)/signoff/attn_grad/layout/final.v
-CHECKS_TILE_SPEF    ?= $(BUILD)/signoff/attn_tile/parasitics/%.spef
-CHECKS_GRAD_SPEF    ?= $(BUILD)/signoff/attn_grad/parasitics/%.spef
-CHECKS_TILE_VIEW    ?= $(BUILD)/attn_tile/attn_tile_%.lib
+CHECKS_TILE_NETLIST ?= $(CHECKS_TILE_SIGNOFF)/layout/final.v
+CHECKS_GRAD_NETLIST ?= $(CHECKS_GRAD_SIGNOFF)/layout/final.v
+CHECKS_TILE_SPEF    ?= $(CHECKS_TILE_SIGNOFF)/parasitics/%.spef
+CHECKS_GRAD_SPEF    ?= $(CHECKS_GRAD_SIGNOFF)/parasitics/%.spef
+CHECKS_TILE_VIEW    ?= $(CHECKS_TILE_BUILD)/attn_tile_%.lib
 CHECKS_TREE         ?= 1
 endif
 
 # The block's hand-off views exist only for the routed block
-CHECKS_GRAD_VIEW    ?= $(BUILD)/attn_grad/attn_grad_%.lib
+CHECKS_GRAD_VIEW    ?= $(CHECKS_GRAD_BUILD)/attn_grad_%.lib
 
 # A % in a SPEF name stands for the corner, in a view's for slow, typical or fast
 checks_tile_spef = $(subst %,$(1),$(CHECKS_TILE_SPEF))
@@ -251,7 +263,8 @@ CHECKS_POWER_TIMEOUT ?= 1800
 CHECKS_POWER_MODELS  := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v \
                           asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
                           asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
-CHECKS_POWER_COMMON  := rtl/attn_pkg.sv rtl/attn_exp2_table_pkg.sv model/attn_model_pkg.sv tb/attn_tb_pkg.sv
+CHECKS_POWER_COMMON  := $(CHECKS_SRC_RTL)/attn_pkg.sv $(CHECKS_SRC_RTL)/attn_exp2_table_pkg.sv \
+                        $(CHECKS_SRC_MODEL)/attn_model_pkg.sv $(CHECKS_SRC_TB)/attn_tb_pkg.sv
 CHECKS_POWER_NEEDS    = $(CHECKS_TILE_NETLIST) $(CHECKS_GRAD_NETLIST) $(call checks_tile_spef,TT) \
                         $(call checks_grad_spef,TT) $(call checks_tile_view,TT)
 
@@ -277,9 +290,9 @@ checks_power_verdict = grep -qx 'BENCH PASS' $(1) && ! grep -q 'BENCH FAIL' $(1)
 CHECKS_POWER_TILE_RUN_load := +test=stream +window=load
 CHECKS_POWER_TILE_RUN_idle := +test=idle +window=idle
 
-$(CHECKS_POWER)/tile_%.window: $(CHECKS_POWER)/netlists/attn_tile.v scripts/power/tile_window.sv $(CHECKS_POWER_COMMON) tb/attn_tile_tb.sv
+$(CHECKS_POWER)/tile_%.window: $(CHECKS_POWER)/netlists/attn_tile.v scripts/power/tile_window.sv $(CHECKS_POWER_COMMON) $(CHECKS_SRC_TB)/attn_tile_tb.sv
 	@echo "tile $* window"
-	@rm -f $@; $(call checks_power_sim,tile_window,tb/attn_tile_tb.sv scripts/power/tile_window.sv $(CHECKS_POWER)/netlists/attn_tile.v,\
+	@rm -f $@; $(call checks_power_sim,tile_window,$(CHECKS_SRC_TB)/attn_tile_tb.sv scripts/power/tile_window.sv $(CHECKS_POWER)/netlists/attn_tile.v,\
 	  $(CHECKS_POWER_TILE_RUN_$*) +window_file=tile_$*.vcd,tile_$*.log) \
 	  || { tail -n 5 $(CHECKS_POWER)/tile_$*.log; echo "FAIL idle-power: the tile's $* run stopped"; exit 1; }
 	@$(call checks_power_verdict,$(CHECKS_POWER)/tile_$*.log) \
@@ -292,9 +305,9 @@ $(CHECKS_POWER)/tile_%.window: $(CHECKS_POWER)/netlists/attn_tile.v scripts/powe
 
 # Top windows: the workload's own figures, read from a run without a dump
 $(CHECKS_POWER)/workload.log: $(CHECKS_POWER)/netlists/attn_tile.v $(CHECKS_POWER)/netlists/attn_grad.v \
-                              scripts/power/power_top.sv $(CHECKS_POWER_COMMON) tb/attn_grad_tb.sv
+                              scripts/power/power_top.sv $(CHECKS_POWER_COMMON) $(CHECKS_SRC_TB)/attn_grad_tb.sv
 	@echo "block workload"
-	@$(call checks_power_sim,power_top,tb/attn_grad_tb.sv scripts/power/power_top.sv $(CHECKS_POWER)/netlists/attn_grad.v $(CHECKS_POWER)/netlists/attn_tile.v,\
+	@$(call checks_power_sim,power_top,$(CHECKS_SRC_TB)/attn_grad_tb.sv scripts/power/power_top.sv $(CHECKS_POWER)/netlists/attn_grad.v $(CHECKS_POWER)/netlists/attn_tile.v,\
 	  +test=workload,workload.log.part) || true
 	@$(call checks_power_verdict,$@.part) && mv $@.part $@ \
 	  || { tail -n 5 $@.part; echo "FAIL idle-power: the workload failed on the netlist"; exit 1; }
@@ -311,7 +324,7 @@ $(CHECKS_POWER)/top_%.window: $(CHECKS_POWER)/top.windows
 	@set -- $$(sed -n 's/^$* \([0-9.]*\) \([0-9.]*\)$$/\1 \2/p' $<); \
 	test $$# -eq 2 || { echo "FAIL idle-power: no $* window in $<"; exit 1; }; \
 	echo "top $* window $$1 to $$2 ns"; \
-	$(call checks_power_sim,power_top,tb/attn_grad_tb.sv scripts/power/power_top.sv $(CHECKS_POWER)/netlists/attn_grad.v $(CHECKS_POWER)/netlists/attn_tile.v,\
+	$(call checks_power_sim,power_top,$(CHECKS_SRC_TB)/attn_grad_tb.sv scripts/power/power_top.sv $(CHECKS_POWER)/netlists/attn_grad.v $(CHECKS_POWER)/netlists/attn_tile.v,\
 	  +test=workload +window_from_ns=$$1 +window_to_ns=$$2 +window_file=top_$*.vcd,top_$*.log); \
 	grep -q '^POWER WINDOW' $(CHECKS_POWER)/top_$*.log \
 	  || { tail -n 5 $(CHECKS_POWER)/top_$*.log; echo "FAIL idle-power: the top's $* window did not close"; exit 1; }; \

@@ -2,24 +2,31 @@
 # lanes2.mk      Two-lane build and its simulations
 # =============================================================================
 
-LANES2_BUILD   := $(BUILD)/lanes2
+LANES2_BUILD   ?= $(BUILD)/lanes2
 LANES2_RTL     := $(LANES2_BUILD)/rtl
 LANES2_THREADS ?= 3
 
+# Sources of the two-lane build: release 1.1's by default. Release 1.2's
+# runs take the patched copy (make signoff passes $(ECO_SRC)'s folders and
+# a build folder of their own).
+LANES2_SRC_RTL   ?= rtl
+LANES2_SRC_MODEL ?= model
+LANES2_SRC_TB    ?= tb
+
 # The committed package stays at four lanes. The copy is made afresh on every
-# run, so it never lags behind rtl/.
+# run, so it never lags behind its sources.
 LANES2_PACKAGES := $(LANES2_RTL)/attn_pkg.sv $(LANES2_RTL)/attn_exp2_table_pkg.sv
 LANES2_SOURCES   = $(LANES2_PACKAGES) \
                    $(filter-out $(LANES2_PACKAGES),$(sort $(wildcard $(LANES2_RTL)/*.sv))) \
                    tests/models/ICGx1_ASAP7_75t_R.sv
 
-LANES2_DOT_FILES   = $(LANES2_RTL)/attn_pkg.sv model/attn_model_pkg.sv $(LANES2_RTL)/attn_leading_zeros.sv \
+LANES2_DOT_FILES   = $(LANES2_RTL)/attn_pkg.sv $(LANES2_SRC_MODEL)/attn_model_pkg.sv $(LANES2_RTL)/attn_leading_zeros.sv \
                      $(LANES2_RTL)/attn_e4m3_product.sv $(LANES2_RTL)/attn_fp32_from_fixed.sv \
                      $(LANES2_RTL)/attn_dot_lanes.sv tests/unit/attn_dot_lanes_tb.sv
-LANES2_ACCUM_FILES = $(LANES2_PACKAGES) model/attn_model_pkg.sv $(LANES2_RTL)/attn_accum_factor.sv \
+LANES2_ACCUM_FILES = $(LANES2_PACKAGES) $(LANES2_SRC_MODEL)/attn_model_pkg.sv $(LANES2_RTL)/attn_accum_factor.sv \
                      $(LANES2_RTL)/attn_accum_element.sv $(LANES2_RTL)/attn_accum_lanes.sv \
                      tests/lanes2/attn_accum_pairs_tb.sv
-LANES2_GRAD_FILES  = $(LANES2_SOURCES) model/attn_model_pkg.sv tb/attn_tb_pkg.sv tb/attn_grad_tb.sv
+LANES2_GRAD_FILES  = $(LANES2_SOURCES) $(LANES2_SRC_MODEL)/attn_model_pkg.sv $(LANES2_SRC_TB)/attn_tb_pkg.sv $(LANES2_SRC_TB)/attn_grad_tb.sv
 
 # The block testbench expects ID to read four lanes and sizes the workload's
 # deadline for 16 cycles a key, so those two runs are left out
@@ -40,7 +47,7 @@ lanes2: lanes2-dot lanes2-accum lanes2-grad
 lanes2-rtl:
 	rm -rf $(LANES2_RTL)
 	mkdir -p $(LANES2_RTL)
-	cp rtl/*.sv $(LANES2_RTL)/
+	cp $(LANES2_SRC_RTL)/*.sv $(LANES2_RTL)/
 	sed -i 's/^\(\s*localparam int LANES\s*=\s*\)4;/\12;/' $(LANES2_RTL)/attn_pkg.sv
 	grep -q 'localparam int LANES *= *2;' $(LANES2_RTL)/attn_pkg.sv
 

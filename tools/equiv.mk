@@ -8,9 +8,20 @@ EQUIV_THREADS  ?= 8
 EQUIV_WALL_S   ?= 1800
 EQUIV_PIN       = taskset -c $(EQUIV_CPUS)
 
-# Last database of each level's flow
-EQUIV_TILE_ODB ?= $(TILE_BUILD)/3_place.odb
-EQUIV_GRAD_ODB ?= $(GRAD_BUILD)/3_place.odb
+# Last database of each level's flow. A build of release 1.2 (ECO_BASE_TILE
+# and ECO_BASE_GRAD set, mk/release_eco.mk) has no placed stage of its own,
+# so there the final database is proved.
+EQUIV_TILE_ODB ?= $(if $(ECO_BASE_TILE),$(TILE_BUILD)/6_final.odb,$(TILE_BUILD)/3_place.odb)
+EQUIV_GRAD_ODB ?= $(if $(ECO_BASE_GRAD),$(GRAD_BUILD)/6_final.odb,$(GRAD_BUILD)/3_place.odb)
+
+# RTL of the reference and of the tile's hint synthesis: the flow's unless
+# EQUIV_RTL names another copy, such as release 1.2's patched one
+# (build/eco/src/rtl). Its files are listed as the proof starts, so the
+# copy must exist by then. EQUIV_TILE_SYNTH is the flow's netlist that the
+# hint synthesis is compared with.
+EQUIV_RTL        ?= $(FLOW_RTL)
+EQUIV_TILE_SYNTH ?= $(TILE_BUILD)/1_synth.v
+equiv_sources     = $(if $(filter $(FLOW_RTL),$(EQUIV_RTL)),$(1),$(sort $(wildcard $(EQUIV_RTL)/*.sv)))
 
 EQUIV_REF      := gatesyn ref
 EQUIV_STAGES   := gatesyn tools/equiv_stages.tcl
@@ -27,13 +38,13 @@ EQUIV_tile_TOP     := attn_tile
 EQUIV_tile_CLOCKS  := clk
 EQUIV_tile_REMOVED := scan_out
 EQUIV_tile_ODB      = $(EQUIV_TILE_ODB)
-EQUIV_tile_SOURCES  = $(TILE_SOURCES)
+EQUIV_tile_SOURCES  = $(call equiv_sources,$(TILE_SOURCES))
 
 EQUIV_grad_TOP     := attn_grad
 EQUIV_grad_CLOCKS  := clk cfg_clk
 EQUIV_grad_REMOVED := scan_out scan_cfg_out
 EQUIV_grad_ODB      = $(EQUIV_GRAD_ODB)
-EQUIV_grad_SOURCES  = $(GRAD_SOURCES)
+EQUIV_grad_SOURCES  = $(call equiv_sources,$(GRAD_SOURCES))
 
 # The tile is a black box of the block, compared at its pins
 EQUIV_grad_BOXES   := attn_tile
@@ -44,6 +55,8 @@ EQUIV_grad_BOXES   := attn_tile
 
 # $(call equiv_inputs,LEVEL) writes the reference and the netlist copy
 define equiv_inputs
+	test -n "$(EQUIV_$(1)_SOURCES)" || { echo "no sources in $(EQUIV_RTL)"; exit 1; }
+	test -f $(EQUIV_$(1)_ODB) || { echo "missing $(EQUIV_$(1)_ODB)"; exit 1; }
 	rm -rf $(EQUIV_BUILD)/$(1)
 	mkdir -p $(EQUIV_BUILD)/$(1)/in
 	$(FLOW_PIN) env EQUIV_ODB=$(EQUIV_$(1)_ODB) EQUIV_NETLIST=$(EQUIV_BUILD)/$(1)/netlist.v \
@@ -82,8 +95,9 @@ equiv-tile: SYNTH_RUN = $(EQUIV_STAGES)
 equiv-tile:
 	$(call equiv_inputs,tile)
 	mkdir -p $(EQUIV_BUILD)/tile/synth/logs
-	$(call synth,attn_tile,$(EQUIV_BUILD)/tile/synth/attn_tile.v,$(EQUIV_BUILD)/tile/synth,$(TILE_SOURCES),$(TILE_SDC),,,EQUIV_STAGES=$(EQUIV_BUILD)/tile/in/stages)
-	cmp -s $(EQUIV_BUILD)/tile/synth/attn_tile.v $(TILE_BUILD)/1_synth.v \
+	$(call synth,attn_tile,$(EQUIV_BUILD)/tile/synth/attn_tile.v,$(EQUIV_BUILD)/tile/synth,$(EQUIV_tile_SOURCES),$(TILE_SDC),,,\
+	  SYNTH_INCLUDE=$(EQUIV_RTL) EQUIV_STAGES=$(EQUIV_BUILD)/tile/in/stages)
+	cmp -s $(EQUIV_BUILD)/tile/synth/attn_tile.v $(EQUIV_TILE_SYNTH) \
 	  && echo "stages: the flow's synthesized netlist" || echo "note: the stages are of another netlist than the flow's"
 	$(call equiv_job,tile,--hints in/stages)
 	$(call equiv_prove,tile)
@@ -94,3 +108,17 @@ equiv-grad:
 	$(call equiv_inputs,grad)
 	$(call equiv_job,grad)
 	$(call equiv_prove,grad)
+
+# -----------------------------------------------------------------------------
+# Release 1.2
+# -----------------------------------------------------------------------------
+
+# The ECO'd tile (mk/release_eco.mk) against the patched copy of rtl/. The
+# proof runs in the ECO build, whose sources, final database and
+# synthesized netlist are release 1.2's; the tile must be built first
+# (make eco-tile or eco-tile-layout).
+EQUIV_ECO_BUILD ?= $(EQUIV_BUILD)_eco
+
+.PHONY: equiv-tile-eco
+equiv-tile-eco: eco-src
+	$(ECO_MAKE) equiv-tile EQUIV_BUILD=$(EQUIV_ECO_BUILD)
