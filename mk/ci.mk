@@ -10,6 +10,9 @@ CI_LOGS              := $(CI_BUILD)/logs
 CI_SIGNOFF           ?= $(BUILD)/signoff
 CI_TILE_BUILD        ?= $(CI_BUILD)/attn_tile
 CI_GRAD_BUILD        ?= $(CI_BUILD)/attn_grad
+# Release 1.2: the tile's ECO on the tile that CI routed
+CI_ECO_TILE_BUILD    ?= $(CI_BUILD)/attn_tile_eco
+CI_ECO_GRAD_BUILD    ?= $(CI_BUILD)/attn_grad_eco
 
 # Two lanes of cores: the flow and the proofs on one, the sign-off's
 # function and early checks on the other
@@ -34,8 +37,15 @@ CI_MAKE              := $(MAKE) -j1 --no-print-directory $(CI_LEVELS)
 CI_CHECK_PIN         := taskset -c $(CI_CHECK_CPUS)
 CI_PENDING           := signoff/pending $(wildcard tb/pending)
 
+# Release 1.2's make in CI: its ECO build (mk/release_eco.mk) starts from
+# the CI levels and writes to the CI's ECO folders
+CI_ECO_MAKE          := $(CI_MAKE) ECO_TILE_BUILD=$(CI_ECO_TILE_BUILD) ECO_GRAD_BUILD=$(CI_ECO_GRAD_BUILD)
+
+# Release 1.1's steps, then release 1.2's: its patched sources, the tile's
+# ECO, its proof and the function checks of the ECO configurations
 CI_STEPS := lock function-tile function-grad proof flow-tile flow-grad check-tile check-grad \
-            early-tile early-grad floorplan-tile floorplan-grad equiv-tile equiv-grad
+            early-tile early-grad floorplan-tile floorplan-grad equiv-tile equiv-grad \
+            eco-src function-tile-eco function-grad-eco eco-tile equiv-tile-eco
 
 # -----------------------------------------------------------------------------
 # Step runner
@@ -50,16 +60,16 @@ define ci_step
 	@for need in $(2); do \
 	  if [ "$$(cut -d' ' -f1 $(CI_STATUS)/$$need 2>/dev/null)" != pass ]; then \
 	    echo "fail 0 not run, $$need did not pass" > $(CI_STATUS)/$(1); \
-	    printf '%-16s FAIL  not run, %s did not pass\n' $(1) $$need; exit 0; \
+	    printf '%-18s FAIL  not run, %s did not pass\n' $(1) $$need; exit 0; \
 	  fi; \
 	done; \
-	printf '%-16s start %s\n' $(1) "$$(date +%T)"; \
+	printf '%-18s start %s\n' $(1) "$$(date +%T)"; \
 	start=$$(date +%s); \
 	( $(3) ) > $(CI_LOGS)/$(1).log 2>&1; status=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \
 	if [ $$status -eq 0 ]; then verdict=pass; else verdict=fail; fi; \
 	echo "$$verdict $$seconds" > $(CI_STATUS)/$(1); \
-	printf '%-16s %-5s %5d s\n' $(1) $$(echo $$verdict | tr a-z A-Z) $$seconds; \
+	printf '%-18s %-5s %5d s\n' $(1) $$(echo $$verdict | tr a-z A-Z) $$seconds; \
 	if [ $$status -ne 0 ]; then tail -n 25 $(CI_LOGS)/$(1).log | sed 's/^/    /'; fi
 endef
 
@@ -140,6 +150,35 @@ ci-equiv-grad: ci-flow-grad
 	  EQUIV_GRAD_ODB=$(CI_GRAD_BUILD)/$(CI_STAGE_ODB_$(CI_GRAD_STAGE)))
 
 # -----------------------------------------------------------------------------
+# Release 1.2
+# -----------------------------------------------------------------------------
+
+# The patched copy of rtl/, tb/ and model/ is made once, before any step
+# reads it, so that no two steps write it at the same time
+ci-eco-src:
+	$(call ci_step,eco-src,,$(MAKE) --no-print-directory eco-src)
+
+# Function checks of the ECO configurations, which read the patched copy.
+# Each follows the frozen level's on the same cores, whatever its verdict,
+# so that the check lane never runs more than two at once.
+ci-function-tile-eco: ci-eco-src ci-function-tile
+	$(call ci_step,function-tile-eco,eco-src,$(CI_CHECK_PIN) $(SIGNOFF) run signoff/attn_tile_eco.toml \
+	  --only $(call ci_function_checks,attn_tile_eco) -j $(CI_TILE_CHECK_JOBS) --out $(CI_SIGNOFF)/ci_attn_tile_eco)
+
+ci-function-grad-eco: ci-eco-src ci-function-grad
+	$(call ci_step,function-grad-eco,eco-src,$(CI_CHECK_PIN) $(SIGNOFF) run signoff/attn_grad_eco.toml \
+	  --only $(call ci_function_checks,attn_grad_eco) -j $(CI_GRAD_CHECK_JOBS) --out $(CI_SIGNOFF)/ci_attn_grad_eco)
+
+# The keep-rule ECO on the routed CI tile, after the patched RTL's synthesis
+ci-eco-tile: ci-flow-tile ci-eco-src
+	$(call ci_step,eco-tile,flow-tile eco-src,$(CI_ECO_MAKE) eco-tile)
+
+# The ECO'd tile's final netlist against the patched RTL
+ci-equiv-tile-eco: ci-eco-tile
+	$(call ci_step,equiv-tile-eco,eco-tile,$(CI_ECO_MAKE) equiv-tile-eco EQUIV_CPUS=$(CI_FLOW_CPUS) \
+	  EQUIV_ECO_BUILD=$(CI_BUILD)/equiv_eco)
+
+# -----------------------------------------------------------------------------
 # Summary and tools
 # -----------------------------------------------------------------------------
 
@@ -149,7 +188,7 @@ ci-summary:
 	for step in $(CI_STEPS); do \
 	  if [ -f $(CI_STATUS)/$$step ]; then read verdict seconds rest < $(CI_STATUS)/$$step; \
 	  else verdict=fail; seconds=0; rest="no status"; fi; \
-	  printf '%-16s %-5s %5s s  %s\n' $$step $$verdict $$seconds "$$rest"; \
+	  printf '%-18s %-5s %5s s  %s\n' $$step $$verdict $$seconds "$$rest"; \
 	  test $$verdict = pass || failed=$$((failed + 1)); \
 	done; \
 	test $$failed -eq 0
