@@ -55,11 +55,12 @@ $(addprefix eco-,$(SIGNOFF_CHECKS)): eco-%: eco-src
 # tile first, and the project's own checks follow on release 1.2. Every
 # step runs even when an earlier one fails, and the last line counts them.
 SIGNOFF_STEPS := tile-layout grad-layout eco-tile-layout eco-grad-layout \
-                 eco-tile-signoff eco-grad-signoff $(addprefix eco-,$(SIGNOFF_CHECKS))
+                 eco-tile-signoff eco-grad-signoff $(addprefix eco-,$(SIGNOFF_CHECKS)) probe-hold
 
 # Release 1.1 as it was signed off, on its frozen configurations and with
 # its own checks, which write their results where they did
-SIGNOFF_FROZEN_STEPS := tile-layout tile-signoff grad-layout grad-signoff $(SIGNOFF_CHECKS)
+SIGNOFF_FROZEN_STEPS := tile-layout tile-signoff grad-layout grad-signoff \
+                        $(filter-out lanes2,$(SIGNOFF_CHECKS)) lanes2-frozen
 
 .PHONY: signoff signoff-frozen signoff-tile-layout signoff-grad-layout
 signoff-tile-layout: tile-final tile-handoff $(TILE_BUILD)/3_place.def
