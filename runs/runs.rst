@@ -33,7 +33,9 @@ sign-off's, and its DRC is the detailed router's count. Run 021 takes the
 routed levels of run 018 through the timing ECO at commit f974e7e, and its
 rows are the sign-off's, with the router's violation count after the ECO. Run 022 is
 the release run at commit 0f9fd39 from an empty build folder, with the
-sign-off's slacks.
+sign-off's slacks. Run 031 changes the routed tile of release 1.1, as run
+030 rebuilt it, by the keep-rule ECO of release 1.2; its row is the
+sign-off's, with the router's violation count after the ECO.
 
 =====  ======  ==========  ======  =======  ======  ========  ===  =========  =====  ======  ===============================
 Run    Level   Stage       WNS     TNS      Hold    Overflow  DRC  Area um2   Util   Cells   Record
@@ -65,6 +67,7 @@ Run    Level   Stage       WNS     TNS      Hold    Overflow  DRC  Area um2   Ut
 021    block   routed      +108.1  0        +11.4   --        0    1,841      --     12,691  ``021_eco.rst``
 022    tile    routed      +23.6   0        +10.5   --        0    5,816      72.3%  42,042  ``022_release.rst``
 022    block   routed      +108.1  0        +11.4   --        0    1,841      --     12,691  ``022_release.rst``
+031    tile    keep ECO    +32.4   0        +8.2    --        0    --         --     36,091  ``031_keep_rule_eco.rst``
 =====  ======  ==========  ======  =======  ======  ========  ===  =========  =====  ======  ===============================
 
 The synthesis slacks are the synthesis tool's own estimate of the layout.
@@ -74,14 +77,14 @@ top has 9,519 cells; the tile is unchanged there and places as in run 003.
 2 Layouts
 =========
 
-The placed layouts of runs 003 and 005 are drawn in
-``attn_tile_place.png`` and ``attn_grad_place.png``, and the routed block
-of run 018 in ``attn_grad_route.png``. The routed tile of run 027 is drawn
-in ``attn_tile_route.png`` by ``make tile-route-picture``, with its flops
-and clock gates in yellow and its clock nets in red. The README's picture
-``attn_grad_readme.png`` is the routed block of run 027, drawn by ``make
-grad-readme-picture``. Both are drawn by ``flow/scripts/picture.tcl``
-without the power grid.
+The pictures are drawn from the build of release 1.2's release run
+(run 032) by ``make pictures``. ``attn_tile_place.png`` and
+``attn_grad_place.png`` show the placed tile and block, whose placement
+release 1.2 keeps from release 1.1. ``attn_tile_route.png`` shows the
+routed tile after the keep-rule ECO, with its flops and clock gates in
+yellow and its clock nets in red, and ``attn_grad_route.png`` and the
+README's ``attn_grad_readme.png`` the routed block. All are drawn without
+the power grid.
 
 3 Other records
 ===============
@@ -120,6 +123,10 @@ Record                        Content
                               PASS with --release, every own check passing; tag v1.0.1
 ``030_release_11.rst``        Release run 1.1 repeated at 3742418: both levels SIGNOFF PASS
                               with --release, every own check passing; tag v1.1
+``031_keep_rule_eco.rst``     Keep-rule ECO of the routed tile for release 1.2: 31 pins
+                              moved, 4 cells added, 23 nets routed again, abstract unchanged
+``032_release_12.rst``        Release run 1.2 at 9c8fcbb: both ECO configurations SIGNOFF PASS
+                              with --release, every own check passing; tag v1.2
 ``rtl_freeze.rst``            RTL freeze at commit 3eff9b6, coverage of both levels
 ``signoff.csv``               Main figures of both levels' recorded sign-off runs
 ============================  ==============================================================
