@@ -247,6 +247,31 @@ module attn_grad_tb;
     return new_pass(random_params(keys, rows), MIX_PLAIN, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN);
   endfunction
 
+  // Thresholds at the ends of the range, in turn
+  logic [7:0] edge_thresholds [4] = '{8'd0, 8'd1, 8'd254, 8'd255};
+  int         edge_turn = 0;
+  int         edge_passes = 0;
+
+  function automatic logic [7:0] next_edge_threshold();
+    edge_turn++;
+    return edge_thresholds[(edge_turn - 1) % 4];
+  endfunction
+
+  // A pass with elements on both sides of the keep rule's edge (draw equal
+  // to the threshold, kept, and one above it, dropped), whose dS shows the
+  // side. The pass fails when it ends without both sides checked.
+  function automatic attn_tb_pass edge_pass(input int keys, input int rows,
+                                            input logic [7:0] threshold);
+    pass_params_t params;
+    attn_tb_pass  pass;
+    do begin
+      params = edge_params(keys, rows, threshold, 12'hFFF);
+      pass = new_pass(params, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN);
+    end while (!pass.edge_ready(12'hFFF));
+    pass.edge_required = 1'b1;
+    return pass;
+  endfunction
+
   function automatic bit pass_done(input attn_tb_pass pass);
     return pass.key_taken == pass.beats() && pass.out_seen == pass.beats()
            && pass.ds_seen == 6 * pass.keys;
@@ -303,6 +328,7 @@ module attn_grad_tb;
     attn_tb_pass pass;
     int          key;
     int          beat;
+    string       edge_error;
 
     if (ds_valid === 1'b0 || !checking) begin
       return;
@@ -337,6 +363,12 @@ module attn_grad_tb;
     expect_equal(ds_data, pass.ds_beat(key, beat),
                  $sformatf("pass %0d key %0d dS beat %0d (rows %0d, %0d)", pass.number, key,
                            beat, 2 * beat, 2 * beat + 1));
+    for (int half = 0; half < 2; half++) begin
+      edge_error = pass.edge_check(key, 2 * beat + half, ds_data[16*half +: 16]);
+      if (edge_error != "") begin
+        fail(edge_error);
+      end
+    end
     pass.ds_seen++;
   endfunction
 
@@ -346,6 +378,14 @@ module attn_grad_tb;
       pass = passes.pop_front();
       pass.end_cycle = cycle;
       pass.end_ns = now_ns();
+      if (pass.edge_required) begin
+        checks++;
+        edge_passes++;
+        if (!pass.edge_met()) begin
+          fail($sformatf("pass %0d with threshold %0d checked %0d kept and %0d dropped elements at the keep rule's edge, both sides expected",
+                         pass.number, pass.params.threshold, pass.edge_kept, pass.edge_dropped));
+        end
+      end
       last_done = pass;
       key_window_cycles += pass.last_key_cycle - pass.first_key_cycle + 1;
       key_window_scores += 12 * pass.keys;
@@ -845,7 +885,7 @@ module attn_grad_tb;
 
     foreach (sizes[index]) begin
       params = random_params(sizes[index], 12);
-      params.threshold = 8'(16 * index);
+      params.threshold = threshold_of_11(16 * index);
       params.factor = 32'h3F880000;
       list.push_back(new_pass(params, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN));
     end
@@ -936,7 +976,128 @@ module attn_grad_tb;
       run_pass(new_pass(params, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN));
       wait_idle("after a dropout pass");
     end
+    run_keep_edges();
+    run_threshold_writes();
+    expect_edges_seen();
   endtask
+
+  // Release 1.2 keeps an element when its draw is at most DROP_THRESHOLD.
+  // Passes of thresholds 0, 1, 254 and 255 in turn, each with elements on
+  // both sides of the edge, chosen among many seeds and key bases for the
+  // positions whose sides were not yet seen, until every tile has shown
+  // both sides
+  task automatic run_keep_edges();
+    logic [11:0]  kept_left;
+    logic [11:0]  dropped_left;
+    logic [7:0]   threshold;
+    pass_params_t params;
+    pass_params_t best;
+    edge_draws_t  found;
+    edge_draws_t  visible;
+    attn_tb_pass  pass;
+    int           score;
+    int           best_score;
+    int           count;
+
+    kept_left = '1;
+    dropped_left = '1;
+    count = 0;
+    while ((kept_left | dropped_left) != 0 && count < 40) begin
+      threshold = next_edge_threshold();
+      do begin
+        best_score = -1;
+        for (int candidate = 0; candidate < 256; candidate++) begin
+          params = edge_params(32, 12, threshold, 12'hFFF);
+          found = edge_draws(params);
+          score = $countones(found.kept & kept_left) + $countones(found.dropped & dropped_left);
+          if (score > best_score) begin
+            best = params;
+            best_score = score;
+          end
+        end
+        pass = new_pass(best, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN);
+        visible = pass.edge_visible(12'hFFF);
+      end while (!pass.edge_ready(12'hFFF));
+      pass.edge_required = 1'b1;
+      kept_left &= ~visible.kept;
+      dropped_left &= ~visible.dropped;
+      run_pass(pass);
+      count++;
+    end
+    wait_idle("after the passes on the keep rule's edge");
+    $display("keep rule: %0d passes on the edge, positions left %03h kept and %03h dropped", count,
+             kept_left, dropped_left);
+  endtask
+
+  // DROP_THRESHOLD written through the register port between passes of one
+  // seed and key base, whose draws put elements on both sides of the edges
+  // of 254, 1, 0 and 255. The threshold of the pending pass is written while
+  // the one before runs, a write while that pass is pending has no effect,
+  // and the last two thresholds are written alone between idle passes.
+  task automatic run_threshold_writes();
+    logic [7:0]   changes [4] = '{8'd254, 8'd1, 8'd0, 8'd255};
+    pass_params_t params;
+    attn_tb_pass  list [4];
+    bit           ready;
+    logic [31:0]  status;
+
+    do begin
+      params = edge_params(32, 12, 8'd254, 12'hFFF);
+      ready = 1'b1;
+      foreach (changes[index]) begin
+        params.threshold = changes[index];
+        list[index] = new_pass(params, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN);
+        list[index].edge_required = 1'b1;
+        ready &= list[index].edge_ready(12'hFFF);
+      end
+    end while (!ready);
+
+    program_pass(list[0]);
+    start_pass(list[0]);
+    do begin
+      read_status(status);
+    end while (status[STATUS_PENDING] !== 1'b0);
+    reg_write_word(ADDR_THRESHOLD, 32'(list[1].params.threshold));
+    reg_expect(ADDR_STATUS, 32'h1, "STATUS after writing DROP_THRESHOLD while a pass runs");
+    reg_expect(ADDR_THRESHOLD, 32'(list[1].params.threshold), "DROP_THRESHOLD written while a pass runs");
+    start_pass(list[1]);
+    reg_write_word(ADDR_THRESHOLD, 32'd77);
+    reg_expect(ADDR_STATUS, 32'hB, "STATUS after writing DROP_THRESHOLD while a pass is pending");
+    reg_expect(ADDR_THRESHOLD, 32'(list[1].params.threshold), "DROP_THRESHOLD after a write while a pass is pending");
+    reg_write_word(ADDR_STATUS, 32'h8);
+    if (!expected(list[0])) begin
+      fail("the pass of threshold 254 ended before the threshold of the next was written");
+    end
+    wait_pass(list[0]);
+    wait_pass(list[1]);
+    wait_idle("after the threshold written while a pass ran");
+
+    for (int index = 2; index < 4; index++) begin
+      reg_write_word(ADDR_THRESHOLD, 32'(list[index].params.threshold));
+      start_pass(list[index]);
+      wait_pass(list[index]);
+      wait_idle($sformatf("after the threshold %0d written alone", list[index].params.threshold));
+    end
+  endtask
+
+  // Every threshold at an end of the range was seen on both sides of its
+  // edge, the kept side alone at 255, and so was every position
+  function automatic void expect_edges_seen();
+    foreach (edge_thresholds[index]) begin
+      checks++;
+      if (edge_kept_count[edge_thresholds[index]] == 0
+          || edge_thresholds[index] != 8'd255 && edge_dropped_count[edge_thresholds[index]] == 0) begin
+        fail($sformatf("threshold %0d: %0d kept and %0d dropped elements at the edge were checked",
+                       edge_thresholds[index], edge_kept_count[edge_thresholds[index]],
+                       edge_dropped_count[edge_thresholds[index]]));
+      end
+    end
+    checks++;
+    if (edge_kept_positions != 12'hFFF || edge_dropped_positions != 12'hFFF) begin
+      fail($sformatf("positions %03h kept and %03h dropped an element at the keep rule's edge, every one expected",
+                     edge_kept_positions, edge_dropped_positions));
+    end
+  endfunction
 
   // Every position takes the same rows, so a fault in any one tile shows
   function automatic void same_rows(input attn_tb_pass pass, input logic [511:0] q,
@@ -1113,7 +1274,7 @@ module attn_grad_tb;
     mixed = '{special: 10, subnormal: 10, nan: 2};
     acc_mixed = '{special: 10, subnormal: 15, nan: 3};
     params = random_params(8, 12);
-    params.threshold = 8'd30;
+    params.threshold = threshold_of_11(30);
     run_pass(new_pass(params, mixed, mixed, acc_mixed, '{special: 10, subnormal: 10, nan: 5}));
 
     // Products of 448 by 448 fill the dot-product range
@@ -1136,12 +1297,12 @@ module attn_grad_tb;
     params = random_params(4, 9);
     params.scale = 32'hFF800000;
     params.factor = 32'h7F800000;
-    params.threshold = 8'd100;
+    params.threshold = threshold_of_11(100);
     run_pass(new_pass(params, mixed, MIX_PLAIN, acc_mixed, MIX_PLAIN));
     params = random_params(4, 12);
     params.scale = 32'h00400000;
     params.factor = 32'h80000000;
-    params.threshold = 8'd40;
+    params.threshold = threshold_of_11(40);
     run_pass(new_pass(params, MIX_PLAIN, mixed, acc_mixed, mixed));
 
     // p near 2^120 overflows dS and p', and a factor of 2^120 overflows dp' - D
@@ -1233,7 +1394,7 @@ module attn_grad_tb;
       read_status(status);
       wait_notice_clear("after a core reset");
       wait_idle("after a core reset");
-      run_pass(plain_pass(3, 12));
+      run_pass(edge_pass(3, 12, next_edge_threshold()));
       wait_idle("after the pass that follows a core reset");
     end
 
@@ -1251,7 +1412,7 @@ module attn_grad_tb;
       clk_cycles(100);
       wait_notice_clear("after a 1.2 ns core reset");
       wait_idle("after a 1.2 ns core reset");
-      run_pass(plain_pass(2, 12));
+      run_pass(edge_pass(2, 12, next_edge_threshold()));
       wait_idle("after the pass that follows a 1.2 ns core reset");
     end
   endtask
@@ -1264,7 +1425,7 @@ module attn_grad_tb;
     logic [31:0] status;
     real         phases [10] = '{0.0, 1.1, 2.5, 4.0, 6.3, 8.8, 11.0, 13.7, 16.2, 20.0};
 
-    pass = plain_pass(4, 12);
+    pass = edge_pass(4, 12, next_edge_threshold());
     program_pass(pass);
     #(0.4ns);
     core_reset_low();
@@ -1329,7 +1490,7 @@ module attn_grad_tb;
     wait_notice_clear("after a 2 ns core reset");
     clk_cycles(300);
     wait_idle("after a 2 ns core reset");
-    run_pass(plain_pass(3, 12));
+    run_pass(edge_pass(3, 12, next_edge_threshold()));
     wait_idle("after the pass that follows a 2 ns core reset");
 
     // A 1.2 ns core reset just after a cfg_clk edge, over with a pending pass,
@@ -1354,7 +1515,7 @@ module attn_grad_tb;
       wait_notice_clear("after a 1.2 ns core reset with a pass pending");
       wait_idle("after a 1.2 ns core reset with a pass pending");
     end
-    run_pass(plain_pass(3, 12));
+    run_pass(edge_pass(3, 12, next_edge_threshold()));
     wait_idle("after the pass that follows the 1.2 ns core resets");
 
     // The request of a pass shorter than its handshake stays high after the
@@ -1380,7 +1541,7 @@ module attn_grad_tb;
     real         phases [9] = '{0.4, 5.0, 8.5, 9.3, 9.9, 10.3, 10.8, 11.8, 14.0};
     int          waited;
 
-    pass = plain_pass(24, 12);
+    pass = edge_pass(24, 12, next_edge_threshold());
     program_pass(pass);
     start_pass(pass);
     do begin
@@ -1423,7 +1584,7 @@ module attn_grad_tb;
     wait_idle("after the configuration reset mid-pass");
 
     // A pending pass behind a running one is dropped
-    pass = plain_pass(16, 12);
+    pass = edge_pass(16, 12, next_edge_threshold());
     second = plain_pass(4, 12);
     program_pass(pass);
     start_pass(pass);
@@ -1447,7 +1608,7 @@ module attn_grad_tb;
 
     // START on an idle core runs or is dropped, and BUSY tells which
     foreach (phases[index]) begin
-      pass = plain_pass(24, 12);
+      pass = edge_pass(24, 12, next_edge_threshold());
       program_pass(pass);
       passes.push_back(pass);
       start_cut(phases[index]);
@@ -1477,6 +1638,21 @@ module attn_grad_tb;
       end
       clk_cycles(200);
       wait_idle("after the configuration reset against START");
+    end
+
+    // Configuration reset alone on an idle block, then a pass on the keep
+    // rule's edge written and started afresh
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      @(posedge cfg_clk);
+      #(3.1ns);
+      cfg_rst_n = 1'b0;
+      cfg_cycles(2);
+      #(1.9ns);
+      cfg_rst_n = 1'b1;
+      cfg_cycles(6);
+      reg_expect(ADDR_STATUS, 32'h0, "STATUS after a configuration reset of an idle block");
+      run_pass(edge_pass(4, 12, next_edge_threshold()));
+      wait_idle("after the pass that follows a configuration reset of an idle block");
     end
   endtask
 
@@ -1613,7 +1789,7 @@ module attn_grad_tb;
     wait_notice_clear("after a core reset of an idle block");
     wait_idle("after a core reset of an idle block");
     gates_stop(release_edge, 200, "after a core reset of an idle block");
-    run_pass(plain_pass(4, 12));
+    run_pass(edge_pass(4, 12, next_edge_threshold()));
     wait_idle("after the pass that follows a core reset of an idle block");
     gates_stop(last_done.end_cycle, 200, "after the last pass");
   endtask
@@ -1653,7 +1829,9 @@ module attn_grad_tb;
       fail($sformatf("%0d passes still expected at the end", passes.size()));
     end
     check_order();
-    $display("test %s: %0d checks, %0d mismatches", test_name, checks, errors);
+    $display("%s", edge_summary());
+    $display("keep rule: %0d passes checked on both sides of the edge", edge_passes);
+    $display("test %s: %0d checks, %0d mismatches, %0d cycles", test_name, checks, errors, cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
     end
@@ -1686,7 +1864,7 @@ module attn_grad_tb;
     case (test_name)
       "workload":    begin deadline_ns = 40000.0; run_workload(); end
       "stall":       begin deadline_ns = 20000.0; run_stall(); end
-      "dropout":     begin deadline_ns = 20000.0; run_dropout(); end
+      "dropout":     begin deadline_ns = 80000.0; run_dropout(); end
       "special":     begin deadline_ns = 40000.0; run_special(); end
       "rows":        begin deadline_ns = 20000.0; run_rows(); end
       "core_reset":  begin deadline_ns = 60000.0; run_core_reset(); end

@@ -270,11 +270,21 @@ package attn_tb_pkg;
   // Pass parameters
   // ===========================================================================
 
+  // From release 1.2 an element is kept when its draw is at most
+  // DROP_THRESHOLD, so 255 keeps every element, as 0 did in release 1.1
+  localparam logic [7:0] KEEP_ALL = 8'd255;
+
+  // The threshold of release 1.2 that keeps the share of elements that
+  // `threshold` kept in release 1.1: (256 - T) / 256 there, (T + 1) / 256 here
+  function automatic logic [7:0] threshold_of_11(input int threshold);
+    return 8'(255 - threshold);
+  endfunction
+
   function automatic pass_params_t random_params(input int keys, input int rows);
     pass_params_t params;
     params.scale     = {1'b0, 8'($urandom_range(126, 122)), 23'($urandom)};
     params.factor    = 32'h3F800000;
-    params.threshold = 8'd0;
+    params.threshold = KEEP_ALL;
     params.seed_lo   = $urandom;
     params.seed_hi   = $urandom;
     params.head      = 15'($urandom);
@@ -292,6 +302,87 @@ package attn_tb_pkg;
     params.row_base = ~params.row_base;
     params.key_base = ~params.key_base & ~32'h7;
     return params;
+  endfunction
+
+  // ===========================================================================
+  // Keep rule of release 1.2 at its edge
+  // ===========================================================================
+
+  // The specification keeps an element when its mask draw is at most
+  // DROP_THRESHOLD. The bench works the rule out itself, from the draws of
+  // section 2.6, and does not take it from the model. An element is at the
+  // edge when its draw equals the threshold (kept) or the threshold plus
+  // one (dropped); a comparison that is off by one changes it.
+  typedef struct packed {
+    logic [11:0] kept;      // positions with a draw equal to the threshold
+    logic [11:0] dropped;   // positions with a draw one above it
+  } edge_draws_t;
+
+  // Positions below ROWS whose draws over the pass's keys meet the edge
+  function automatic edge_draws_t edge_draws(input pass_params_t params);
+    edge_draws_t found;
+    logic [7:0]  draw;
+    found = '0;
+    for (int position = 0; position < 12 && position < int'(params.rows); position++) begin
+      for (int key = 0; key < int'(params.keys); key++) begin
+        draw = mask_draw(params, position, key);
+        found.kept[position] |= draw == params.threshold;
+        found.dropped[position] |= params.threshold != 8'd255 && draw == params.threshold + 8'd1;
+      end
+    end
+    return found;
+  endfunction
+
+  // Random parameters whose draws reach both sides of the edge at one of
+  // `positions` (the kept side alone at 255, which has no dropped side).
+  // Each try is a new seed and key base.
+  function automatic pass_params_t edge_params(input int keys, input int rows,
+                                               input logic [7:0] threshold,
+                                               input logic [11:0] positions);
+    pass_params_t params;
+    edge_draws_t  found;
+    for (int tries = 0; tries < 100000; tries++) begin
+      params = random_params(keys, rows);
+      params.threshold = threshold;
+      found = edge_draws(params);
+      if ((found.kept & positions) != 0
+          && (threshold == 8'd255 || (found.dropped & positions) != 0)) begin
+        return params;
+      end
+    end
+    $fatal(1, "attn_tb_pkg: no parameters put %0d keys on the edge of threshold %0d", keys,
+           threshold);
+    return params;
+  endfunction
+
+  // Edge elements checked at the ports in the whole run, by threshold
+  int          edge_kept_count [256];
+  int          edge_dropped_count [256];
+  logic [11:0] edge_kept_positions = '0;
+  logic [11:0] edge_dropped_positions = '0;
+  int          edge_mismatches = 0;
+
+  function automatic string edge_summary();
+    string text;
+    int    kept;
+    int    dropped;
+    kept = 0;
+    dropped = 0;
+    foreach (edge_kept_count[threshold]) begin
+      kept += edge_kept_count[threshold];
+      dropped += edge_dropped_count[threshold];
+    end
+    text = $sformatf("keep rule: %0d elements kept at draw = threshold, %0d dropped at draw = threshold + 1",
+                     kept, dropped);
+    text = {text, $sformatf(" (positions %03h and %03h);", edge_kept_positions,
+                            edge_dropped_positions)};
+    foreach (edge_kept_count[threshold]) begin
+      if (edge_kept_count[threshold] > 0 || edge_dropped_count[threshold] > 0) begin
+        text = {text, $sformatf(" T=%0d: %0d/%0d", threshold, edge_kept_count[threshold],
+                                edge_dropped_count[threshold])};
+      end
+    end
+    return text;
   endfunction
 
   // ===========================================================================
@@ -322,6 +413,12 @@ package attn_tb_pkg;
     longint         end_cycle;
     real            end_ns;
 
+    // Edge elements of the keep rule whose dS was checked at a port, and
+    // whether the pass must have both sides of the edge checked
+    int             edge_kept;
+    int             edge_dropped;
+    bit             edge_required;
+
     function new(input pass_params_t pass_params, input int pass_number);
       params = pass_params;
       keys = int'(pass_params.keys);
@@ -340,6 +437,94 @@ package attn_tb_pkg;
       first_query_cycle = -1;
       end_cycle = -1;
       end_ns = 0.0;
+      edge_kept = 0;
+      edge_dropped = 0;
+      edge_required = 1'b0;
+    endfunction
+
+    // dS of one element as the specification gives it with keep chosen
+    function logic [15:0] ds_with_keep(input int key, input int position, input logic keep);
+      logic [15:0] ds_value;
+      logic [15:0] pp_value;
+      scalar(params, position, dot_fp32(model.q[position], k_key[key]),
+             dot_fp32(model.dout[position], v_key[key]), model.l[position], model.d[position],
+             keep, ds_value, pp_value);
+      return ds_value;
+    endfunction
+
+    // Judges a dS value seen at a port against the keep rule of release 1.2,
+    // worked out here from the draw: an element is kept when its draw is at
+    // most DROP_THRESHOLD. Elements at the edge whose dS depends on keep are
+    // counted. Returns an empty string, or what was wrong.
+    function string edge_check(input int key, input int position, input logic [15:0] seen);
+      logic [7:0]  draw;
+      logic        kept;
+      logic [15:0] ds_kept;
+      logic [15:0] ds_dropped;
+      if (position >= rows) begin
+        return "";
+      end
+      draw = mask_draw(params, position, key);
+      if (draw != params.threshold && (params.threshold == 8'd255 || draw != params.threshold + 8'd1)) begin
+        return "";
+      end
+      ds_kept = ds_with_keep(key, position, 1'b1);
+      ds_dropped = ds_with_keep(key, position, 1'b0);
+      if (ds_kept === ds_dropped) begin
+        return "";
+      end
+      kept = draw <= params.threshold;
+      if (seen !== (kept ? ds_kept : ds_dropped)) begin
+        edge_mismatches++;
+        return $sformatf("keep rule: pass %0d key %0d position %0d, draw %0d, threshold %0d: dS %h, expected %h (%s), %h if %s",
+                         number, key, position, draw, params.threshold, seen,
+                         kept ? ds_kept : ds_dropped, kept ? "kept" : "dropped",
+                         kept ? ds_dropped : ds_kept, kept ? "dropped" : "kept");
+      end
+      if (kept) begin
+        edge_kept++;
+        edge_kept_count[params.threshold]++;
+        edge_kept_positions[position] = 1'b1;
+      end
+      else begin
+        edge_dropped++;
+        edge_dropped_count[params.threshold]++;
+        edge_dropped_positions[position] = 1'b1;
+      end
+      return "";
+    endfunction
+
+    // Positions among `positions` with an element on each side of the edge
+    // whose dS depends on keep, so that the pass can show the edge
+    function edge_draws_t edge_visible(input logic [11:0] positions);
+      edge_draws_t visible;
+      logic [7:0]  draw;
+      visible = '0;
+      for (int position = 0; position < 12 && position < rows; position++) begin
+        if (positions[position]) begin
+          for (int key = 0; key < keys; key++) begin
+            draw = mask_draw(params, position, key);
+            if ((draw == params.threshold || params.threshold != 8'd255
+                 && draw == params.threshold + 8'd1)
+                && ds_with_keep(key, position, 1'b1) !== ds_with_keep(key, position, 1'b0)) begin
+              visible.kept[position] |= draw == params.threshold;
+              visible.dropped[position] |= draw != params.threshold;
+            end
+          end
+        end
+      end
+      return visible;
+    endfunction
+
+    function bit edge_ready(input logic [11:0] positions);
+      edge_draws_t visible;
+      visible = edge_visible(positions);
+      return visible.kept != 0 && (params.threshold == 8'd255 || visible.dropped != 0);
+    endfunction
+
+    // Both sides of the edge were checked, the kept side alone at 255
+    function bit edge_met();
+      return edge_kept > 0 && (params.threshold == 8'd255 || edge_dropped > 0);
     endfunction
 
     // Rows first, since set_key works out every position's results

@@ -148,6 +148,7 @@ module attn_tile_tb;
     logic [15:0] value;
     int          key;
     int          pass;
+    attn_tb_pass source;
   } own_t;
 
   feed_t       feed [$];
@@ -321,6 +322,7 @@ module attn_tile_tb;
         value.value = current.model.ds(driven_beat / 16, position);
         value.key = driven_beat / 16;
         value.pass = current.number;
+        value.source = current;
         own.push_back(value);
         keys_seen++;
       end
@@ -381,6 +383,7 @@ module attn_tile_tb;
     sample_t previous;
     own_t    value;
     bit      near;
+    string   edge_error;
     if (!checking || cycle < 2) begin
       return;
     end
@@ -410,6 +413,10 @@ module attn_tile_tb;
     value = own.pop_front();
     expect_equal({dsout_tag, dsout_data}, {4'(position), value.value},
                  $sformatf("own dS of pass %0d key %0d", value.pass, value.key));
+    edge_error = value.source.edge_check(value.key, position, dsout_data);
+    if (edge_error != "") begin
+      fail(edge_error);
+    end
   endfunction
 
   // The stream registers load kin_kv and the lane results at every edge of
@@ -496,6 +503,21 @@ module attn_tile_tb;
     return make_pass(random_params(keys, rows), MIX_PLAIN, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN);
   endfunction
 
+  // A pass of this threshold with an element on each side of the keep
+  // rule's edge at this tile's position, whose dS shows which side it is on
+  function automatic attn_tb_pass edge_pass(input int keys, input logic [7:0] threshold,
+                                            input logic [31:0] factor);
+    pass_params_t params;
+    attn_tb_pass  pass;
+    do begin
+      params = edge_params(keys, 12, threshold, 12'(1) << position);
+      params.factor = factor;
+      pass = make_pass(params, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN);
+    end while (!pass.edge_ready(12'(1) << position));
+    pass.edge_required = 1'b1;
+    return pass;
+  endfunction
+
   task automatic clk_cycles(input int count);
     repeat (count) @(posedge clk);
   endtask
@@ -530,9 +552,19 @@ module attn_tile_tb;
     feed_pass(pass, bubble_pct, gap);
   endtask
 
+  // A pass that must show the keep rule's edge fails without both sides checked
+  function automatic void expect_edge(input attn_tb_pass pass, input string when);
+    checks++;
+    if (pass.edge_required && !pass.edge_met()) begin
+      fail($sformatf("%s: pass %0d with threshold %0d checked %0d kept and %0d dropped elements at the keep rule's edge, both sides expected",
+                     when, pass.number, pass.params.threshold, pass.edge_kept, pass.edge_dropped));
+    end
+  endfunction
+
   task automatic run_pass(input attn_tb_pass pass, input int bubble_pct, input int gap);
     start_feed(pass, bubble_pct, gap);
     drain($sformatf("pass %0d", pass.number));
+    expect_edge(pass, $sformatf("pass %0d", pass.number));
     half_cycle();
     kin_wake = 1'b0;
   endtask
@@ -589,6 +621,78 @@ module attn_tile_tb;
       params.factor = factors[index];
       run_pass(make_pass(params, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN), 5, 2);
     end
+    run_keep_edges();
+  endtask
+
+  // Release 1.2 keeps an element when its draw is at most DROP_THRESHOLD.
+  // Thresholds 0, 1, 254 and 255 each get a pass with draws on both sides
+  // of the edge at this position. Then one seed and key base, with draws
+  // 0, 1, 2, 254 and 255 among its keys, runs with thresholds 254, 1, 0 and
+  // 255, each loaded with the parameter words of its pass, the last two
+  // passes back to back.
+  task automatic run_keep_edges();
+    logic [7:0]   edges [4] = '{8'd0, 8'd1, 8'd254, 8'd255};
+    logic [7:0]   changes [4] = '{8'd254, 8'd1, 8'd0, 8'd255};
+    logic [31:0]  factors [4] = '{32'h3FC00000, 32'h40800000, 32'h3F800000, 32'h3F8CCCCD};
+    logic [7:0]   needed [5] = '{8'd0, 8'd1, 8'd2, 8'd254, 8'd255};
+    pass_params_t params;
+    attn_tb_pass  pass;
+    attn_tb_pass  list [4];
+    bit           present [5];
+    bit           all_present;
+    logic [7:0]   draw;
+    int           tries;
+
+    foreach (edges[index]) begin
+      run_pass(edge_pass(16, edges[index], factors[index]), 5, 2);
+    end
+
+    tries = 0;
+    do begin
+      params = random_params(48, 12);
+      present = '{default: 1'b0};
+      for (int key = 0; key < 48; key++) begin
+        draw = mask_draw(params, position, key);
+        foreach (needed[value]) begin
+          present[value] |= draw == needed[value];
+        end
+      end
+      all_present = 1'b1;
+      foreach (present[value]) begin
+        all_present &= present[value];
+      end
+
+      // Each pass draws its own values, which must let the edge show
+      if (all_present) begin
+        foreach (changes[index]) begin
+          params.threshold = changes[index];
+          list[index] = make_pass(params, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN, MIX_PLAIN);
+          list[index].edge_required = 1'b1;
+          all_present &= list[index].edge_ready(12'(1) << position);
+        end
+      end
+      tries++;
+    end while (!all_present && tries < 200000);
+    run_pass(list[0], 5, 2);
+    run_pass(list[1], 0, 2);
+    start_feed(list[2], 0, 2);
+    start_feed(list[3], 0, 2);
+    drain("passes of thresholds 0 and 255 back to back");
+    expect_edge(list[2], "threshold 0 loaded after a pass");
+    expect_edge(list[3], "threshold 255 loaded right behind a pass");
+    half_cycle();
+    kin_wake = 1'b0;
+
+    // Every threshold of the edge was seen on both of its sides
+    foreach (edges[index]) begin
+      checks++;
+      if (edge_kept_count[edges[index]] == 0
+          || edges[index] != 8'd255 && edge_dropped_count[edges[index]] == 0) begin
+        fail($sformatf("threshold %0d: %0d kept and %0d dropped elements at the edge were checked",
+                       edges[index], edge_kept_count[edges[index]],
+                       edge_dropped_count[edges[index]]));
+      end
+    end
   endtask
 
   // Positions at and above ROWS have no row, and subnormal running values still flush
@@ -617,7 +721,7 @@ module attn_tile_tb;
     mixed = '{special: 10, subnormal: 10, nan: 2};
     acc_mixed = '{special: 10, subnormal: 15, nan: 3};
     params = random_params(12, 12);
-    params.threshold = 8'd30;
+    params.threshold = threshold_of_11(30);
     run_pass(make_pass(params, mixed, mixed, acc_mixed, '{special: 10, subnormal: 10, nan: 5}),
              10, 2);
 
@@ -640,12 +744,12 @@ module attn_tile_tb;
     params = random_params(4, 12);
     params.scale = 32'hFF800000;
     params.factor = 32'h7F800000;
-    params.threshold = 8'd100;
+    params.threshold = threshold_of_11(100);
     run_pass(make_pass(params, mixed, MIX_PLAIN, acc_mixed, MIX_PLAIN), 0, 2);
     params = random_params(4, 12);
     params.scale = 32'h00400000;
     params.factor = 32'h80000000;
-    params.threshold = 8'd40;
+    params.threshold = threshold_of_11(40);
     run_pass(make_pass(params, MIX_PLAIN, mixed, acc_mixed, mixed), 0, 2);
 
     // p near 2^120 overflows dS and p', and a factor of 2^120 overflows dp' - D
@@ -743,9 +847,12 @@ module attn_tile_tb;
     end
   endtask
 
-  // kin_reset while keys stream, while rows load and while dS waits to leave
+  // kin_reset while keys stream, while rows load and while dS waits to leave.
+  // The first pass after each reset has draws on both sides of the keep
+  // rule's edge at the tile's new position.
   task automatic run_reset();
     attn_tb_pass pass;
+    logic [7:0]  edges [3] = '{8'd1, 8'd254, 8'd0};
     chain_load = 1;
     for (int stage = 0; stage < 3; stage++) begin
       pass = plain_pass(10, 12);
@@ -759,7 +866,7 @@ module attn_tile_tb;
       half_cycle();
       kin_wake = 1'b0;
       clk_cycles(20);
-      run_pass(plain_pass(5, 12), 5, 2);
+      run_pass(edge_pass(5, edges[stage], 32'h3FA00000), 5, 2);
     end
   endtask
 
@@ -813,7 +920,8 @@ module attn_tile_tb;
   // ===========================================================================
 
   function automatic void finish_run();
-    $display("test %s: %0d checks, %0d mismatches", test_name, checks, errors);
+    $display("%s", edge_summary());
+    $display("test %s: %0d checks, %0d mismatches, %0d cycles", test_name, checks, errors, cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
     end
