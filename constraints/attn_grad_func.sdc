@@ -8,7 +8,18 @@
 # Clocks
 # -----------------------------------------------------------------------------
 
-create_clock -name clk     -period 909   [get_ports clk]
+# The functional period of clk is the 1.2 GHz grade's 833 ps unless PERIOD
+# is set: the 1.1 GHz sign-off configurations set it to 909 (specification,
+# section 8.1). The layout is made at 833 ps and judged at both.
+if {[info exists PERIOD]} {
+    set attn_period $PERIOD
+} elseif {[info exists ::env(PERIOD)]} {
+    set attn_period $::env(PERIOD)
+} else {
+    set attn_period 833
+}
+
+create_clock -name clk     -period $attn_period [get_ports clk]
 create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
@@ -107,7 +118,7 @@ set_output_delay {*}$config -min 0   [get_ports scan_cfg_out]
 # rst_n is asserted asynchronously and released through its synchronizer. Its
 # paths, also the one that closes key_in_ready and query_ready, are bounded to
 # one clk period, and removal at the synchronizer is not checked.
-set_max_delay -ignore_clock_latency 909 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $attn_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # cfg_rst_n alike, bounded to one cfg_clk period, also on its way to reg_ack.
@@ -121,12 +132,12 @@ set_false_path -hold -from [get_ports cfg_rst_n]
 # START request and the reset notice's acknowledge enter the core through a
 # two-stage synchronizer. Each bit is bounded to one clk period, and the first
 # stage has no hold check because the clocks are asynchronous.
-set_max_delay -ignore_clock_latency 909 -from [get_clocks cfg_clk] -to [get_cells u_start_sync.u_sync.stage*]
+set_max_delay -ignore_clock_latency $attn_period -from [get_clocks cfg_clk] -to [get_cells u_start_sync.u_sync.stage*]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_cells u_start_sync.u_sync.stage*]
 
 # START acknowledge, busy state and reset notice enter the configuration domain
 # through a two-stage synchronizer, bounded and without hold as above.
-set_max_delay -ignore_clock_latency 909 -from [get_clocks clk] -to [get_cells u_reg_file.u_status_sync.stage*]
+set_max_delay -ignore_clock_latency $attn_period -from [get_clocks clk] -to [get_cells u_reg_file.u_status_sync.stage*]
 set_false_path -hold -from [get_clocks clk] -to [get_cells u_reg_file.u_status_sync.stage*]
 
 # The parameter registers hold still while a request is pending, and the core
@@ -138,5 +149,5 @@ set parameters [get_pins {
     u_reg_file.seed_lo*/CLK u_reg_file.seed_hi*/CLK u_reg_file.head*/CLK
     u_reg_file.row_base*/CLK u_reg_file.key_base*/CLK
 }]
-set_max_delay -ignore_clock_latency 909 -from $parameters -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $attn_period -from $parameters -to [get_clocks clk]
 set_false_path -hold -from $parameters -to [get_clocks clk]
