@@ -8,15 +8,12 @@ EQUIV_THREADS  ?= 8
 EQUIV_WALL_S   ?= 1800
 EQUIV_PIN       = taskset -c $(EQUIV_CPUS)
 
-# Last database of each level's flow. A build of release 1.2 (ECO_BASE_TILE
-# and ECO_BASE_GRAD set, mk/release_eco.mk) has no placed stage of its own,
-# so there the final database is proved.
-EQUIV_TILE_ODB ?= $(if $(ECO_BASE_TILE),$(TILE_BUILD)/6_final.odb,$(TILE_BUILD)/3_place.odb)
-EQUIV_GRAD_ODB ?= $(if $(ECO_BASE_GRAD),$(GRAD_BUILD)/6_final.odb,$(GRAD_BUILD)/3_place.odb)
+# Last database of each level's flow
+EQUIV_TILE_ODB ?= $(TILE_BUILD)/3_place.odb
+EQUIV_GRAD_ODB ?= $(GRAD_BUILD)/3_place.odb
 
 # RTL of the reference and of the tile's hint synthesis: the flow's unless
-# EQUIV_RTL names another copy, such as release 1.2's patched one
-# (build/eco/src/rtl). Its files are listed as the proof starts, so the
+# EQUIV_RTL names another copy. Its files are listed as the proof starts, so the
 # copy must exist by then. EQUIV_TILE_SYNTH is the flow's netlist that the
 # hint synthesis is compared with.
 EQUIV_RTL        ?= $(FLOW_RTL)
@@ -108,17 +105,3 @@ equiv-grad:
 	$(call equiv_inputs,grad)
 	$(call equiv_job,grad)
 	$(call equiv_prove,grad)
-
-# -----------------------------------------------------------------------------
-# Release 1.2
-# -----------------------------------------------------------------------------
-
-# The ECO'd tile (mk/release_eco.mk) against the patched copy of rtl/. The
-# proof runs in the ECO build, whose sources, final database and
-# synthesized netlist are release 1.2's; the tile must be built first
-# (make eco-tile or eco-tile-layout).
-EQUIV_ECO_BUILD ?= $(EQUIV_BUILD)_eco
-
-.PHONY: equiv-tile-eco
-equiv-tile-eco: eco-src
-	$(ECO_MAKE) equiv-tile EQUIV_BUILD=$(EQUIV_ECO_BUILD)
