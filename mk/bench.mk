@@ -5,7 +5,7 @@
 BENCH_BUILD   := $(BUILD)/bench
 BENCH_CPUS    ?= 8-11
 BENCH_THREADS ?= 4
-BENCH_PERIOD  ?= 0.909
+BENCH_PERIOD  ?= 0.833
 BENCH_PIN     := taskset -c $(BENCH_CPUS)
 
 # Runs, one plusargs string each, as listed in the design files

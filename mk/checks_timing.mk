@@ -12,12 +12,10 @@ CHECKS_CORNERS := SS TT FF
 # them. With place they read the placed levels with estimated parasitics.
 CHECKS_INPUTS  ?= final
 
-# The routed inputs are release 1.1's by default: its sign-off runs, its
-# builds and its sources. Release 1.2 names its own (make signoff passes
-# the sign-off runs of the ECO configurations, the ECO builds and the
-# patched copy), with CHECKS_BUILD a folder of its own.
-CHECKS_TILE_SIGNOFF ?= $(BUILD)/signoff/attn_tile
-CHECKS_GRAD_SIGNOFF ?= $(BUILD)/signoff/attn_grad
+# The routed inputs are the sign-off runs of the 1.2 GHz configurations,
+# whose parasitics and netlists the 1.1 GHz runs share
+CHECKS_TILE_SIGNOFF ?= $(BUILD)/signoff/attn_tile_1200
+CHECKS_GRAD_SIGNOFF ?= $(BUILD)/signoff/attn_grad_1200
 CHECKS_TILE_BUILD   ?= $(BUILD)/attn_tile
 CHECKS_GRAD_BUILD   ?= $(BUILD)/attn_grad
 CHECKS_SRC_RTL      ?= rtl
@@ -281,7 +279,7 @@ $(CHECKS_POWER)/netlists/%.v: $(wildcard $(CHECKS_TILE_NETLIST) $(CHECKS_GRAD_NE
 checks_power_sim = (cd $(CHECKS_POWER) && $(CHECKS_PIN) timeout $(CHECKS_POWER_TIMEOUT) \
                      $(SIM) $(SIM_ARGS) $(SIM_NETLIST_ARGS) $(call sim_threads,1) --cache sim_cache \
                      $(abspath $(CHECKS_POWER_COMMON) $(2)) $(CHECKS_POWER_MODELS) --top $(1) \
-                     +period_ns=0.909 $(3) > $(4) 2>&1)
+                     +period_ns=$(BENCH_PERIOD) $(3) > $(4) 2>&1)
 
 # $(call checks_power_verdict,LOG) holds when the bench passed
 checks_power_verdict = grep -qx 'BENCH PASS' $(1) && ! grep -q 'BENCH FAIL' $(1)

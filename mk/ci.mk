@@ -10,9 +10,6 @@ CI_LOGS              := $(CI_BUILD)/logs
 CI_SIGNOFF           ?= $(BUILD)/signoff
 CI_TILE_BUILD        ?= $(CI_BUILD)/attn_tile
 CI_GRAD_BUILD        ?= $(CI_BUILD)/attn_grad
-# Release 1.2: the tile's ECO on the tile that CI routed
-CI_ECO_TILE_BUILD    ?= $(CI_BUILD)/attn_tile_eco
-CI_ECO_GRAD_BUILD    ?= $(CI_BUILD)/attn_grad_eco
 
 # Two lanes of cores: the flow and the proofs on one, the sign-off's
 # function and early checks on the other
@@ -37,15 +34,14 @@ CI_MAKE              := $(MAKE) -j1 --no-print-directory $(CI_LEVELS)
 CI_CHECK_PIN         := taskset -c $(CI_CHECK_CPUS)
 CI_PENDING           := signoff/pending $(wildcard tb/pending)
 
-# Release 1.2's make in CI: its ECO build (mk/release_eco.mk) starts from
-# the CI levels and writes to the CI's ECO folders
-CI_ECO_MAKE          := $(CI_MAKE) ECO_TILE_BUILD=$(CI_ECO_TILE_BUILD) ECO_GRAD_BUILD=$(CI_ECO_GRAD_BUILD)
+# The sign-off configurations that CI runs are the 1.2 GHz grade's. The
+# 1.1 GHz configurations read the same bench, design and layout, and run
+# in the whole sign-off only.
+CI_TILE_CONFIG       ?= signoff/attn_tile_1200.toml
+CI_GRAD_CONFIG       ?= signoff/attn_grad_1200.toml
 
-# Release 1.1's steps, then release 1.2's: its patched sources, the tile's
-# ECO, its proof and the function checks of the ECO configurations
 CI_STEPS := lock function-tile function-grad proof flow-tile flow-grad check-tile check-grad \
-            early-tile early-grad floorplan-tile floorplan-grad equiv-tile equiv-grad \
-            eco-src function-tile-eco function-grad-eco eco-tile equiv-tile-eco
+            early-tile early-grad floorplan-tile floorplan-grad equiv-tile equiv-grad
 
 # -----------------------------------------------------------------------------
 # Step runner
@@ -93,11 +89,11 @@ ci-lock:
 	$(call ci_step,lock,,$(SIGNOFF) lock)
 
 ci-function-tile:
-	$(call ci_step,function-tile,,$(CI_CHECK_PIN) $(SIGNOFF) run signoff/attn_tile.toml \
+	$(call ci_step,function-tile,,$(CI_CHECK_PIN) $(SIGNOFF) run $(CI_TILE_CONFIG) \
 	  --only $(call ci_function_checks,attn_tile) -j $(CI_TILE_CHECK_JOBS) --out $(CI_SIGNOFF)/ci_attn_tile)
 
 ci-function-grad:
-	$(call ci_step,function-grad,,$(CI_CHECK_PIN) $(SIGNOFF) run signoff/attn_grad.toml \
+	$(call ci_step,function-grad,,$(CI_CHECK_PIN) $(SIGNOFF) run $(CI_GRAD_CONFIG) \
 	  --only $(call ci_function_checks,attn_grad) -j $(CI_GRAD_CHECK_JOBS) --out $(CI_SIGNOFF)/ci_attn_grad)
 
 # Proof that the accumulate lanes never decode a subnormal factor
@@ -127,11 +123,11 @@ ci-check-grad: ci-flow-grad
 
 # Constraints and taps on the placed layouts
 ci-early-tile: ci-flow-tile
-	$(call ci_step,early-tile,flow-tile,$(CI_CHECK_PIN) $(SIGNOFF) run signoff/attn_tile.toml \
+	$(call ci_step,early-tile,flow-tile,$(CI_CHECK_PIN) $(SIGNOFF) run $(CI_TILE_CONFIG) \
 	  --early $(CI_TILE_BUILD)/3_place.def --out $(CI_SIGNOFF)/ci_attn_tile.early)
 
 ci-early-grad: ci-flow-grad
-	$(call ci_step,early-grad,flow-grad,$(CI_CHECK_PIN) $(SIGNOFF) run signoff/attn_grad.toml \
+	$(call ci_step,early-grad,flow-grad,$(CI_CHECK_PIN) $(SIGNOFF) run $(CI_GRAD_CONFIG) \
 	  --early $(CI_GRAD_BUILD)/3_place.def -D tile=$(CI_TILE_BUILD) --out $(CI_SIGNOFF)/ci_attn_grad.early)
 
 ci-floorplan-tile: ci-flow-tile
@@ -148,35 +144,6 @@ ci-equiv-tile: ci-flow-tile
 ci-equiv-grad: ci-flow-grad
 	$(call ci_step,equiv-grad,flow-grad,$(CI_MAKE) equiv-grad EQUIV_CPUS=$(CI_FLOW_CPUS) \
 	  EQUIV_GRAD_ODB=$(CI_GRAD_BUILD)/$(CI_STAGE_ODB_$(CI_GRAD_STAGE)))
-
-# -----------------------------------------------------------------------------
-# Release 1.2
-# -----------------------------------------------------------------------------
-
-# The patched copy of rtl/, tb/ and model/ is made once, before any step
-# reads it, so that no two steps write it at the same time
-ci-eco-src:
-	$(call ci_step,eco-src,,$(MAKE) --no-print-directory eco-src)
-
-# Function checks of the ECO configurations, which read the patched copy.
-# Each follows the frozen level's on the same cores, whatever its verdict,
-# so that the check lane never runs more than two at once.
-ci-function-tile-eco: ci-eco-src ci-function-tile
-	$(call ci_step,function-tile-eco,eco-src,$(CI_CHECK_PIN) $(SIGNOFF) run signoff/attn_tile_eco.toml \
-	  --only $(call ci_function_checks,attn_tile_eco) -j $(CI_TILE_CHECK_JOBS) --out $(CI_SIGNOFF)/ci_attn_tile_eco)
-
-ci-function-grad-eco: ci-eco-src ci-function-grad
-	$(call ci_step,function-grad-eco,eco-src,$(CI_CHECK_PIN) $(SIGNOFF) run signoff/attn_grad_eco.toml \
-	  --only $(call ci_function_checks,attn_grad_eco) -j $(CI_GRAD_CHECK_JOBS) --out $(CI_SIGNOFF)/ci_attn_grad_eco)
-
-# The keep-rule ECO on the routed CI tile, after the patched RTL's synthesis
-ci-eco-tile: ci-flow-tile ci-eco-src
-	$(call ci_step,eco-tile,flow-tile eco-src,$(CI_ECO_MAKE) eco-tile)
-
-# The ECO'd tile's final netlist against the patched RTL
-ci-equiv-tile-eco: ci-eco-tile
-	$(call ci_step,equiv-tile-eco,eco-tile,$(CI_ECO_MAKE) equiv-tile-eco EQUIV_CPUS=$(CI_FLOW_CPUS) \
-	  EQUIV_ECO_BUILD=$(CI_BUILD)/equiv_eco)
 
 # -----------------------------------------------------------------------------
 # Summary and tools

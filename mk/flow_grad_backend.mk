@@ -46,10 +46,8 @@ $(GRAD_BUILD)/5_route.odb: $(GRAD_BUILD)/5_3_fillcell.odb $(GRAD_ECO_STAMP)
 
 # The final report runs the drop analysis, so M8 and M9 get their
 # resistance first (PRE_FINAL_REPORT_TCL).
-ifndef ECO_BASE_GRAD
 $(GRAD_BUILD)/6_final.odb $(GRAD_BUILD)/6_final.def: $(GRAD_BUILD)/5_route.odb $(GRAD_FINAL_STAMP)
 	$(GRAD_ORFS) do-finish
-endif
 
 $(GRAD_BUILD)/6_final.gds: $(GRAD_BUILD)/6_final.def
 	$(GRAD_ORFS) do-gds

@@ -51,11 +51,8 @@ $(TILE_BUILD)/5_route.odb: $(TILE_BUILD)/5_3_fillcell.odb $(TILE_ECO_STAMP)
 	$(TILE_ORFS) do-5_route.sdc
 
 # The final report writes the database, DEF and netlist before extraction.
-# An ECO build takes its final database from mk/release_eco.mk instead.
-ifndef ECO_BASE_TILE
 $(TILE_BUILD)/6_final.odb: $(TILE_BUILD)/5_route.odb
 	$(TILE_ORFS) do-finish
-endif
 
 $(TILE_BUILD)/6_final.def $(TILE_BUILD)/6_final.v: $(TILE_BUILD)/6_final.odb ;
 

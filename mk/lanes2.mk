@@ -6,11 +6,10 @@ LANES2_BUILD   ?= $(BUILD)/lanes2
 LANES2_RTL     := $(LANES2_BUILD)/rtl
 LANES2_THREADS ?= 3
 
-# Sources of the two-lane build: release 1.2's patched copy. lanes2-frozen
-# builds release 1.1's sources into a folder of its own.
-LANES2_SRC_RTL   ?= $(ECO_SRC)/rtl
-LANES2_SRC_MODEL ?= $(ECO_SRC)/model
-LANES2_SRC_TB    ?= $(ECO_SRC)/tb
+# Sources of the two-lane build
+LANES2_SRC_RTL   ?= rtl
+LANES2_SRC_MODEL ?= model
+LANES2_SRC_TB    ?= tb
 
 # The committed package stays at four lanes. The copy is made afresh on every
 # run, so it never lags behind its sources.
@@ -39,15 +38,11 @@ LANES2_VERILATOR := verilator --binary --timing -j $(LANES2_THREADS) --timescale
 # A log passes when it holds BENCH PASS and neither BENCH FAIL nor an error
 lanes2_verdict = grep -q '^BENCH PASS' $(1) && ! grep -q -e 'BENCH FAIL' -e '^%Error' $(1)
 
-.PHONY: lanes2 lanes2-frozen lanes2-rtl lanes2-dot lanes2-accum lanes2-grad
+.PHONY: lanes2 lanes2-rtl lanes2-dot lanes2-accum lanes2-grad
 
 lanes2: lanes2-dot lanes2-accum lanes2-grad
 
-lanes2-frozen:
-	$(MAKE) --no-print-directory lanes2 LANES2_SRC_RTL=rtl LANES2_SRC_MODEL=model LANES2_SRC_TB=tb \
-	  LANES2_BUILD=$(BUILD)/lanes2_frozen
-
-lanes2-rtl: eco-src
+lanes2-rtl:
 	rm -rf $(LANES2_RTL)
 	mkdir -p $(LANES2_RTL)
 	cp $(LANES2_SRC_RTL)/*.sv $(LANES2_RTL)/

@@ -14,10 +14,7 @@ picture = $(FLOW_PIN) env QT_QPA_PLATFORM=offscreen FLOW_DEF=$(1) FLOW_LEFS="$(S
 grad-readme-picture: runs/attn_grad_readme.png
 tile-route-picture: runs/attn_tile_route.png
 
-# Release 1.2 keeps release 1.1's placement, so the placed pictures come
-# from release 1.1's folders and the routed ones from the ECO build
-pictures: pictures-placed eco-src
-	$(ECO_MAKE) pictures-routed
+pictures: pictures-placed pictures-routed
 
 pictures-placed: runs/attn_tile_place.png runs/attn_grad_place.png
 pictures-routed: runs/attn_grad_readme.png runs/attn_tile_route.png runs/attn_grad_route.png

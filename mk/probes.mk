@@ -2,7 +2,7 @@
 # probes.mk      Probe of the scalar unit's held key flags
 # =============================================================================
 
-# The tile bench runs on release 1.2's copy with a probe bound into the
+# The tile bench runs with a probe bound into the
 # scalar unit, once on the design and once on a copy whose enable_held
 # takes in_enable at every edge (the sign-off's tile control mutant 107).
 # The check passes when every design run passes and the probe fails at
@@ -12,11 +12,11 @@ PROBE_FILE     := tests/probes/attn_scalar_hold_probe.sv
 PROBE_MUTANT   := tests/cases/scalar_hold_mutant.patch
 
 # $(call probe_files,RTL) lists the tile bench on RTL with the probe. The
-# copies hold the frozen sources' names, and need not exist yet.
+# mutant copy holds the sources' names, and need not exist yet.
 PROBE_NAMES    := $(filter-out attn_pkg.sv attn_exp2_table_pkg.sv,$(notdir $(sort $(wildcard rtl/*.sv))))
 probe_files = $(1)/attn_pkg.sv $(1)/attn_exp2_table_pkg.sv $(addprefix $(1)/,$(PROBE_NAMES)) \
-              tests/models/ICGx1_ASAP7_75t_R.sv $(ECO_SRC)/model/attn_model_pkg.sv \
-              $(ECO_SRC)/tb/attn_tb_pkg.sv $(ECO_SRC)/tb/attn_tile_tb.sv $(PROBE_FILE)
+              tests/models/ICGx1_ASAP7_75t_R.sv model/attn_model_pkg.sv \
+              tb/attn_tb_pkg.sv tb/attn_tile_tb.sv $(PROBE_FILE)
 
 # $(call probe_build,NAME,RTL) builds the bench into $(PROBE_BUILD)/NAME
 probe_build = $(BENCH_PIN) $(BENCH_VERILATOR) --top-module attn_tile_tb -Mdir $(PROBE_BUILD)/$(1) \
@@ -24,12 +24,12 @@ probe_build = $(BENCH_PIN) $(BENCH_VERILATOR) --top-module attn_tile_tb -Mdir $(
               || { grep -m 20 '%Error' $(PROBE_BUILD)/$(1)/build.log; exit 1; }
 
 .PHONY: probe-hold
-probe-hold: eco-src
+probe-hold:
 	rm -rf $(PROBE_BUILD)
 	mkdir -p $(PROBE_BUILD)/design $(PROBE_BUILD)/mutant
-	cp -r $(ECO_SRC)/rtl $(PROBE_BUILD)/mutant/
+	cp -r rtl $(PROBE_BUILD)/mutant/
 	patch -p1 --fuzz=0 --no-backup-if-mismatch --batch -d $(PROBE_BUILD)/mutant < $(PROBE_MUTANT)
-	$(call probe_build,design,$(ECO_SRC)/rtl)
+	$(call probe_build,design,rtl)
 	$(call probe_build,mutant,$(PROBE_BUILD)/mutant/rtl)
 	@failed=""; seen=""; \
 	for run in $(TILE_RUNS); do \

@@ -6,7 +6,7 @@
 
 module xcheck_grad_tb;
 
-  localparam real PERIOD     = 0.909;
+  localparam real PERIOD     = 0.833;
   localparam real CFG_PERIOD = 10.0;
   localparam int  KEYS       = 1;
   localparam int  ROWS       = 1;

@@ -6,7 +6,7 @@
 
 module xcheck_tile_tb;
 
-  localparam real PERIOD     = 0.909;
+  localparam real PERIOD     = 0.833;
   localparam int  POSITION   = 0;
   localparam int  RESET_HOLD = 20;
   localparam int  KEYS       = 1;
