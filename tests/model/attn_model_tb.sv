@@ -13,15 +13,20 @@ module attn_model_tb;
   int checks = 0;
   int failures = 0;
 
-  // dS and p' of the mixed pass, key 6
-  localparam logic [15:0] MIXED_DS [12] = '{
-    16'h3da6, 16'h3e16, 16'h3eac, 16'h3e52, 16'h3dba, 16'h3eb4,
-    16'hbca6, 16'h3d5c, 16'h3dfa, 16'h3d1a, 16'h3d60, 16'h0000
+  // Thresholds around the draw of 0x59 and their outcome
+  localparam logic [7:0] EDGE_THRESHOLDS [4] = '{8'h59, 8'h58, 8'hff, 8'h00};
+  localparam bit         EDGE_KEPT [4]       = '{1'b1, 1'b0, 1'b1, 1'b0};
+
+  // Mask draws of the mixed pass at key 6, positions 0 to 11 (11 has no row)
+  localparam logic [7:0] MIXED_DRAWS [12] = '{
+    8'h37, 8'ha5, 8'h5d, 8'h6c, 8'h36, 8'had, 8'h97, 8'h4f, 8'h9d, 8'h79, 8'h2a, 8'h01
   };
-  localparam logic [15:0] MIXED_PP [12] = '{
-    16'h0000, 16'h3f66, 16'h3f89, 16'h3f64, 16'h0000, 16'h3f7d,
-    16'h3f29, 16'h3f2b, 16'h3f31, 16'h3f0c, 16'h0000, 16'h0000
+
+  // Thresholds of the mixed pass, at and beside those draws, and the rows kept
+  localparam logic [7:0] MIXED_THRESHOLDS [11] = '{
+    8'h00, 8'h01, 8'h35, 8'h36, 8'h37, 8'h40, 8'h9c, 8'h9d, 8'hac, 8'had, 8'hff
   };
+  localparam int         MIXED_KEPT [11]       = '{0, 0, 1, 2, 3, 3, 8, 9, 10, 11, 11};
 
   task automatic check(input string name, input logic [127:0] got, input logic [127:0] expected);
     checks++;
@@ -54,6 +59,395 @@ module attn_model_tb;
   endfunction
 
   // ===========================================================================
+  // Reference calculation
+  // ===========================================================================
+
+  // Exact sums are integers in units of 2^-REF_LSB
+  localparam int REF_LSB   = 160;
+  localparam int REF_WIDTH = 320;
+
+  typedef logic [REF_WIDTH-1:0] exact_t;
+
+  function automatic logic ref_nan32(input logic [31:0] value);
+    return value[30:23] == 8'hff && value[22:0] != 0;
+  endfunction
+
+  function automatic logic ref_inf32(input logic [31:0] value);
+    return value[30:23] == 8'hff && value[22:0] == 0;
+  endfunction
+
+  // Normal FP32 as sig * 2^lsb, subnormal as zero
+  function automatic void ref_fp32(input logic [31:0] value, output logic [23:0] sig, output int lsb);
+    sig = (value[30:23] == 0) ? 24'd0 : {1'b1, value[22:0]};
+    lsb = int'(value[30:23]) - 150;
+  endfunction
+
+  // E4M3 in units of 2^-9
+  function automatic longint ref_e4m3(input logic [7:0] value);
+    longint magnitude;
+    if (value[6:3] == 0) begin
+      magnitude = longint'(value[2:0]);
+    end
+    else begin
+      magnitude = longint'(8 + value[2:0]) * (longint'(1) << (value[6:3] - 1));
+    end
+    return value[7] ? -magnitude : magnitude;
+  endfunction
+
+  // Round magnitude * 2^lsb to nearest even with `precision` bits, as FP32 bits
+  function automatic logic [31:0] ref_round(input logic sign, input exact_t magnitude, input int lsb,
+                                            input int precision);
+    int     top;
+    int     exponent;
+    int     shift;
+    exact_t kept;
+    exact_t rest;
+    exact_t half;
+
+    top = -1;
+    for (int position = REF_WIDTH - 1; position >= 0; position--) begin
+      if (top < 0 && magnitude[position]) begin
+        top = position;
+      end
+    end
+    exponent = top + lsb;
+    if (top < 0 || exponent < -126) begin
+      return {sign, 31'd0};
+    end
+
+    shift = top - (precision - 1);
+    if (shift > 0) begin
+      kept = magnitude >> shift;
+      rest = magnitude - (kept << shift);
+      half = exact_t'(1) << (shift - 1);
+      if (rest > half || (rest == half && kept[0])) begin
+        kept = kept + 1;
+      end
+      if (kept[precision]) begin
+        kept = kept >> 1;
+        exponent++;
+      end
+    end
+    else begin
+      kept = magnitude << -shift;
+    end
+
+    if (exponent > 127) begin
+      return {sign, 8'hff, 23'd0};
+    end
+    return {sign, 8'(exponent + 127), 23'(kept << (24 - precision))};
+  endfunction
+
+  // Product rounded once, to FP32 (precision 24) or BF16 (precision 8, upper half)
+  function automatic logic [31:0] ref_mul(input logic [31:0] a, b, input int precision);
+    logic [23:0] sig_a;
+    logic [23:0] sig_b;
+    int          lsb_a;
+    int          lsb_b;
+    logic        sign;
+
+    ref_fp32(a, sig_a, lsb_a);
+    ref_fp32(b, sig_b, lsb_b);
+    sign = a[31] ^ b[31];
+    if (ref_nan32(a) || ref_nan32(b)) begin
+      return 32'h7fc00000;
+    end
+    if (ref_inf32(a) || ref_inf32(b)) begin
+      if ((!ref_inf32(a) && sig_a == 0) || (!ref_inf32(b) && sig_b == 0)) begin
+        return 32'h7fc00000;
+      end
+      return {sign, 8'hff, 23'd0};
+    end
+    if (sig_a == 0 || sig_b == 0) begin
+      return {sign, 31'd0};
+    end
+    return ref_round(sign, exact_t'(64'(sig_a) * 64'(sig_b)), lsb_a + lsb_b, precision);
+  endfunction
+
+  function automatic logic [31:0] ref_add(input logic [31:0] a, b);
+    logic [23:0] sig_a;
+    logic [23:0] sig_b;
+    int          lsb_a;
+    int          lsb_b;
+    exact_t      mag_a;
+    exact_t      mag_b;
+    exact_t      sum;
+    logic        sign;
+
+    if (ref_nan32(a) || ref_nan32(b) || (ref_inf32(a) && ref_inf32(b) && a[31] != b[31])) begin
+      return 32'h7fc00000;
+    end
+    if (ref_inf32(a)) begin
+      return a;
+    end
+    if (ref_inf32(b)) begin
+      return b;
+    end
+
+    ref_fp32(a, sig_a, lsb_a);
+    ref_fp32(b, sig_b, lsb_b);
+    if (sig_a == 0 && sig_b == 0) begin
+      return {a[31] & b[31], 31'd0};
+    end
+    mag_a = exact_t'(sig_a) << (lsb_a + REF_LSB);
+    mag_b = exact_t'(sig_b) << (lsb_b + REF_LSB);
+    if (a[31] == b[31]) begin
+      sign = a[31];
+      sum = mag_a + mag_b;
+    end
+    else if (mag_a >= mag_b) begin
+      sign = a[31];
+      sum = mag_a - mag_b;
+    end
+    else begin
+      sign = b[31];
+      sum = mag_b - mag_a;
+    end
+    if (sum == 0) begin
+      return 32'd0;
+    end
+    return ref_round(sign, sum, -REF_LSB, 24);
+  endfunction
+
+  function automatic logic [31:0] ref_dot(input logic [511:0] a, b);
+    longint sum;
+    logic   nan_seen;
+
+    sum = 0;
+    nan_seen = 1'b0;
+    for (int e = 0; e < 64; e++) begin
+      nan_seen |= (a[8*e +: 7] == 7'h7f) || (b[8*e +: 7] == 7'h7f);
+      sum += ref_e4m3(a[8*e +: 8]) * ref_e4m3(b[8*e +: 8]);
+    end
+    if (nan_seen) begin
+      return 32'h7fc00000;
+    end
+    if (sum == 0) begin
+      return 32'd0;
+    end
+    return ref_round(sum < 0, exact_t'(sum < 0 ? -sum : sum), -18, 24);
+  endfunction
+
+  // floor(±magnitude * 2^lsb * 2^24), saturated to [-2^32, 2^32 - 1]
+  function automatic longint ref_fixed(input logic sign, input logic [47:0] magnitude, input int lsb);
+    int     shift;
+    exact_t whole;
+    logic   inexact;
+
+    shift = lsb + 24;
+    if (magnitude == 0) begin
+      return 0;
+    end
+    if (shift > 40) begin
+      return sign ? -(longint'(1) << 32) : (longint'(1) << 32) - 1;
+    end
+    if (shift >= 0) begin
+      whole = exact_t'(magnitude) << shift;
+      inexact = 1'b0;
+    end
+    else begin
+      whole = exact_t'(magnitude) >> -shift;
+      inexact = (whole << -shift) != exact_t'(magnitude);
+    end
+    if (!sign) begin
+      return (whole > exact_t'(32'hffffffff)) ? 64'hffffffff : longint'(whole);
+    end
+    whole = whole + exact_t'(inexact);
+    return (whole > (exact_t'(1) << 32)) ? -(longint'(1) << 32) : -longint'(whole);
+  endfunction
+
+  // Probability from the table package
+  function automatic logic [31:0] ref_exp2(input logic [31:0] scale, s, l);
+    logic [23:0] sig_scale;
+    logic [23:0] sig_s;
+    logic [23:0] sig_l;
+    int          lsb_scale;
+    int          lsb_s;
+    int          lsb_l;
+    longint      x;
+    longint      n;
+    logic [23:0] f;
+    longint      m;
+
+    if (scale[30:23] == 8'hff || s[30:23] == 8'hff || l[30:23] == 8'hff) begin
+      return 32'h7fc00000;
+    end
+    ref_fp32(scale, sig_scale, lsb_scale);
+    ref_fp32(s, sig_s, lsb_s);
+    ref_fp32(l, sig_l, lsb_l);
+
+    x = ref_fixed(scale[31] ^ s[31], 48'(sig_scale) * 48'(sig_s), lsb_scale + lsb_s)
+      - ref_fixed(l[31], 48'(sig_l), lsb_l);
+    if (x < -(longint'(1) << 32)) begin
+      x = -(longint'(1) << 32);
+    end
+    if (x > (longint'(1) << 32) - 1) begin
+      x = (longint'(1) << 32) - 1;
+    end
+
+    n = x >>> 24;
+    f = x[23:0];
+    m = longint'(EXP2_T0[f[23:18]]) + ((longint'(EXP2_T1[f[23:18]]) * longint'(f[17:6])) >> 12);
+    if (n > 127) begin
+      return 32'h7f800000;
+    end
+    if (n < -126) begin
+      return 32'd0;
+    end
+    return {1'b0, 8'(n + 127), m[22:0]};
+  endfunction
+
+  // Stochastic-rounding accumulate of running + factor * element
+  function automatic logic [15:0] ref_sr(input logic [15:0] running, factor, input logic [7:0] element,
+                                         input logic [7:0] draw);
+    logic        nan_p;
+    logic        inf_a;
+    logic        inf_p;
+    logic        sign_p;
+    longint      units;
+    logic [7:0]  sig_factor;
+    int          lsb_factor;
+    exact_t      mag_a;
+    exact_t      mag_p;
+    exact_t      sum;
+    logic        sign;
+    int          top;
+    int          exponent;
+    logic [16:0] quotient;
+    logic [8:0]  kept;
+
+    // Special operands
+    units = ref_e4m3(element);
+    sign_p = factor[15] ^ element[7];
+    inf_a = running[14:0] == 15'h7f80;
+    inf_p = factor[14:0] == 15'h7f80 && units != 0;
+    nan_p = element[6:0] == 7'h7f || (factor[14:7] == 8'hff && factor[6:0] != 0)
+            || (factor[14:0] == 15'h7f80 && units == 0);
+    if ((running[14:7] == 8'hff && !inf_a) || nan_p || (inf_a && inf_p && running[15] != sign_p)) begin
+      return 16'h7fc0;
+    end
+    if (inf_a) begin
+      return running;
+    end
+    if (inf_p) begin
+      return {sign_p, 15'h7f80};
+    end
+
+    // Exact sum, subnormal running value as zero, subnormal factor kept
+    mag_a = '0;
+    if (running[14:7] != 0) begin
+      mag_a = exact_t'({1'b1, running[6:0]}) << (int'(running[14:7]) - 134 + REF_LSB);
+    end
+    sig_factor = (factor[14:7] == 0) ? {1'b0, factor[6:0]} : {1'b1, factor[6:0]};
+    lsb_factor = (factor[14:7] == 0) ? -133 : int'(factor[14:7]) - 134;
+    mag_p = exact_t'(64'(sig_factor) * 64'(units < 0 ? -units : units)) << (lsb_factor - 9 + REF_LSB);
+    if (running[15] == sign_p) begin
+      sign = sign_p;
+      sum = mag_a + mag_p;
+    end
+    else if (mag_a >= mag_p) begin
+      sign = running[15];
+      sum = mag_a - mag_p;
+    end
+    else begin
+      sign = sign_p;
+      sum = mag_p - mag_a;
+    end
+    if (sum == 0) begin
+      return 16'd0;
+    end
+
+    // Q, then M = floor((Q + d) / 2^8)
+    top = -1;
+    for (int position = REF_WIDTH - 1; position >= 0; position--) begin
+      if (top < 0 && sum[position]) begin
+        top = position;
+      end
+    end
+    exponent = top - REF_LSB;
+    quotient = 17'(sum >> (top - 15)) + 17'(draw);
+    kept = quotient[16:8];
+    if (kept == 9'd256) begin
+      kept = 9'd128;
+      exponent++;
+    end
+    if (exponent < -126) begin
+      return 16'd0;
+    end
+    if (exponent > 127) begin
+      return {sign, 15'h7f80};
+    end
+    return {sign, 8'(exponent + 127), kept[6:0]};
+  endfunction
+
+  // Threefry-2x32 with 20 rounds, as {x1, x0}
+  function automatic logic [63:0] ref_threefry(input logic [31:0] counter0, counter1, key0, key1);
+    int          rotation [8] = '{13, 15, 26, 6, 17, 29, 16, 24};
+    logic [31:0] words [3];
+    logic [31:0] x0;
+    logic [31:0] x1;
+
+    words = '{key0, key1, 32'h1bd11bda ^ key0 ^ key1};
+    x0 = counter0 + key0;
+    x1 = counter1 + key1;
+    for (int block = 1; block <= 5; block++) begin
+      for (int step = 0; step < 4; step++) begin
+        x0 = x0 + x1;
+        x1 = {x1, x1} >> (32 - rotation[4*((block - 1) % 2) + step]);
+        x1 = x1 ^ x0;
+      end
+      x0 = x0 + words[block % 3];
+      x1 = x1 + words[(block + 1) % 3] + 32'(block);
+    end
+    return {x1, x0};
+  endfunction
+
+  function automatic logic [7:0] ref_mask_draw(input pass_params_t p, input int position, input int key);
+    logic [15:0] row;
+    logic [31:0] index;
+    logic [63:0] draws;
+
+    row = p.row_base + 16'(position);
+    index = p.key_base + 32'(key);
+    draws = ref_threefry({1'b0, p.head, row}, index >> 3, p.seed_lo, p.seed_hi);
+    return draws[8*index[2:0] +: 8];
+  endfunction
+
+  function automatic logic [63:0] ref_round_draws(input pass_params_t p, input int position,
+                                                  input int key, input int chunk);
+    logic [15:0] row;
+    logic [31:0] index;
+
+    row = p.row_base + 16'(position);
+    index = p.key_base + 32'(key);
+    return ref_threefry({1'b1, p.head, row}, {index[27:0], 4'(chunk)}, p.seed_lo, p.seed_hi);
+  endfunction
+
+  // dS and p' of one row and key, kept when the draw is at most the threshold
+  function automatic void ref_scalar(input pass_params_t p, input int position, input int key,
+                                     input logic [511:0] q, dout, k, v, input logic [31:0] l, d,
+                                     output logic [15:0] ds, output logic [15:0] pp);
+    logic [31:0] probability;
+    logic [31:0] dp_kept;
+    logic [31:0] difference;
+
+    ds = 16'd0;
+    pp = 16'd0;
+    if (position >= int'(p.rows)) begin
+      return;
+    end
+
+    probability = ref_exp2(p.scale, ref_dot(q, k), l);
+    dp_kept = 32'd0;
+    if (ref_mask_draw(p, position, key) <= p.threshold) begin
+      dp_kept = ref_mul(ref_dot(dout, v), p.factor, 24);
+      pp = ref_mul(probability, p.factor, 8) >> 16;
+    end
+    difference = ref_add(dp_kept, d ^ 32'h80000000);
+    ds = ref_mul(probability, difference, 8) >> 16;
+  endfunction
+
+  // ===========================================================================
   // Threefry and draws
   // ===========================================================================
 
@@ -65,6 +459,13 @@ module attn_model_tb;
     check("threefry ones", threefry2x32_20(32'hffffffff, 32'hffffffff, 32'hffffffff, 32'hffffffff),
           64'hbb002be7_1cb996fc);
     check("threefry pi", threefry2x32_20(32'h243f6a88, 32'h85a308d3, 32'h13198a2e, 32'h03707344),
+          64'h483df7a0_c4923a9c);
+
+    check("reference threefry zero", ref_threefry(32'h00000000, 32'h00000000, 32'h00000000, 32'h00000000),
+          64'h99ba4efe_6b200159);
+    check("reference threefry ones", ref_threefry(32'hffffffff, 32'hffffffff, 32'hffffffff, 32'hffffffff),
+          64'hbb002be7_1cb996fc);
+    check("reference threefry pi", ref_threefry(32'h243f6a88, 32'h85a308d3, 32'h13198a2e, 32'h03707344),
           64'h483df7a0_c4923a9c);
 
     // Counter (0, 0) and key (0, 0): bytes of the first vector, x0 first
@@ -353,7 +754,9 @@ module attn_model_tb;
     check("row beat 9", model.row_beat(4, 9), 64'hf0f1f2f3_f4f5f6f7);
     check("row beat 16", model.row_beat(4, 16), 64'h55667788_11223344);
 
-    // Two rows of ones with p = 1 and dS = 1: every element gains 2
+    // Two rows of ones with p = 1 and dS = 1 at threshold 255: every element gains 2
+    p.threshold = 8'd255;
+    model = new(p);
     model.set_row(0, fill(8'h38), fill(8'h38), 32'h00000000, 32'hbf800000);
     model.set_row(1, fill(8'h38), fill(8'h38), 32'h00000000, 32'hbf800000);
     model.set_key(0, fill(8'h00), fill(8'h00));
@@ -364,42 +767,100 @@ module attn_model_tb;
     check("model acc zero", model.acc_out(0, 5, 128'd0), {8{16'h4000}});
     check("model acc from 1", model.acc_out(0, 15, {8{16'h3f80}}), {8{16'h4040}});
 
-    // Draw 0x59 at position 0 and key 0 is kept at threshold 0x59, dropped at 0x5a
+    // Draw 0x59 at position 0 and key 0: kept at 0x59 and 255, dropped at 0x58 and 0
     p = params(32'h3f800000, 32'h3f800000, 8'h59, 32'd0, 32'd0, 15'd0, 16'd0, 32'd0, 4'd1);
-    model = new(p);
-    model.set_row(0, fill(8'h38), fill(8'h38), 32'h00000000, 32'hbf800000);
-    model.set_key(0, fill(8'h00), fill(8'h00));
-    check("threshold kept", model.acc_out(0, 0, 128'd0), {8{16'h3f80}});
-    p.threshold = 8'h5a;
-    model = new(p);
-    model.set_row(0, fill(8'h38), fill(8'h38), 32'h00000000, 32'hbf800000);
-    model.set_key(0, fill(8'h00), fill(8'h00));
-    check("threshold dropped ds", model.ds(0, 0), 16'h3f80);
-    check("threshold dropped", model.acc_out(0, 0, 128'd0), {{4{16'h0000}}, {4{16'h3f80}}});
+    foreach (EDGE_THRESHOLDS[index]) begin
+      p.threshold = EDGE_THRESHOLDS[index];
+      model = new(p);
+      model.set_row(0, fill(8'h38), fill(8'h38), 32'h00000000, 32'hbf800000);
+      model.set_key(0, fill(8'h00), fill(8'h00));
+      check($sformatf("threshold %02h ds", p.threshold), model.ds(0, 0), 16'h3f80);
+      check($sformatf("threshold %02h p'", p.threshold), model.pp(0, 0),
+            EDGE_KEPT[index] ? 16'h3f80 : 16'h0000);
+      check($sformatf("threshold %02h acc", p.threshold), model.acc_out(0, 0, 128'd0),
+            EDGE_KEPT[index] ? {8{16'h3f80}} : {{4{16'h0000}}, {4{16'h3f80}}});
+    end
 
-    // A zero row leaves a subnormal running value at +0
+    // A zero row leaves a subnormal running value at +0 (threshold 0, element dropped)
     check("flush in pass", model.acc_out(0, 3, {8{16'h8001}}), {{4{16'h0000}}, {4{16'h3f80}}});
+  endtask
 
-    // Eleven rows of mixed signs: expected values from an independent calculation
-    p = params(32'h3fb8aa3b, 32'h3fa00000, 8'h40, 32'h13198a2e, 32'h03707344, 15'h243f, 16'h6a88,
+  // ===========================================================================
+  // Mixed pass against the reference calculation
+  // ===========================================================================
+
+  task automatic test_mixed_draws();
+    pass_params_t p;
+
+    p = params(32'h3fb8aa3b, 32'h3fa00000, 8'h00, 32'h13198a2e, 32'h03707344, 15'h243f, 16'h6a88,
+               32'h00001000, 4'd11);
+    for (int position = 0; position < 12; position++) begin
+      check($sformatf("mixed draw %0d", position), mask_draw(p, position, 6), MIXED_DRAWS[position]);
+      check($sformatf("reference draw %0d", position), ref_mask_draw(p, position, 6), MIXED_DRAWS[position]);
+    end
+  endtask
+
+  task automatic test_mixed_pass(input logic [7:0] threshold, input int kept_expected);
+    pass_params_t   p;
+    attn_pass_model model;
+    logic [511:0]   q [12];
+    logic [511:0]   dout [12];
+    logic [31:0]    l [12];
+    logic [31:0]    d [12];
+    logic [511:0]   k;
+    logic [511:0]   v;
+    logic [15:0]    ds [12];
+    logic [15:0]    pp [12];
+    logic [127:0]   acc;
+    logic [63:0]    draws;
+    logic [7:0]     q_element;
+    logic [7:0]     do_element;
+    int             kept;
+
+    // Eleven rows of mixed signs, key 6
+    p = params(32'h3fb8aa3b, 32'h3fa00000, threshold, 32'h13198a2e, 32'h03707344, 15'h243f, 16'h6a88,
                32'h00001000, 4'd11);
     model = new(p);
     for (int position = 0; position < 12; position++) begin
       for (int e = 0; e < 64; e++) begin
-        row[8*e +: 8] = 8'((e * 37 + position * 11) % 48) | (((e + position) % 3 == 0) ? 8'h80 : 8'h00);
+        q[position][8*e +: 8] = 8'((e * 37 + position * 11) % 48)
+                                | (((e + position) % 3 == 0) ? 8'h80 : 8'h00);
       end
-      model.set_row(position, row, row ^ {64{8'h88}}, 32'h3f000000 + 32'(position << 20), 32'hbe000000);
+      dout[position] = q[position] ^ {64{8'h88}};
+      l[position] = 32'h3f000000 + 32'(position << 20);
+      d[position] = 32'hbe000000;
+      model.set_row(position, q[position], dout[position], l[position], d[position]);
     end
     for (int e = 0; e < 64; e++) begin
-      row[8*e +: 8] = 8'((e * 53 + 7) % 40) | ((e % 5 == 0) ? 8'h80 : 8'h00);
+      k[8*e +: 8] = 8'((e * 53 + 7) % 40) | ((e % 5 == 0) ? 8'h80 : 8'h00);
     end
-    model.set_key(6, row, row ^ {64{8'h81}});
+    v = k ^ {64{8'h81}};
+    model.set_key(6, k, v);
+
+    // dS and p' of every position
+    kept = 0;
     for (int position = 0; position < 12; position++) begin
-      check($sformatf("model ds %0d", position), model.ds(6, position), MIXED_DS[position]);
-      check($sformatf("model p' %0d", position), model.pp(6, position), MIXED_PP[position]);
+      ref_scalar(p, position, 6, q[position], dout[position], k, v, l[position], d[position],
+                 ds[position], pp[position]);
+      kept += (position < int'(p.rows) && ref_mask_draw(p, position, 6) <= threshold);
+      check($sformatf("mixed %02h ds %0d", threshold, position), model.ds(6, position), ds[position]);
+      check($sformatf("mixed %02h p' %0d", threshold, position), model.pp(6, position), pp[position]);
     end
-    check("model acc mixed", model.acc_out(6, 9, 128'h3f80_bf80_4000_c000_3e80_be80_4100_c100),
-          128'h3f8a_bfe5_4005_c009_3eae_bdd8_40fa_c0f9);
+    check($sformatf("mixed %02h kept", threshold), kept, kept_expected);
+
+    // Chunk 9 of dK and dV from a running value of mixed signs
+    acc = 128'h3f80_bf80_4000_c000_3e80_be80_4100_c100;
+    for (int position = 0; position < 12; position++) begin
+      draws = ref_round_draws(p, position, 6, 9);
+      for (int e = 0; e < 4; e++) begin
+        q_element = (position < int'(p.rows)) ? q[position][8*(36 + e) +: 8] : 8'h00;
+        do_element = (position < int'(p.rows)) ? dout[position][8*(36 + e) +: 8] : 8'h00;
+        acc[16*e +: 16] = ref_sr(acc[16*e +: 16], ds[position], q_element, draws[8*e +: 8]);
+        acc[64 + 16*e +: 16] = ref_sr(acc[64 + 16*e +: 16], pp[position], do_element, draws[32 + 8*e +: 8]);
+      end
+    end
+    check($sformatf("mixed %02h acc", threshold),
+          model.acc_out(6, 9, 128'h3f80_bf80_4000_c000_3e80_be80_4100_c100), acc);
   endtask
 
   initial begin
@@ -412,6 +873,10 @@ module attn_model_tb;
     test_sr_accumulate();
     test_scalar();
     test_pass_model();
+    test_mixed_draws();
+    foreach (MIXED_THRESHOLDS[index]) begin
+      test_mixed_pass(MIXED_THRESHOLDS[index], MIXED_KEPT[index]);
+    end
 
     $display("%0d checks, %0d failed", checks, failures);
     if (failures == 0) begin
