@@ -23,6 +23,18 @@ max_slew_ns = 0.150
 max_fanout  = 24
 
 # -----------------------------------------------------------------------------
+# Hardened tile
+# -----------------------------------------------------------------------------
+
+# The tile's own sign-off at the same grade
+[[macro]]
+name   = "attn_tile"
+lef    = "$tile/attn_tile.lef"
+gds    = "$tile/6_final.gds"
+report = "build/signoff/attn_tile/report.json"
+lib    = { slow = "$tile/attn_tile_slow.lib", typical = "$tile/attn_tile_typical.lib", fast = "$tile/attn_tile_fast.lib" }
+
+# -----------------------------------------------------------------------------
 # Goals
 # -----------------------------------------------------------------------------
 
