@@ -12,30 +12,33 @@ Attention-Gradient Block: Specification
 The attention-gradient block (``attn_grad``) computes the backward pass of
 attention for twelve query rows at a time. It contains a control top and
 twelve copies of one hardened tile (``attn_tile``) in a single row, on
-ASAP7 at 1.1 GHz, without SRAM macros. Keys stream in at the west edge,
-cross every tile and leave at the east edge. Each tile holds one query
-row, forms s = q·k and dp = dO·v for every key that passes, recomputes the
-probability p, regenerates the dropout mask, returns dS to the top and adds
-its share into the running dK and dV that travel with the key. The top
-loads the query rows, collects dS, serves the register port and controls
-the tiles' clocks. Ports, protocols and registers are given in the
-interface document (Attention-Gradient Block: Interface).
+ASAP7 at 1.2 GHz or 1.1 GHz, without SRAM macros. Keys stream in at the
+west edge, cross every tile and leave at the east edge. Each tile holds
+one query row, forms s = q·k and dp = dO·v for every key that passes,
+recomputes the probability p, regenerates the dropout mask, returns dS to
+the top and adds its share into the running dK and dV that travel with
+the key. The top loads the query rows, collects dS, serves the register
+port and controls the tiles' clocks. Ports, protocols and registers are
+given in the interface document (Attention-Gradient Block: Interface).
 
 The sizing parameter is ``LANES``, the number of elements of k and of v
 that a tile takes in each cycle. It is 4, the top of its range of 2 to 4.
 
-This document describes release 1.2. It differs from release 1.1 only in
-the keep rule of the dropout mask (section 2.4), which is changed by an ECO
-on release 1.1's routed tile (section 4.5). Ports, registers, the block's
-layout and the timing constraints are those of release 1.1.
+This document describes release 2.0, a new layout with the ports and
+registers of release 1.2. It has two speed grades, 1.2 GHz and 1.1 GHz,
+both at SS, 0.63 V and 100 C, and both grades are judged on the same
+layout. The keep rule of the dropout mask (section 2.4) is part of its
+sources (section 4.5). Section 8 derives the budgets of both grades and
+plans the 1.2 GHz grade from the sign-off figures of release 1.2.
 
 2 Numerics
 ==========
 
 This section fixes every result bit. The reference model
 (``model/attn_model_pkg.sv``) implements it, and the RTL must equal the
-model bit for bit. The RTL and model of release 1.2 are those of release
-1.1 with the patches in ``eco/`` applied (``make eco-src``).
+model bit for bit. The keep rule of section 2.4 is part of both. Release
+1.2 first brought it in as a patch to the sources of release 1.1 and as an
+ECO on the routed tile (run 031).
 
 2.1 Formats
 -----------
@@ -348,23 +351,20 @@ in every cycle in which the slot arriving from the east is empty. Eleven
 tiles east of tile 0 send eleven values per 16 cycles, so at least five
 slots in 16 are free and the queue never fills.
 
-4.5 Keep-rule ECO
------------------
+4.5 Keep rule
+-------------
 
 The keep decision compares the 8-bit mask draw with the tile's copy of
-DROP_THRESHOLD in the tile control. Release 1.2 exchanges the two operands
-by an ECO on release 1.1's routed tile, taken after its timing ECO
-(section 8.8). Bits 1 to 5 of the comparator exchange their draw and
-threshold pins. Bit 0, whose draw select shares a gate with the threshold
-bit, and bits 6 and 7, which have no net of the other polarity, take four
-new cells placed in former filler sites. Only the changed nets are routed
-again, on M2 to M5.
+DROP_THRESHOLD in the tile control, and the element is kept when the draw
+is at most the threshold (section 2.4). The comparator is an 8-bit
+magnitude compare in the tile control's RTL. It is synthesized, placed and
+routed with the rest of the tile, and the tile's netlist must be
+equivalent to the RTL.
 
-The tile keeps its ports, pins, outline, clock tree and the place of every
-other cell, and its abstract is unchanged. The block's routed database is
-release 1.1's, and it takes the new tile's layout and timing views. The
-netlist of the changed tile must be equivalent to the synthesized RTL of
-release 1.2.
+Release 1.1 kept an element when the draw was at least the threshold.
+Release 1.2 changed the rule by an ECO on release 1.1's routed tile, which
+exchanged the comparator's operands on 31 pins, added four cells in former
+filler sites and left the tile's abstract unchanged (run 031).
 
 5 Top
 =====
@@ -385,9 +385,11 @@ pass is still outside or inside the row.
 6 Clocks, resets and modes
 ==========================
 
-``clk`` runs at 1.1 GHz (0.909 ns) and ``cfg_clk`` at 100 MHz. They are
-asynchronous. The modes are ``func`` and ``shift``. In ``shift`` both
-clocks run at 100 MHz with ``scan_en`` and ``test_mode`` at 1.
+``clk`` runs at 1.2 GHz (0.833 ns) in the 1.2 GHz grade and at 1.1 GHz
+(0.909 ns) in the 1.1 GHz grade. ``cfg_clk`` runs at 100 MHz in both. The
+two clocks are asynchronous. The modes are ``func`` and ``shift``. In
+``shift`` both clocks run at 100 MHz with ``scan_en`` and ``test_mode``
+at 1.
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its own domain. The core reset travels to the tiles on the
@@ -460,10 +462,13 @@ only once that run has passed on the same tile layout (run record 020).
 =========
 
 Every number in the timing constraints of the two levels follows from the
-clocks of section 6 and the specification's limits, as derived below. The
-tile's port delays were set for the planned clock tree, and section 8.3
-checks them against the tree of release 1.1 as measured. Times are at the
-slow corner unless stated.
+clocks of section 6 and the specification's limits, as derived below. In
+the derivations P is the clk period of the grade, 833 ps at 1.2 GHz and
+909 ps at 1.1 GHz. The layout is made at 833 ps and judged at both
+periods, so on that layout a register-to-register path has 76 ps more
+slack at 909 ps than at 833 ps. The tile's port delays were set for the
+planned clock tree, and section 8.3 checks them against the tree of
+release 1.1 as measured. Times are at the slow corner unless stated.
 
 8.1 Clocks and margins
 ----------------------
@@ -471,23 +476,28 @@ slow corner unless stated.
 The clocks and their margins are listed below. The edge before the tree is
 the ideal clock slew used until the clock tree is built.
 
-=========  ==========  ===========  ===========  ===========  ===========
-Clock      func (ps)   shift (ps)   Setup        Hold         Edge before
-                                    margin (ps)  margin (ps)  tree (ps)
-=========  ==========  ===========  ===========  ===========  ===========
-clk        909         10,000       30           8            50
-cfg_clk    10,000      10,000       30           8            50
-=========  ==========  ===========  ===========  ===========  ===========
+=========  ==========  ==========  ===========  ===========  ===========  ===========
+Clock      func,       func,       shift (ps)   Setup        Hold         Edge before
+           1.2 GHz     1.1 GHz                  margin (ps)  margin (ps)  tree (ps)
+           (ps)        (ps)
+=========  ==========  ==========  ===========  ===========  ===========  ===========
+clk        833         909         10,000       30           8            50
+cfg_clk    10,000      10,000      10,000       30           8            50
+=========  ==========  ==========  ===========  ===========  ===========  ===========
 
-The setup margin, about 3% of the clk period, covers the cycle-to-cycle
-jitter of the clock source and what the derates leave of the tree's
-variation. A hold check compares a clock edge with itself, so jitter cancels
-there, and the hold margin of 8 ps only guards against modelling error.
+The setup margin, 3.6% of the clk period at 833 ps and 3.3% at 909 ps,
+stays at 30 ps in both grades. It covers the cycle-to-cycle jitter of the
+clock source and what the derates leave of the tree's variation. A hold
+check compares a clock edge with itself, so jitter cancels there, and the
+hold margin of 8 ps only guards against modelling error.
 Every cell and net delay is derated by 5% early and late at every corner.
 The design rules are the same at both levels and in both modes:
 
-- Data slew at most 150 ps, about a sixth of the clk period and well inside
-  the cells' characterized range of 320 ps.
+- Data slew at most 150 ps, 18% of the clk period at 833 ps (16.5% at
+  909 ps) and well inside the cells' characterized range of 320 ps. The
+  limit is kept at the shorter period, because it guards the cells'
+  tables rather than the cycle. The worst data slew of release 1.2's
+  tile was 106.8 ps (run 032), 43.2 ps inside it.
 - Clock slew at most 75 ps at every corner. Sign-off holds clock pins to
   60 ps at the typical corner, and slews at the slow corner are about 1.4
   times those at typical, so 75 ps there keeps about 54 ps at typical.
@@ -515,9 +525,42 @@ Ports                                                     Clock     func (ps)   
 ========================================================  ========  ==========  ==========
 
 The key stream meets an adjacent neighbour, the query load and dS meet core
-buffers farther off, and the register port takes 40% of its period. In
-``shift`` every port takes 40% of the shift period. ``rst_n`` and
-``cfg_rst_n`` have no input delay and are bounded as given in section 8.6.
+buffers farther off, and the register port takes 40% of its period. The
+neighbours' delays do not shrink with the period, so they are the same in
+both grades. In ``shift`` every port takes 40% of the shift period.
+``rst_n`` and ``cfg_rst_n`` have no input delay and are bounded as given
+in section 8.6.
+
+The delay left inside the block for a port path is P - 30 ps less the
+outside delay, so every clk port path loses the whole 76 ps at 833 ps.
+The worst path of each port group in release 1.2's block sign-off is
+listed below with its margin at 833 ps. A path's delay is the inside
+delay at 909 ps less its slack there, and its margin at 833 ps is that
+slack less 76 ps (run 032).
+
+=========================  =======  ========  ========  ===========================================  ========  ==========
+Port group                 Outside  Inside,   Inside,   Worst path (run 032)                         Path      Margin at
+                           (ps)     909 (ps)  833 (ps)                                               (ps)      833 (ps)
+=========================  =======  ========  ========  ===========================================  ========  ==========
+Key stream in              320      559       483       ``key_in_valid`` to the sequencer's chunk     435.8     47.2
+``key_in_ready``           320      559       483       Sequencer's ``key_closed`` to the port        195.3     287.7
+Key stream out             340      539       463       Tile 11's ``kout_acc`` to ``key_out_acc``     351.3     111.7
+Query load                 450      429       353       ``query_valid`` to the loader's selects       365.1     -12.1
+``query_ready``            450      429       353       Loader's ``query_closed`` to the port         192.8     160.2
+dS                         450      429       353       Collector's ``ds_data`` to the port           286.5     66.5
+Scan ports in ``func``     450      429       353       Tile 11's ``scan_out`` to the port            281.6     71.4
+Register port (cfg_clk)    4,000    5,970     5,970     ``reg_req`` to a seed register                899.6     5,070.4
+=========================  =======  ========  ========  ===========================================  ========  ==========
+
+Only the query load lacks time at 833 ps. Eleven of the loader's twelve
+position selects and one word select fall short, by 12.1 ps at most. Of
+the 266.1 ps from ``query_valid`` to the worst select, 98.5 ps are three
+hold buffers, while that select has 52.7 ps of hold slack at FF (run
+032). The buffer next to the pin also serves ``kin_load``, whose hold
+slack at FF is 16.0 ps. The layout at 833 ps moves the hold delay onto
+the branches that need it and sizes the two gates that fan
+``query_valid`` out, which needs no change of the RTL. The selects can
+also take a later clock, within the 30 ps of section 8.4.
 
 8.3 Tile ports
 --------------
@@ -525,19 +568,21 @@ buffers farther off, and the register port takes 40% of its period. In
 A signal between abutted tiles leaves a register in one tile and enters a
 register in the next, over the channel between them. This holds for
 ``kout`` to ``kin`` and ``scan_out`` to ``scan_in`` eastward, and for
-``dsout`` to ``dsin`` westward. The period less the setup margin, 879 ps, is
-shared along such a path as below, for the clock tree of release 1.1.
+``dsout`` to ``dsin`` westward. The period less the setup margin, 803 ps
+at 833 ps and 879 ps at 909 ps, is shared along such a path as below, for
+the clock tree of release 1.1 as measured (run 030).
 
-====================================================  =====  ==========================================
-Share                                                 ps     Basis
-====================================================  =====  ==========================================
-Sending tile, from its mean clock edge to its pin     399.5  half of what the gap leaves
-Wire across the channel                               5      at most 10 µm on M4
-Skew between tile clock pins                          30     H-tree, section 8.4
-Variation on the divergent clock path                 45     5% early and late on 449.1 ps at each end
-Receiving tile, from its pin to setup                 399.5  half of what the gap leaves
-Total                                                 879
-====================================================  =====  ==========================================
+====================================================  ========  ========  ==========================================
+Share                                                 1.2 GHz   1.1 GHz   Basis
+                                                      (ps)      (ps)
+====================================================  ========  ========  ==========================================
+Sending tile, from its mean clock edge to its pin     361.5     399.5     half of what the gap leaves
+Wire across the channel                               5         5         at most 10 µm on M4
+Skew between tile clock pins                          30        30        H-tree, section 8.4
+Variation on the divergent clock path                 45        45        5% early and late on 449.1 ps at each end
+Receiving tile, from its pin to setup                 361.5     399.5     half of what the gap leaves
+Total                                                 803       879
+====================================================  ========  ========  ==========================================
 
 The divergent path at each end is bounded by the whole path from the
 block's clock root to its latest register, 449.1 ps in flat timing
@@ -545,16 +590,22 @@ block's clock root to its latest register, 449.1 ps in flat timing
 229.6 ps lie inside the tile, from its clock pin to its latest register
 (run 030), and the remaining 219.5 ps in the H-tree. A late derate of 5%
 at the sending end and an early one at the receiving end give 22.5 ps at
-each end, 45 ps in all. A tile's share is then (879 - 80)/2 = 399.5 ps,
-for an output delay of 5 + 30 + 45 + 399.5 = 479.5 ps and an input delay
-of the same 479.5 ps. The first budget assumed 200 ps of H-tree and 200 ps
-inside the tile, which gave 40 ps of variation, 402 ps a tile and port
-delays of 477 ps.
+each end, 45 ps in all. A tile's share is then (P - 30 - 80)/2, which is
+(803 - 80)/2 = 361.5 ps at 833 ps and (879 - 80)/2 = 399.5 ps at 909 ps.
+The output delay is the neighbour's share and the 80 ps between the
+tiles, 80 + 361.5 = 441.5 ps at 833 ps and 479.5 ps at 909 ps, and the
+input delay is the same. The clock terms do not depend on the period, so
+the 76 ps between the grades falls on the two tiles, 38 ps each. The
+first budget assumed 200 ps of H-tree and 200 ps inside the tile, which
+gave 40 ps of variation, 402 ps a tile and port delays of 477 ps.
 
-The constraints keep the port delays of 477 ps. They leave each tile
-402 ps, 2.5 ps more than its share above, so two tiles that each used
-their whole 402 ps would overrun the path by 5 ps. On the routed design of
-release 1.1 the 477 ps still hold, for the reasons below.
+The constraints of releases 1.1 and 1.2 kept the port delays of 477 ps,
+which left each tile 402 ps, 2.5 ps more than its share, so two tiles
+that each used their whole 402 ps would overrun the path by 5 ps. The
+constraints of release 2.0 take the shares above at both periods. The
+1.1 GHz sign-off configuration still states port delays of 477 ps, and
+the constraints' 479.5 ps are 2.5 ps stricter. On the routed design of
+release 1.1 the 477 ps held, for the reasons below.
 
 - The budget charges 52.0 ps to the H-tree: 30 ps of skew and 22.0 ps of
   variation on its 219.5 ps. The hold table below reads the tile clock
@@ -565,17 +616,36 @@ release 1.1 the 477 ps still hold, for the reasons below.
   at 44.9 ps. With that figure, the clock terms and the wire take
   44.9 + 23.0 + 5 = 72.9 ps, where 23.0 ps is the variation on the
   tiles' 229.6 ps. This is 2.1 ps inside the 75 ps that the constraints
-  leave between two tiles.
+  of 477 ps left between two tiles, and 7.1 ps inside the 80 ps of the
+  shares above, at both periods.
 - The tile's sign-off meets the 477 ps with at least 32.4 ps of setup
   slack at SS (run 030). No port path of the routed tile takes more than
   369.6 ps, which is 29.9 ps inside its share.
 - Flat timing of the block at SS, which times every abutted path on its
   own clock arrivals with the derates, meets setup by 32.4 ps (run 030).
 
-No run record holds the terms of the hold table. Release 1.2 keeps both
+No run record holds the terms of the hold table. Release 1.2 kept both
 levels' clock trees and every placed cell of release 1.1, so the reasoning
-above carries over to it. Its release run (run 032) gave the tile +32.4 ps
+above carried over to it. Its release run (run 032) gave the tile +32.4 ps
 of setup at SS in its sign-off and the block +32.4 ps in flat timing.
+
+At 833 ps a tile keeps 361.5 ps. The bound of 369.6 ps above exceeds it
+by 8.1 ps. The worst port path that release 1.2's tile sign-off reports
+is ``dsin_valid`` to a ``dsout`` data register, 402 - 35.6 = 366.4 ps,
+which lacks 4.9 ps, and ``kin_position`` to its ``kout`` register takes
+363.5 ps and lacks 2.0 ps (run 032). Every other port path fits, the
+next with 0.5 ps to spare. A port path's slack at 833 ps is its slack
+against 477 ps less 40.5 ps, because the period falls by 76 ps and the
+neighbour's delay by 35.5 ps. Of the 320.7 ps from ``dsin_valid`` to the
+register, 98.3 ps are three hold buffers for the input minimum below
+(run 032). These are the paths on which hold at FF and setup at SS trade
+against each other (section 8.8), so their gates are sized first. If they
+still lack time, the input minimum is raised toward the bound that the
+hold table gives on the new layout.
+
+Release 2.0 is laid out again, so the hold table, the 44.9 ps and the
+worst port path must be read again on its routed block. None of them
+depends on the period, and the same figures serve both grades.
 
 For hold, the sending tile holds its outputs until its own mean clock edge
 (output minimum 0 ps), and the receiving tile mends hold from an input
@@ -603,10 +673,11 @@ SS      -44.9 ps                    tile 1 to tile 0  38.5 ps              -6.4 
 FF      -30.7 ps                    tile 1 to tile 0  20.0 ps              -10.7 ps
 ======  ==========================  ================  ===================  ========
 
-The input minimum is -25 ps, 14 ps below the tighter bound. It places
-every hold buffer of an abutted path in the receiving tile, and flat
-timing of the block at SS and FF, with every tile's netlist and
-parasitics, is its proof (``make flat-timing``). The earlier budget of
+The input minimum is -25 ps, 14 ps below the tighter bound, in both
+grades, because hold does not depend on the period. It places every hold
+buffer of an abutted path in the receiving tile, and flat timing of the
+block at SS and FF, with every tile's netlist and parasitics, is its
+proof (``make flat-timing``). The earlier budget of
 -70 ps added the whole 30 ps of skew and 40 ps of variation of the first
 setup budget, which the clock arrivals do not reach.
 
@@ -680,25 +751,32 @@ Every timing exception of both levels is listed below with its bound. None
 has a hold check, because each starts at an asynchronous input or in the
 other clock domain. A bound of one period keeps each transfer within the
 cycle on which the handshakes of the interface document (Attention-Gradient
-Block: Interface, sections 8 and 9) count.
+Block: Interface, sections 8 and 9) count. P is the clk period of the
+grade, 833 ps or 909 ps.
 
 =======================================================  ===========  ===========  ==============================================
 Paths                                                    func (ps)    shift (ps)   Reason
 =======================================================  ===========  ===========  ==============================================
-From ``rst_n``                                           909          10,000       Asynchronous assertion, released through its
+From ``rst_n``                                           P            10,000       Asynchronous assertion, released through its
                                                                                    synchronizer, also the path that closes
                                                                                    ``key_in_ready`` and ``query_ready``
 From ``cfg_rst_n``                                       10,000       10,000       As ``rst_n``, also the path to ``reg_ack``
-``cfg_clk`` to the core's synchronizer                   909          10,000       START request and notice acknowledge,
+``cfg_clk`` to the core's synchronizer                   P            10,000       START request and notice acknowledge,
                                                                                    single bits
-``clk`` to the status synchronizer                       909          10,000       START acknowledge, busy and reset notice,
+``clk`` to the status synchronizer                       P            10,000       START acknowledge, busy and reset notice,
                                                                                    single bits
-Parameter registers to ``clk``                           909          10,000       Held while a request is pending, copied at a
+Parameter registers to ``clk``                           P            10,000       Held while a request is pending, copied at a
                                                                                    take two clk edges after the synchronized
                                                                                    request
 Tile feedthroughs of ``scan_en`` and ``test_mode``       150          held         Buffered feedthrough, section 8.5
-Tile ``scan_en``, ``test_mode`` to registers and gates   909          held         Static test controls, section 8.5
+Tile ``scan_en``, ``test_mode`` to registers and gates   P            held         Static test controls, section 8.5
 =======================================================  ===========  ===========  ==============================================
+
+The bounds of one period lose 76 ps at 833 ps, and the feedthroughs keep
+their 150 ps. In release 1.2 the tightest bound of one period was the
+tile's ``scan_en`` to a row word's clock gate, with 314.5 ps of slack at
+909 ps and so 238.5 ps at 833 ps, and the tightest feedthrough kept
+68.4 ps (run 032).
 
 8.7 Constraint files
 --------------------
@@ -742,6 +820,148 @@ the tile are the ``dsin`` ports into the ``dsout`` registers, and delay
 added there for hold at FF costs setup at SS on the same paths. An aim of
 10 ps took 319 buffers instead of 165 and left those paths 8.6 ps of setup
 (run 021).
+
+8.9 Setup at 1.2 GHz
+--------------------
+
+Release 1.2's routed tile, timed by its sign-off at 909 ps (run 032),
+shows what each class of paths lacks at 833 ps before release 2.0 is laid
+out. On the same layout a register-to-register slack falls by 76 ps and a
+port path's by 40.5 ps (section 8.3). The worst path of each class is
+listed below. Its data delay runs from the launching register's clock pin,
+or from the port, to the capturing register's input, with the late
+derate.
+
+====================  ==============================================  ========  ========  ========  ========  ========
+Class                 Worst path (run 032)                            Data      Slack,    Slack,    Ends      SLVT
+                                                                      delay     909 ps    833 ps    short at  cells on
+                                                                      (ps)      (ps)      (ps)      833 ps    the path
+====================  ==============================================  ========  ========  ========  ========  ========
+Accumulate lanes      Lane 3 dK, ``element_frac_1`` to                821.5     32.4      -43.6     236       6 of 25
+                      ``difference_2``
+Rounding generator    ``seed_hi`` to round 0's ``x1`` add             782.2     38.1      -37.9     131       20 of 28
+Dot lanes             ``first_delay`` to ``total_3``                  800.2     39.1      -36.9     17        9 of 26
+Scalar unit           Product's ``b_significand_1`` to ``partial_2``  788.6     39.1      -36.9     53        8 of 26
+Mask generator        ``x1_select_q`` to ``x1``                       770.6     53.3      -22.7     30        10 of 25
+Abutted ports         ``dsin_valid`` to a ``dsout`` data register     320.7     35.6      -4.9      2         3 of 10
+Operand store         Stream stage to a row word                      657.3     159.6     83.6      0         2 of 18
+====================  ==============================================  ========  ========  ========  ========  ========
+
+The add chains from one round of the rounding generator to the next are
+as long as its seed paths, 791.1 ps with 38.2 ps of slack and 12 SLVT
+cells of 28. The tile control, the result queue, the always-on registers
+and the stream registers keep at least 134.7 ps at 833 ps. In all, 469
+of the tile's ends lack setup at 833 ps, by 7,952.6 ps together. How far
+they fall short is listed below.
+
+====================  ========  ========  ========  ========
+Class                 Short     Over      Over      Over
+                                10 ps     20 ps     30 ps
+====================  ========  ========  ========  ========
+Accumulate lanes      236       167       86        33
+Rounding generator    131       85        53        18
+Scalar unit           53        46        22        10
+Mask generator        30        17        1         0
+Dot lanes             17        13        9         2
+Abutted ports         2         0         0         0
+====================  ========  ========  ========  ========
+
+At the block, the query load of section 8.2 is the only clk path that
+lacks time at 833 ps. The top's sequencer and its stall and enable
+fan-out keep at least 32.9 ps: ``query_valid`` to the sequencer's
+``key_phase`` had 108.9 ps at 909 ps, the loader's ``parameter_phase`` to
+its ``kin_acc`` registers 117.1 ps and ``key_in_valid`` to the
+sequencer's ``chunk`` 123.2 ps (run 032). Flat timing of the block is set
+by the tiles' paths. Its +32.4 ps at 909 ps, equal to the tile's worst
+slack (run 032), becomes -43.6 ps at 833 ps on the same layout.
+
+The plan for each class follows from these figures.
+
+- The mask generator, the abutted ports and the top's paths lack at most
+  22.7 ps on few ends. Placement at 833 ps, sizing and Vt are expected to
+  close them.
+- The dot lanes and the scalar unit lack up to 36.9 ps, and their worst
+  paths hold 17 and 18 cells that are not SLVT. Placement, sizing and Vt
+  are expected to close them. The scalar unit has one spare cycle of the
+  28 that section 3.2 gives it, so a stage added to it would not change
+  the tile's latency.
+- The rounding generator lacks 37.9 ps on 131 ends, and its seed paths
+  already hold 20 SLVT cells of 28, so Vt has the least left to give
+  there. It may need RTL. An added stage would change when its draws are
+  ready, which must still suit the latencies of section 3.2.
+- The accumulate lanes lack the most, 43.6 ps on 236 ends, although only
+  6 cells of 25 on their worst path are SLVT. Their near path forms the
+  product rows, their sum and both differences in one stage. The lanes
+  lie inside the five-cycle crossing of section 3.2, so an RTL change
+  must move logic between their existing stages, or else lengthen every
+  beat's crossing of the tile and the block's latency. They may need RTL
+  all the same.
+
+RTL changes for the rounding generator and the accumulate lanes are
+prepared beside the first layout at 833 ps. A class that still lacks more
+than 15 ps after that layout's timing ECO takes its change. A layout that
+meets 833 ps has 76 ps more on every register-to-register path at
+909 ps, and 38 ps more on each tile port path.
+
+8.10 SLVT share
+---------------
+
+The specification limits SLVT cells to 25% of the cells at each level.
+Release 1.2 had 4,684 SLVT cells of the tile's 36,091 (13.0%) and 56,238
+of the block's 445,965 (12.6%) (run 032). The twelve tiles hold 97% of
+the block's cells, so the tile's share sets the block's. At 25% the tile
+could hold 9,022 SLVT cells, 4,338 more than release 1.2.
+
+Repair at 833 ps may take the tile to 20% of its cells, about 7,220 at
+release 1.2's count, or some 2,530 more than it had. The last 5%, about
+1,800 cells, is kept in reserve for the timing ECO and for late fixes,
+which serve both grades on one layout. The 2,530 cells give the 469 short
+ends about five each, while their worst paths hold 7 to 19 cells that are
+not SLVT, so swaps go first to cells shared by many short ends, after
+placement and sizing. Leakage was 0.05 mW of the tile's 17.57 mW (run
+032), so the swaps change the power aims below very little.
+
+8.11 Power and supply drop
+--------------------------
+
+The power of the workload scales with the clock at equal activity.
+Release 1.2's tile drew 17.57 mW and the block 216.4 mW in their sign-off
+workloads at 909 ps (run 032). At 833 ps these scale to 17.57 · 909/833 =
+19.17 mW and 216.4 · 909/833 = 236.2 mW. The aims of release 2.0 add 5%
+for the repair cells, at most 20.1 mW for the tile and 248 mW for the
+block. Judged at 909 ps, a tile at its aim draws 20.1 · 833/909 =
+18.4 mW, inside the 19.1 mW aim that release 1.2 kept (run 032).
+
+The static drop is linear in the current, and at the block's peak the
+tiles give 9.36 of 9.37 mV (run 020), so the block's drop follows the
+tiles' power. The drop at 1.2 GHz is estimated below from release 1.2's
+figures. The load-window row scales the aims by 23.53/21.26, the ratio of
+a tile's power in the full-load window to its average that run 020
+measured on release 1.0's layout.
+
+==============================================  ========  ========
+Case                                            Tile      Block
+==============================================  ========  ========
+Release 1.2 at 909 ps (run 032)                 0.35%     1.26%
+Same layout at 833 ps, times 909/833            0.38%     1.38%
+Power aims, times 20.1/17.57                    0.40%     1.44%
+Power aims in the full-load window              --        1.60%
+Limit                                           0.5%      1.5%
+==============================================  ========  ========
+
+The tile keeps 0.10% at its aim, and its grid stays as it is. The block
+keeps 0.06% (0.4 mV) at its aims, a quarter of release 1.2's 0.24%, and
+is over its limit in the full-load window. The block's grid is therefore
+changed for release 2.0 to keep at least 0.2% at the aims. Its drop must
+fall from 1.44% to 1.30%, so the resistance from the feed points to the
+tile pins must fall by about 10%. Run 020 did not split the peak between
+the tile pins, the M6 and M7 straps, and M8, M9 and the feed, so that
+split is measured first, on release 1.2's layout. The feed points stand
+in for the chip's bumps (Attention-Gradient Block: Integration Notes,
+section 3) and are not the block's to move, so the change falls on the
+straps. The straps already take 41% of M6 and 32% of M7, which the top's
+signals share (run 017), so the straps are widened where the split shows
+the drop before more are added.
 
 9 Verification
 ==============
@@ -858,7 +1078,11 @@ The main risks and how they are handled are listed below.
 ===========================================  ===============================================================
 Risk                                         Handling
 ===========================================  ===============================================================
-32-bit add chains in the rounding generator  One round a stage, SLVT cells first on its adders
+32-bit add chains in the rounding generator  One round a stage, SLVT cells first on its adders, RTL prepared
+                                             for 833 ps (section 8.9)
+Accumulate lanes at 833 ps                   Vt and sizing first, RTL that moves logic between their stages
+                                             prepared (section 8.9)
+Block drop at 1.2 GHz                        Straps widened after the drop's split is measured (section 8.11)
 Enables reaching twelve gated tiles          Wake and reset pipelined one tile a cycle on always-on branches
 Hold between abutted tiles                   Register-to-register ports, balanced tile clock pins, a 25 ps
                                              input hold window derived from the clock arrivals
