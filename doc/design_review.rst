@@ -21,6 +21,11 @@ both resets, a write during a pass and the first pass after a reset
 through the patched RTL, the patched model and the documents (E1 to E4).
 The tile and block testbenches were run on the patched sources, first as
 they stand in release 1.1 and then with the change's bench patch.
+Release 2.0's 1.2 GHz grade and its spare cells for metal-only ECOs were
+reviewed the same way, from the specification and the requirements (G1 to
+G5). The budgets of section 8 were recomputed from release 1.2's sign-off
+reports and from the first layout at 833 ps, and the spare-cell placement
+in progress was run on a copy of that layout's placement.
 Each finding below gives the failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. A cover marked
 "open" has no passing test yet, and its state is listed in
@@ -333,3 +338,78 @@ The findings are listed below in the order in which they were raised.
        ``start_reset`` and ``cfg_reset`` and tile ``reset`` with the bench
        patch, whose first pass after each reset has draws on both sides
        of the threshold
+   * - G1
+     - The first tile layout at 833 ps has 36,683 cells and 5,446.0 µm² of
+       cells without taps and fill, counted as the sign-off counts them (the
+       same count gives release 1.2's 36,091 cells and 5,353.7 µm²). At a pitch
+       of 14.28 µm the tile gets 4 by 9 spare groups, and the spare-cell
+       script, run on a copy of that layout's placed design, added 360 cells
+       and 38.8 µm² (1.079 µm² a group). The tile then holds 5,484.9 µm² of
+       cells, 34.9 µm² over the cell-area aim of 5,450 µm² that the 1.2 GHz
+       tile sign-off checks. Its 37,043 cells stay under the aim of 38,000.
+     - Serious
+     - The specification counts the spare groups in the tile's size (36
+       groups, 360 cells, 38.8 µm²) and raises the cell-area aim of the
+       1.2 GHz tile to hold them, to at least 5,490 µm², or the pitch is
+       widened. The outline stays, because utilization at placement rises
+       only from 69.1% to 69.6%.
+     - Sign-off goals at 833 ps, attn_tile_1200 (cell area). Open, not yet
+       listed, as no layout with spare groups has been built.
+   * - G2
+     - The spare flops take the net of the tile's clock port, which is the
+       always-on branch ahead of the root gate. On the placed tile at
+       833 ps that net holds the root gate and 102 always-on registers,
+       all placed within 27 µm of the west edge, and the spares add 36
+       flops over the whole tile, 18 of them about 10 to 25 µm east of the
+       last of those registers. Of the 6,274 registers 6,172 are gated,
+       so a fix in a gated bank gets a flop that takes every clk edge,
+       ignores the bank's enable and keeps clocking while the root gate is
+       closed, against section 4.3. Its clock pin cannot simply be moved.
+       The clock reaches the root gate's output at 47.1 ps and the
+       registers at 228.0 ps (release 1.2 tile sign-off at SS), and
+       122 of the 319 leaf nets of the first layout at 833 ps already
+       drive 24 sinks, the fanout limit.
+     - Moderate
+     - The spare flops take the root gate's output before the tree is
+       built, so the tree builder balances them with the gated registers
+       and the root gate stops them. A fix in a gated bank builds its hold
+       multiplexer from the group's AOI21, NOR2 and inverters. The
+       specification states both in sections 4.3 and 8.4.
+     - ``make clock-check`` and ``make idle-power`` on a layout with spare
+       groups. Open, not yet listed.
+   * - G3
+     - The spare flop is a DFFHQNx1, which has no scan input, while every
+       register of the tile is an SDFH scan flop on one of the eight
+       chains. A fix
+       that takes a spare flop adds a register that shift can neither load
+       nor unload, so faults in its input and output cones go untested.
+       The scan checks count SDFH cells only (chains intact, lengths as
+       counted, every scan flop chained), so they still pass and the loss
+       is not seen.
+     - Moderate
+     - The spare flop is an SDFHx1 with its scan input and scan enable on
+       the group's tie, so a fix can take it into the chain of its band by
+       metal alone. The scan checks count the new length, and a spare
+       flop in use that is on no chain fails them.
+     - ``make scan-tile`` and ``make scan-grad`` (every chain shifts).
+       Open, not yet listed.
+   * - G4
+     - The spare flops of the top take only clk, the clock with the most
+       registers. The top has 265 ``cfg_clk`` registers (the register file
+       and its synchronizers) beside 2,300 clk registers (release 1.2
+       block sign-off), and the register file is where S3, S4, R2, R3 and
+       M7 lay. A fix there that needs a register has no spare flop on its
+       clock.
+     - Minor
+     - The group of the top nearest the register file takes ``cfg_clk``
+       for its flop.
+     - ``make grad-check`` (spare groups of the top). Open, not yet listed.
+   * - G5
+     - Section 3.3 gives the rate over whole passes as 80% of the key rate
+       at N = 64. Its own formula gives 1,024 key cycles in
+       16 · 67 + 280 = 1,352 cycles, which is 76%, or about 568 scores
+       per 1000 cycles. The 98% at N = 1024 is right.
+     - Minor
+     - 76% in section 3.3.
+     - Block bench ``test=workload`` (``pass_scores_per_kcycle`` 683.3
+       for passes of 96, 256 and 256 keys, where the formula gives 681.1)
