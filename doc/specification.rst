@@ -210,7 +210,7 @@ At four lanes a tile takes a key every 16 cycles, and the block produces
 twelve score elements per 16 cycles (750 per 1000 cycles) while keys
 stream. A pass of N keys takes about 16(N+3) + 280 cycles, which counts
 the load of about 210 beats and the drain, so the rate over whole passes is
-98% of the key rate at N = 1024 and 80% at N = 64. Passes do not overlap,
+98% of the key rate at N = 1024 and 76% at N = 64. Passes do not overlap,
 which keeps one row store per tile.
 
 At two lanes a tile takes two cycles for each beat, the top accepts at
