@@ -98,7 +98,7 @@ orfs = $(FLOW_PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_
          NUM_CORES=$(FLOW_THREADS)
 
 FLOORPLAN_SCRIPTS := $(addprefix $(FLOW_SCRIPTS)/,floorplan.tcl pins.tcl scan.tcl taps.tcl pdn_pins.tcl)
-PLACE_SCRIPTS     := $(addprefix $(FLOW_SCRIPTS)/,scan.tcl place_stitch.tcl place_report.tcl)
+PLACE_SCRIPTS     := $(addprefix $(FLOW_SCRIPTS)/,scan.tcl place_stitch.tcl spares.tcl place_report.tcl)
 
 # $(call def,BUILD,STAGE) writes STAGE.def beside STAGE.odb
 def = $(FLOW_PIN) env FLOW_ODB=$(1)/$(2).odb FLOW_DEF=$(1)/$(2).def \

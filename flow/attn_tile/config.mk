@@ -78,6 +78,7 @@ export PLACE_DENSITY_LB_ADDON = 0.10
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_TCL)/place_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_TCL)/place_report.tcl
 export SCAN_CHAINS          = 8
+export SPARE_PITCH          = 14.28
 export SKIP_REPORT_METRICS  = 1
 
 # -----------------------------------------------------------------------------
