@@ -10,9 +10,10 @@ PICTURE_SCRIPT := $(FLOW_SCRIPTS)/picture.tcl
 picture = $(FLOW_PIN) env QT_QPA_PLATFORM=offscreen FLOW_DEF=$(1) FLOW_LEFS="$(SLOW_LEFS) $(2)" \
             FLOW_PNG=$@ FLOW_PNG_WIDTH=$(3) openroad -exit -no_splash $(PICTURE_SCRIPT) > $(4) 2>&1
 
-.PHONY: pictures pictures-placed pictures-routed grad-readme-picture tile-route-picture
+.PHONY: pictures pictures-placed pictures-routed grad-readme-picture tile-route-picture tile-spares-picture
 grad-readme-picture: runs/attn_grad_readme.png
 tile-route-picture: runs/attn_tile_route.png
+tile-spares-picture: runs/attn_tile_spares.png
 
 # Release 1.2 keeps release 1.1's placement, so the placed pictures come
 # from release 1.1's folders and the routed ones from the ECO build
@@ -39,3 +40,9 @@ runs/attn_grad_readme.png: $(GRAD_BUILD)/6_final.def $(TILE_BUILD)/attn_tile.lef
 runs/attn_tile_route.png: $(TILE_BUILD)/6_final.def $(PICTURE_SCRIPT)
 	mkdir -p $(TILE_BUILD)/logs
 	$(call picture,$<,,640,$(TILE_BUILD)/logs/route_picture.log)
+
+# Spare groups of the routed tile, in red over the cells
+runs/attn_tile_spares.png: $(TILE_BUILD)/6_final.def $(FLOW_SCRIPTS)/picture_spares.tcl
+	mkdir -p $(TILE_BUILD)/logs
+	$(FLOW_PIN) env QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_LEFS="$(SLOW_LEFS)" FLOW_PNG=$@ FLOW_PNG_WIDTH=640 \
+	  openroad -exit -no_splash $(FLOW_SCRIPTS)/picture_spares.tcl > $(TILE_BUILD)/logs/spares_picture.log 2>&1
