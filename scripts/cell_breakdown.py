@@ -390,12 +390,13 @@ def register_name(name):
 
 KINDS = ["flops", "clock gates", "enable multiplexers", "inverters after flops",
          "inverters, other", "hold buffers", "repair cells", "port buffers",
-         "clock-tree cells", "other logic"]
+         "clock-tree cells", "spare cells", "other logic"]
 
 HOLD = re.compile(r"^hold")
 REPAIR = re.compile(r"^(rebuffer|remap|load_slew)")
 PORT_BUFFER = re.compile(r"^(input|output)\d|__buffer$")
 CLOCK_TREE = re.compile(r"^clkbuf")
+SPARE = re.compile(r"^spare_")
 
 # Instance names that tell where a cell came from
 ORIGINS = [
@@ -407,6 +408,7 @@ ORIGINS = [
     ("load_slew*", re.compile(r"^load_slew")),
     ("input*, output*, *__buffer", PORT_BUFFER),
     ("clkbuf*", CLOCK_TREE),
+    ("spare_*", SPARE),
 ]
 
 
@@ -473,7 +475,9 @@ def classify(graph):
     for name, master in graph.masters.items():
         cell = base(master)
         kind = graph.kind_of(name)
-        if kind == "flop":
+        if SPARE.match(name):
+            kinds[name] = "spare cells"
+        elif kind == "flop":
             kinds[name] = "flops"
         elif kind == "clock gate":
             kinds[name] = "clock gates"
@@ -626,7 +630,7 @@ def report(netlist, graph, macros, kinds, units, paths, physical, physical_sourc
     short = {"flops": "flop", "clock gates": "icg", "enable multiplexers": "enmux",
              "inverters after flops": "inv.q", "inverters, other": "inv", "hold buffers": "hold",
              "repair cells": "repair", "port buffers": "port", "clock-tree cells": "tree",
-             "other logic": "logic"}
+             "spare cells": "spare", "other logic": "logic"}
     present = [kind for kind in KINDS if by_kind[kind]]
     title = "Area by unit and kind, um2"
     lines += [title, "-" * len(title), f"{'':14}" + "".join(f"{short[kind]:>9}" for kind in present)]
@@ -721,7 +725,9 @@ def main():
     nearest = nearest_registers(graph)
     units = {}
     for name in graph.masters:
-        if graph.is_register(name):
+        if SPARE.match(name):
+            units[name] = "spares"
+        elif graph.is_register(name):
             units[name] = unit_of_name(name) or "top level"
         elif unit_of_name(name):
             units[name] = unit_of_name(name)

@@ -441,10 +441,12 @@ if {$level eq "tile"} {
 # to an output port, across the buffers that repair put on the way; returns
 # the cells and tiles passed and the port at the end.
 proc chain_step {net} {
+    global chain_nets
     set front [list $net]
     for {set depth 0} {$depth < 6 && [llength $front]} {incr depth} {
         set buffers {}
         foreach net $front {
+            dict set chain_nets [$net getName] 1
             foreach iterm [$net getITerms] {
                 set pin [[$iterm getMTerm] getName]
                 set inst [$iterm getInst]
@@ -486,6 +488,7 @@ proc trace_chain {start} {
     return [list $path ""]
 }
 
+set chain_nets [dict create]
 set scan_total 0
 foreach inst $cells {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -521,6 +524,112 @@ if {$level eq "block"} {
     append detail ", configuration chain of $config flops"
 }
 verdict [expr {$chain_ok && $chained == $scan_total}] scan_chains "$detail, $chained of $scan_total scan flops chained"
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# Spares count as cells in utilization and keep-outs above. Every group must
+# be whole and off the chains, and every logic cell outside the keep-outs
+# within one grid pitch of a group's centre.
+set spare_kinds [lsort {tie inv1 inv2 nand2 nand3 nor2 aoi21 oai21 buf flop}]
+set groups [dict create]
+set spares {}
+set logic {}
+foreach inst $cells {
+    if {[regexp {^spare_(g\d+)_([a-z0-9]+)$} [$inst getName] -> group kind]} {
+        dict lappend groups $group $kind [center $inst]
+        lappend spares $inst
+    } elseif {![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+        lappend logic $inst
+    }
+}
+
+set broken {}
+set centres {}
+dict for {group members} $groups {
+    set kinds [lsort [dict keys $members]]
+    if {$kinds ne $spare_kinds || [llength $members] != 2 * [llength $spare_kinds]} {
+        lappend broken $group
+    }
+    set x 0.0
+    set y 0.0
+    foreach {kind point} $members {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+    }
+    set count [expr {[llength $members] / 2}]
+    lappend centres [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+set chained_spares {}
+foreach inst $spares {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [dict exists $chain_nets [$net getName]]} {
+            lappend chained_spares [$inst getName]
+            break
+        }
+    }
+}
+
+# A spare flop takes its clock from the tree, never from a tie or nothing
+set unclocked {}
+foreach inst $spares {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL"} {
+        continue
+    }
+    set net [$clock getNet]
+    set tied 0
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+                set tied 1
+            }
+        }
+    }
+    if {$net eq "NULL" || $tied} {
+        lappend unclocked [$inst getName]
+    }
+}
+
+set pitch [setting SPARE_PITCH]
+set farthest 0.0
+set far_cell ""
+if {[llength $centres]} {
+    foreach inst $logic {
+        lassign [center $inst] x y
+        set shut 0
+        foreach box $keepouts {
+            if {[inside $box $x $y]} {
+                set shut 1
+            }
+        }
+        if {$shut} {
+            continue
+        }
+        set nearest ""
+        foreach point $centres {
+            set distance [expr {hypot($x - [lindex $point 0], $y - [lindex $point 1])}]
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
+            }
+        }
+        if {$nearest > $farthest} {
+            set farthest $nearest
+            set far_cell [$inst getName]
+        }
+    }
+}
+set farthest [expr {$farthest / $dbu}]
+set spares_ok [expr {$pitch ne "" && [dict size $groups] > 0 && ![llength $broken] && ![llength $chained_spares] \
+                     && ![llength $unclocked] && $farthest <= $pitch}]
+verdict $spares_ok spares \
+    "[dict size $groups] groups, [llength $spares] spare cells, [llength $broken] incomplete,\
+ [llength $chained_spares] on a scan chain[expr {[llength $chained_spares] ? " ([lindex $chained_spares 0])" : ""}],\
+ [llength $unclocked] flops without a clock[expr {[llength $unclocked] ? " ([lindex $unclocked 0])" : ""}],\
+ farthest logic cell [format %.2f $farthest] um from a group ($far_cell), limit [expr {$pitch eq "" ? "unset" : "$pitch um"}]"
 
 puts "$passed passed, $failed failed"
 if {$failed} {

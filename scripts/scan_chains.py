@@ -15,6 +15,10 @@ SCAN_CELL = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_(R|L|SL)$")
 BUFFER    = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_(R|L|SL)$")
 INVERTER  = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_(R|L|SL)$")
 
+# Spare cells stand off every chain, and their flops are plain flops that no
+# chain counts
+SPARE_PREFIX = "spare_"
+
 
 class ChainError(Exception):
     pass
@@ -209,6 +213,8 @@ def chain_sinks(module, modules, net, ports):
             sinks.append(("port", port, parity))
         for name, pin in module.loads.get(net, []):
             master = module.cells[name][0]
+            if name.startswith(SPARE_PREFIX):
+                raise ChainError(f"{module.name}: spare cell {name} on a chain at pin {pin} (net {net})")
             if master in modules:
                 if pin.startswith("scan_in") or pin.startswith("scan_cfg_in"):
                     sinks.append(("macro", (name, pin), parity))
@@ -374,6 +380,10 @@ def main():
             parts += "".join(f" + {macro.flops}" for name, macro in chain.macros)
         lines.append(f"{chain.start:<14}{chain.end:<15}{chain.flops:>7}{chain.parity:>10}  {parts}")
     lines.append(f"{'total':<29}{total:>7}")
+    spares = sum(name.startswith(SPARE_PREFIX) for name in top.cells) + sum(
+        count * sum(name.startswith(SPARE_PREFIX) for name in modules[master].cells)
+        for master, count in instances.items())
+    lines.append(f"{'spare cells, on no chain':<29}{spares:>7}")
     with open(options.report, "w") as stream:
         stream.write("\n".join(lines) + "\n")
     print("\n".join(lines))

@@ -14,9 +14,13 @@ KIT_CELL = re.compile(r"^\w+_ASAP7_75t_(R|L|SL)$")
 KEYWORDS = {"input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1", "tri"}
 STATEMENT = re.compile(r"^\s*(\\\S+|\w+)\s+(\\\S+|\w+)\s*\(", re.S)
 
+# Spare cells are left out, so that they do not dilute the share
+SPARE = re.compile(r"^\\?spare_")
 
-def read_modules(path, problems):
-    """{module: Counter of cell or module names} of one netlist."""
+
+def read_modules(path, problems, spares):
+    """{module: Counter of cell or module names} of one netlist; spare cells
+    are counted by module in spares."""
     text = re.sub(r"//[^\n]*|/\*.*?\*/", "", open(path).read(), flags=re.S)
     modules = {}
     for match in re.finditer(r"\bmodule\s+(\\\S+|\w+)(.*?)\bendmodule\b", text, re.S):
@@ -32,7 +36,11 @@ def read_modules(path, problems):
                 if first not in KEYWORDS:
                     problems.append(f"{path}: unparsed statement '{' '.join(statement.split())[:60]}'")
                 continue
-            if found.group(1) not in KEYWORDS:
+            if found.group(1) in KEYWORDS:
+                continue
+            if SPARE.match(found.group(2)):
+                spares[name] += 1
+            else:
                 cells[found.group(1)] += 1
         modules[name] = cells
     if not modules:
@@ -73,8 +81,9 @@ def main():
     args = parser.parse_args()
 
     problems = []
-    modules = read_modules(args.tile, problems)
-    modules.update(read_modules(args.block, problems))
+    spares = Counter()
+    modules = read_modules(args.tile, problems, spares)
+    modules.update(read_modules(args.block, problems, spares))
     for name in ("attn_tile", "attn_grad"):
         if name not in modules:
             problems.append(f"no module {name}")
@@ -88,7 +97,8 @@ def main():
               ("top, own cells", own("attn_grad", modules)),
               ("block, flat", flatten("attn_grad", modules, problems))]
 
-    print("Cells counted: every kit cell of the final netlist but taps, fill and decap.")
+    print("Cells counted: every kit cell of the final netlist but taps, fill, decap and spare cells.")
+    print(f"Spare cells left out: {spares['attn_tile']} in the tile, {spares['attn_grad']} in the top's own cells.")
     print(f"{'Level':<16} {'Cells':>9} {'RVT':>9} {'LVT':>9} {'SLVT':>9} {'SLVT share':>11}")
     failed = list(problems)
     for level, cells in levels:
