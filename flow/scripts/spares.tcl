@@ -122,8 +122,10 @@ foreach region $regions {
 }
 
 # A point that no logic cell is nearer to than to any other gets no group,
-# so that no group stands far from the logic it serves.
+# so that no group stands far from the logic it serves. The clock nets of the
+# flops around each point are counted on the way.
 set served [lrepeat [llength $points] 0]
+set clocks [lrepeat [llength $points] [dict create]]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] ne "CORE" || [string match TAPCELL* [$master getName]]} {
@@ -142,15 +144,24 @@ foreach inst [$block getInsts] {
         incr index
     }
     lset served $best [expr {[lindex $served $best] + 1}]
+
+    set clock [$inst findITerm CLK]
+    if {[regexp {^(DFF|SDF)} [$master getName]] && $clock ne "NULL" && [$clock getNet] ne "NULL"} {
+        set tally [lindex $clocks $best]
+        dict incr tally [[$clock getNet] getName]
+        lset clocks $best $tally
+    }
 }
 
 # -----------------------------------------------------------------------------
 # Clock of the spare flops
 # -----------------------------------------------------------------------------
 
-# The spare flops hang on the clock with the most registers, so that the tree
-# builder balances them with the rest and a change needs no clock wiring.
-set clock_net ""
+# Each spare flop takes the clock net of most flops around its point, behind
+# the same clock gates, so that the tree builder balances it with them and a
+# change needs no clock wiring. Where no flop is near, the clock with the most
+# registers serves.
+set fallback_net ""
 set most -1
 foreach clock [all_clocks] {
     set count [llength [all_registers -clock $clock -cells]]
@@ -158,11 +169,11 @@ foreach clock [all_clocks] {
         set bterm [$block findBTerm [get_full_name $source]]
         if {$bterm ne "NULL" && $count > $most} {
             set most $count
-            set clock_net [$bterm getNet]
+            set fallback_net [$bterm getNet]
         }
     }
 }
-if {$clock_net eq "" || $clock_net eq "NULL"} {
+if {$fallback_net eq "" || $fallback_net eq "NULL"} {
     utl::error FLW 921 "No clock port for the spare flops."
 }
 
@@ -172,10 +183,16 @@ if {$clock_net eq "" || $clock_net eq "NULL"} {
 
 set group 0
 set skipped 0
-foreach point $points count $served {
+set flop_nets {}
+foreach point $points count $served tally $clocks {
     if {$count == 0} {
         incr skipped
         continue
+    }
+    set clock_net $fallback_net
+    if {[dict size $tally]} {
+        set clock_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $tally] 0]
+        set clock_net [$block findNet $clock_name]
     }
     lassign $point x y low high rows index
     set prefix [format spare_g%02d $group]
@@ -211,6 +228,7 @@ foreach point $points count $served {
             } elseif {[$mterm getIoType] eq "INPUT"} {
                 if {$kind eq "flop" && [$mterm getName] eq "CLK"} {
                     $iterm connect $clock_net
+                    lappend flop_nets $clock_net
                 } else {
                     $iterm connect $tie_net
                 }
@@ -228,3 +246,6 @@ foreach point $points count $served {
 }
 
 utl::info FLW 922 "Spare groups: $group placed at a pitch of $::env(SPARE_PITCH) um, $skipped grid points without logic left empty."
+foreach net [lsort -unique $flop_nets] {
+    utl::info FLW 923 "Spare flops on clock net [$net getName]: [llength [lsearch -all $flop_nets $net]]."
+}
