@@ -27,8 +27,11 @@ export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES)
 
 # DFFHQx4 has no scan twin and the platform's list would drop it again,
-# so the list is held against the platform's own assignment.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+# so the list is held against the platform's own assignment. The weak xp
+# cells stay barred but for the delay cells HB1xp67 to HB4xp67, which mend
+# a hold end in about two thirds of the area that BUFx2 and BUFx4 took, so
+# that the spare groups fit the tile's area aim (run 033).
+override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* F*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
 # -----------------------------------------------------------------------------
 # Floorplan
@@ -102,9 +105,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL         = $(FLOW_TCL)/tile_cts.tcl
 export TILE_SDC_FILE       ?= $(SDC_FILE)
 
-# Margins (ps) over the constraints' own uncertainty, for the routed wires
+# Margins (ps) over the constraints' own uncertainty, for the routed wires.
+# Hold ends mended with delay cells read up to 3 ps lower in the sign-off's
+# extraction than in the router's, so hold takes 13 ps (run 033).
 export SETUP_SLACK_MARGIN   = 10
-export HOLD_SLACK_MARGIN    = 10
+export HOLD_SLACK_MARGIN    = 13
 
 # -----------------------------------------------------------------------------
 # Routing
