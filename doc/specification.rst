@@ -458,6 +458,89 @@ carries the block's power pins. The block's static drop counts each tile
 at the power of the tile's own sign-off run, so the block's figure holds
 only once that run has passed on the same tile layout (run record 020).
 
+7.3 Spare cells
+---------------
+
+The tile and the top carry groups of spare cells, so that a later change
+can be made in the metal layers alone. The groups are placed after global
+placement and the scan stitch (``flow/scripts/spares.tcl``), and are
+legalized with the other cells. Every spare instance is named
+``spare_g<NN>_<kind>``.
+
+Each group contains the cells listed below, all RVT.
+
+=========  =====================  ==========  ==========
+Kind       Cell                   Width (µm)  Area (µm²)
+=========  =====================  ==========  ==========
+tie        TIELOx1_ASAP7_75t_R    0.162       0.044
+inv1       INVx1_ASAP7_75t_R      0.162       0.044
+inv2       INVx2_ASAP7_75t_R      0.216       0.058
+nand2      NAND2x1_ASAP7_75t_R    0.324       0.087
+nand3      NAND3x1_ASAP7_75t_R    0.594       0.160
+nor2       NOR2x1_ASAP7_75t_R     0.324       0.087
+aoi21      AOI21x1_ASAP7_75t_R    0.432       0.117
+oai21      OAI21x1_ASAP7_75t_R    0.432       0.117
+buf        BUFx2_ASAP7_75t_R      0.270       0.073
+flop       DFFHQNx1_ASAP7_75t_R   1.080       0.292
+Total                             3.996       1.079
+=========  =====================  ==========  ==========
+
+The kinds cover the keep-rule change of release 1.2, which needed one
+NAND3 and three inverters (run 031), and the usual repairs: a hold
+multiplexer from the AOI21 or OAI21, a polarity change, a buffer and a
+register. RVT keeps leakage low and adds nothing to the SLVT share.
+
+The groups lie on a grid of 14.28 µm, the tile's height over nine, in
+each region of free row space, with macros and placement blockages taken
+out. The tile gets 4 by 9 groups at 14.36 by 14.28 µm. The top gets 9, in
+one column of its west region, and none in the channels or the east
+strip, which hold only clock buffers, taps and port buffers. A grid point
+is within half the grid's diagonal of every cell that it serves, 10.1 µm
+in the tile and 12.1 µm in the top, and the floorplan check requires
+every logic cell outside the keep-outs to lie within 14.28 µm of a
+group. The groups hold about 1% of the cells, as listed below (run 033).
+
+======================  ======  ======  ========  ========
+Level                   Groups  Cells   Of cells  Of area
+======================  ======  ======  ========  ========
+Tile                    36      360     0.99%     0.72%
+Top, own cells          9       90      0.70%     0.52%
+Block, with 12 tiles    441     4,410   --        --
+======================  ======  ======  ========  ========
+
+Every input of a group is tied low by the group's TIELO cell (17 loads,
+inside the fanout limit of 24), and every output is left open. Gates,
+ties and tie nets are dont_touch, so repair, resizing and buffer removal
+keep them. Spare flops are not dont_touch, because the tree builder stops
+at a dont_touch register. The spares stand in the standard rows and take
+their supply from the rails like any other cell, so they need nothing of
+the power grid.
+
+Each spare flop takes the clock net of most registers around its group,
+read before the clock tree is built, so it sits behind the same clock
+gate and the tree builder balances it with them. In the tile 25 spare
+flops are behind the root gate and 11 behind bank gates. In the top 8 are
+behind the top's root gate and the one nearest the register file is on
+``cfg_clk``. The tile's clock tree therefore has 6,310 sinks, 36 more than
+its registers. A used spare flop keeps its neighbours' gating, and a hold
+multiplexer from the group's gates gives it an enable.
+
+No spare is on a scan chain, and the spare flop has no scan input, so a
+register added by a metal change is left out of the chains. The scan
+check fails when a chain reaches a spare, and reports the spares that lie
+on no chain. The own checks count the spares as listed below.
+
+====================  ====================================================
+Check                 Spares
+====================  ====================================================
+Placed cells, area    Counted, as the sign-off counts them
+SLVT share            Left out of the count, which the check states
+Scan chains           Must lie on no chain, and are reported apart
+Floorplan             Whole groups, none on a chain, every flop clocked,
+                      every logic cell within one pitch of a group
+Clock tree            Spare flops are sinks, held to the tree's limits
+====================  ====================================================
+
 8 Budgets
 =========
 

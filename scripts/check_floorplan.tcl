@@ -160,7 +160,9 @@ verdict [expr {abs($utilization - $target_utilization) <= $utilization_tolerance
 # -----------------------------------------------------------------------------
 
 # Only taps and clock-tree cells may stand in a keep-out, and in the east
-# strip also the port buffers and the gates that serve only an east port.
+# strip also the port buffers and the gates that serve an east port, up to
+# three cells ahead of its buffer: repair puts a buffer ahead of the two
+# gates of key_out_valid (run 033).
 proc on_clock_net {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
@@ -192,7 +194,7 @@ set strip_edge [expr {[$core xMax] - round(1.0 * $dbu)}]
 set intruders {}
 foreach inst $cells {
     foreach box $keepouts {
-        if {[overlap $box [$inst getBBox]] && ![on_clock_net $inst] && !([$box xMax] >= $strip_edge && [serves_port $inst 2])} {
+        if {[overlap $box [$inst getBBox]] && ![on_clock_net $inst] && !([$box xMax] >= $strip_edge && [serves_port $inst 3])} {
             lappend intruders [$inst getName]
             break
         }
