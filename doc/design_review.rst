@@ -298,17 +298,17 @@ The findings are listed below in the order in which they were raised.
        at threshold 0x5A, every element kept at 0, the mixed case at
        0x40). Release 1.2 thus has no self-test of its model.
      - Minor
-     - Proposed: a release 1.2 self-test run on the patched model, with
-       the draw of 0x59 kept at 0x59 and dropped at 0x58, 255 where
-       release 1.1 used 0, and the mixed case worked again by an
-       independent calculation. Otherwise the specification's
-       verification section must say that the self-test covers release
-       1.1's model only. The keep rule itself no longer rests on the
-       model, because the bench patch works it out from the draws.
-     - Open, listed in ``signoff/pending`` as ``model-test-eco``. A rule
-       off by one in the RTL and the model alike (T/256 kept) passes
-       release 1.1's block ``test=dropout`` and fails block and tile
-       ``test=dropout`` with the bench patch.
+     - Release 2.0 takes the rule into its sources, and the self-test
+       follows it. The draw of 0x59 is kept at thresholds 0x59 and 255
+       and dropped at 0x58 and 0, and the mixed pass is compared at eleven
+       thresholds (0, 1, 255, the draws 0x36, 0x37, 0x9d and 0xad, and
+       the thresholds one above or below them). Its expected values come
+       from a calculation written in the self-test from section 2 of the
+       specification, which reproduces release 1.1's 25 hand-worked mixed
+       values when run with the old rule.
+     - ``make model-test``: 597 checks pass in Verilator and the
+       simulator, and a copy of the model with release 1.1's rule fails
+       254 of them.
    * - E3
      - DROP_THRESHOLD written while a pass runs. The register file
        refuses parameter writes until PENDING clears on the synchronized
@@ -348,13 +348,12 @@ The findings are listed below in the order in which they were raised.
        cells, 34.9 µm² over the cell-area aim of 5,450 µm² that the 1.2 GHz
        tile sign-off checks. Its 37,043 cells stay under the aim of 38,000.
      - Serious
-     - The specification counts the spare groups in the tile's size (36
-       groups, 360 cells, 38.8 µm²) and raises the cell-area aim of the
-       1.2 GHz tile to hold them, to at least 5,490 µm², or the pitch is
-       widened. The outline stays, because utilization at placement rises
-       only from 69.1% to 69.6%.
-     - Sign-off goals at 833 ps, attn_tile_1200 (cell area). Open, not yet
-       listed, as no layout with spare groups has been built.
+     - The aim stays. The tile's hold repair may use the kit's delay cells
+       (HB1xp67 to HB4xp67), which the flow barred with every other weak
+       cell, and keeps 13 ps of hold margin. With the spare groups the
+       tile holds 36,481 cells and 5,412.2 µm² (run 033).
+     - Sign-off goals at 833 ps, attn_tile_1200 (cell area and placed
+       cells), in run 033's record run and the release run.
    * - G2
      - The spare flops take the net of the tile's clock port, which is the
        always-on branch ahead of the root gate. On the placed tile at
@@ -370,13 +369,15 @@ The findings are listed below in the order in which they were raised.
        122 of the 319 leaf nets of the first layout at 833 ps already
        drive 24 sinks, the fanout limit.
      - Moderate
-     - The spare flops take the root gate's output before the tree is
-       built, so the tree builder balances them with the gated registers
-       and the root gate stops them. A fix in a gated bank builds its hold
-       multiplexer from the group's AOI21, NOR2 and inverters. The
-       specification states both in sections 4.3 and 8.4.
-     - ``make clock-check`` and ``make idle-power`` on a layout with spare
-       groups. Open, not yet listed.
+     - Each spare flop takes the clock net of most registers around its
+       group, read before the tree is built, so it stands behind the same
+       gate and the tree builder balances it with them. In the tile 25
+       spare flops are behind the root gate and 11 behind bank gates. A
+       fix that needs an enable builds its hold multiplexer from the
+       group's gates (specification, section 7.3).
+     - ``make tile-check`` (every spare flop clocked), sign-off
+       ``clocks`` and ``constrained`` of attn_tile_1200, and ``make
+       checks`` (clock tree and idle power) in the release run.
    * - G3
      - The spare flop is a DFFHQNx1, which has no scan input, while every
        register of the tile is an SDFH scan flop on one of the eight
@@ -387,12 +388,14 @@ The findings are listed below in the order in which they were raised.
        counted, every scan flop chained), so they still pass and the loss
        is not seen.
      - Moderate
-     - The spare flop is an SDFHx1 with its scan input and scan enable on
-       the group's tie, so a fix can take it into the chain of its band by
-       metal alone. The scan checks count the new length, and a spare
-       flop in use that is on no chain fails them.
-     - ``make scan-tile`` and ``make scan-grad`` (every chain shifts).
-       Open, not yet listed.
+     - None in release 2.0. The spare flop stays a DFFHQNx1, and a
+       register added by a metal change is left out of the chains, which
+       section 7.3 of the specification states. An SDFHx1 spare would let
+       a fix stitch it by metal, at 0.07 µm² more a group, and is left for
+       the next base revision.
+     - Open as a known limit (README). ``make checks-sim`` reports the
+       spares that lie on no chain and fails on a chain that reaches
+       one.
    * - G4
      - The spare flops of the top take only clk, the clock with the most
        registers. The top has 265 ``cfg_clk`` registers (the register file
@@ -401,9 +404,11 @@ The findings are listed below in the order in which they were raised.
        M7 lay. A fix there that needs a register has no spare flop on its
        clock.
      - Minor
-     - The group of the top nearest the register file takes ``cfg_clk``
-       for its flop.
-     - ``make grad-check`` (spare groups of the top). Open, not yet listed.
+     - The top's spare flops take the clock of most registers around
+       their group, so the group nearest the register file has its flop
+       on ``cfg_clk``.
+     - ``make grad-check`` (spare groups of the top, every spare flop
+       clocked).
    * - G5
      - Section 3.3 gives the rate over whole passes as 80% of the key rate
        at N = 64. Its own formula gives 1,024 key cycles in
