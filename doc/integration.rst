@@ -15,93 +15,100 @@ handoff`` writes every view into ``build/handoff/``. It checks the timing
 views of both levels against their LEFs first and copies nothing if a
 check fails.
 
-Release 1.2 changes the keep rule of the dropout mask by an ECO on release
-1.1's routed tile (Attention-Gradient Block: Specification, section 4.5).
-Its views are written from the ECO's builds (``build/attn_tile_eco`` and
-``build/attn_grad_eco``) by its release run (run 032), which rebuilt
-release 1.1 and applied the ECO from an empty build folder at commit
-9c8fcbb, and ``make handoff`` checked them there. Every view of release 1.1 was written by its release run (run 030),
-which rebuilt both levels from an empty build folder at commit 3742418.
-Those views are run 027's byte for byte, apart from the date lines.
+Release 2.0 is a new base revision. Both levels are laid out again from
+synthesis, with the keep rule of release 1.2 in the tile's own sources
+(Attention-Gradient Block: Specification, section 4.5), so every view and
+every mask is new. Release 2.0's views will be written by its release
+run, run 034. The figures in these notes are from run 033, which laid out
+both levels at 1.2 GHz, unless another run is named. Releases 1.1 (tag
+``v1.1``, commit 3742418) and 1.2 (tag ``v1.2``, commit 9c8fcbb) stay as
+released. Each is reproduced by checking out its tag and running ``make
+signoff`` there.
 
-The views are listed below with their corner or mode, the run that wrote
-release 1.1's and what release 1.2 changes. The corners SS, TT and FF are
-named ``slow``, ``typical`` and ``fast`` in the file names, and the modes
-``func`` and ``shift``.
+The views are written at 1.2 GHz, from the functional constraints with
+``PERIOD`` at 833 ps. Liberty arcs do not depend on the period, so the
+same views serve the 1.1 GHz grade (section 4).
 
-================================  ==========================================================  ============  ===========  ======================
-View                              Content                                                     Corner, mode  Release 1.1  Release 1.2
-================================  ==========================================================  ============  ===========  ======================
-``attn_grad.lef``                 Block abstract: outline, signal pins, M9 power pins         --            run 030      unchanged
-``attn_grad_<corner>.lib``        Block timing view, one corner a session                     SS, TT, FF;   run 030      written again from the
-                                                                                              func                       new tile views
-``attn_grad_<corner>.spef``       Block parasitics, extracted as the sign-off extracts them   SS, TT, FF    run 030      extracted again
-``attn_grad.gds``                 Block layout with the tile's layout merged                  --            run 030      new tile layout merged
-``attn_grad.v``                   Block routed netlist, tiles as instances of ``attn_tile``   --            run 030      unchanged
-``attn_grad_pins.csv``            Block pin order: pin, direction, use, edge, layer, offset   --            run 030      unchanged
-``attn_grad_<mode>.sdc``          Block constraints                                           func, shift   source       unchanged
-``attn_tile.lef``                 Tile abstract: outline, M4 signal pins, M5 power pins       --            run 030      unchanged
-``attn_tile_<corner>.lib``        Tile timing view, one corner a session                      SS, TT, FF;   run 030      new
+The views are listed below with their corner or mode and the run that
+wrote each release's. Release 1.2 took the views marked "as 1.1" from
+release 1.1, whose release run (run 030) wrote them. The corners SS, TT
+and FF are named ``slow``, ``typical`` and ``fast`` in the file names,
+and the modes ``func`` and ``shift``.
+
+================================  ==========================================================  ============  ===========  ============
+View                              Content                                                     Corner, mode  Release 1.2  Release 2.0
+================================  ==========================================================  ============  ===========  ============
+``attn_grad.lef``                 Block abstract: outline, signal pins, M9 power pins         --            as 1.1       new, run 034
+``attn_grad_<corner>.lib``        Block timing view, one corner a session                     SS, TT, FF;   run 032      new, run 034
                                                                                               func
-``attn_tile_<corner>.spef``       Tile parasitics, extracted as the sign-off extracts them    SS, TT, FF    run 030      new
-``attn_tile.gds``                 Tile layout                                                 --            run 030      new
-``attn_tile.v``                   Tile routed netlist                                         --            run 030      new
-``attn_tile_pins.csv``            Tile pin order                                              --            run 030      unchanged
-``attn_tile_<mode>.sdc``          Tile constraints                                            func, shift   source       unchanged
-================================  ==========================================================  ============  ===========  ======================
+``attn_grad_<corner>.spef``       Block parasitics, extracted as the sign-off extracts them   SS, TT, FF    run 032      new, run 034
+``attn_grad.gds``                 Block layout with the tile's layout merged                  --            run 032      new, run 034
+``attn_grad.v``                   Block routed netlist, tiles as instances of ``attn_tile``   --            as 1.1       new, run 034
+``attn_grad_pins.csv``            Block pin order: pin, direction, use, edge, layer, offset   --            as 1.1       new, run 034
+``attn_grad_<mode>.sdc``          Block constraints                                           func, shift   source       new source
+``attn_tile.lef``                 Tile abstract: outline, M4 signal pins, M5 power pins       --            as 1.1       new, run 034
+``attn_tile_<corner>.lib``        Tile timing view, one corner a session                      SS, TT, FF;   run 032      new, run 034
+                                                                                              func
+``attn_tile_<corner>.spef``       Tile parasitics, extracted as the sign-off extracts them    SS, TT, FF    run 032      new, run 034
+``attn_tile.gds``                 Tile layout                                                 --            run 032      new, run 034
+``attn_tile.v``                   Tile routed netlist                                         --            run 032      new, run 034
+``attn_tile_pins.csv``            Tile pin order                                              --            as 1.1       new, run 034
+``attn_tile_<mode>.sdc``          Tile constraints                                            func, shift   source       new source
+================================  ==========================================================  ============  ===========  ============
 
-In release 1.2 the tile's layout, netlist, parasitics and three timing
-views are new, because the ECO adds four cells and routes the changed nets
-again. The block's database is release 1.1's. Its GDS merges the new tile
-layout, its three timing views are written again from the new tile views,
-and its parasitics are extracted again from the same database. The LEF
-and pin order of both levels, the block's netlist and the constraints do
-not change, and those written again must equal release 1.1's apart from
-their date lines. A chip that has placed release 1.1 therefore takes
-release 1.2 without a change to its floorplan or routing, and must read
-the new GDS, timing views and parasitics.
+The outlines, the pin placement and the LEF pin order are those of
+release 1.1, with the tile at 57.456 by 128.52 µm and the block at 771.12
+by 128.52 µm (section 2). The tile's LEF and pin order of run 033's build
+equal those of release 1.2's hand-off byte for byte. The block's LEF and
+pin order were not written in that build, so for the block the claim
+rests on the same outline and pin placement scripts until run 034 writes
+them. A chip that has placed release 1.1 or 1.2 therefore keeps its
+floorplan and its routing to the block, and must read every view of
+release 2.0 again, the netlists and the GDS included.
+
+The sign-off runs of run 033 with ``--record`` gave the figures below.
+The block's figures count its own cells, without the tiles. At 909 ps
+the block's setup slack was +124.4 ps.
+
+===============================  ============  ============
+Figure (run 033)                 Tile          Block
+===============================  ============  ============
+Setup at SS, 833 ps              +27.3 ps      +48.4 ps
+Hold at FF                       +8.1 ps       +8.9 ps
+Placed cells                     36,481        13,113
+Cell area                        5,412.2 µm²   1,879.3 µm²
+===============================  ============  ============
 
 The kit has one set of extraction rules, so the three SPEF files of a
-level hold the same values under the names of their corners. In release
-1.1 each level's SPEF equals the sign-off's own SPEF of run 030 at every
-corner apart from its date line, and the block's holds 15,966 nets and
-11.02 pF. In run 018's layout the router's extraction, which earlier
-hand-offs delivered, held 11% more capacitance than the sign-off's.
+level hold the same values under the names of their corners. Both levels
+deliver the sign-off's extraction. On run 018's layout the router's
+extraction, which earlier hand-offs delivered, held 11% more capacitance
+than the sign-off's.
 
 The timing views are written in the functional mode, from the functional
 constraints without their port drivers, and hold only the ports' arcs.
-The checks of release 1.1's block views gave the figures below (run 030).
-Every port of the LEF has a pin of the same direction in each view, and
-the clock-to-output range shrinks from SS to TT to FF at every output.
-Release 1.2's block views passed the same checks in run 032.
-
-==========================================  ===================  ===================  ===================
-Figure (release 1.1, run 030)               SS                   TT                   FF
-==========================================  ===================  ===================  ===================
-Pins, timing groups                         589, 1,172           589, 1,172           589, 1,172
-Ports with arcs                             585                  585                  585
-Clock to output, over the tables            217.5 to 1024.4 ps   155.4 to 712.2 ps    119.5 to 536.0 ps
-``clk`` tree arcs, early to late            357.2 to 444.1 ps    269.2 to 335.4 ps    217.7 to 276.4 ps
-``cfg_clk`` tree arcs, early to late        95.9 to 106.7 ps     73.9 to 82.8 ps      61.5 to 69.2 ps
-==========================================  ===================  ===================  ===================
-
-The four ports without arcs have none by design. ``reg_addr[1:0]`` select
-nothing (Attention-Gradient Block: Interface, section 7.1), and
-``scan_en`` and ``test_mode`` are held at 0 in the functional mode.
+``make handoff`` requires every port of the LEF to have a pin of the same
+direction in each view, and the clock-to-output range to shrink from SS
+to TT to FF at every output. Four ports of the block have no arcs by
+design. ``reg_addr[1:0]`` select nothing (Attention-Gradient Block:
+Interface, section 7.1), and ``scan_en`` and ``test_mode`` are held at 0
+in the functional mode. Release 1.1's block views held 589 pins, 585 of
+them with arcs, at every corner (run 030). Release 2.0's will be checked
+in run 034.
 
 The GDS holds every cell that it uses, with the kit's cell names and its
-database unit of 0.25 nm. Release 1.1's holds 256 cells under
-``attn_grad`` (run 030).
+database unit of 0.25 nm.
 
 2 Placement
 ===========
 
-The block of releases 1.1 and 1.2 (run 027) is 771.12 µm wide and
-128.52 µm high, 476 rows of 0.27 µm, so both its north and south edges lie
+The block is 771.12 µm wide and 128.52 µm high, as in releases 1.1 and
+1.2 (run 027), 476 rows of 0.27 µm, so both its north and south edges lie
 on a ground rail. It was built and checked in R0 only. Its outline lies
 on the grid of 0.432 µm sites and 0.27 µm rows, and it should be placed on
 that grid, so that its pins meet the chip's tracks. Its pins are listed
-below, with offsets from its south-west corner.
+below, with offsets from its south-west corner as release 1.1 placed them
+(run 027).
 
 =========================================  =====  =====  ================================  ==========
 Pins                                       Edge   Layer  Offset (µm)                       Pitch (µm)
@@ -128,23 +135,35 @@ placement keep-outs inside the block and ask nothing of the chip.
 =======
 
 The static drop limit of 2% per rail is shared out as 0.5% inside the tile
-and 1.5% for the block's grid. Release 1.1 reads 0.35% in the tile and
-1.26% (8.82 mV) in the block's grid with the pattern below (run 030), so
-the two levels add up to 1.61%. The block drew 245.2 mW at full load and
-13.69 mW idle at TT in the own idle-power check (run 030), or 2.47 W/mm²
-over its outline at full load, and 216.4 mW over the sign-off's workload.
-Release 1.0 read 0.23% and 1.34% (run 018).
+and 1.5% for the block's grid. The power grids of both levels are drawn
+by the scripts and settings of release 1.2. The tile's figures of run 033
+are listed below.
+
+==========================================  ==============  ==============
+Figure (tile, run 033)                      1.2 GHz         1.1 GHz
+==========================================  ==============  ==============
+Workload power                              19.04 mW        17.45 mW
+Static drop, first layout of run 033        0.435%          --
+==========================================  ==============  ==============
+
+The static drop was read on run 033's first layout, before the spare
+groups were added. The second layout, on which the figures of section 1
+were taken, has no drop figure in run 033's record.
+
+The block's power and drop at 1.2 GHz are not yet measured, and will
+stand here after run 034. For comparison, release 1.2 read 17.57 mW and
+0.35% of drop in the tile and 216.4 mW and 1.26% in the block's
+grid at 909 ps (run 032). The block's drop follows the tiles' power, and
+the specification estimates 1.44% for the block's grid at the power aims
+of the 1.2 GHz grade (Attention-Gradient Block: Specification, section
+8.11).
 
 The block's drop counts each tile at the power of the tile's own sign-off
 run, so the block's figure holds only once that run has passed on the same
-tile layout (run 020). On release 1.0's layout, with each tile at its
-power in the full-load window of the workload, 23.53 mW instead of its
-21.26 mW average, the block's grid dropped 1.48% on VDD (run 020); that
-trace was not repeated on release 1.1.
-
-Release 1.2 adds four cells to each tile and keeps both grids. Its release
-run (run 032) read the tile at 17.57 mW and 0.35% of drop, and the block
-at 216.4 mW and 1.26% of drop, as release 1.1's.
+tile layout (run 020). In the full-load window of the workload a tile
+draws more than its average, 23.53 mW against 21.26 mW on release 1.0's
+layout, and the block's grid then dropped 1.48% on VDD (run 020). That
+window was not measured on release 2.0 (run 033).
 
 The block's drop is computed with a stand-in bump pattern, because the
 chip's pattern is not known. The pattern is given as the ``[power]``
@@ -169,7 +188,8 @@ The figures end at the bumps, so the drop in the bumps, the package and
 any grid above M9 is not counted. An offset of the chip's bumps in x
 changes little, because a 16 µm bump covers at least two M9 straps of its
 rail wherever it lands. Bumps that are farther apart on a rail, or
-smaller, raise the drop, and only 0.16% of the block's 1.5% is left. In
+smaller, raise the drop, and release 1.2 left only 0.24% of the block's
+1.5% at 909 ps (run 032). In
 that case the chip's bump positions, in the block's coordinates, must
 replace the stand-in sources, and the sign-off's drop check must be run
 again on the block.
@@ -184,29 +204,45 @@ drives the register port. Both must be driven with the slew of a
 ``BUFx4_ASAP7_75t_R`` or better, and the constraints assume a clock slew
 of 50 ps at the pins.
 
-The insertion delays of release 1.1 (run 030) are listed below. They run
-from the ``clk`` pin to the registers, the tiles' registers included, on
-the sign-off's parasitics joined at the tiles' pins.
+Release 2.0 has two speed grades, both judged at SS, 0.63 V and 100 C on
+the one layout. Their clocks and sign-off configurations are listed below.
+
+=========  ==========  ===========  ==========  ========================================
+Grade      ``clk``     ``cfg_clk``  Scan shift  Sign-off configurations
+=========  ==========  ===========  ==========  ========================================
+1.2 GHz    833 ps      100 MHz      100 MHz     ``attn_tile_1200``, ``attn_grad_1200``
+1.1 GHz    909 ps      100 MHz      100 MHz     ``attn_tile``, ``attn_grad``
+=========  ==========  ===========  ==========  ========================================
+
+The functional constraints take the ``clk`` period from ``PERIOD``, which
+is 833 ps unless it is set, and the 1.1 GHz configurations set it to 909.
+The layout is made at 833 ps, so on it a register-to-register path has
+76 ps more slack at 909 ps. The tile's port delays follow the period
+(section 7).
+
+Release 2.0's clock trees are new, and the block's insertion delays will
+be given from run 034. In the flow's own timing the tile's mean clock
+arrival at SS rose from 209.9 ps on run 033's first layout to 240.4 ps on
+its second, with 11.9 ps of skew. For comparison, release 1.1's block had
+the insertion delays below (run 030), from the ``clk`` pin to the
+registers, the tiles' registers included, on the sign-off's parasitics
+joined at the tiles' pins.
 
 =============================  ===============  ===============  ===============
-Figure (run 030, flat)         SS               TT               FF
+Figure (release 1.1, run 030)  SS               TT               FF
 =============================  ===============  ===============  ===============
 Block, earliest register       411.2 ps         305.2 ps         241.6 ps
 Block, mean                    431.6 ps         321.9 ps         260.1 ps
 Block, latest register         449.1 ps         334.6 ps         274.3 ps
 Block skew                     37.9 ps          29.3 ps          32.7 ps
-Tile alone, insertion, skew    229.6, 20.7 ps   163.5, 14.8 ps   129.2, 16.9 ps
 =============================  ===============  ===============  ===============
 
-Release 1.2 keeps the clock trees of both levels. Its release run
-(run 032) gave the same figures at every corner.
-
 Port budgets count from the block's mean register arrival. The chip's
-tree should therefore reach the block's ``clk`` pin about 430 ps (SS)
-before it reaches the registers that talk to the block's ports. The
-timing views carry this delay in their clock tree arcs. ``cfg_clk`` has
-about 100 ps of insertion at SS (section 1), and the register port's
-budgets are wide enough that its balance is not critical.
+tree should therefore reach the block's ``clk`` pin earlier, by the
+block's mean insertion, than it reaches the registers that talk to the
+block's ports. The timing views carry this delay in their clock tree
+arcs. The register port's budgets are wide enough that the balance of
+``cfg_clk`` is not critical.
 
 5 Resets
 ========
@@ -248,23 +284,27 @@ The next pass can be written and started as soon as PENDING reads 0,
 while the current pass still runs.
 
 From release 1.2 DROP_THRESHOLD is encoded differently (Attention-Gradient
-Block: Interface, section 7.5). For a keep probability P from 1/256 to 1,
-software writes the value below.
+Block: Interface, section 7.5). Release 2.0 carries release 1.2's keep
+rule in its own sources, so software programs DROP_THRESHOLD exactly as
+for release 1.2. For a keep probability P from 1/256 to 1, software
+writes the value below.
 
 =======  ======================  ========================
 Release  Element kept when       DROP_THRESHOLD for P
 =======  ======================  ========================
+2.0      draw <= DROP_THRESHOLD  round(256 P) - 1
 1.2      draw <= DROP_THRESHOLD  round(256 P) - 1
 1.1      draw >= DROP_THRESHOLD  256 - round(256 P)
 =======  ======================  ========================
 
 Software written for release 1.1 must change its encoding, and nothing
 else of the programming changes. A value T1 of release 1.1 becomes
-255 - T1 on release 1.2 for the same keep probability, but the mask is not
-the same, so the results equal release 1.1's only when every element is
-kept. The ID register reads the same on both releases, so the software
-must be built for the release that the chip contains. DROP_THRESHOLD has
-no reset value and must be written before the first START after power-up.
+255 - T1 on releases 1.2 and 2.0 for the same keep probability, but the
+mask is not the same, so the results equal release 1.1's only when every
+element is kept. The ID register reads the same on releases 1.1, 1.2 and
+2.0, so the software must be built for the release that the chip
+contains. DROP_THRESHOLD has no reset value and must be written before
+the first START after power-up.
 
 7 Neighbours' budgets
 =====================
@@ -277,32 +317,45 @@ what the receiver may spend from the pin to its register, setup included.
 The earliest figure is 0 ps at every port, so a sender must hold its data
 until its own clock edge and a receiver must need no hold time after it.
 
-=========================================================  ========  ============  =========
-Ports                                                      Clock     Outside (ps)  Load (fF)
-=========================================================  ========  ============  =========
-``key_in_valid``, ``key_in_kv``, ``key_in_acc``            clk       320           --
-``key_in_ready``                                           clk       320           5
-``key_out_*``                                              clk       340           5
-``query_valid``, ``query_data``                            clk       450           --
-``query_ready``, ``ds_*``                                  clk       450           10
-``scan_in``, ``scan_en``, ``test_mode``                    clk       450           --
-``scan_out``                                               clk       450           10
-``scan_cfg_in``                                            cfg_clk   450           --
-``scan_cfg_out``                                           cfg_clk   450           10
-``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``    cfg_clk   4,000         --
-``reg_rdata``, ``reg_ack``                                 cfg_clk   4,000         10
-=========================================================  ========  ============  =========
+The outside budgets are the same in picoseconds at both grades. The time
+left inside the block is the period less the setup margin of 30 ps and
+the outside budget, so every ``clk`` port path has 76 ps less inside at
+1.2 GHz. Both are listed below.
 
-Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R``. In the
-shift mode every port has 4,000 ps. ``rst_n`` and ``cfg_rst_n`` have no
-budget, because each is synchronized inside.
+=========================================================  ========  ============  ==========  ==========  =========
+Ports                                                      Clock     Outside (ps)  Inside at   Inside at   Load (fF)
+                                                                     both grades   1.2 GHz     1.1 GHz
+                                                                                   (ps)        (ps)
+=========================================================  ========  ============  ==========  ==========  =========
+``key_in_valid``, ``key_in_kv``, ``key_in_acc``            clk       320           483         559         --
+``key_in_ready``                                           clk       320           483         559         5
+``key_out_*``                                              clk       340           463         539         5
+``query_valid``, ``query_data``                            clk       450           353         429         --
+``query_ready``, ``ds_*``                                  clk       450           353         429         10
+``scan_in``, ``scan_en``, ``test_mode``                    clk       450           353         429         --
+``scan_out``                                               clk       450           353         429         10
+``scan_cfg_in``                                            cfg_clk   450           9,520       9,520       --
+``scan_cfg_out``                                           cfg_clk   450           9,520       9,520       10
+``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``    cfg_clk   4,000         5,970       5,970       --
+``reg_rdata``, ``reg_ack``                                 cfg_clk   4,000         5,970       5,970       10
+=========================================================  ========  ============  ==========  ==========  =========
+
+The register port's 4,000 ps are 40% of the ``cfg_clk`` period, which is
+100 MHz in both grades. Every input is assumed to be driven by a
+``BUFx4_ASAP7_75t_R``. In the shift mode every port has 4,000 ps.
+``rst_n`` and ``cfg_rst_n`` have no budget, because each is synchronized
+inside.
+
+Inside the block the tiles abut, and the tile's constraints give each
+abutted port the neighbouring tile's share and the path between the
+tiles. The port delays are 441.5 ps at 833 ps and 479.5 ps at 909 ps
+(Attention-Gradient Block: Specification, section 8.3).
 
 ``key_out`` has no ready, so its receiver must accept every beat. Two
 blocks chained directly, ``key_out`` of one into ``key_in`` of the next,
-were timed in OpenSTA on the hand-off build's views, with both ``clk``
-pins on one net and no wire between the blocks. Setup was met by 182.9 ps
-at SS and hold by 118.4 ps at FF, which bounds the wire and the clock
-skew between two chained blocks.
+have not been timed on release 2.0's views. Such a chain must be timed on
+the views at the chip's grade, with the wire and the clock skew between
+the two blocks.
 
 8 What the views leave out
 ==========================
@@ -313,7 +366,7 @@ leave out the items below, which are covered elsewhere or not at all.
 ==========================================  ===============================================
 Item                                        Covered by
 ==========================================  ===============================================
-Internal timing, crossings, exceptions      the block's sign-off (run 030 for release 1.1)
+Internal timing, crossings, exceptions      the block's sign-off at each grade
 Shift-mode timing                           ``attn_grad_shift.sdc`` on netlist and SPEF
 Scan chain order and lengths                the block's netlist
 Power, leakage and power states             the netlists and SPEF, figures in section 3
@@ -321,6 +374,7 @@ Noise and crosstalk delay                   not covered by the views
 Clock gates inside (one a tile, one in      their delay is in the clock tree arcs, their
 the top)                                    enables are internal
 Antenna information                         not needed, the kit has no antenna rules
+Spare cells                                 the netlists and the GDS, section 9
 Routing over the block                      none, every metal layer is obstructed
 ==========================================  ===============================================
 
@@ -332,7 +386,7 @@ SS on the layout of release 1.1 (run 028).
 Each port arc of the block's views is compared with flat timing of the
 block, every tile as its routed netlist, by ``make grad-model-compare``.
 The flat side reads one SPEF in which ``scripts/timing/merge_spef.py``
-joins the block's nets and the tiles' at the tiles' pins; read one SPEF
+joins the block's nets and the tiles' at the tiles' pins. Read one SPEF
 at a time, the timer lost part of the tile's wire on every net across a
 tile's edge (run 028). Both sides take the functional constraints without
 port drivers, with port delays counted from the clock at the ``clk`` and
@@ -340,32 +394,83 @@ port drivers, with port delays counted from the clock at the ``clk`` and
 clock latency, are compared as recovery arcs at an input delay of 0. The
 worst difference of setup or hold slack, rise or fall, at any of the 587
 signal port bits is 2.4 ps at SS, 2.0 ps at TT and 1.5 ps at FF on the
-layout of release 1.1 (run 028), against a limit of 10 ps. With the
-earlier reading the same layout gave 11.1 ps at SS (run 027), and release
-1.0.1 gave 5.7 ps at SS (run 023). The views are written with the router's inputs timed one
-by one, as the sign-off timer times them; with its default they read up
-to 15.8 ps pessimistic on the hold arcs of ``key_in_kv`` and
-``key_in_acc`` (run 023). On release 1.2 (run 032) the tile's views were
-within 1.5 ps of flat timing at every tile port, and the block's views
-within 2.4 ps at every block port.
+layout of release 1.1 (run 028), against the specification's limit of
+10 ps. With the earlier reading the same layout gave 11.1 ps at SS
+(run 027), and release 1.0.1 gave 5.7 ps at SS (run 023). The views are
+written with the router's inputs timed one by one, as the sign-off timer
+times them. With its default they read up to 15.8 ps pessimistic on the
+hold arcs of ``key_in_kv`` and ``key_in_acc`` (run 023). On release 1.2
+(run 032) the tile's views were within 1.5 ps of flat timing at every
+tile port, and the block's views within 2.4 ps at every block port.
+``make signoff`` runs the same comparisons, and release 2.0's figures
+will come from run 034.
 
-9 Known limits
-==============
+9 Spare cells
+=============
 
-Release 1.1 (tag ``v1.1``) passed the sign-off at both levels with
-``--release`` in run 030, and release 1.0.1 (tag ``v1.0.1``) in run 029.
-Release 1.2 (tag ``v1.2``) passed the sign-off at both levels with
-``--release`` on its ECO configurations in run 032, after the ECO of run
-031. The hand-off has the limits below.
+The tile and the top carry groups of spare cells, so that a later change
+can be made in the metal layers alone. The groups are placed on a grid of
+14.28 µm after the scan stitch by ``flow/scripts/spares.tcl``, with
+``SPARE_PITCH`` set in both levels' settings, and are legalized with the
+other cells. Every spare instance is named ``spare_g<NN>_<kind>``. Each
+group contains the ten RVT cells below.
 
-- Release 1.2's views are made from release 1.1's routed databases by the
-  keep-rule ECO, so its hand-off needs a build of release 1.1 in the same
-  build folder first.
+=========  =====================
+Kind       Cell
+=========  =====================
+tie        TIELOx1_ASAP7_75t_R
+inv1       INVx1_ASAP7_75t_R
+inv2       INVx2_ASAP7_75t_R
+nand2      NAND2x1_ASAP7_75t_R
+nand3      NAND3x1_ASAP7_75t_R
+nor2       NOR2x1_ASAP7_75t_R
+aoi21      AOI21x1_ASAP7_75t_R
+oai21      OAI21x1_ASAP7_75t_R
+buf        BUFx2_ASAP7_75t_R
+flop       DFFHQNx1_ASAP7_75t_R
+=========  =====================
 
+The groups of each level are counted below (run 033).
+
+======================  ======  ======  ===========
+Level                   Groups  Cells   Area
+======================  ======  ======  ===========
+Tile                    36      360     38.8 µm²
+Top, own cells          9       90      --
+Block, with 12 tiles    441     4,410   --
+======================  ======  ======  ===========
+
+Every input of a group is tied low by the group's TIELO cell, and every
+output is left open. Gates and ties are dont_touch, so repair and
+resizing keep them. Each spare flop is clocked behind the same clock gate
+as the registers around its group, and in the top the one nearest the
+register file is on ``cfg_clk``. No spare lies on a scan chain, so a
+spare flop that a metal-only change puts to use is outside the scan
+chains. ``make tile-check`` and ``make grad-check`` check the groups of
+each level, and ``make tile-spares-picture`` draws the tile's groups into
+``runs/attn_tile_spares.png``.
+
+10 Known limits
+===============
+
+Release 2.0's release run is run 034, which writes its views. Release
+1.1 (tag ``v1.1``) passed the sign-off at both levels with ``--release``
+in run 030, and release 1.2 (tag ``v1.2``) in run 032. The hand-off of
+release 2.0 has the limits below.
+
+- The ID register reads the same on releases 1.1, 1.2 and 2.0, so
+  software cannot tell them apart from the block (section 6).
+- The block's power and drop at 1.2 GHz, and the drop of the full-load
+  window, are not yet measured (section 3). The tile's drop was read on
+  run 033's first layout only.
+- The block's LEF and pin order rest on the outline and pin placement
+  scripts of release 1.1 until run 034 writes them (section 1).
+- Two blocks chained directly have not been timed on release 2.0's views
+  (section 7).
+- A spare flop used by a metal-only change is outside the scan chains
+  (section 9).
 - The block's constraints name their port drivers unconditionally, so the
-  views are written from a copy without them. In the hand-off build a
-  slow view written from the constraints as they stand came out
-  byte-identical, so with the present router the copy changes nothing.
+  views are written from a copy without them.
 - The router warns that the views leave out the exceptions that end at
   internal cells (``-to``). Those are the block's clock crossings, which
   have no port arcs.
@@ -375,5 +480,3 @@ Release 1.2 (tag ``v1.2``) passed the sign-off at both levels with
   run 030 both picked the same register at every corner. Port budgets at
   the chip level should allow for that.
 - The drop figures hold for the stand-in bump pattern only (section 3).
-- ``make handoff`` ran from an empty build folder in run 030, whose
-  view checks gave release 1.1's figures of section 1.

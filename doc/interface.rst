@@ -9,15 +9,16 @@ Attention-Gradient Block: Interface
 1 Overview
 ==========
 
-The block ``attn_grad`` has two clocks. ``clk`` (1.1 GHz) runs the key
-stream, the query load, the dS output and the twelve tiles. ``cfg_clk``
-(100 MHz) runs the register port. The two clocks are asynchronous. Every
+The block ``attn_grad`` has two clocks. ``clk`` (1.2 GHz, or 1.1 GHz in
+the 1.1 GHz grade) runs the key stream, the query load, the dS output and
+the twelve tiles. ``cfg_clk`` (100 MHz) runs the register port. The two clocks are asynchronous. Every
 signal of a group is sampled or driven on the rising edge of the group's
 clock. Port widths do not depend on ``LANES``.
 
-This document describes release 1.2. Against release 1.1 only the meaning
-of DROP_THRESHOLD changes (section 7.5). Every port and every other
-register is as in release 1.1.
+This document describes release 2.0, which has the ports and registers
+of release 1.2. Against release 1.1 only the meaning of DROP_THRESHOLD
+changes (section 7.5). Every port and every other register is as in
+release 1.1.
 
 2 Block ports
 =============
@@ -237,11 +238,11 @@ request (section 9).
 
 DROP_THRESHOLD sets the keep rule of the dropout mask. Each element of a
 pass has an 8-bit mask draw (Attention-Gradient Block: Specification,
-sections 2.4 and 2.6), and the rule of release 1.2 is compared with that
-of release 1.1 below.
+sections 2.4 and 2.6). Release 2.0 keeps the rule of release 1.2, which
+is compared with that of release 1.1 below.
 
 ============================  ===========================  ===========================
-Item                          Release 1.2                  Release 1.1
+Item                          Releases 1.2 and 2.0         Release 1.1
 ============================  ===========================  ===========================
 Element kept when             draw <= T                    draw >= T
 Keep probability              (T + 1)/256                  (256 - T)/256
@@ -251,12 +252,12 @@ T for keep probability P      round(256 P) - 1             256 - round(256 P)
 ============================  ===========================  ===========================
 
 P ranges from 1/256 to 1, and no value drops every element. A value
-written for release 1.1 selects another mask on release 1.2. The value T1
-of release 1.1 becomes 255 - T1 for the same keep probability, but the two
-rules keep different elements, so the results match release 1.1's only
-when every element is kept (T = 255 on release 1.2, 0 on release 1.1). The
-ID register reads the same on both releases, so software cannot tell them
-apart from the block.
+written for release 1.1 selects another mask on releases 1.2 and 2.0. The
+value T1 of release 1.1 becomes 255 - T1 for the same keep probability,
+but the two rules keep different elements, so the results match release
+1.1's only when every element is kept (T = 255 on releases 1.2 and 2.0,
+0 on release 1.1). The ID register reads the same on releases 1.1, 1.2
+and 2.0, so software cannot tell them apart from the block.
 
 The register's address, width and access are those of release 1.1, and
 so are DROP_FACTOR and the draws. Like every parameter register it has no
