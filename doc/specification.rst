@@ -980,11 +980,14 @@ The plan for each class follows from these figures.
   beat's crossing of the tile and the block's latency. They may need RTL
   all the same.
 
-RTL changes for the rounding generator and the accumulate lanes are
-prepared beside the first layout at 833 ps. A class that still lacks more
-than 15 ps after that layout's timing ECO takes its change. A layout that
-meets 833 ps has 76 ps more on every register-to-register path at
-909 ps, and 38 ps more on each tile port path.
+A class that still lacked more than 15 ps after the first layout's timing
+ECO would have taken an RTL change. The first layout at 833 ps met every
+class at both levels by placement, sizing and Vt, so no RTL change was
+made (run 033). On release 2.0's layout the worst class is the
+accumulate lanes at +30.4 ps and the worst tile path an abutted input at
++27.4 ps, and the block's query load meets 833 ps by 48.4 ps (run 033). A
+layout that meets 833 ps has 76 ps more on every register-to-register
+path at 909 ps, and 38 ps more on each tile port path.
 
 8.10 SLVT share
 ---------------
@@ -1033,18 +1036,14 @@ Limit                                           0.5%      1.5%
 ==============================================  ========  ========
 
 The tile keeps 0.10% at its aim, and its grid stays as it is. The block
-keeps 0.06% (0.4 mV) at its aims, a quarter of release 1.2's 0.24%, and
-is over its limit in the full-load window. The block's grid is therefore
-changed for release 2.0 to keep at least 0.2% at the aims. Its drop must
-fall from 1.44% to 1.30%, so the resistance from the feed points to the
-tile pins must fall by about 10%. Run 020 did not split the peak between
-the tile pins, the M6 and M7 straps, and M8, M9 and the feed, so that
-split is measured first, on release 1.2's layout. The feed points stand
-in for the chip's bumps (Attention-Gradient Block: Integration Notes,
-section 3) and are not the block's to move, so the change falls on the
-straps. The straps already take 41% of M6 and 32% of M7, which the top's
-signals share (run 017), so the straps are widened where the split shows
-the drop before more are added.
+would keep only 0.06% at its aims, so its drop was measured on the routed
+block of release 2.0 before the grid was changed. It drew 234.5 mW
+at 833 ps in its sign-off workload, each tile at its own 19.04 mW, and
+dropped 1.367% (9.57 mV), 0.13% inside its limit (run 033). The block's
+grid therefore stays as release 1.1 drew it. The full-load window was not
+measured, and on the ratio of run 020 it would reach about 1.51%, so a
+chip that must hold the drop of that window takes it from its own power
+analysis.
 
 9 Verification
 ==============
