@@ -1052,7 +1052,11 @@ The reference model (``model/attn_model_pkg.sv``) implements section 2
 with exact wide integers and computes its own exp2 table from real
 arithmetic, while the RTL reads the generated table package. Its self-test
 (``make model-test``) holds the three Threefry known-answer vectors, 64
-products of 448 × 448, and hand-worked cases of every operation.
+products of 448 × 448, and hand-worked cases of every operation. Its
+mixed pass of twelve positions is compared at eleven thresholds, around
+each draw and at 0, 1 and 255, with a calculation of its own written from
+section 2, so that the keep rule is checked against something other than
+the model (597 checks in all).
 
 Each arithmetic unit has a unit testbench that compares it bit for bit
 with the model over thousands of random and special operands
