@@ -31,7 +31,10 @@ and the tile of run 007 whose views were written from the sign-off's
 extraction. Its clock tree row is the flow's, its routed row the
 sign-off's, and its DRC is the detailed router's count. Run 021 takes the
 routed levels of run 018 through the timing ECO at commit f974e7e, and its
-rows are the sign-off's, with the router's violation count after the ECO. Run 022 is
+rows are the sign-off's, with the router's violation count after the ECO. Run 033
+lays release 2.0 out at 833 ps, first without and then with the spare
+groups; its rows are the sign-off's at 833 ps, and area and cells
+include the spares but no taps. Run 022 is
 the release run at commit 0f9fd39 from an empty build folder, with the
 sign-off's slacks. Run 031 changes the routed tile of release 1.1, as run
 030 rebuilt it, by the keep-rule ECO of release 1.2; its row is the
@@ -68,6 +71,9 @@ Run    Level   Stage       WNS     TNS      Hold    Overflow  DRC  Area um2   Ut
 022    tile    routed      +23.6   0        +10.5   --        0    5,816      72.3%  42,042  ``022_release.rst``
 022    block   routed      +108.1  0        +11.4   --        0    1,841      --     12,691  ``022_release.rst``
 031    tile    keep ECO    +32.4   0        +8.2    --        0    --         --     36,091  ``031_keep_rule_eco.rst``
+033    tile    routed      +26.9   0        +9.4    --        0    5,446      74.3%  36,683  ``033_closure_1200.rst``
+033    tile    routed      +27.3   0        +8.1    --        0    5,412      73.9%  36,481  ``033_closure_1200.rst``
+033    block   routed      +48.4   0        +8.9    --        0    1,879      --     13,113  ``033_closure_1200.rst``
 =====  ======  ==========  ======  =======  ======  ========  ===  =========  =====  ======  ===============================
 
 The synthesis slacks are the synthesis tool's own estimate of the layout.
@@ -127,6 +133,8 @@ Record                        Content
                               moved, 4 cells added, 23 nets routed again, abstract unchanged
 ``032_release_12.rst``        Release run 1.2 at 9c8fcbb: both ECO configurations SIGNOFF PASS
                               with --release, every own check passing; tag v1.2
+``033_closure_1200.rst``      Release 2.0 laid out at 1.2 GHz: every path class met without
+                              RTL change, spare groups fitted to the tile's area aim
 ``rtl_freeze.rst``            RTL freeze at commit 3eff9b6, coverage of both levels
 ``signoff.csv``               Main figures of both levels' recorded sign-off runs
 ============================  ==============================================================
