@@ -726,9 +726,16 @@ against each other (section 8.8), so their gates are sized first. If they
 still lack time, the input minimum is raised toward the bound that the
 hold table gives on the new layout.
 
-Release 2.0 is laid out again, so the hold table, the 44.9 ps and the
-worst port path must be read again on its routed block. None of them
-depends on the period, and the same figures serve both grades.
+Release 2.0 is laid out again. Its worst port path takes 334.1 ps, 27.4 ps
+inside the 361.5 ps share (run 033). Its block tree reaches the latest
+register in 484.5 ps (section 8.4), so the variation term is 48.4 ps
+rather than 45 ps and a tile's share would be 359.8 ps, which the port
+paths still fit. Flat timing of the block at 833 ps, which times every
+abutted path on its own clock arrivals, meets setup by 30.8 ps at SS and
+hold by 5.5 ps at FF (run 034). The terms of the hold table below were
+not read again on release 2.0, and flat timing stands as the proof of
+the input minimum. None of these figures depends on the period, and the
+same layout serves both grades.
 
 For hold, the sending tile holds its outputs until its own mean clock edge
 (output minimum 0 ps), and the receiving tile mends hold from an input
@@ -774,26 +781,27 @@ tile input is driven by ``BUFx4_ASAP7_75t_R`` and every output carries
 ---------------
 
 The insertion delay and skew of the trees are budgeted below, beside the
-figures of release 1.1 at SS (run 030). Insertion runs from the clock root
+figures of release 1.1 (run 030) and release 2.0 (run 034) at SS. Insertion runs from the clock root
 to the latest register. Skew is measured on propagated arrivals without
 derates, at each corner.
 
-==============================  ==========  ==========  ============
-Budget                          Target      Limit       Release 1.1
-                                (ps)        (ps)        (ps)
-==============================  ==========  ==========  ============
-Insertion, inside a tile        200         380         229.6
-Insertion, block root to pin    200         --          --
-Insertion, block root to flop   400         650         449.1
-Skew, inside a tile             60          60          20.7
-Skew, among tile clock pins     30          --          --
-Skew, across the block          90          120         37.9
-==============================  ==========  ==========  ============
+==============================  ==========  ==========  ============  ============
+Budget                          Target      Limit       Release 1.1   Release 2.0
+                                (ps)        (ps)        (ps)          (ps)
+==============================  ==========  ==========  ============  ============
+Insertion, inside a tile        200         380         229.6         254.7
+Insertion, block root to pin    200         --          --            --
+Insertion, block root to flop   400         650         449.1         484.5
+Skew, inside a tile             60          60          20.7          13.1
+Skew, among tile clock pins     30          --          --            --
+Skew, across the block          90          120         37.9          31.7
+==============================  ==========  ==========  ============  ============
 
 The tile's tree has been 29.6 ps over its target since its register
 banks went behind clock gates (section 4.3), which takes the block's tree
-49.1 ps over its own. Both stay inside their limits, and section 8.3 uses
-the measured figures. The clock check reads arrivals at registers only,
+49.1 ps over its own. In release 2.0 the spare flops and the delay cells
+of hold repair take the tile to 254.7 ps and the block to 484.5 ps. Both
+stay inside their limits, and section 8.3 uses the measured figures. The clock check reads arrivals at registers only,
 so the tile clock pins have no figure of their own.
 
 A tile's timing view folds the tile's own insertion into its pin arcs. A
@@ -805,7 +813,8 @@ clock-to-output arcs hold the tile's insertion without derates. The
 block's timer derates each arc once, as flat timing derates the tree, so
 the 5% falls on both sides (run 014). The views differ from flat timing by
 at most 1.5 ps at the tile's ports and 2.4 ps at the block's at SS
-(run 028, and again in run 030). The limit is therefore met by
+(run 028, and again in run 030), and by 1.2 ps and 1.9 ps in release 2.0
+(run 034). The limit is therefore met by
 measurement, not by a bound on the insertion.
 
 The top's registers are balanced to the mean arrival at the tiles'
