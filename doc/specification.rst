@@ -1016,6 +1016,11 @@ not SLVT, so swaps go first to cells shared by many short ends, after
 placement and sizing. Leakage was 0.05 mW of the tile's 17.57 mW (run
 032), so the swaps change the power aims below very little.
 
+Release 2.0 met 833 ps with 14.6% SLVT cells in the tile (5,284 of its
+36,121 cells without spares) and 14.2% in the block (run 034), so the
+reserve above was not touched. The spare cells are RVT and are left out
+of the count.
+
 8.11 Power and supply drop
 --------------------------
 
