@@ -504,7 +504,7 @@ group. The groups hold about 1% of the cells, as listed below (run 033).
 Level                   Groups  Cells   Of cells  Of area
 ======================  ======  ======  ========  ========
 Tile                    36      360     0.99%     0.72%
-Top, own cells          9       90      0.70%     0.52%
+Top, own cells          9       90      0.69%     0.52%
 Block, with 12 tiles    441     4,410   --        --
 ======================  ======  ======  ========  ========
 
