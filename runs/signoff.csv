@@ -19,6 +19,13 @@ attn_grad,setup_slack_ns,0.124412
 attn_grad,synth_cells,9621
 attn_grad,timed_endpoints,16256
 attn_grad,wire_length_um,74912.5
+attn_grad_1200,aspect_ratio,6
+attn_grad_1200,bench_idle_end_ns,10492.9
+attn_grad_1200,bench_idle_start_ns,9659.89
+attn_grad_1200,bench_load_end_ns,5672.31
+attn_grad_1200,bench_load_start_ns,2493.59
+attn_grad_1200,bench_pass_scores_per_kcycle,683.3
+attn_grad_1200,bench_scores_per_kcycle,750
 attn_grad_1200,cell_area_um2,1879.29
 attn_grad_1200,core_area_um2,99104.3
 attn_grad_1200,die_area_um2,99104.3
