@@ -18,9 +18,11 @@ check fails.
 Release 2.0 is a new base revision. Both levels are laid out again from
 synthesis, with the keep rule of release 1.2 in the tile's own sources
 (Attention-Gradient Block: Specification, section 4.5), so every view and
-every mask is new. Release 2.0's views will be written by its release
-run, run 034. The figures in these notes are from run 033, which laid out
-both levels at 1.2 GHz, unless another run is named. Releases 1.1 (tag
+every mask is new. Release 2.0's views were written by its release run,
+run 034, from an empty build folder, and ``make handoff`` checked them
+there. The figures in these notes are from runs 033 and 034, which laid
+out both levels at 1.2 GHz with the same result, unless another run is
+named. Releases 1.1 (tag
 ``v1.1``, commit 3742418) and 1.2 (tag ``v1.2``, commit 9c8fcbb) stay as
 released. Each is reproduced by checking out its tag and running ``make
 signoff`` there.
@@ -58,11 +60,8 @@ View                              Content                                       
 
 The outlines, the pin placement and the LEF pin order are those of
 release 1.1, with the tile at 57.456 by 128.52 µm and the block at 771.12
-by 128.52 µm (section 2). The tile's LEF and pin order of run 033's build
-equal those of release 1.2's hand-off byte for byte. The block's LEF and
-pin order were not written in that build, so for the block the claim
-rests on the same outline and pin placement scripts until run 034 writes
-them. A chip that has placed release 1.1 or 1.2 therefore keeps its
+by 128.52 µm (section 2). The LEFs and pin-order files of both levels
+that run 034 wrote equal those of release 1.2's hand-off byte for byte. A chip that has placed release 1.1 or 1.2 therefore keeps its
 floorplan and its routing to the block, and must read every view of
 release 2.0 again, the netlists and the GDS included.
 
@@ -92,9 +91,9 @@ direction in each view, and the clock-to-output range to shrink from SS
 to TT to FF at every output. Four ports of the block have no arcs by
 design. ``reg_addr[1:0]`` select nothing (Attention-Gradient Block:
 Interface, section 7.1), and ``scan_en`` and ``test_mode`` are held at 0
-in the functional mode. Release 1.1's block views held 589 pins, 585 of
-them with arcs, at every corner (run 030). Release 2.0's will be checked
-in run 034.
+in the functional mode. Release 2.0's block views hold 589 pins and 1,172
+timing groups, 585 ports with arcs, at every corner, and its tile views
+465 pins, all with arcs (run 034).
 
 The GDS holds every cell that it uses, with the kit's cell names and its
 database unit of 0.25 nm.
@@ -216,8 +215,9 @@ The layout is made at 833 ps, so on it a register-to-register path has
 76 ps more slack at 909 ps. The tile's port delays follow the period
 (section 7).
 
-Release 2.0's clock trees are new, and the block's insertion delays will
-be given from run 034. In the flow's own timing the tile's mean clock
+Release 2.0's clock trees are new. At SS the tile's tree reaches its
+latest register in 254.7 ps with 13.1 ps of skew, and the block's, flat,
+in 484.5 ps with 31.7 ps of skew (run 034). In the flow's own timing the tile's mean clock
 arrival at SS rose from 209.9 ps on run 033's first layout to 240.4 ps on
 its second, with 11.9 ps of skew. For comparison, release 1.1's block had
 the insertion delays below (run 030), from the ``clk`` pin to the
@@ -398,8 +398,9 @@ times them. With its default they read up to 15.8 ps pessimistic on the
 hold arcs of ``key_in_kv`` and ``key_in_acc`` (run 023). On release 1.2
 (run 032) the tile's views were within 1.5 ps of flat timing at every
 tile port, and the block's views within 2.4 ps at every block port.
-``make signoff`` runs the same comparisons, and release 2.0's figures
-will come from run 034.
+``make signoff`` runs the same comparisons. On release 2.0 the tile's
+views were within 1.2 ps of flat timing and the block's within 1.9 ps
+(run 034).
 
 9 Spare cells
 =============
@@ -456,11 +457,8 @@ release 2.0 has the limits below.
 
 - The ID register reads the same on releases 1.1, 1.2 and 2.0, so
   software cannot tell them apart from the block (section 6).
-- The block's power and drop at 1.2 GHz, and the drop of the full-load
-  window, are not yet measured (section 3). The tile's drop was read on
-  run 033's first layout only.
-- The block's LEF and pin order rest on the outline and pin placement
-  scripts of release 1.1 until run 034 writes them (section 1).
+- The block keeps 0.13% of its 1.5% drop at 1.2 GHz, and the drop of the
+  full-load window was not measured (section 3).
 - Two blocks chained directly have not been timed on release 2.0's views
   (section 7).
 - A spare flop used by a metal-only change is outside the scan chains
