@@ -34,7 +34,8 @@ routed levels of run 018 through the timing ECO at commit f974e7e, and its
 rows are the sign-off's, with the router's violation count after the ECO. Run 033
 lays release 2.0 out at 833 ps, first without and then with the spare
 groups; its rows are the sign-off's at 833 ps, and area and cells
-include the spares but no taps. Run 022 is
+include the spares but no taps. Run 034 is release 2.0's release run on
+the same settings, from an empty build folder. Run 022 is
 the release run at commit 0f9fd39 from an empty build folder, with the
 sign-off's slacks. Run 031 changes the routed tile of release 1.1, as run
 030 rebuilt it, by the keep-rule ECO of release 1.2; its row is the
@@ -74,6 +75,8 @@ Run    Level   Stage       WNS     TNS      Hold    Overflow  DRC  Area um2   Ut
 033    tile    routed      +26.9   0        +9.4    --        0    5,446      74.3%  36,683  ``033_closure_1200.rst``
 033    tile    routed      +27.3   0        +8.1    --        0    5,412      73.9%  36,481  ``033_closure_1200.rst``
 033    block   routed      +48.4   0        +8.9    --        0    1,879      --     13,113  ``033_closure_1200.rst``
+034    tile    routed      +27.3   0        +8.1    --        0    5,412      73.9%  36,481  ``034_release_20.rst``
+034    block   routed      +48.4   0        +8.9    --        0    1,879      --     13,113  ``034_release_20.rst``
 =====  ======  ==========  ======  =======  ======  ========  ===  =========  =====  ======  ===============================
 
 The synthesis slacks are the synthesis tool's own estimate of the layout.
@@ -135,6 +138,8 @@ Record                        Content
                               with --release, every own check passing; tag v1.2
 ``033_closure_1200.rst``      Release 2.0 laid out at 1.2 GHz: every path class met without
                               RTL change, spare groups fitted to the tile's area aim
+``034_release_20.rst``        Release run 2.0 at 8a5f84f: four configurations and every own
+                              check, the block's 1.2 GHz run repeated at 1222c03 for its record
 ``rtl_freeze.rst``            RTL freeze at commit 3eff9b6, coverage of both levels
 ``signoff.csv``               Main figures of both levels' recorded sign-off runs
 ============================  ==============================================================
