@@ -100,9 +100,11 @@ module attn_reg_file
   // ===========================================================================
 
   // Requests wait two cycles after the reset synchronizer releases, so the
-  // status synchronizers hold the core's state before the first read.
-  always_ff @(posedge cfg_clk) begin
-    if (rst)
+  // status synchronizers hold the core's state before the first read. The
+  // assertion clears it at once, so no request is taken at the edge where
+  // the reset arrives.
+  always_ff @(posedge cfg_clk or negedge rst_sync_n) begin
+    if (!rst_sync_n)
       warm <= '0;
     else
       warm <= {warm[0], 1'b1};
