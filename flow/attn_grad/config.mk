@@ -123,9 +123,11 @@ export HOLD_SLACK_MARGIN    = 10
 # The trunk's layers are set again before global routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_TCL)/grad_route.tcl
 
-# Fill without decaps, whose M1 can break spacing to routed wires. ASAP7
-# has no antenna rules.
-export FILL_CELLS           = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+# Fill without decaps, whose M1 can break spacing to routed wires. Each
+# threshold needs its own fillers beside its cells, and the platform would
+# add its decaps to the list, so the list is held. ASAP7 has no antenna
+# rules.
+override export FILL_CELLS  = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 export SKIP_ANTENNA_REPAIR  = 1
 
 # -----------------------------------------------------------------------------
