@@ -4,8 +4,6 @@
 
 include tools/sim_checks.mk
 
-# Release 1.2 runs these checks in a folder of its own, on the ECO'd
-# final netlists and the patched copy of rtl/ (make signoff)
 CHECKS_SIM_BUILD   ?= $(BUILD)/checks_sim
 CHECKS_SIM_CPUS    ?= 12-14
 CHECKS_SIM_THREADS ?= 3
@@ -28,14 +26,16 @@ checks_sim_verdict = grep -E '(SCAN|XCHECK) (PASS|FAIL)$$' $(1) | tail -n 1 | gr
 # Scan shift
 # =============================================================================
 
-# Netlists after scan insertion. They are written from the placed databases
-# unless a final netlist is named, such as SCAN_TILE_NETLIST=.../6_final.v.
+# The final netlists, which make handoff delivers. Clock tree, repair and
+# the ECO stage edit the netlist after placement, so a placed netlist only
+# stands in by name, such as SCAN_TILE_NETLIST=$(SCAN_TILE_WRITTEN) with
+# SCAN_TILE_ODB at its database.
+SCAN_TILE_NETLIST  ?= $(TILE_BUILD)/6_final.v
+SCAN_GRAD_NETLIST  ?= $(GRAD_BUILD)/6_final.v
 SCAN_TILE_ODB      ?= $(TILE_BUILD)/3_place.odb
 SCAN_GRAD_ODB      ?= $(GRAD_BUILD)/3_place.odb
 SCAN_TILE_WRITTEN  := $(CHECKS_SIM_BUILD)/netlists/attn_tile.v
 SCAN_GRAD_WRITTEN  := $(CHECKS_SIM_BUILD)/netlists/attn_grad.v
-SCAN_TILE_NETLIST  ?= $(SCAN_TILE_WRITTEN)
-SCAN_GRAD_NETLIST  ?= $(SCAN_GRAD_WRITTEN)
 
 SCAN_BENCH         := tests/scan/scan_chain_checker.sv
 

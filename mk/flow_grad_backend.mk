@@ -49,6 +49,8 @@ $(GRAD_BUILD)/5_route.odb: $(GRAD_BUILD)/5_3_fillcell.odb $(GRAD_ECO_STAMP)
 $(GRAD_BUILD)/6_final.odb $(GRAD_BUILD)/6_final.def: $(GRAD_BUILD)/5_route.odb $(GRAD_FINAL_STAMP)
 	$(GRAD_ORFS) do-finish
 
+$(GRAD_BUILD)/6_final.v: $(GRAD_BUILD)/6_final.odb ;
+
 $(GRAD_BUILD)/6_final.gds: $(GRAD_BUILD)/6_final.def
 	$(GRAD_ORFS) do-gds
 
