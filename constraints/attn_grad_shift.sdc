@@ -83,7 +83,8 @@ set_output_delay {*}$config -min 0    $config_outputs
 set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# cfg_rst_n alike, bounded to one cfg_clk period, also on its way to reg_ack.
+# cfg_rst_n alike, bounded to one cfg_clk period, also on its way to reg_ack
+# and to the register that enables a take.
 set_max_delay -ignore_clock_latency 10000 -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports cfg_rst_n]
 
