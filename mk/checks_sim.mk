@@ -30,6 +30,8 @@ checks_sim_verdict = grep -E '(SCAN|XCHECK) (PASS|FAIL)$$' $(1) | tail -n 1 | gr
 # the ECO stage edit the netlist after placement, so a placed netlist only
 # stands in by name, such as SCAN_TILE_NETLIST=$(SCAN_TILE_WRITTEN) with
 # SCAN_TILE_ODB at its database.
+TILE_BUILD         ?= $(BUILD)/attn_tile
+GRAD_BUILD         ?= $(BUILD)/attn_grad
 SCAN_TILE_NETLIST  ?= $(TILE_BUILD)/6_final.v
 SCAN_GRAD_NETLIST  ?= $(GRAD_BUILD)/6_final.v
 SCAN_TILE_ODB      ?= $(TILE_BUILD)/3_place.odb
