@@ -16,13 +16,15 @@ UNIT_TOP_BLOCK    := rtl/attn_pkg.sv $(filter-out rtl/attn_pkg.sv,$(wildcard rtl
                      tests/models/ICGx1_ASAP7_75t_R.sv
 
 # Bench name, top and files
-UNIT_TOP_BENCHES := reg_file units smoke
-UNIT_TOP_reg_file_TOP   := attn_reg_file_tb
-UNIT_TOP_reg_file_FILES := $(UNIT_TOP_CROSSING) tests/unit/attn_reg_file_tb.sv
-UNIT_TOP_units_TOP      := attn_top_units_tb
-UNIT_TOP_units_FILES    := $(UNIT_TOP_CORE) tests/unit/attn_top_units_tb.sv
-UNIT_TOP_smoke_TOP      := attn_grad_smoke_tb
-UNIT_TOP_smoke_FILES    := $(UNIT_TOP_BLOCK) model/attn_model_pkg.sv tests/unit/attn_grad_smoke_tb.sv
+UNIT_TOP_BENCHES := reg_file units smoke reg_reset
+UNIT_TOP_reg_file_TOP    := attn_reg_file_tb
+UNIT_TOP_reg_file_FILES  := $(UNIT_TOP_CROSSING) tests/unit/attn_reg_file_tb.sv
+UNIT_TOP_units_TOP       := attn_top_units_tb
+UNIT_TOP_units_FILES     := $(UNIT_TOP_CORE) tests/unit/attn_top_units_tb.sv
+UNIT_TOP_smoke_TOP       := attn_grad_smoke_tb
+UNIT_TOP_smoke_FILES     := $(UNIT_TOP_BLOCK) model/attn_model_pkg.sv tests/unit/attn_grad_smoke_tb.sv
+UNIT_TOP_reg_reset_TOP   := attn_reg_reset_tb
+UNIT_TOP_reg_reset_FILES := $(UNIT_TOP_BLOCK) tests/unit/attn_reg_reset_tb.sv
 
 # Registers start at random values, as in gate-level runs
 UNIT_TOP_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j $(UNIT_TOP_JOBS) \
