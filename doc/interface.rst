@@ -91,13 +91,14 @@ carry no data. The block passes such a half to ``key_out`` unchanged.
 -------------
 
 A beat is accepted at a rising edge of ``clk`` where ``key_in_valid`` and
-``key_in_ready`` are both high. The sender may hold ``key_in_valid`` low
-for any number of cycles between beats. ``key_in_ready`` is high only
-during the key phase of a pass (section 6) and only for the pass's 16(N+3)
-beats. At ``LANES`` = 2 it is high at most every second cycle, so a beat is
-never accepted in the cycle after another. A beat keeps the form of section
-3.1 and the latency below, and ``key_out_valid`` is likewise never high in
-two consecutive cycles.
+``key_in_ready`` are both high. A sender may withdraw or change a beat
+until it is accepted, and it may hold ``key_in_valid`` low for any number
+of cycles between beats. ``key_in_ready`` is high only during the key
+phase of a pass (section 6) and only for the pass's 16(N+3) beats. At
+``LANES`` = 2 it is high at most every second cycle, so a beat is never
+accepted in the cycle after another. A beat keeps the form of section 3.1
+and the latency below, and ``key_out_valid`` is likewise never high in two
+consecutive cycles.
 
 ``key_out`` has no ready. A beat accepted at rising edge n that carries
 data in either half (slot j < N or j >= 3) is driven on ``key_out`` with
@@ -108,14 +109,18 @@ updated dK and dV for beats with slot j >= 3 and the accepted
 and the data ports then hold no defined value. Only a pass of fewer than
 three keys has beats that carry neither half (slots N to 2). They are
 accepted but leave no beat on ``key_out``, because they hold neither a key
-for the next block nor a partial sum for the accumulation buffer.
+for the next block nor a partial sum for the accumulation buffer. A block
+whose ``key_out`` feeds another block's ``key_in`` must run passes of at
+least three keys, because the next block would otherwise miss the beats of
+those slots and never end its pass.
 
 4 Query load
 ============
 
 After START is taken the block takes 17 beats for each of the ROWS query
 rows, row 0 first. A beat is accepted at a rising edge where
-``query_valid`` and ``query_ready`` are both high.
+``query_valid`` and ``query_ready`` are both high. A sender may withdraw or
+change a beat until it is accepted.
 
 =========  ================================================================
 Beat       ``query_data`` content
@@ -134,9 +139,11 @@ current pass.
 For every key of a pass the block sends six beats on ``ds_data`` with
 ``ds_valid`` high. Beat m (0 to 5) holds dS of row 2m in bits 15:0 and of
 row 2m+1 in bits 31:16, in BF16. Keys are sent in order, key 0 first, and
-a pass sends exactly 6N beats. A row at or above ROWS sends +0. The beats
-of one key need not be in consecutive cycles. There is no ready, and
-``ds_data`` holds no defined value while ``ds_valid`` is low.
+a pass sends exactly 6N beats. The six beats of key j are sent within 98
+cycles after the cycle in which its chunk 15 is accepted (99 at two
+lanes), whatever the input does after it. A row at or above ROWS sends +0.
+The beats of one key need not be in consecutive cycles. There is no ready,
+and ``ds_data`` holds no defined value while ``ds_valid`` is low.
 
 6 Pass sequence
 ===============
@@ -151,8 +158,10 @@ A pass runs in four phases.
 4. Drain. The pass ends once the last accepted beat has left tile 11 (60
    cycles) and the last dS beat has been sent. ``wake`` then clears.
 
-The time of a pass of N keys, without stalls, is about 16(N+3) + 280
-cycles at four lanes.
+From the first ``query_ready`` to the last output beat, a pass of N keys
+with senders at full rate takes about 16(N+3) + 280 cycles at four lanes
+and 32(N+3) + 470 at two, where query beats are also taken at most every
+second cycle.
 
 7 Register port
 ===============
@@ -196,7 +205,7 @@ Address  Name             Access  Reset      Fields
 0x034    KEY_BASE         RW      none       31:3 key index of key 0 (bits 2:0 read as zero)
 =======  ===============  ======  =========  ======================================================
 
-Unused bits read as zero.
+Unused bits read as zero, and CONTROL reads as zero.
 
 7.3 START, PENDING, BUSY and ERROR
 ----------------------------------
@@ -218,10 +227,14 @@ STATUS with bit 3 set                                 ERROR cleared
 
 A START written while a pass runs is queued as the pending pass. The core
 takes the pending request only when it is idle, so the parameters of a
-running pass never change. PENDING clears when the core has taken the
-request. BUSY reads 1 while a pass is pending, taken or running, and
-clears within 4 ``cfg_clk`` cycles after the pass ends. A read of STATUS
-in the cycle after the START acknowledge returns BUSY = 1.
+running pass never change. If the START was acknowledged at least one
+``cfg_clk`` cycle and three ``clk`` cycles before the last output beat of
+the running pass, ``query_ready`` of the queued pass rises within 7 cycles
+after the cycle of that beat (12 at two lanes). PENDING clears within 5
+``cfg_clk`` cycles after the core takes the request. BUSY reads 1 while a
+pass is pending, taken or running, and clears within 4 ``cfg_clk`` cycles
+after the pass ends. A read of STATUS in the cycle after the START
+acknowledge returns BUSY = 1.
 
 7.4 Ordering
 ------------
@@ -295,15 +308,21 @@ is seen low.
 synchronizer. Its assertion forces ``key_in_ready`` and ``query_ready``
 low at once, so no beat is taken at the edge where the reset arrives. The
 reset travels to the tiles one tile per cycle. A running pass is
-abandoned: ``key_out_valid`` falls within 16 cycles of the assertion and
-no further dS beats are sent. ``key_in_ready`` and ``query_ready`` stay low
-until 16 cycles after the synchronized release (at least 18 cycles after
-``rst_n`` rises), when the last tile is out of reset.
+abandoned. ``ds_valid`` falls at the first rising edge of ``clk`` after
+the assertion, so the beat on the port when the reset arrives is the last.
+``key_out`` may still carry beats with ``key_out_valid`` high for up to 16
+cycles after the assertion. Their data is not defined. ``key_in_ready``
+and ``query_ready`` stay low until 16 cycles after the synchronized
+release (at least 18 cycles after ``rst_n`` rises), when the last tile is
+out of reset.
 
 A core reset of any width sets a reset notice in the core that stays set
 until the configuration domain has returned a synchronized acknowledge.
-While the notice is seen, STATUS.CORE_RESET reads 1, a pending request is
-dropped (PENDING clears without a pass) and START has no effect. The core
+While the notice is seen, STATUS.CORE_RESET reads 1 and START has no
+effect. A pending request is dropped without a pass, and PENDING and BUSY
+clear within one ``clk`` cycle and 5 ``cfg_clk`` cycles after ``rst_n``
+falls. CORE_RESET clears within 12 ``cfg_clk`` cycles and 11 ``clk`` cycles
+after the later of the rises of ``rst_n`` and ``cfg_rst_n``. The core
 takes no request until the notice has cleared and it has seen the request
 low. Register accesses are served as usual during a core reset.
 
@@ -311,19 +330,21 @@ low. Register accesses are served as usual during a core reset.
 -----------------------
 
 ``cfg_rst_n`` is asserted asynchronously and released through a two-stage
-synchronizer. Its assertion forces ``reg_ack`` low at once. It clears the
-request, ERROR and the acknowledge of the reset notice, and leaves the
-parameter registers unchanged. No request is taken at the first four
-rising edges of ``cfg_clk`` after ``cfg_rst_n`` rises, so that the status
-synchronizers have refilled. A request present in the first cycle after
-the release is held by the requester and taken at the fifth edge.
+synchronizer. Its assertion forces ``reg_ack`` low at once. At the first
+rising edge of ``cfg_clk`` after the assertion it clears the request,
+ERROR and the acknowledge of the reset notice. The parameter registers are
+left unchanged. No request is taken at the first four rising edges of
+``cfg_clk`` after ``cfg_rst_n`` rises, so that the status synchronizers
+have refilled. A request present in the first cycle after the release is
+held by the requester and taken at the fifth edge.
 
 A pass that the core is running, or has already taken, continues. A
-pending pass that the core has not taken is dropped. Because the core may
-take a request in the two ``clk`` cycles before the request clears, the
-pass may also start. It then runs with the pending parameters, which the
-reset does not change, and BUSY reads 1. BUSY after the release is always
-the core's state.
+pending pass that the core has not taken is dropped. The core sees the
+request low two or three ``clk`` cycles after it clears and may take it
+until then, so the pending pass also starts if the running one ends up to
+one ``cfg_clk`` cycle and two ``clk`` cycles after the assertion. It then
+runs with the pending parameters, which the reset does not change, and
+BUSY reads 1. BUSY after the release is always the core's state.
 
 10 Tile ports
 =============
