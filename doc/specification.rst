@@ -66,8 +66,8 @@ The FP32 operations of this section treat subnormal inputs as zero of the
 same sign. The exponent argument is formed in fixed point with 24
 fractional bits:
 
-- a = floor(SCALE · s · 2^24) and b = floor(L · 2^24), each saturated to
-  the range -2^32 to 2^32 - 1,
+- a = floor(SCALE · s · 2^24), of the exact product, and
+  b = floor(L · 2^24), each saturated to the range -2^32 to 2^32 - 1,
 - x = a - b, saturated to the same range.
 
 If SCALE, s or L is NaN or infinite, p is the quiet NaN. Otherwise, with
@@ -105,18 +105,18 @@ dO count as zero in section 2.5.
 
 ``fp32_mul`` and ``fp32_add`` round to nearest, ties to even. ``bf16_mul``
 forms the exact product of two FP32 values and rounds it once to BF16,
-nearest, ties to even. All three treat subnormal inputs as zero, give a
-zero of the result's sign when the exact result's magnitude is below
-2^-126, give ±∞ when the rounded magnitude is 2^128 or more, and give the
-quiet NaN for a NaN input, ∞·0 and ∞ - ∞. An exact zero sum is +0, except
-that (-0) + (-0) is -0.
+nearest, ties to even. All three treat subnormal inputs as zero of the
+same sign, give a zero of the result's sign when the exact result's
+magnitude is below 2^-126, give ±∞ when the rounded magnitude is 2^128 or
+more, and give the quiet NaN for a NaN input, ∞·0 and ∞ - ∞. An exact zero
+sum is +0, except that (-0) + (-0) is -0.
 
 2.5 Stochastic-rounding accumulate
 ----------------------------------
 
-Each tile updates each running value a (BF16) of dK and dV by one
-product P, dS·q[e] for dK and p'·dO[e] for dV. P is exact. A subnormal a
-counts as zero. With S = a + P exactly:
+Each tile updates each running value a (BF16) of dK and dV by one product
+P, dS·q[e] for dK and p'·dO[e] for dV. P is exact, and NaN for an infinite
+and a zero factor. A subnormal a counts as zero. With S = a + P exactly:
 
 - If a or P is NaN, or the sum is ∞ - ∞, the result is the quiet NaN.
   Otherwise an infinite operand gives that infinity.
@@ -208,13 +208,15 @@ cycles.
 
 At four lanes a tile takes a key every 16 cycles, and the block produces
 twelve score elements per 16 cycles (750 per 1000 cycles) while keys
-stream. A pass of N keys takes about 16(N+3) + 280 cycles, which counts
-the load of about 210 beats and the drain, so the rate over whole passes is
-98% of the key rate at N = 1024 and 76% at N = 64. Passes do not overlap,
-which keeps one row store per tile.
+stream. The time of a pass, given in the interface document
+(Attention-Gradient Block: Interface, section 6), counts the load of about
+210 beats and the drain, so the rate over whole passes is 98% of the key
+rate at N = 1024 and 76% at N = 64. Passes do not overlap, which keeps one
+row store per tile.
 
-At two lanes a tile takes two cycles for each beat, the top accepts at
-most one beat every two cycles, and the five-cycle crossing is kept.
+At two lanes a tile takes two cycles for each beat, the top takes
+parameter, query and key beats at most every second cycle, and the
+five-cycle crossing is kept.
 
 4 Tile
 ======
