@@ -270,7 +270,8 @@ sections 6 and 7).
    HEAD, ROW_BASE and KEY_BASE.
 3. Write CONTROL.START, then read STATUS. ERROR set means that a write
    since ERROR was last cleared was refused. It is cleared by writing
-   STATUS with bit 3 set.
+   STATUS with bit 3 set. CORE_RESET set means that a core reset has
+   dropped the START or abandoned the pass, which is then started again.
 4. Send 17 beats per row on ``query_data``, then 16(N+3) beats on
    ``key_in``.
 5. Collect 6N beats of dS on ``ds_data`` and the key beats on
