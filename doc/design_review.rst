@@ -138,8 +138,10 @@ The findings are listed below in the order in which they were raised.
        where a reset asserts.
      - Minor
      - The raw reset forces ``key_in_ready``, ``query_ready`` and
-       ``reg_ack`` low.
-     - Block bench ``test=core_reset`` and ``test=cfg_reset``
+       ``reg_ack`` low, and clears the register file's take enable, so
+       that no parameter register is written at that edge.
+     - Block bench ``test=core_reset`` and ``test=cfg_reset``, top unit
+       bench ``reg_reset``
    * - M6
      - After a short core reset ``key_out`` could carry about 12 beats of
        the aborted pass.

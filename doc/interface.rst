@@ -330,7 +330,8 @@ low. Register accesses are served as usual during a core reset.
 -----------------------
 
 ``cfg_rst_n`` is asserted asynchronously and released through a two-stage
-synchronizer. Its assertion forces ``reg_ack`` low at once. At the first
+synchronizer. Its assertion forces ``reg_ack`` low at once, and no
+request is taken at the edge where the reset arrives. At the first
 rising edge of ``cfg_clk`` after the assertion it clears the request,
 ERROR and the acknowledge of the reset notice. The parameter registers are
 left unchanged. No request is taken at the first four rising edges of

@@ -854,7 +854,8 @@ Paths                                                    func (ps)    shift (ps)
 From ``rst_n``                                           P            10,000       Asynchronous assertion, released through its
                                                                                    synchronizer, also the path that closes
                                                                                    ``key_in_ready`` and ``query_ready``
-From ``cfg_rst_n``                                       10,000       10,000       As ``rst_n``, also the path to ``reg_ack``
+From ``cfg_rst_n``                                       10,000       10,000       As ``rst_n``, also the paths to ``reg_ack``
+                                                                                   and to the register that enables a take
 ``cfg_clk`` to the core's synchronizer                   P            10,000       START request and notice acknowledge,
                                                                                    single bits
 ``clk`` to the status synchronizer                       P            10,000       START acknowledge, busy and reset notice,
@@ -1077,7 +1078,10 @@ the model (597 checks in all).
 Each arithmetic unit has a unit testbench that compares it bit for bit
 with the model over thousands of random and special operands
 (``make unit-dot unit-scalar unit-round unit-mask unit-accum``), and the
-tile and top have smoke tests (``make unit-tile unit-top``).
+tile and top have smoke tests (``make unit-tile unit-top``). A unit
+testbench of the top writes each parameter register in the cycle where
+``cfg_rst_n`` falls, at six points of that cycle, and reads the earlier
+value back after the release (``make unit-top``).
 
 The tile testbench (``tb/attn_tile_tb.sv``) and the block testbench
 (``tb/attn_grad_tb.sv``) are written from this specification and the
@@ -1162,7 +1166,7 @@ cover what the command does not measure:
 ====================================  ==========================================  ==========================
 Check                                 Limit                                       Target
 ====================================  ==========================================  ==========================
-Scan shift through every chain        Every chain intact, lengths as counted      ``scan-tile``, ``scan-grad``
+Scan shift, final netlists            Every chain intact, lengths as counted      ``scan-tile``, ``scan-grad``
 Four-state reset                      No control output unknown after reset       ``xcheck-tile``, ``xcheck-grad``
 Flat timing against the tile models   Within 10 ps at every tile port             ``flat-timing``, ``model-compare``
 Insertion and skew                    380 and 60 ps in a tile, 650 and 120 ps     ``clock-check``
