@@ -409,6 +409,10 @@ they are held data qualified by that synchronizer.
 Scan chains are kept within one clock domain. Eight ``clk`` chains start at
 the west edge, pass the top's registers and then every tile, and end at
 the east edge. One ``cfg_clk`` chain starts and ends at the west edge.
+The kit has no scan flop with an asynchronous clear, so the registers
+that have one, among them the reset synchronizers, ``reg_ack`` and the
+register file's take enable, stay off the chains, as do the crossing
+synchronizers' stages.
 
 7 Floorplan
 ===========
