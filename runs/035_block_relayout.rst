@@ -101,13 +101,16 @@ Setup at SS, 833 ps            +48.4 ps        +37.5 ps
 Setup at SS, 909 ps            +124.4 ps       +113.5 ps
 Hold at FF                     +8.9 ps         +8.3 ps
 Synthesized cells              9,621           9,635
-Placed cells                   13,113          13,140
+Placed cells                   13,113          13,128
 Cell area                      1,879.3 µm²     1,880.4 µm²
 Wire length                    74,912.5 µm     74,937.6 µm
 Timed ends                     16,256          16,254
 Workload power, 833 ps         234.5 mW        234.5 mW
 Workload power, 909 ps         214.9 mW        214.9 mW
 =============================  ==============  ==============
+
+Placed cells are the sign-off's count, from the release run's 1.2 GHz
+run (run 036), which gave every figure above again.
 
 The worst setup path is in the same class as release 2.0's, a query load
 input into the loader's register (``query_data[5]`` to
