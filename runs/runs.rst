@@ -140,6 +140,10 @@ Record                        Content
                               RTL change, spare groups fitted to the tile's area aim
 ``034_release_20.rst``        Release run 2.0 at 8a5f84f: four configurations and every own
                               check, the block's 1.2 GHz run repeated at 1222c03 for its record
+``035_block_relayout.rst``    Block laid out again for release 2.1: take enable cleared by the
+                              configuration reset, fill without decaps, scan on final netlists
+``036_release_21.rst``        Release run 2.1 at 4062436: four configurations SIGNOFF PASS with
+                              --release and every own check in one run; tag v2.1
 ``rtl_freeze.rst``            RTL freeze at commit 3eff9b6, coverage of both levels
 ``signoff.csv``               Main figures of both levels' recorded sign-off runs
 ============================  ==============================================================
