@@ -61,11 +61,10 @@ View                              Content                                       
 The outlines, the pin placement and the LEF pin order are those of
 release 1.1, with the tile at 57.456 by 128.52 µm and the block at 771.12
 by 128.52 µm (section 2). The LEFs and pin-order files of both levels
-that run 036 wrote equal byte for byte those of release 2.0, rebuilt
-from its tag,
-as do the tile's netlist, Liberty views and constraints. Its SPEF files
-differ only in their date line and its GDS only in the time stamps of its
-records (run 035). A chip that has placed release 2.0 therefore keeps its
+that run 036 wrote equal byte for byte those of release 2.0, rebuilt from
+its tag, as do the tile's netlist, Liberty views and constraints. Its SPEF
+files differ only in their date line and its GDS only in the time stamps
+of its records (run 035). A chip that has placed release 2.0 therefore keeps its
 floorplan and its routing to the block, and must read the block's
 netlist, timing views, parasitics and GDS of release 2.1 again.
 
