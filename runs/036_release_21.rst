@@ -96,5 +96,7 @@ views, equal those of release 2.0's hand-off byte for byte (run 035).
 ==========
 
 CI ran on a clean clone of commit 4b5cc34 beside this run (16 passed, 0
-failed, ``make ci`` 973 s), so its time is not that of CI alone. The
-unit benches of the top ran only by ``make unit-top``, outside this run.
+failed, ``make ci`` 973 s), and again alone on the machine on a clean
+clone of commit 434c59c with an empty HOME (16 passed, 0 failed, ``make
+ci`` 893 s). The unit benches of the top ran only by ``make unit-top``,
+outside this run.
