@@ -180,6 +180,31 @@ $(CHECKS_OUT)/tile_%.summary: $(CHECKS_SCRIPTS) $(CHECKS_SDCS) $(wildcard $(CHEC
 	@echo "timing session $(notdir $(basename $@))"
 	@$(call checks_session,scripts/timing/tile.tcl,$*,$(@D)/tile_$*)
 
+# Design rules of each level alone, in each mode: LEVEL_MODE_CORNER, with
+# the block on the tile's view of the corner
+CHECKS_MODES := func shift
+checks_word   = $(word $(1),$(subst _, ,$(2)))
+checks_slew_inputs = $(if $(filter tile,$(1)),$(CHECKS_TILE_NETLIST) $(call checks_tile_spef,$(2)),\
+                       $(CHECKS_GRAD_NETLIST) $(call checks_grad_spef,$(2)) $(call checks_tile_view,$(2)))
+
+$(CHECKS_OUT)/slew_%.summary: scripts/timing/slew.tcl $(wildcard constraints/attn_*_*.sdc) $(wildcard $(CHECKS_NEEDS))
+	@mkdir -p $(@D)
+	$(call checks_need,slew-check,$(call checks_slew_inputs,$(call checks_word,1,$*),$(call checks_word,3,$*)) \
+	  constraints/attn_$(call checks_word,1,$*)_$(call checks_word,2,$*).sdc)
+	@echo "timing session $(notdir $(basename $@))"
+	@rm -f $@; env CHECK_LEVEL=attn_$(call checks_word,1,$*) CHECK_MODE=$(call checks_word,2,$*) \
+	  CHECK_CORNER=$(call checks_word,3,$*) CHECK_OUT=$(@D)/slew_$* \
+	  CHECK_LIBS="$(call checks_libs,$(call checks_word,3,$*))" \
+	  CHECK_NETLIST=$(firstword $(call checks_slew_inputs,$(call checks_word,1,$*),$(call checks_word,3,$*))) \
+	  CHECK_SPEF=$(word 2,$(call checks_slew_inputs,$(call checks_word,1,$*),$(call checks_word,3,$*))) \
+	  CHECK_TILE_LIB=$(call checks_tile_view,$(call checks_word,3,$*)) \
+	  CHECK_SDC=constraints/attn_$(call checks_word,1,$*)_$(call checks_word,2,$*).sdc \
+	  $(CHECKS_PIN) sta -no_splash -exit scripts/timing/slew.tcl > $(@D)/slew_$*.log 2>&1 \
+	  || { rm -f $@; echo "FAIL slew_$*: the session stopped, see $(@D)/slew_$*.log"; exit 1; }
+
+CHECKS_SLEW  := $(foreach level,tile grad,$(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_CORNERS),\
+                  $(CHECKS_OUT)/slew_$(level)_$(mode)_$(corner))))
+
 CHECKS_FLAT  := $(foreach corner,$(CHECKS_CORNERS),$(CHECKS_OUT)/flat_$(corner).summary)
 CHECKS_MODEL := $(foreach corner,$(CHECKS_CORNERS),$(CHECKS_OUT)/model_$(corner).summary)
 CHECKS_TILE  := $(foreach corner,$(CHECKS_CORNERS),$(CHECKS_OUT)/tile_$(corner).summary)
@@ -189,7 +214,7 @@ CHECKS_PINS  := $(foreach corner,$(CHECKS_CORNERS),$(CHECKS_OUT)/pins_$(corner).
 # Checks
 # -----------------------------------------------------------------------------
 
-.PHONY: flat-timing model-compare grad-model-compare clock-check slvt-share idle-power checks checks-table
+.PHONY: flat-timing model-compare grad-model-compare clock-check slew-check slvt-share idle-power checks checks-table
 
 flat-timing:
 	@$(CHECKS_PREPARE)
@@ -219,6 +244,14 @@ clock-check:
 	$(MAKE) --no-print-directory -j$(CHECKS_JOBS) $(CHECKS_FLAT) $(CHECKS_TILE)
 	tclsh scripts/timing/clock.tcl $(foreach corner,$(CHECKS_CORNERS),$(CHECKS_OUT)/tile_$(corner) $(CHECKS_OUT)/flat_$(corner))
 
+# Slew, capacitance and fanout of each level in each mode and corner, the
+# clock network held to the SDC's clock-path limit (routed levels only)
+slew-check:
+	$(if $(filter place,$(CHECKS_INPUTS)),@echo "FAIL slew-check: needs the routed levels (CHECKS_INPUTS=final)"; exit 1)
+	$(call checks_need,slew-check,$(CHECKS_NEEDS) $(foreach corner,$(CHECKS_CORNERS),$(call checks_tile_view,$(corner))))
+	$(MAKE) --no-print-directory -j$(CHECKS_JOBS) $(addsuffix .summary,$(CHECKS_SLEW))
+	tclsh scripts/timing/slew_judge.tcl $(CHECKS_SLEW)
+
 slvt-share:
 	@$(CHECKS_PREPARE)
 	$(call checks_need,slvt-share,$(CHECKS_TILE_NETLIST) $(CHECKS_GRAD_NETLIST))
@@ -226,7 +259,7 @@ slvt-share:
 	  --tile $(CHECKS_TILE_NETLIST) --block $(CHECKS_GRAD_NETLIST)
 
 checks:
-	$(MAKE) --no-print-directory -k flat-timing model-compare grad-model-compare clock-check slvt-share idle-power
+	$(MAKE) --no-print-directory -k flat-timing model-compare grad-model-compare clock-check slew-check slvt-share idle-power
 
 # Where each target of the owner's requirements is measured
 checks-table:
@@ -239,6 +272,7 @@ checks-table:
 	  "Skew inside a tile" "60 ps" "make clock-check" \
 	  "Insertion, block root to register" "650 ps" "make clock-check" \
 	  "Skew across the block" "120 ps" "make clock-check" \
+	  "Clock-path slew, both levels" "75 ps" "make slew-check" \
 	  "SLVT share of cells" "25 %" "make slvt-share" \
 	  "Utilization at each level" "68 %" "make tile-check grad-check" \
 	  "Channels between tiles" "10 um" "make grad-check" \

@@ -40,7 +40,7 @@ $(GRAD_BUILD)/5_3_fillcell.odb: $(GRAD_BUILD)/5_1_grt.odb
 	$(GRAD_ORFS) do-5_2_route do-5_3_fillcell
 
 # Timing ECO on the routed database, with the tile's views of each corner
-$(GRAD_BUILD)/5_route.odb: $(GRAD_BUILD)/5_3_fillcell.odb $(GRAD_ECO_STAMP)
+$(GRAD_BUILD)/5_route.odb: $(GRAD_BUILD)/5_3_fillcell.odb $(GRAD_ECO_STAMP) $(TILE_BUILD)/attn_tile_fast.lib
 	$(call eco,$(GRAD_BUILD),$(GRAD_SDC),$(call grad_corner_libs,SS) $(TILE_BUILD)/attn_tile_slow.lib,$(call grad_corner_libs,FF) $(TILE_BUILD)/attn_tile_fast.lib,$(TILE_BUILD)/attn_tile.lef)
 	$(GRAD_ORFS) do-5_route.sdc
 
@@ -51,7 +51,8 @@ $(GRAD_BUILD)/6_final.odb $(GRAD_BUILD)/6_final.def: $(GRAD_BUILD)/5_route.odb $
 
 $(GRAD_BUILD)/6_final.v: $(GRAD_BUILD)/6_final.odb ;
 
-$(GRAD_BUILD)/6_final.gds: $(GRAD_BUILD)/6_final.def
+# The tile's GDS is merged into the block's
+$(GRAD_BUILD)/6_final.gds: $(GRAD_BUILD)/6_final.def $(TILE_BUILD)/6_final.gds
 	$(GRAD_ORFS) do-gds
 
 # -----------------------------------------------------------------------------

@@ -26,7 +26,11 @@ set tile_pins [lmap tile $tiles { get_pins "[string map {\\ {}} [$tile getName]]
 # The trunk is trimmed a cell size a round: the group buffer of an early
 # group of tiles gets smaller, and the leaf of a late tile in a group gets
 # larger. The tile pins' own load binds the leaves' slew, so they are
-# never made smaller.
+# never made smaller. A round that does not narrow the spread of the tile
+# pins' arrivals is undone and ends the trim: a larger leaf loads its
+# group buffer, and a smaller group buffer slows its leaves' input slew,
+# so that rounds past the best one widened the spread again and left the
+# group buffers too small for the clock-path slew limit.
 set sizes {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
 
 
@@ -43,6 +47,12 @@ proc grad_resize {cell step} {
     return 1
 }
 
+proc grad_spread {pins} {
+    set arrivals [grad_pin_arrivals $pins]
+    expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}
+}
+
+set spread [grad_spread $tile_pins]
 for {set round 0} {$round < 8} {incr round} {
     set groups [dict create]
     foreach pin $tile_pins arrival [grad_pin_arrivals $tile_pins] {
@@ -52,22 +62,32 @@ for {set round 0} {$round < 8} {incr round} {
     }
     set means [dict map {group members} $groups { grad_mean [lmap member $members { lindex $member 1 }] }]
     set latest [tcl::mathfunc::max {*}[dict values $means]]
-    set changed 0
+    set changes {}
     dict for {group members} $groups {
-        if {$latest - [dict get $means $group] > 4.0} {
-            incr changed [grad_resize [get_cells $group] -1]
+        if {$latest - [dict get $means $group] > 4.0 && [grad_resize [get_cells $group] -1]} {
+            lappend changes [list [get_cells $group] 1]
         }
         set earliest [tcl::mathfunc::min {*}[lmap member $members { lindex $member 1 }]]
         foreach member $members {
-            if {[lindex $member 1] - $earliest > 4.0} {
-                incr changed [grad_resize [lindex $member 0] 1]
+            if {[lindex $member 1] - $earliest > 4.0 && [grad_resize [lindex $member 0] 1]} {
+                lappend changes [list [lindex $member 0] -1]
             }
         }
     }
     estimate_parasitics -placement
-    if {!$changed} {
+    if {![llength $changes]} {
         break
     }
+    set now [grad_spread $tile_pins]
+    if {$now >= $spread} {
+        foreach change $changes {
+            grad_resize {*}$change
+        }
+        estimate_parasitics -placement
+        utl::info FLW 965 "Trim round $round undone: spread [format %.1f $now] ps against [format %.1f $spread] ps."
+        break
+    }
+    set spread $now
 }
 set arrivals [grad_pin_arrivals $tile_pins]
 set pin_mean [grad_mean $arrivals]

@@ -95,8 +95,49 @@ for {set k 1} {$k < $count} {incr k} {
 # has a leaf buffer of its own in the channel beside it, so that a far and a
 # near pin of a group differ only by a wire into a small load. Wires run on
 # M6 over the tiles and on M7 down the channels.
+#
+# No trunk wire spans more than one tile pitch: a buffer further from its
+# parent is reached through repeaters spread evenly between them, the first
+# one nearest the parent. Siblings take as many repeaters as the furthest
+# of them needs, so that every path through a level passes the same number
+# of cells. The root's wire across three pitches to each half of the row
+# gave up to 106 ps of slew at its ends at SS, over the constraints' 75 ps
+# on clock paths. With wires of two pitches the worst end came to 72.5 ps,
+# where a repeater's wire ran beside the wire of the group buffer that it
+# drives, back over the same two pitches, and loaded it by coupling.
 set ::htree_level_cells {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set ::htree_leaf_cell   BUFx12f_ASAP7_75t_L
+set ::htree_repeater_cell BUFx16f_ASAP7_75t_L
+set ::htree_span        1
+
+proc htree_group_channel {first last} {
+    return [expr {round(($first + $last) / 2.0)}]
+}
+
+# Repeaters between a parent and its children: CHILDREN is a list of
+# {buffer channel name}. Returns the input that the parent drives for each.
+proc htree_reach {children parent} {
+    set count 0
+    foreach child $children {
+        set span [expr {abs([lindex $child 1] - $parent)}]
+        set count [expr {max($count, ($span + $::htree_span - 1) / $::htree_span - 1)}]
+    }
+    set loads {}
+    foreach child $children {
+        lassign $child buffer channel name
+        set load [htree_input $buffer]
+        set span [expr {$channel - $parent}]
+        set step [expr {$span < 0 ? -1 : 1}]
+        for {set k $count} {$k >= 1} {incr k -1} {
+            set at [expr {$parent + $step * ((abs($span) * $k) / ($count + 1))}]
+            set repeater [htree_buffer $::htree_repeater_cell $load [lindex $::htree_channel_x $at] $::htree_middle \
+                              "htree_repeat_${name}_$k"]
+            set load [htree_input $repeater]
+        }
+        lappend loads $load
+    }
+    return $loads
+}
 
 proc htree_group {first last depth channel} {
     set tiles $::htree_tiles
@@ -104,23 +145,21 @@ proc htree_group {first last depth channel} {
     set middle $::htree_middle
     set level_cells $::htree_level_cells
     set cell [lindex $level_cells [expr {min($depth, [llength $level_cells] - 1)}]]
-    if {$channel < 0} {
-        set channel [expr {round(($first + $last) / 2.0)}]
-    }
+    set children {}
     if {$last - $first < 3} {
-        set loads {}
         for {set k $first} {$k <= $last} {incr k} {
             set leaf [htree_buffer $::htree_leaf_cell [htree_pin [lindex $tiles $k]] [lindex $channel_x $k] $middle "htree_leaf_$k"]
-            lappend loads [htree_input $leaf]
+            lappend children [list $leaf $k "leaf_$k"]
         }
         set cell [lindex $level_cells end]
     } else {
         set split [expr {($first + $last + 1) / 2}]
-        set loads [list \
-            [htree_input [htree_group $first [expr {$split - 1}] [expr {$depth + 1}] -1]] \
-            [htree_input [htree_group $split $last [expr {$depth + 1}] -1]]]
+        foreach {low high} [list $first [expr {$split - 1}] $split $last] {
+            set at [htree_group_channel $low $high]
+            lappend children [list [htree_group $low $high [expr {$depth + 1}] $at] $at "[expr {$depth + 1}]_${low}_$high"]
+        }
     }
-    htree_buffer $cell $loads [lindex $channel_x $channel] $middle "htree_${depth}_${first}_${last}"
+    htree_buffer $cell [htree_reach $children $channel] [lindex $channel_x $channel] $middle "htree_${depth}_${first}_${last}"
 }
 
 set root [htree_group 0 [expr {$count - 1}] 0 $root_channel]
@@ -131,9 +170,10 @@ utl::info FLW 951 "Tile trunk: root in channel $root_channel at x [format %.3f [
 # -----------------------------------------------------------------------------
 
 # The top's registers run late by a tile's own insertion, so they take a
-# branch of their own from the clock pin: repeaters every second channel
-# towards the west, then one head for the free registers and one ahead of
-# each clock gate, which the tree builder and the balance after it extend.
+# branch of their own from the clock pin: a repeater in every channel
+# towards the west, as on the tile trunk, then one head for the free
+# registers and one ahead of each clock gate, which the tree builder and
+# the balance after it extend.
 set gates {}
 set free {}
 set sum_x 0.0
@@ -149,7 +189,7 @@ foreach iterm $top_sinks {
 set west_x [expr {$sum_x / max(1, [llength $top_sinks])}]
 
 set repeaters {}
-for {set k $root_channel} {$k >= 1} {incr k -2} {
+for {set k $root_channel} {$k >= 1} {incr k -$::htree_span} {
     lappend repeaters $k
 }
 set heads {}
