@@ -26,11 +26,10 @@ set tile_pins [lmap tile $tiles { get_pins "[string map {\\ {}} [$tile getName]]
 # The trunk is trimmed a cell size a round: the group buffer of an early
 # group of tiles gets smaller, and the leaf of a late tile in a group gets
 # larger. The tile pins' own load binds the leaves' slew, so they are
-# never made smaller. A round that does not narrow the spread of the tile
-# pins' arrivals is undone and ends the trim: a larger leaf loads its
-# group buffer, and a smaller group buffer slows its leaves' input slew,
-# so that rounds past the best one widened the spread again and left the
-# group buffers too small for the clock-path slew limit.
+# never made smaller. A larger leaf loads its group buffer and a smaller
+# group buffer slows its leaves' input slew, so a round that does not
+# narrow the spread of the tile pins' arrivals is undone and ends the
+# trim.
 set sizes {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
 
 

@@ -96,15 +96,13 @@ for {set k 1} {$k < $count} {incr k} {
 # near pin of a group differ only by a wire into a small load. Wires run on
 # M6 over the tiles and on M7 down the channels.
 #
-# No trunk wire spans more than one tile pitch: a buffer further from its
-# parent is reached through repeaters spread evenly between them, the first
-# one nearest the parent. Siblings take as many repeaters as the furthest
-# of them needs, so that every path through a level passes the same number
-# of cells. The root's wire across three pitches to each half of the row
-# gave up to 106 ps of slew at its ends at SS, over the constraints' 75 ps
-# on clock paths. With wires of two pitches the worst end came to 72.5 ps,
-# where a repeater's wire ran beside the wire of the group buffer that it
-# drives, back over the same two pitches, and loaded it by coupling.
+# No trunk wire spans more than one tile pitch, so that the slew at its
+# far end stays well inside the constraints' 75 ps on clock paths even
+# where a wire of the level above runs beside it: a buffer further from
+# its parent is reached through repeaters spread evenly between them, the
+# first one nearest the parent. Siblings take as many repeaters as the
+# furthest of them needs, so that every path through a level passes the
+# same number of cells.
 set ::htree_level_cells {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set ::htree_leaf_cell   BUFx12f_ASAP7_75t_L
 set ::htree_repeater_cell BUFx16f_ASAP7_75t_L
