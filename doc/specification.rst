@@ -454,7 +454,11 @@ east port logic.
 ``clk`` enters on M7 on the north edge, above the channel between tiles 5
 and 6. A balanced H-tree on M6 and M7, with its buffers in the channels,
 drives the twelve tile clock pins and the top's registers, and the tree
-builder completes the leaf nets. Top signals route up to M7.
+builder completes the leaf nets. No wire of the H-tree spans more than one
+tile pitch: a buffer further from its parent is reached through repeaters
+in the channels between them, and siblings take the same number, so that
+every path through a level passes the same number of cells. Top signals
+route up to M7.
 
 Horizontal M6 straps of 0.288 µm, 1.4 µm apart on each rail with VDD and
 VSS in turn, cross every tile's M5 power pins with a via at each crossing.
@@ -590,6 +594,9 @@ The design rules are the same at both levels and in both modes:
 - Clock slew at most 75 ps at every corner. Sign-off holds clock pins to
   60 ps at the typical corner, and slews at the slow corner are about 1.4
   times those at typical, so 75 ps there keeps about 54 ps at typical.
+  The sign-off's electrical check holds clock pins to the data limit of
+  150 ps only, so ``slew-check`` holds every pin of each level's clock
+  networks to 75 ps, in both modes at SS, TT and FF (section 9).
 - Fanout at most 24. The leaf clusters of the clock trees are held to it as
   well.
 
@@ -1174,6 +1181,7 @@ Scan shift, final netlists            Every chain intact, lengths as counted    
 Four-state reset                      No control output unknown after reset       ``xcheck-tile``, ``xcheck-grad``
 Flat timing against the tile models   Within 10 ps at every tile port             ``flat-timing``, ``model-compare``
 Insertion and skew                    380 and 60 ps in a tile, 650 and 120 ps     ``clock-check``
+Clock-path slew                       75 ps on each clock pin, both levels        ``slew-check``
 SLVT share                            At most 25% of cells at each level          ``slvt-share``
 Idle power                            At most 15% of full load                    ``idle-power``
 Utilization, channels, pins, layers   68%, channels at most 10 µm                 ``tile-check``, ``grad-check``

@@ -144,6 +144,8 @@ Record                        Content
                               configuration reset, fill without decaps, scan on final netlists
 ``036_release_21.rst``        Release run 2.1 at 4062436: four configurations SIGNOFF PASS with
                               --release and every own check in one run; tag v2.1
+``037_trunk_slew.rst``        Block clock trunk with no wire over one tile pitch: worst clock
+                              pin 62.6 ps against 75, was 106.3 ps; own clock-path slew check
 ``rtl_freeze.rst``            RTL freeze at commit 3eff9b6, coverage of both levels
 ``signoff.csv``               Main figures of both levels' recorded sign-off runs
 ============================  ==============================================================

@@ -6,19 +6,19 @@ attn_grad,bench_load_end_ns,6140.75
 attn_grad,bench_load_start_ns,2650.19
 attn_grad,bench_pass_scores_per_kcycle,683.3
 attn_grad,bench_scores_per_kcycle,750
-attn_grad,cell_area_um2,1880.37
+attn_grad,cell_area_um2,1917.97
 attn_grad,core_area_um2,99104.3
 attn_grad,die_area_um2,99104.3
 attn_grad,excepted_endpoints,984
 attn_grad,exceptions,28
-attn_grad,hold_slack_ns,0.008303
+attn_grad,hold_slack_ns,0.008608
 attn_grad,max_delays_ns,10.909
 attn_grad,period_ns,0.909
-attn_grad,power_mw,214.92
-attn_grad,setup_slack_ns,0.113496
+attn_grad,power_mw,215.083
+attn_grad,setup_slack_ns,0.10813
 attn_grad,synth_cells,9635
 attn_grad,timed_endpoints,16254
-attn_grad,wire_length_um,74937.6
+attn_grad,wire_length_um,75238.7
 attn_grad_1200,aspect_ratio,6
 attn_grad_1200,bench_idle_end_ns,10492.9
 attn_grad_1200,bench_idle_start_ns,9659.89
@@ -26,19 +26,19 @@ attn_grad_1200,bench_load_end_ns,5672.31
 attn_grad_1200,bench_load_start_ns,2493.59
 attn_grad_1200,bench_pass_scores_per_kcycle,683.3
 attn_grad_1200,bench_scores_per_kcycle,750
-attn_grad_1200,cell_area_um2,1880.37
+attn_grad_1200,cell_area_um2,1917.97
 attn_grad_1200,core_area_um2,99104.3
 attn_grad_1200,die_area_um2,99104.3
 attn_grad_1200,excepted_endpoints,984
 attn_grad_1200,exceptions,28
-attn_grad_1200,hold_slack_ns,0.008303
+attn_grad_1200,hold_slack_ns,0.008608
 attn_grad_1200,max_delays_ns,10.833
 attn_grad_1200,period_ns,0.833
-attn_grad_1200,power_mw,234.532
-attn_grad_1200,setup_slack_ns,0.037496
+attn_grad_1200,power_mw,234.733
+attn_grad_1200,setup_slack_ns,0.03213
 attn_grad_1200,synth_cells,9635
 attn_grad_1200,timed_endpoints,16254
-attn_grad_1200,wire_length_um,74937.6
+attn_grad_1200,wire_length_um,75238.7
 attn_grad_eco,aspect_ratio,6
 attn_grad_eco,bench_idle_end_ns,11393.9
 attn_grad_eco,bench_idle_start_ns,10484.9
