@@ -15,71 +15,72 @@ handoff`` writes every view into ``build/handoff/``. It checks the timing
 views of both levels against their LEFs first and copies nothing if a
 check fails.
 
-Release 2.1 changes the block alone. Its register file no longer takes
-a request at the edge where ``cfg_rst_n`` arrives, and its fill holds no
-decap, so the block was laid out again from synthesis. The tile is
-release 2.0's. Release 2.1's views were written by its release run, run
-036, from an empty build folder, and ``make handoff`` checked them there.
-The figures in these notes are from runs 033 and 034 for the tile, whose
-layout is unchanged, and from runs 035 and 036 for the block, unless
+Release 2.2 changes the block alone. No wire of its clock trunk spans
+more than one tile pitch, so that every clock pin stays within the
+constraints' 75 ps on clock paths, and the block's clock tree and routing
+are new. Its RTL and placement are release 2.1's, and the tile is release
+2.0's. Release 2.2's views were written by its release run, run 038, from
+an empty build folder, and ``make handoff`` checked them there. The
+figures in these notes are from runs 033 and 034 for the tile, whose
+layout is unchanged, and from runs 037 and 038 for the block, unless
 another run is named. Releases 1.1 (tag ``v1.1``, commit 3742418), 1.2
-(tag ``v1.2``, commit 9c8fcbb) and 2.0 (tag ``v2.0``, commit 1222c03)
-stay as released. Each is reproduced by checking out its tag and running
-``make signoff`` there.
+(tag ``v1.2``, commit 9c8fcbb), 2.0 (tag ``v2.0``, commit 1222c03) and
+2.1 (tag ``v2.1``, commit 4062436) stay as released. Each is reproduced
+by checking out its tag and running ``make signoff`` there.
 
 The views are written at 1.2 GHz, from the functional constraints with
 ``PERIOD`` at 833 ps. Liberty arcs do not depend on the period, so the
 same views serve the 1.1 GHz grade (section 4).
 
 The views are listed below with their corner or mode and the run that
-wrote each release's. Release 2.1 takes the views marked "as 2.0" from
-release 2.0, whose release run (run 034) wrote them. The corners SS, TT
+wrote each release's. Release 2.2 takes the views marked "as 2.0" from
+release 2.0, whose release run (run 034) wrote them, and those marked
+"as 2.1" from release 2.1 (run 036). The corners SS, TT
 and FF are named ``slow``, ``typical`` and ``fast`` in the file names,
 and the modes ``func`` and ``shift``.
 
 ================================  ==========================================================  ============  ============  ============
-View                              Content                                                     Corner, mode  Release 2.0   Release 2.1
+View                              Content                                                     Corner, mode  Release 2.1   Release 2.2
 ================================  ==========================================================  ============  ============  ============
-``attn_grad.lef``                 Block abstract: outline, signal pins, M9 power pins         --            run 034       as 2.0
-``attn_grad_<corner>.lib``        Block timing view, one corner a session                     SS, TT, FF;   run 034       new, run 036
+``attn_grad.lef``                 Block abstract: outline, signal pins, M9 power pins         --            as 2.0        as 2.0
+``attn_grad_<corner>.lib``        Block timing view, one corner a session                     SS, TT, FF;   run 036       new, run 038
                                                                                               func
-``attn_grad_<corner>.spef``       Block parasitics, extracted as the sign-off extracts them   SS, TT, FF    run 034       new, run 036
-``attn_grad.gds``                 Block layout with the tile's layout merged                  --            run 034       new, run 036
-``attn_grad.v``                   Block routed netlist, tiles as instances of ``attn_tile``   --            run 034       new, run 036
-``attn_grad_pins.csv``            Block pin order: pin, direction, use, edge, layer, offset   --            run 034       as 2.0
-``attn_grad_<mode>.sdc``          Block constraints                                           func, shift   new source    new source
-``attn_tile.lef``                 Tile abstract: outline, M4 signal pins, M5 power pins       --            run 034       as 2.0
-``attn_tile_<corner>.lib``        Tile timing view, one corner a session                      SS, TT, FF;   run 034       as 2.0
+``attn_grad_<corner>.spef``       Block parasitics, extracted as the sign-off extracts them   SS, TT, FF    run 036       new, run 038
+``attn_grad.gds``                 Block layout with the tile's layout merged                  --            run 036       new, run 038
+``attn_grad.v``                   Block routed netlist, tiles as instances of ``attn_tile``   --            run 036       new, run 038
+``attn_grad_pins.csv``            Block pin order: pin, direction, use, edge, layer, offset   --            as 2.0        as 2.0
+``attn_grad_<mode>.sdc``          Block constraints                                           func, shift   new source    as 2.1
+``attn_tile.lef``                 Tile abstract: outline, M4 signal pins, M5 power pins       --            as 2.0        as 2.0
+``attn_tile_<corner>.lib``        Tile timing view, one corner a session                      SS, TT, FF;   as 2.0        as 2.0
                                                                                               func
-``attn_tile_<corner>.spef``       Tile parasitics, extracted as the sign-off extracts them    SS, TT, FF    run 034       as 2.0
-``attn_tile.gds``                 Tile layout                                                 --            run 034       as 2.0
-``attn_tile.v``                   Tile routed netlist                                         --            run 034       as 2.0
-``attn_tile_pins.csv``            Tile pin order                                              --            run 034       as 2.0
-``attn_tile_<mode>.sdc``          Tile constraints                                            func, shift   new source    as 2.0
+``attn_tile_<corner>.spef``       Tile parasitics, extracted as the sign-off extracts them    SS, TT, FF    as 2.0        as 2.0
+``attn_tile.gds``                 Tile layout                                                 --            as 2.0        as 2.0
+``attn_tile.v``                   Tile routed netlist                                         --            as 2.0        as 2.0
+``attn_tile_pins.csv``            Tile pin order                                              --            as 2.0        as 2.0
+``attn_tile_<mode>.sdc``          Tile constraints                                            func, shift   as 2.0        as 2.0
 ================================  ==========================================================  ============  ============  ============
 
 The outlines, the pin placement and the LEF pin order are those of
 release 1.1, with the tile at 57.456 by 128.52 µm and the block at 771.12
-by 128.52 µm (section 2). The LEFs and pin-order files of both levels
-that run 036 wrote equal byte for byte those of release 2.0, rebuilt from
-its tag, as do the tile's netlist, Liberty views and constraints. Its SPEF
-files differ only in their date line and its GDS only in the time stamps
-of its records (run 035). A chip that has placed release 2.0 therefore keeps its
-floorplan and its routing to the block, and must read the block's
-netlist, timing views, parasitics and GDS of release 2.1 again.
+by 128.52 µm (section 2). The block's LEF and pin-order file that run
+038 wrote equal byte for byte those written from release 2.1's layout,
+rebuilt from commit 98abe88 (run 037), and the tile's views are release
+2.0's. A chip that has placed release 2.1 therefore keeps its floorplan
+and its routing to the block, and must read the block's netlist, timing
+views, parasitics and GDS of release 2.2 again.
 
 The sign-off runs with ``--record`` gave the figures below, for the tile
-from run 033 and for the block from run 035. The block's figures count
+from run 033 and for the block from run 037. The block's figures count
 its own cells, without the tiles. At 909 ps the block's setup slack was
-+113.5 ps.
++108.1 ps.
 
 ===============================  ============  ============
 Figure                           Tile          Block
 ===============================  ============  ============
-Setup at SS, 833 ps              +27.3 ps      +37.5 ps
-Hold at FF                       +8.1 ps       +8.3 ps
-Placed cells                     36,481        13,128
-Cell area                        5,412.2 µm²   1,880.4 µm²
+Setup at SS, 833 ps              +27.3 ps      +32.1 ps
+Hold at FF                       +8.1 ps       +8.6 ps
+Placed cells                     36,481        13,616
+Cell area                        5,412.2 µm²   1,918.0 µm²
 ===============================  ============  ============
 
 The kit has one set of extraction rules, so the three SPEF files of a
@@ -95,9 +96,9 @@ direction in each view, and the clock-to-output range to shrink from SS
 to TT to FF at every output. Four ports of the block have no arcs by
 design. ``reg_addr[1:0]`` select nothing (Attention-Gradient Block:
 Interface, section 7.1), and ``scan_en`` and ``test_mode`` are held at 0
-in the functional mode. Release 2.1's block views hold 589 pins and 1,172
-timing groups, 585 ports with arcs, at every corner, and its tile views
-465 pins, all with arcs (run 036).
+in the functional mode. Release 2.2's block views hold 589 pins and 1,172
+timing groups, 585 ports with arcs, at every corner, as in release 2.1,
+and its tile views 465 pins, all with arcs (run 038).
 
 The GDS holds every cell that it uses, with the kit's cell names and its
 database unit of 0.25 nm.
@@ -139,19 +140,19 @@ placement keep-outs inside the block and ask nothing of the chip.
 
 The static drop limit of 2% per rail is shared out as 0.5% inside the tile
 and 1.5% for the block's grid. The power grids of both levels are drawn
-by the scripts and settings of release 1.2. The figures of release 2.1's
-release run (run 036) are listed below.
+by the scripts and settings of release 1.2. The figures of release 2.2's
+release run (run 038) are listed below.
 
 ==========================================  ==============  ==============
-Figure (run 036)                            1.2 GHz         1.1 GHz
+Figure (run 038)                            1.2 GHz         1.1 GHz
 ==========================================  ==============  ==============
 Tile workload power                         19.04 mW        17.45 mW
 Tile static drop                            0.369%          0.339%
-Block workload power, tiles included        234.5 mW        214.9 mW
-Block static drop                           1.367%          1.251%
+Block workload power, tiles included        234.7 mW        215.1 mW
+Block static drop                           1.370%          1.253%
 ==========================================  ==============  ==============
 
-At 1.2 GHz the block keeps 0.13% of its 1.5% (9.57 mV of drop), against
+At 1.2 GHz the block keeps 0.13% of its 1.5% (9.59 mV of drop), against
 0.24% for release 1.2 at 909 ps (run 032). The specification had
 estimated 1.44% at the power aims of the 1.2 GHz grade
 (Attention-Gradient Block: Specification, section 8.11).
@@ -161,7 +162,7 @@ run, so the block's figure holds only once that run has passed on the same
 tile layout (run 020). In the full-load window of the workload a tile
 draws more than its average, 23.53 mW against 21.26 mW on release 1.0's
 layout, and the block's grid then dropped 1.48% on VDD (run 020). That
-window was not measured on releases 2.0 and 2.1.
+window was not measured on releases 2.0, 2.1 and 2.2.
 
 The block's drop is computed with a stand-in bump pattern, because the
 chip's pattern is not known. The pattern is given as the ``[power]``
@@ -186,8 +187,8 @@ The figures end at the bumps, so the drop in the bumps, the package and
 any grid above M9 is not counted. An offset of the chip's bumps in x
 changes little, because a 16 µm bump covers at least two M9 straps of its
 rail wherever it lands. Bumps that are farther apart on a rail, or
-smaller, raise the drop, and release 2.1 leaves only 0.13% of the block's
-1.5% at 1.2 GHz (run 036). In that case the chip's bump positions, in the block's coordinates, must
+smaller, raise the drop, and release 2.2 leaves only 0.13% of the block's
+1.5% at 1.2 GHz (run 038). In that case the chip's bump positions, in the block's coordinates, must
 replace the stand-in sources, and the sign-off's drop check must be run
 again on the block.
 
@@ -201,7 +202,7 @@ drives the register port. Both must be driven with the slew of a
 ``BUFx4_ASAP7_75t_R`` or better, and the constraints assume a clock slew
 of 50 ps at the pins.
 
-Release 2.1 has two speed grades, both judged at SS, 0.63 V and 100 C on
+Release 2.2 has two speed grades, both judged at SS, 0.63 V and 100 C on
 the one layout. Their clocks and sign-off configurations are listed below.
 
 =========  ==========  ===========  ==========  ========================================
@@ -217,9 +218,14 @@ The layout is made at 833 ps, so on it a register-to-register path has
 76 ps more slack at 909 ps. The tile's port delays follow the period
 (section 7).
 
-At SS the tile's tree reaches its latest register in 254.7 ps with 13.1
-ps of skew, and the block's, flat, in 484.5 ps with 31.9 ps of skew (run
-036). In the flow's own timing the tile's mean clock arrival at SS rose
+No wire of the block's clock trunk spans more than one tile pitch, and
+every clock pin of the block is within the constraints' 75 ps at every
+corner. The worst at SS, 62.6 ps, is on the ``clk`` pin's own net, from
+the pin to the trunk's root, with the pin driven by a
+``BUFx4_ASAP7_75t_R`` as the constraints assume (run 037); a slower
+clock at the pin raises it. At SS the tile's tree reaches its latest
+register in 254.7 ps with 13.1 ps of skew, and the block's, flat, in
+510.9 ps with 32.1 ps of skew (run 038). In the flow's own timing the tile's mean clock arrival at SS rose
 from 209.9 ps on run 033's first layout to 240.4 ps on its second, with
 11.9 ps of skew. For comparison, release 1.1's block had
 the insertion delays below (run 030), from the ``clk`` pin to the
@@ -283,7 +289,7 @@ The next pass can be written and started as soon as PENDING reads 0,
 while the current pass still runs.
 
 From release 1.2 DROP_THRESHOLD is encoded differently (Attention-Gradient
-Block: Interface, section 7.5). Releases 2.0 and 2.1 carry release 1.2's
+Block: Interface, section 7.5). Releases 2.0, 2.1 and 2.2 carry release 1.2's
 keep rule in their own sources, so software programs DROP_THRESHOLD exactly as
 for release 1.2. For a keep probability P from 1/256 to 1, software
 writes the value below.
@@ -291,6 +297,7 @@ writes the value below.
 =======  ======================  ========================
 Release  Element kept when       DROP_THRESHOLD for P
 =======  ======================  ========================
+2.2      draw <= DROP_THRESHOLD  round(256 P) - 1
 2.1      draw <= DROP_THRESHOLD  round(256 P) - 1
 2.0      draw <= DROP_THRESHOLD  round(256 P) - 1
 1.2      draw <= DROP_THRESHOLD  round(256 P) - 1
@@ -299,10 +306,10 @@ Release  Element kept when       DROP_THRESHOLD for P
 
 Software written for release 1.1 must change its encoding, and nothing
 else of the programming changes. A value T1 of release 1.1 becomes
-255 - T1 on releases 1.2, 2.0 and 2.1 for the same keep probability, but
+255 - T1 on releases 1.2, 2.0, 2.1 and 2.2 for the same keep probability, but
 the mask is not the same, so the results equal release 1.1's only when
 every element is kept. The ID register reads the same on releases 1.1,
-1.2, 2.0 and 2.1, so the software must be built for the release that the chip
+1.2, 2.0, 2.1 and 2.2, so the software must be built for the release that the chip
 contains. DROP_THRESHOLD has no reset value and must be written before
 the first START after power-up.
 
@@ -353,7 +360,7 @@ tiles. The port delays are 441.5 ps at 833 ps and 479.5 ps at 909 ps
 
 ``key_out`` has no ready, so its receiver must accept every beat. Two
 blocks chained directly, ``key_out`` of one into ``key_in`` of the next,
-have not been timed on release 2.1's views. Such a chain must be timed on
+have not been timed on release 2.2's views. Such a chain must be timed on
 the views at the chip's grade, with the wire and the clock skew between
 the two blocks.
 
@@ -402,9 +409,9 @@ times them. With its default they read up to 15.8 ps pessimistic on the
 hold arcs of ``key_in_kv`` and ``key_in_acc`` (run 023). On release 1.2
 (run 032) the tile's views were within 1.5 ps of flat timing at every
 tile port, and the block's views within 2.4 ps at every block port.
-``make signoff`` runs the same comparisons. On release 2.1 the tile's
-views were within 1.2 ps of flat timing and the block's within 2.0 ps
-(run 036).
+``make signoff`` runs the same comparisons. On release 2.2 the tile's
+views were within 1.2 ps of flat timing (run 038); the comparison of the
+block's views had not ended when this was written.
 
 9 Spare cells
 =============
@@ -454,16 +461,20 @@ each level, and ``make tile-spares-picture`` draws the tile's groups into
 10 Known limits
 ===============
 
-Release 2.1's release run is run 036, which writes its views. Release
+Release 2.2's release run is run 038, which writes its views. Release
 1.1 (tag ``v1.1``) passed the sign-off at both levels with ``--release``
-in run 030, release 1.2 (tag ``v1.2``) in run 032 and release 2.0 (tag
-``v2.0``) in run 034. The hand-off of release 2.1 has the limits below.
+in run 030, release 1.2 (tag ``v1.2``) in run 032, release 2.0 (tag
+``v2.0``) in run 034 and release 2.1 (tag ``v2.1``) in run 036. The
+hand-off of release 2.2 has the limits below.
 
-- The ID register reads the same on releases 1.1, 1.2, 2.0 and 2.1, so
-  software cannot tell them apart from the block (section 6).
+- The ID register reads the same on releases 1.1, 1.2, 2.0, 2.1 and 2.2,
+  so software cannot tell them apart from the block (section 6).
+- The sign-off's ``electrical`` check holds clock pins to the data limit
+  of 150 ps, not to the constraints' 75 ps on clock paths. The project's
+  ``make slew-check`` holds both levels' clock pins to it (section 4).
 - The block keeps 0.13% of its 1.5% drop at 1.2 GHz, and the drop of the
   full-load window was not measured (section 3).
-- Two blocks chained directly have not been timed on release 2.1's views
+- Two blocks chained directly have not been timed on release 2.2's views
   (section 7).
 - A spare flop used by a metal-only change is outside the scan chains
   (section 9).

@@ -794,27 +794,28 @@ tile input is driven by ``BUFx4_ASAP7_75t_R`` and every output carries
 ---------------
 
 The insertion delay and skew of the trees are budgeted below, beside the
-figures of release 1.1 (run 030) and release 2.0 (run 034) at SS. Insertion runs from the clock root
+figures of release 1.1 (run 030) and release 2.2 (run 038) at SS. Insertion runs from the clock root
 to the latest register. Skew is measured on propagated arrivals without
 derates, at each corner.
 
 ==============================  ==========  ==========  ============  ============
-Budget                          Target      Limit       Release 1.1   Release 2.0
+Budget                          Target      Limit       Release 1.1   Release 2.2
                                 (ps)        (ps)        (ps)          (ps)
 ==============================  ==========  ==========  ============  ============
 Insertion, inside a tile        200         380         229.6         254.7
 Insertion, block root to pin    200         --          --            --
-Insertion, block root to flop   400         650         449.1         484.5
+Insertion, block root to flop   400         650         449.1         510.9
 Skew, inside a tile             60          60          20.7          13.1
 Skew, among tile clock pins     30          --          --            --
-Skew, across the block          90          120         37.9          31.7
+Skew, across the block          90          120         37.9          32.1
 ==============================  ==========  ==========  ============  ============
 
 The tile's tree has been 29.6 ps over its target since its register
 banks went behind clock gates (section 4.3), which takes the block's tree
 49.1 ps over its own. In release 2.0 the spare flops and the delay cells
-of hold repair take the tile to 254.7 ps and the block to 484.5 ps. Both
-stay inside their limits, and section 8.3 uses the measured figures. The clock check reads arrivals at registers only,
+of hold repair take the tile to 254.7 ps and the block to 484.5 ps, and
+in release 2.2 the repeaters of the block's trunk take the block to
+510.9 ps. Both stay inside their limits, and section 8.3 uses the measured figures. The clock check reads arrivals at registers only,
 so the tile clock pins have no figure of their own.
 
 A tile's timing view folds the tile's own insertion into its pin arcs. A
@@ -1068,8 +1069,10 @@ would keep only 0.06% at its aims, so its drop was measured on the routed
 block of release 2.0 before the grid was changed. It drew 234.5 mW
 at 833 ps in its sign-off workload, each tile at its own 19.04 mW, and
 dropped 1.367% (9.57 mV), 0.13% inside its limit (run 033). The block's
-grid therefore stays as release 1.1 drew it. The full-load window was not
-measured, and on the ratio of run 020 it would reach about 1.51%, so a
+grid therefore stays as release 1.1 drew it. Release 2.2's block, whose
+clock trunk has more repeaters, drew 234.7 mW and dropped 1.370%
+(9.59 mV) at 833 ps (run 038). The full-load window was not measured,
+and on the ratio of run 020 it would reach about 1.52%, so a
 chip that must hold the drop of that window takes it from its own power
 analysis.
 

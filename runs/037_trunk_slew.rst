@@ -134,5 +134,7 @@ Workload power, 909 ps         214.9 mW        215.1 mW
 =============================  ==============  ==============
 
 The pictures ``attn_grad_readme.png`` and ``attn_grad_route.png`` in
-``runs/`` were drawn again from this run's final DEF.
+``runs/`` were drawn again from this run's final DEF. The block's LEF and
+pin-order file written from it equal byte for byte those written by the
+same scripts from release 2.1's layout.
 
