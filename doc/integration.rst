@@ -410,8 +410,8 @@ hold arcs of ``key_in_kv`` and ``key_in_acc`` (run 023). On release 1.2
 (run 032) the tile's views were within 1.5 ps of flat timing at every
 tile port, and the block's views within 2.4 ps at every block port.
 ``make signoff`` runs the same comparisons. On release 2.2 the tile's
-views were within 1.2 ps of flat timing (run 038); the comparison of the
-block's views had not ended when this was written.
+views were within 1.2 ps of flat timing and the block's within 1.8 ps
+(run 038).
 
 9 Spare cells
 =============

@@ -13,8 +13,8 @@ Run 038: Release Run of Release 2.2
 clone, from an empty build folder, from 00:26. It builds both levels to
 GDS, runs the sign-off command on the four configurations and every own
 check at 1.2 GHz. The steps below had ended when this record was
-written; the block's 909 ps sign-off (``grad-signoff``), ``checks``,
-``lanes2`` and ``probe-hold`` had not.
+written; the block's 909 ps sign-off (``grad-signoff``), ``lanes2`` and
+``probe-hold`` had not.
 
 ::
 
@@ -31,6 +31,7 @@ written; the block's 909 ps sign-off (``grad-signoff``), ``checks``,
     proof-flush        PASS  03:09:33
     tile-signoff       PASS  03:31:39
     SIGNOFF PASS attn_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    checks             PASS  05:23:33
 
 The block's final DEF equals run 037's byte for byte, and the tile's
 equals the one rebuilt from release 2.1's commit 98abe88 in run 037. The
@@ -59,10 +60,10 @@ Placed cells, own                     13,128              13,616
 Worst clock pin slew at SS            106.3 ps            62.6 ps
 Flat timing, 833 ps, SS setup         +26.0 ps            +29.0 ps
 Flat timing, 833 ps, FF hold          +8.3 ps             +5.1 ps
-Views against flat timing             2.0 ps              not ended
+Views against flat timing             2.0 ps              1.8 ps
 Insertion and skew at SS, flat        484.5, 31.9 ps      510.9, 32.1 ps
 SLVT share                            14.2%               14.2%
-Idle power against full load          4.38%               not ended
+Idle power against full load          4.38%               4.41%
 Mutants, all and control              27 of 30, 20/20     27 of 30, 20/20
 Lines and branches covered            97.6%, 98.0%        97.6%, 98.0%
 ====================================  ==================  ==================
@@ -76,20 +77,20 @@ Liberty views hold 589 pins, 1,172 timing groups and 585 ports with arcs
 at each corner, and its ``clk`` tree arcs span 419.2 to 515.3 ps in the
 slow view.
 
-The insertion and skew were computed by ``scripts/timing/clock.tcl`` on
-this run's flat sessions, with the tile's sessions run beside it from
-the same netlist and parasitics::
+Excerpts of the own checks (``make checks``, passed at 05:23)::
 
-    Corner   Level                  Registers     Insertion        Skew
-    SS       tile                        6310      254.7 ps     13.1 ps
+    SS     setup_fall     587     -1.8 ps  key_out_kv[2] (-369.8, -371.6)
+    PASS grad-model-compare
     SS       block, flat                78028      510.9 ps     32.1 ps
-    SS       top to tiles' mean          2308       -6.1 ps     -3.5 ps
-    FF       block, flat                78028      308.6 ps     27.7 ps
+    SS       top to tiles' mean          2308       -6.1 ps     -3.5 ps  worst u_collector.key_counted$_DFF_P_/CLK
     PASS clock-check
+    pass attn_grad:slew/func/SS: 0 pins over a design rule, 0 clock pins over 75 ps; worst clock pin htree_0_0_111943/A 62.62 ps of 2936
+    pass attn_tile:slew/func/SS: 0 pins over a design rule, 0 clock pins over 75 ps; worst clock pin clkbuf_leaf_13__06275_/A 49.63 ps of 7237
+    PASS slew-check
+    block, flat         446978    284261     99254     63463       14.2%
+    Idle against full load: 4.41%, limit 15%
 
-The SLVT share was computed by ``scripts/slvt_share.py`` on this run's
-final netlists (tile 14.6%, top's own cells 0.4%, block flat 14.2%). The
-static drop at 909 ps is from the sign-off's drop analysis of the
+The static drop at 909 ps is from the sign-off's drop analysis of the
 ``attn_grad`` run (VSS 8.77 mV, VDD 7.38 mV).
 
 The mutant survivors are those of release 2.1: the held ``kin_load`` of
