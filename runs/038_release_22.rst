@@ -10,11 +10,9 @@ Run 038: Release Run of Release 2.2
 =====
 
 ``make signoff SIGNOFF_FLAGS=--release`` ran at commit 51873a7 on a clean
-clone, from an empty build folder, from 00:26. It builds both levels to
-GDS, runs the sign-off command on the four configurations and every own
-check at 1.2 GHz. The steps below had ended when this record was
-written; the block's 909 ps sign-off (``grad-signoff``), ``lanes2`` and
-``probe-hold`` had not.
+clone, from an empty build folder, from 00:26 to 05:53. It built both
+levels to GDS, ran the sign-off command on the four configurations and
+every own check at 1.2 GHz. All fourteen steps passed in one run.
 
 ::
 
@@ -32,15 +30,21 @@ written; the block's 909 ps sign-off (``grad-signoff``), ``lanes2`` and
     tile-signoff       PASS  03:31:39
     SIGNOFF PASS attn_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
     checks             PASS  05:23:33
+    lanes2             PASS  05:35:54
+    probe-hold         PASS  05:37:21
+    grad-signoff       PASS  05:53:28
+    SIGNOFF PASS attn_grad: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    signoff: 14 passed, 0 failed
 
 The block's final DEF equals run 037's byte for byte, and the tile's
 equals the one rebuilt from release 2.1's commit 98abe88 in run 037. The
-``record`` check passed 22 of 22 figures on ``attn_grad_1200`` against
-the rows that run 037 recorded, and 15 of 15 on each tile run. CI ran on a clean clone of the same commit beside
+``record`` check passed 22 of 22 figures on each block run against the
+rows that run 037 recorded, and 15 of 15 on each tile run. CI ran on a clean clone of the same commit beside
 this run, with an empty HOME: 16 passed, 0 failed, ``make ci`` 1,204 s.
 The block's sign-off at 833 ps took 2 hours, against 75 minutes in run
 036, because CI and the own checks of run 037 ran beside it; its ``drc``
-read 203 of the die's 1,014 windows in 7,287 s.
+read 203 of the die's 1,014 windows in 7,287 s, and that of the 909 ps
+run in 8,499 s beside ``checks``.
 
 2 Figures against release 2.1
 =============================

@@ -146,8 +146,8 @@ Record                        Content
                               --release and every own check in one run; tag v2.1
 ``037_trunk_slew.rst``        Block clock trunk with no wire over one tile pitch: worst clock
                               pin 62.6 ps against 75, was 106.3 ps; own clock-path slew check
-``038_release_22.rst``        Release run 2.2 at 51873a7: three configurations SIGNOFF PASS
-                              with --release and every own check; the block at 909 ps not ended
+``038_release_22.rst``        Release run 2.2 at 51873a7: four configurations SIGNOFF PASS with
+                              --release and every own check in one run; tag v2.2
 ``rtl_freeze.rst``            RTL freeze at commit 3eff9b6, coverage of both levels
 ``signoff.csv``               Main figures of both levels' recorded sign-off runs
 ============================  ==============================================================
